@@ -1,0 +1,199 @@
+Santolina-SVR interface
+=======================
+
+The block has a streaming data path on ``clk`` and a register port on
+``reg_clk``. The two clocks are asynchronous. The formats of the data and the
+processing are given in *Santolina-SVR specification*. ``LANES`` is 12.
+
+Ports
+-----
+
+=================  ===  =============  =======  ======  =============================================
+Port               Dir  Width          Clock    Edge    Use
+=================  ===  =============  =======  ======  =============================================
+``clk``            in   1                       south   core clock, 1.45 GHz
+``rst_n``          in   1              async    south   core reset, active low
+``stk_valid``      in   1              clk      west    symbols present this cycle
+``stk_sof``        in   1              clk      west    pilot cycle, first cycle of a frame
+``stk_data``       in   28 x LANES     clk      west    lane k in bits 28k+27 to 28k
+``fec_valid``      out  1              clk      east    output symbols present
+``fec_sof``        out  1              clk      east    first cycle of an output frame
+``fec_soft``       out  16 x LANES     clk      east    lane k in bits 16k+15 to 16k, I above Q
+``fec_bits``       out  2 x LANES      clk      east    decoded quadrant bits of lane k
+``reg_clk``        in   1                       north   register-port clock, 100 MHz
+``reg_rst_n``      in   1              async    north   register-port reset, active low
+``reg_req``        in   1              reg_clk  north   request, held until acknowledged
+``reg_we``         in   1              reg_clk  north   write when 1, read when 0
+``reg_addr``       in   8              reg_clk  north   word address
+``reg_wdata``      in   32             reg_clk  north   write data
+``reg_ack``        out  1              reg_clk  north   one-cycle acknowledge
+``reg_err``        out  1              reg_clk  north   refused, valid with ``reg_ack``
+``reg_rdata``      out  32             reg_clk  north   read data, valid with ``reg_ack``
+``scan_en``        in   1                       south   scan shift enable
+``scan_in``        in   16                      south   scan chain inputs
+``scan_out``       out  16                      south   scan chain outputs
+=================  ===  =============  =======  ======  =============================================
+
+The data pins are in lane order along their edges, lane 0 at the south end, so
+that each lane's pins sit level with its stripe of logic. Every output is
+registered and is defined in every cycle. ``scan_out`` is driven by the last
+flop of each chain after stitching, and is zero in the RTL.
+
+Data path
+---------
+
+The data path never stalls and has no back pressure. Each cycle with
+``stk_valid`` high delivers ``LANES`` symbols. ``stk_sof`` marks the pilot
+cycle that starts a frame, every 256 cycles, and counts only together with
+``stk_valid``. The output of a cycle's symbols appears exactly L = 294 cycles
+later. While ``fec_valid`` is low, ``fec_sof``, ``fec_soft`` and ``fec_bits``
+are zero.
+
+Register port
+-------------
+
+An access is a request that the requester holds, with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` stable, until the port answers with ``reg_ack``
+for one cycle. ``reg_err`` and ``reg_rdata`` are valid in that cycle and zero
+in every other. The requester lowers ``reg_req`` in the cycle after
+``reg_ack``. The port takes no new request until it has seen ``reg_req`` low
+for one cycle after an acknowledge, so a request held too long is not served
+twice.
+
+A refused access (``reg_err`` high) has no effect and returns zero. An access
+is refused when:
+
+* the address is not in the map below;
+* it writes a read-only register or reads a write-only one;
+* it writes CONTROL with ``GAIN_SHIFT`` outside 2 to 10;
+* it reaches a core register (the status registers and CLEAR_COUNTS) while the
+  core is not ready, that is, while the core's internal reset is asserted or
+  the core has not yet taken the settings after its last reset.
+
+Accesses to the ``reg_clk`` registers are answered in the cycle after the
+request is seen. An access to a core register takes a round trip through the
+clock crossing and is answered within 12 ``reg_clk`` cycles.
+
+Register map
+------------
+
+=======  ===============  ======  ========  ===========  ==============================================
+Address  Name             Access  Domain    Reset        Fields
+=======  ===============  ======  ========  ===========  ==============================================
+0x00     ID               R       reg_clk   0x5356000C   [31:8] 0x535600, [7:0] LANES
+0x01     CONTROL          RW      reg_clk   0x00000603   [0] TRACK_EN, [1] FLIP_EN, [11:8] GAIN_SHIFT
+0x02     RING             RW      reg_clk   0x00002619   [6:0] RING_LOW, [14:8] RING_HIGH
+0x03     PORT_STATUS      R       reg_clk   0x00000000   [0] CORE_READY, [1] SETTINGS_BUSY
+0x10     FRAMES           R       core      0            [15:0] slots seen since the counters were cleared
+0x11     SLIPS            R       core      0            [15:0] frames corrected for a one-quadrant slip
+0x12     LARGE_CHANGES    R       core      0            [15:0] frames whose pilots differ by two quadrants
+0x13     OFFSLOT_PILOTS   R       core      0            [15:0] ``stk_sof`` away from a slot
+0x14     MISSING_PILOTS   R       core      0            [15:0] slots without ``stk_sof``
+0x15     REALIGNS         R       core      0            [15:0] frame position realigned
+0x16     FLIPS            R       core      0            [15:0] false-lock half turns applied
+0x17     QUAT_WX          R       core      0x40000000   [31:16] w, [15:0] x of the tracker's quaternion
+0x18     QUAT_YZ          R       core      0            [31:16] y, [15:0] z
+0x19     FRAME_STATUS     R       core      0            [0] aligned, [9:8] offset handed on by the last frame
+0x1F     CLEAR_COUNTS     W       core                   any write clears 0x10 to 0x16
+=======  ===============  ======  ========  ===========  ==============================================
+
+Bits not listed read as zero and are ignored on write. The counters stop at
+0xFFFF. The quaternion is the working copy ``q16`` (1.0 = 0x4000).
+
+PORT_STATUS is read in the ``reg_clk`` domain: CORE_READY is 1 when the core
+is out of reset and holds the current settings, and SETTINGS_BUSY is 1 while a
+settings transfer is in flight or waiting.
+
+Clock crossings
+---------------
+
+Settings. CONTROL and RING reach the core through a four-phase handshake of
+two levels, ``req`` from the ``reg_clk`` side and ``ack`` from the core, each
+through a two-flop synchronizer. The ``reg_clk`` side copies both registers
+into a holding register, raises ``req`` and keeps the holding register stable
+until it has seen ``ack`` rise and fall. The core copies the holding register
+when it sees ``req`` high and ``ack`` low, then raises ``ack``, and lowers it
+when it sees ``req`` low. A transfer is started after every write to CONTROL
+or RING, after the ``reg_clk`` side leaves reset, and whenever the core asks
+for the settings. A write during a transfer marks a further transfer, which
+starts when the current one has ended, so the core always ends with the latest
+values.
+
+The core sets a level ``need_settings`` when its internal reset asserts and
+holds it until it has copied a complete transfer. The level reaches the
+``reg_clk`` side through a two-flop synchronizer, which starts a transfer when
+it sees it. This works for a core reset of any length, including one too short
+for the ``reg_clk`` side to see. The core counts as not ready (see above)
+while the synchronized ``need_settings`` is high.
+
+Status. A read of a status register, or a write of CLEAR_COUNTS, raises a
+second handshake, ``status_req``. The core takes a snapshot of every counter,
+the quaternion and the frame status when it sees ``status_req`` high and its
+``status_ack`` low, clears the counters in the same cycle for CLEAR_COUNTS,
+and raises ``status_ack``. The ``reg_clk`` side then answers from the snapshot,
+which stays stable until the next request, and lowers ``status_req``. It never
+raises ``status_req`` again before it has seen ``status_ack`` low, so a
+snapshot left over from before a reset can never answer a later read. If the
+core becomes not ready while a status access waits, the access is refused.
+
+Requests that meet
+------------------
+
+=============================================  ======================================================
+Case                                           Outcome
+=============================================  ======================================================
+A counter event in the cycle of a snapshot     the snapshot holds the count before the event
+A counter event in the cycle of a clear        the counter is cleared, and the event is not counted
+Two events for one counter in one cycle        never happens, since each counter has one source
+A write to CONTROL or RING during a transfer   a further transfer follows with the latest values
+``reg_rst_n`` during a transfer                the transfer is abandoned, then all settings are sent
+``rst_n`` during a transfer                    the core takes the transfer after its reset, or asks again
+``rst_n`` while a status access waits          the access is refused with ``reg_err``
+``reg_rst_n`` while a status access waits      no acknowledge is given, and the next read waits for
+                                               ``status_ack`` low before it starts
+=============================================  ======================================================
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asserted without regard to the clock. Each
+passes a two-flop synchronizer, and its second stage is the internal reset of
+its domain. Both clocks must run while a reset is asserted and for three
+cycles after it ends.
+
+Core reset alone (``rst_n``):
+
+* the data path restarts: valid bits, the tracker (quaternion to identity),
+  the unwrapping reference, the frame position, slip records, buffer counters
+  and flags, and the decoder history are reset, so ``fec_valid`` is low for the
+  next L cycles at least;
+* symbols presented while the internal reset is asserted are dropped;
+* the counters are cleared;
+* the core's copy of the settings returns to the reset values and
+  ``need_settings`` is set, so the ``reg_clk`` side sends CONTROL and RING
+  again and the core then uses the values held in the registers;
+* the ``reg_clk`` registers keep their values. Core registers are refused
+  until CORE_READY is 1 again.
+
+Register-port reset alone (``reg_rst_n``):
+
+* CONTROL and RING return to their reset values, the handshake levels of the
+  ``reg_clk`` side are cleared, and the port acknowledges nothing from the
+  cycle in which its internal reset asserts until it ends;
+* when it ends, both registers are sent to the core, which then uses the reset
+  values;
+* the core's data path, counters and state are not touched.
+
+An access in the first ``reg_clk`` cycle after either reset ends is served by
+the rules above: a register-port access is answered, a core-register access is
+refused until CORE_READY is 1.
+
+Scan
+----
+
+Scan is full scan in 16 chains. Chains 0 to 14 hold the ``clk`` domain and are
+balanced to within one flop. Chain 15 holds the ``reg_clk`` domain alone. The
+SRAMs are outside the chains. In shift mode both clock ports carry the 100 MHz
+shift clock and ``scan_en`` is high. The flops of ASAP7 used for scan have only
+an inverted output, so the data on a chain is inverted at every flop. The chain
+order is written by the flow (see the integration notes).

@@ -1,0 +1,583 @@
+Santolina-SVR specification
+===========================
+
+Santolina-SVR recovers polarization and carrier phase for one wavelength of a
+self-coherent receiver. The transmitter sends a continuous carrier on one
+polarization and 16-QAM with differentially coded quadrants on the other. Every
+core cycle the block takes ``LANES`` symbols from the equalizer as Stokes
+vectors, undoes the polarization rotation of the fiber, removes the residual
+phase about the carrier axis, holds one frame so that quadrant slips can be
+repaired from the next pilot, and hands a 16-bit soft field and two decoded
+bits per symbol to the FEC decoder.
+
+The block is one flat level, ``santolina_svr``, on ASAP7 cut to seven metal
+layers, with a core clock ``clk`` of 1.45 GHz (689.655 ps) and a register-port
+clock ``reg_clk`` of 100 MHz. The ports and registers are specified in
+*Santolina-SVR interface*. The algorithms follow *Real-time Implementation of
+Digital Coherent Detection* (R. Noé et al., University of Paderborn): the
+feedforward carrier recovery with a window of neighbouring symbols, processing
+in parallel lanes with block-wise unwrapping, and the detection and correction
+of quadrant jumps.
+
+This document is the contract between the RTL, the reference model
+(``model/santolina_svr_model.sv``) and the testbench. Every operation below is
+exact. Where an integer formula is given, the RTL and the model must produce
+the same bits.
+
+Sizing
+------
+
+``LANES`` is the sizing parameter. It is even and lies between 6 and 14. The
+value in use is 12, chosen at the first synthesis (see `Size`_). Throughput is
+``LANES`` symbols per cycle, which is 17.4 GBd at 12 lanes. The frame buffer
+uses ``LANES/2`` SRAMs per bank.
+
+The window half-width in cycles is ``M = ceil(24 / LANES)``:
+
+========  ===  ======================  ===============
+LANES     M    window (symbols)        latency L
+========  ===  ======================  ===============
+6         4    49                      296
+8         3    49                      295
+10        3    61                      295
+12        2    49                      294
+14        2    57                      294
+========  ===  ======================  ===============
+
+Notation
+--------
+
+* ``rnd(x, k)`` is ``floor((x + 2^(k-1)) / 2^k)`` for ``k >= 1``: rounding half
+  up, done in hardware by adding the half LSB and shifting right arithmetically.
+* ``satN(x)`` clamps ``x`` to the two's complement range of ``N`` bits.
+* ``x >>> k`` is an arithmetic shift right (floor division by ``2^k``).
+* ``wrapN(x)`` is ``x`` reduced modulo ``2^N`` into ``[-2^(N-1), 2^(N-1))``.
+* Cycle ``n`` is counted in core cycles from the first cycle in which the
+  internal core reset is low (cycle 0). All registers of the core have a
+  synchronous reset from the internal reset, so a register updated at the edge
+  that ends cycle ``n`` holds its new value in cycle ``n+1``.
+* ``x_I(n)`` is the content of the input register in cycle ``n``: the port
+  values sampled at the edge that begins cycle ``n``. ``v_I(n)`` is its valid
+  bit. The input valid register is cleared at every edge at which the internal
+  reset is high, so ``v_I(0) = 0`` and a symbol presented while the block is in
+  reset is dropped.
+* Lane ``k`` of cycle ``n`` is symbol number ``n*LANES + k`` in transmission
+  order.
+
+Input format
+------------
+
+Each lane carries four 7-bit Stokes components, S0 in the low bits:
+
+=========  =====================  ==========================================
+Component  Bits of lane k         Format
+=========  =====================  ==========================================
+S0         ``28k+6 : 28k``        unsigned, 0 to 127
+S1         ``28k+13 : 28k+7``     two's complement, -64 to 63
+S2         ``28k+20 : 28k+14``    two's complement
+S3         ``28k+27 : 28k+21``    two's complement
+=========  =====================  ==========================================
+
+The equalizer scales the Stokes vector so that the carrier power is 16 LSB of
+S0. With carrier field ``C`` and signal field ``E`` (both as seen after the
+fiber), ``S0 = |C|^2 + |E|^2``, ``S1 = |C|^2 - |E|^2`` and
+``S2 + jS3 = 2 C* E`` before the fiber rotation. The 16-QAM points are
+``(±1, ±3) x (±1, ±3)`` scaled to a mean power of 16 LSB, so the three rings
+have powers of 3.2, 16 and 28.8 LSB.
+
+Derotator
+---------
+
+Each lane holds a copy of the 3x3 coefficient matrix ``m[i][j]`` (12-bit two's
+complement, 1.0 = 1024, i and j from 1 to 3). The symbol in the input register
+in cycle ``n`` is rotated with the coefficients held in that lane's coefficient
+register in cycle ``n``:
+
+``Si' = sat10(rnd(m[i][1]*S1 + m[i][2]*S2 + m[i][3]*S3, 8))``  for i = 1, 2, 3.
+
+The results are 10-bit two's complement with an LSB of a quarter of the input
+LSB. S0 is passed through unchanged. The derotator takes three cycles, so
+``S'(n)`` is available in cycle ``n+3``.
+
+Ring decision
+-------------
+
+The ring is decided on S0, which the fiber rotation leaves unchanged, with the
+thresholds ``RING_LOW`` and ``RING_HIGH`` of the RING register (reset values 25
+and 38):
+
+* inner ring if ``S0 <= RING_LOW``, with ring power ``P = 3``;
+* outer ring if ``S0 > RING_HIGH``, with ``P = 29``;
+* middle ring otherwise, with ``P = 16``.
+
+The predicted S1 of a symbol is ``S1p = S0 - 2P`` in input LSB.
+
+Rotation tracker
+----------------
+
+The tracker keeps a unit quaternion ``q = (w, x, y, z)`` in an accumulator
+``qa`` of four 24-bit two's complement values (1.0 = 2^22). Its working copy is
+``q16 = qa >>> 8`` (16 bits, 1.0 = 2^14). The accumulator resets to
+``(2^22, 0, 0, 0)``. Zero is a fixed point from which the loop never leaves, so
+the reset value must be the identity.
+
+Lane error and correlation. For lane ``k`` of input cycle ``n``:
+
+* ``e = sat11(S1' - 4*S1p)``;
+* ``c2 = e*S2'`` and ``c3 = e*S3'``, or zero when ``v_I(n) = 0``.
+
+Lane sums and gain:
+
+* ``C2(n) = sum over lanes of c2`` and ``C3(n) = sum over lanes of c3``;
+* ``a(n) = sat16(rnd(-C3(n), G))`` and ``b(n) = sat16(rnd(C2(n), G))``, where
+  ``G`` is ``GAIN_SHIFT`` of the CONTROL register (2 to 10, reset 6). When
+  ``TRACK_EN`` is 0, ``a`` and ``b`` are zero.
+
+``a`` and ``b`` are half-angle increments about the S2 and S3 axes in units of
+2^-22. The increment of cycle ``t`` is formed from the sums of input cycle
+``t-13`` and the working copy of cycle ``t-2``, with ``(w, x, y, z) = q16(t-2)``
+and ``(a, b) = (a(t-13), b(t-13))``:
+
+* ``dw = rnd(-(a*y + b*z), 14)``
+* ``dx = rnd(a*z - b*y, 14)``
+* ``dy = rnd(a*w + b*x, 14)``
+* ``dz = rnd(b*w - a*x, 14)``
+
+Renormalization of cycle ``t`` uses the working copy of cycle ``t-3``, with
+``(w, x, y, z) = q16(t-3)``:
+
+* ``n2 = w^2 + x^2 + y^2 + z^2``
+* ``err = sat18(rnd(2^28 - n2, 6))``
+* ``r_i = rnd(q_i * err, 18)`` for each component ``q_i`` of ``q16(t-3)``.
+
+This applies ``q <- q + k q (1 - |q|^2) / 2`` with ``k = 1/8``.
+
+Accumulator update, for every cycle ``t >= 0``:
+
+``qa_i(t+1) = sat24(qa_i(t) + d_i(t) + r_i(t))``
+
+except in a flip cycle (below). Before cycle 0, ``q16`` is the identity and
+``a``, ``b`` are zero.
+
+Rotation matrix, formed in three cycles from ``(w, x, y, z) = q16(t-3)`` into a
+register at the tracker, each entry ``sat12(rnd(expr, 18))``:
+
+====  ===========================  ====  ===========================
+m11   ``w^2 + x^2 - y^2 - z^2``    m12   ``2*(x*y - w*z)``
+m13   ``2*(x*z + w*y)``            m21   ``2*(x*y + w*z)``
+m22   ``w^2 - x^2 + y^2 - z^2``    m23   ``2*(y*z - w*x)``
+m31   ``2*(x*z - w*y)``            m32   ``2*(y*z + w*x)``
+m33   ``w^2 - x^2 - y^2 + z^2``
+====  ===========================  ====  ===========================
+
+The matrix passes two broadcast registers (mid-height, then the lane group) and
+the lane's coefficient register, so the coefficients in use in cycle ``t`` are
+``matrix(q16(t-6))``. All registers of the rotation loop are reset: the lane
+sums and increments to zero, the matrix and coefficient registers to the
+identity (diagonal 1024).
+
+Loop depth. A symbol in the input register in cycle ``n`` changes ``qa`` in
+cycle ``n+14`` and the coefficients in use in cycle ``n+20``:
+
+==========================================  ======
+Step                                        Cycles
+==========================================  ======
+derotator                                   3
+ring decision and error                     2
+correlation with S2' and S3'                2
+lane sum, registered on the way to the tracker  3
+gain                                        1
+increment                                   2
+accumulator                                 1
+rotation matrix                             3
+broadcast, mid-height then lane group       2
+coefficient register in the lane            1
+total                                       20
+==========================================  ======
+
+The limit is 24 cycles, so four are spare. A register added to this loop for
+timing must come out of the spare cycles, and the schedule above must then be
+changed here first.
+
+Stability. The loop corrects a fraction ``g`` of the angle error per cycle with
+a delay of ``d = 20`` cycles. The error then follows
+``e(n+1) = e(n) - g e(n-d)``, which is stable for
+``g < 2 sin(pi / (2 (2d + 1)))``, that is 0.0766 at ``d = 20`` and 0.0641 at
+the limit of 24. At the nominal scale the lane sums are about
+``12 x 8192 x angle`` per cycle, so ``g`` is about ``2^-(4.4 + G)``: 0.0117 at
+``G = 2``, the largest gain allowed, which leaves a factor of 6.5 for signal
+power above nominal. At ``G = 10`` the rounding of ``a`` and ``b`` leaves a dead
+zone of about 0.3 degrees, so larger shifts are refused.
+
+The renormalization error follows the same equation with ``g = k = 1/8`` and
+``d = 3``. The bound at ``d = 3`` is 0.445 and at ``d = 5`` is 0.285, so the
+step of 1/8 is stable with margin for any delay up to 5. The usual full step
+(``k = 1``) diverges at ``d = 3``, whose largest root is 1.18.
+
+False-lock correction. A half turn of the fiber about S2 gives
+``(-S1, S2, -S3)``. The error is then uncorrelated with S2' and S3', and small
+tilts are restored, so the tracker can stay there and hand out the conjugate
+field. The tracker counts cycles in blocks of 256 from cycle 0
+(``block(n) = n mod 256``). For every input cycle ``n`` with ``v_I(n) = 1`` and
+``block(n) >= 32`` it adds ``sum over lanes of sign(S1p) * S1'`` to a 22-bit
+sum ``F``, where ``sign`` is +1, 0 or -1. The first 32 cycles of a block are
+left out so that a flip made at the end of the previous block is in use before
+counting starts. For the input cycle ``n_end`` with ``block(n_end) = 255``, if
+``F < 0``, ``FLIP_EN = 1`` and ``TRACK_EN = 1``, then in cycle
+``t = n_end + 8`` the update is replaced by
+
+``qa(t+1) = (-y, z, w, -x)`` where ``(w, x, y, z) = qa(t)``,
+
+which turns the rotation by half a turn about the S2 axis after the present
+one. The increment and renormalization of that cycle are dropped. ``F`` is
+cleared for the next block and the flip is counted in FLIPS.
+
+Phase estimator
+---------------
+
+The recovered field of a symbol is ``z = S2' + jS3'``. Its phase carries the
+rotation about the carrier axis, which the tracker cannot see, plus the
+quadrant ambiguity of 16-QAM.
+
+Ring-selected fourth power. Only symbols on the inner or outer ring contribute
+(QPSK partitioning), because the middle ring's points lie off the diagonals.
+The inner ring is scaled by 3 so that both rings give the same magnitude:
+
+* ``zs = 3z`` on the inner ring, ``zs = z`` on the outer ring, with
+  ``A = Re zs`` and ``B = Im zs``;
+* ``wr = sat16(rnd(A^2 - B^2, 6))`` and ``wi = sat16(rnd(2*A*B, 6))``;
+* ``vr = sat12(rnd(wr^2 - wi^2, 8))`` and ``vi = sat12(rnd(2*wr*wi, 8))``.
+
+``v = (vr, vi)`` is zero on the middle ring and when ``v_I(n) = 0``. At the
+nominal scale an outer or inner point gives ``|v|`` of about 845.
+
+Window. The window of lane ``k`` in cycle ``n`` covers ``2*M*LANES + 1``
+symbols in transmission order, from lane ``k`` of cycle ``n-M`` to lane ``k``
+of cycle ``n+M``:
+
+``W(n,k) = sum of T(n+i) for i = -(M-1) .. M-1  +  Suf(n-M, k)  +  Pre(n+M, k)``
+
+where ``T(n)`` is the sum of ``v`` over all lanes of cycle ``n``,
+``Suf(n, k)`` the sum over lanes ``k`` to ``LANES-1`` and ``Pre(n, k)`` the
+sum over lanes 0 to ``k``. ``W`` has two 18-bit components. The window is
+*active* in cycle ``n`` when any of ``v_I(n-M) .. v_I(n+M)`` is 1. Cycles
+before cycle 0 count as invalid.
+
+Angle. ``theta4(n,k)`` is the angle of ``W(n,k)`` in units of 1/512 turn, found
+by twelve CORDIC steps on 20-bit values with a 16-bit angle accumulator in
+units of 2^-16 turn (wrapping):
+
+1. If ``Wr < 0``: ``x = -Wr``, ``y = -Wi``, ``acc = 32768``. Otherwise
+   ``x = Wr``, ``y = Wi``, ``acc = 0``.
+2. For ``i = 0 .. 11``: if ``y >= 0`` then ``x, y = x + (y >>> i), y - (x >>> i)``
+   and ``acc += alpha[i]``, else ``x, y = x - (y >>> i), y + (x >>> i)`` and
+   ``acc -= alpha[i]`` (both new values from the old ones).
+3. ``theta4 = ((acc + 64) >>> 7) mod 512``.
+
+``alpha = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``, which is
+``round(65536 * atan(2^-i) / (2 pi))``.
+
+Block unwrapping. The unwrapped estimate ``U`` is an 11-bit value: ``U`` mod
+2048 is the phase estimate ``phi`` in units of 1/2048 turn, and ``U`` mod 512
+equals ``theta4``. A reference ``Uref`` (reset 0) holds the unwrapped estimate
+of the last lane of the previous cycle. In cycle ``n``:
+
+* if the window is active:
+  ``delta(n,k) = wrap9(theta4(n,k) - (Uref mod 512))`` and
+  ``U(n,k) = (Uref + delta(n,k)) mod 2048``;
+* otherwise ``U(n,k) = Uref`` for every lane;
+* then ``Uref <- U(n, LANES-1)``.
+
+Every lane is unwrapped against the same reference, so the only serial
+recurrence is ``Uref`` from one cycle to the next. Because neighbouring lanes
+share nearly all of their window, their estimates differ by far less than the
+eighth of a turn that the unwrapping tolerates.
+
+Field rotation. The field ``z(n,k)`` is rotated by ``-phi = -U(n,k)`` with
+twelve CORDIC steps on 14-bit values:
+
+1. ``x = 4*Re z``, ``y = 4*Im z``. With ``quad = U[10:9]`` the field is turned
+   by ``-quad`` quarter turns: ``quad = 1`` gives ``(y, -x)``, ``2`` gives
+   ``(-x, -y)``, ``3`` gives ``(-y, x)``.
+2. ``rho = -32 * U[8:0]`` (units of 2^-16 turn).
+3. For ``i = 0 .. 11``: if ``rho < 0`` then ``x, y = x + (y >>> i), y - (x >>> i)``
+   and ``rho += alpha[i]``, else ``x, y = x - (y >>> i), y + (x >>> i)`` and
+   ``rho -= alpha[i]``.
+4. The soft field is ``I = sat8(rnd(x, 3))`` and ``Q = sat8(rnd(y, 3))``.
+
+The CORDIC gain of 1.647 is kept, so at the nominal scale the inner components
+are about 33 and the outer about 100.
+
+Quadrant. The quadrant of a soft field is 0 when ``I >= 0`` and ``Q >= 0``, 1
+when ``I < 0`` and ``Q >= 0``, 2 when both are negative, and 3 when ``I >= 0``
+and ``Q < 0``.
+
+Frames and pilots
+-----------------
+
+A pilot cycle is marked by ``stk_sof``. Only lane 0 of a pilot cycle is a
+pilot symbol, which the transmitter sends as the outer point ``+3 +3j``
+(quadrant 0) in place of data. ``stk_sof`` counts only in a cycle with
+``stk_valid`` high; in any other cycle it is ignored. Let ``s(n)`` be
+``stk_sof`` of input cycle ``n`` under that rule.
+
+Frame position. The block keeps a frame position counter, apart from the
+buffer addresses, which it never changes (see `Frame buffer`_). After a core
+reset the block is unaligned.
+
+* Unaligned: the first cycle with ``s(n) = 1`` aligns the block. It is a slot
+  with a pilot.
+* Aligned: the position advances by one each cycle, modulo 256. A cycle at
+  position 0 is a slot. A slot with ``s(n) = 1`` has a pilot; a slot without
+  one counts in MISSING_PILOTS.
+* ``s(n) = 1`` away from a slot counts in OFFSLOT_PILOTS. If the previous
+  off-slot pilot was exactly 256 cycles earlier, with no slot of a pilot in
+  between, the block realigns instead: the cycle becomes a slot with a pilot,
+  the position restarts from 0, and the event counts in REALIGNS (not in
+  OFFSLOT_PILOTS). This follows an equalizer that restarts with a new frame
+  phase.
+
+A frame is the run of cycles from one slot up to the cycle before the next
+slot. It is 256 cycles long, or shorter where a realignment cuts it. Cycles
+before the first slot after reset belong to no frame. Every slot counts in
+FRAMES.
+
+Pilot quadrant. ``Qp`` of a slot with a pilot is the quadrant of lane 0's soft
+field in that cycle, before slip correction. A residual rotation of ``s``
+quarter turns shows as ``Qp = -s mod 4``.
+
+Slip records. For a frame that opens at slot ``a`` the reference is
+``U0 = U(a, 0)``, and for each cycle ``n`` of the frame the deviation is
+``dev(n) = wrap11(U(n, LANES-1) - U0)``, with ``dev(a-1)`` taken as 0. The
+frame records:
+
+* ``up``: the last cycle in which ``dev`` rises from at most 256 to above 256;
+* ``down``: the last cycle in which ``dev`` falls from at least -256 to below
+  -256.
+
+An estimate that jumps by a quarter turn and stays there crosses the eighth of
+a turn once, at the jump, so the record marks the slip and not the end of the
+frame. An estimate that dithers around the boundary leaves its last crossing,
+which is where the final jump happened.
+
+Offsets. Each frame has an opening offset ``A``. It is ``Qp`` of its slot if
+that slot has a pilot, else the offset that the previous frame handed on. When
+the next slot has a pilot with quadrant ``B``, ``net = (B - A) mod 4``:
+
+* ``net = 0``: every symbol of the frame takes ``A``;
+* ``net = 3``: the estimate slipped by a quarter turn upward. If the frame has
+  an ``up`` record at cycle ``p``, the cycles before ``p`` take ``A`` and the
+  cycles from ``p`` on take ``B``. Without a record every cycle takes ``A``.
+  The frame counts in SLIPS;
+* ``net = 1``: the same with the ``down`` record;
+* ``net = 2``: every symbol takes ``A``, and the frame counts in
+  LARGE_CHANGES.
+
+The frame hands on ``B``. When the next slot has no pilot, every symbol takes
+``A`` and the frame hands on ``A``. A jump in a pilot cycle belongs to the
+frame that starts there, because that pilot already measures it. Symbols that
+belong to no frame take offset 0.
+
+Correction. A symbol with offset ``c`` is turned by ``-c`` quarter turns:
+``c = 1`` gives ``(Q, -I)``, ``2`` gives ``(-I, -Q)``, ``3`` gives ``(-Q, I)``.
+A negation saturates, so -128 becomes 127.
+
+Differential decoding. The transmitter codes the two quadrant bits of each
+symbol as a step from the quadrant of the previous symbol. With ``Qc`` the
+quadrant of the corrected soft field, ``d = (Qc - Qc_prev) mod 4`` is sent as
+``fec_bits`` in Gray code: 0 as ``00``, 1 as ``01``, 2 as ``11`` and 3 as
+``10`` (bit ``2k+1`` first). ``Qc_prev`` is the quadrant of the symbol before
+in transmission order: lane ``k-1`` of the same cycle, and for lane 0 the last
+lane of the latest earlier output cycle with ``fec_valid`` high (0 after a core
+reset). The bits of a pilot symbol and of the symbol after it carry no data.
+
+Frame buffer
+------------
+
+The buffer holds two banks of ``LANES/2`` single-port SRAMs
+(``fakeram7_256x32``). One address holds one cycle, and the word of SRAM ``j``
+holds the soft fields of lanes ``2j`` (bits 15 to 0) and ``2j+1`` (bits 31 to
+16). An 8-bit address counter and a bank bit run freely from core reset and are
+never realigned. Each cycle the block writes one bank at the address and reads
+the other bank at the same address, so every symbol spends exactly 256 cycles
+in the buffer whatever the input does. A valid flag and a slot flag for each
+address of each bank are kept in flops beside the SRAMs, because the word has
+no spare bit. The flags reset to zero, and ``fec_valid`` and ``fec_sof`` are
+read from them.
+
+Outputs and latency
+-------------------
+
+The output of the symbols in input cycle ``n`` is in the output registers in
+cycle ``n + L``, with ``L = 292 + M`` (294 at 12 lanes). That is, symbols
+sampled at one rising edge of ``clk`` appear on the ``fec_`` ports right after
+the L-th rising edge that follows. The limit is 300 cycles at every lane count.
+
+* ``fec_valid`` is ``v_I(n)``.
+* ``fec_sof`` is 1 when cycle ``n`` is a slot and ``v_I(n) = 1``.
+* ``fec_soft`` lane ``k`` (bits ``16k+15`` to ``16k``) is ``{I, Q}`` after
+  correction, I in the upper byte.
+* ``fec_bits`` lane ``k`` (bits ``2k+1`` to ``2k``) is the decoded pair.
+* While ``fec_valid`` is low every other output is zero.
+
+Latency budget at 12 lanes (cycle in which the result is registered, counted
+from the input register):
+
+=====================================================  =====
+Step                                                   Cycle
+=====================================================  =====
+derotator output                                       3
+fourth power (scale, square, square)                   8
+window complete (waits ``M`` cycles for later data)    ``M + 12``
+angle (CORDIC, two steps per cycle)                    ``M + 19``
+unwrapped estimate                                     ``M + 21``
+field rotation and soft field                          ``M + 29``
+SRAM write register                                    ``M + 30``
+SRAM read 256 cycles later                             ``M + 287``
+correction, decoding and output register               ``M + 292``
+=====================================================  =====
+
+A frame's closing pilot is known by cycle ``M + 285`` of the frame's first
+symbol at the latest, before that symbol is read.
+
+Register settings in the core
+-----------------------------
+
+CONTROL and RING live in the ``reg_clk`` domain, and the core uses a copy that
+arrives through a four-phase handshake (see *Santolina-SVR interface*). The
+core's copy resets to the reset values of the registers. While no symbol is
+valid for 40 cycles the settings have no effect on any later output, so a
+testbench that changes them only inside such a gap sees exact results.
+
+Resets
+------
+
+Both resets are asserted at the pins without regard to the clock and act
+inside through a two-stage synchronizer in each domain, because the scan flops
+of ASAP7 have no asynchronous reset. The internal reset of a domain is the
+output of its second stage. Control and loop state is reset: valid bits, the
+quaternion and the whole rotation loop, the false-lock sum, the unwrapping
+reference and window activity, the frame position and slip records, the buffer
+counters and flags, the decoder history, status counters and handshake levels.
+Pure data registers are not reset, and nothing downstream uses them without a
+valid bit. What each reset does alone is given in *Santolina-SVR interface*.
+
+Timing plan
+-----------
+
+Setup is signed off at SS, 0.63 V, 100 C and hold at FF, each with 5% on-chip
+variation on cells and nets, 21 ps of setup and 8 ps of hold uncertainty. The
+SRAM has only a typical view, so it gets a 10% derate, and every figure that
+rests on it is an estimate. Its inputs need 50 ps of hold at every corner.
+
+At 689.655 ps a register-to-register stage has about 535 ps for logic after
+the clock-to-output delay, setup, uncertainty and derates at SS. The pipeline
+is written for that: one adder of up to 20 bits with a multiplexer, or the
+partial products of one multiplier, per stage. Synthesis keeps every register,
+so the stages in the RTL are the stages in the layout.
+
+The Stokes inputs spend 310 ps outside the block and the outputs 275 ps, which
+leaves one register right behind each input pin and one right in front of each
+output pin, with no logic between. The register port gets half of its 10 ns
+period in each direction. The data buses between the clock domains are held
+stable by the handshakes and are bounded by a maximum delay of one core
+period, with their hold checks removed (see *Santolina-SVR constraints*).
+
+Synthesis maps to LVT and uses SLVT only on critical paths, up to 28% of the
+instances.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge. Its tree runs a trunk to the
+centre of the core and fans out as a balanced tree. The SRAM clock pins hang
+on the register tree next to their input and output registers, not on a tree
+of their own, so that the SRAMs and their registers share a late branch. The
+port registers on both data edges must lie within 5% of the period (34 ps) of
+the mean arrival, so the tree is built with a bound on skew, and skew and
+insertion delay are measured by the project's own script at each corner.
+Clock gates sit at lane and pipeline-group level and have ``scan_en`` as test
+enable. ``reg_clk`` enters at the middle of the north edge and has its own
+small tree.
+
+In the ``shift`` mode both clock ports carry the 100 MHz shift clock and
+``scan_en`` is high. The scan chains never cross domains, so the two clocks
+stay unrelated in both modes.
+
+Hierarchy
+---------
+
+The RTL is one module per file in ``rtl/``. Cycle numbers below are counted
+from the input register (cycle ``n`` holds ``x_I(n)``), and a signal "at
+``n+k``" is a register output that holds the value for input cycle ``n`` in
+cycle ``n+k``. ``rst`` is the internal reset of the domain (active high,
+synchronous), and every unit that gates clocks takes ``scan_en``.
+
+======================================  ==================  ===================================================
+Instance                                Module              Work
+======================================  ==================  ===================================================
+``u_core_reset``, ``u_reg_reset``       svr_reset_sync      two-stage reset synchronizers
+``g_lane[k].u_lane``                    svr_lane            one lane: ``u_front`` and ``u_phase``
+``g_lane[k].u_lane.u_front``            svr_lane_front      input register, derotator, ring, error, correlation
+``g_lane[k].u_lane.u_phase``            svr_phase_lane      fourth power, angle, field rotation, soft field
+``u_tracker``                           svr_tracker         lane sums, gain, quaternion, matrix, broadcast
+``u_window``                            svr_window          window sums across lanes and cycles
+``u_unwrap``                            svr_unwrap          block unwrapping
+``u_frame``                             svr_frame_track     frame position, pilots, slip records, counters
+``u_fbuf``                              svr_frame_buffer    SRAM banks, address counter, flags
+``u_fbuf.g_bank[b].g_ram[j].u_ram``     svr_sram_256x32     wrapper of ``fakeram7_256x32`` (instance ``u_macro``)
+``u_out``                               svr_slip_corrector  correction, differential decoding, output registers
+``u_regs``                              svr_register_port   register port, settings and status crossings
+======================================  ==================  ===================================================
+
+Synchronizers are instances of ``svr_sync2`` and clock gates of
+``svr_clock_gate`` (``clk``, ``enable``, ``scan_en``, ``gated_clk``), which
+wraps the cell ``ICGx1_ASAP7_75t_L``. The top holds the valid and pilot input
+registers: ``in_valid`` and ``in_sof`` are ``v_I(n)`` and ``s(n)`` at ``n``.
+
+Unit interfaces (bit widths for one lane; buses across lanes are packed with
+lane 0 in the low bits):
+
+=====================  =======================  ====  ======================================================
+Signal                 From, to                 At    Content
+=====================  =======================  ====  ======================================================
+``stk_data`` slice     top, front               port  28 raw bits of the lane, registered in the front
+``in_valid``           top, front/phase/window  n     ``v_I(n)``
+``coef``               tracker, front           \-    108 bits, ``m11, m12, m13, m21 .. m33`` from bit 0 up,
+                                                      12 bits each, from the lane-group register
+``ring_low/high``      regs, front              \-    settings, 7 bits each
+``rot``                front, phase             n+3   ``S1', S2', S3'`` from bit 0 up, 10 bits each
+``ring``               front, phase             n+3   0 inner, 1 middle, 2 outer
+``valid3``             front, phase             n+3   ``v_I(n)``
+``c2``, ``c3``         front, tracker           n+7   21 bits each, zero when not valid
+``flip_term``          front, tracker           n+4   ``sign(S1p) * S1'``, 11 bits, zero when not valid
+``track_en``,          regs, tracker            \-    settings
+``flip_en``,
+``gain_shift``
+``quaternion``         tracker, regs            \-    ``q16``: w, x, y, z from bit 0 up, 16 bits each
+``flip_event``         tracker, regs            \-    one-cycle pulse per flip
+``fourth``             phase, window            n+8   ``vr, vi`` (12 bits each, vr low), zero when not used
+``window_sum``         window, phase            n+M+12  ``Wr, Wi`` (18 bits each, Wr low)
+``window_active``      window, unwrap           n+M+12  window active flag
+``theta``              phase, unwrap            n+M+19  ``theta4``, 9 bits
+``unwrapped``          unwrap, phase            n+M+21  ``U(n,k)``, 11 bits
+``soft``               phase, buffer            n+M+29  ``{I, Q}``, 16 bits, before correction
+``out_valid``,         top pipeline, frame      n+M+29  ``v_I(n)``, ``s(n)``
+``out_sof``
+``u_first``,           unwrap pipeline, frame   n+M+29  ``U(n,0)`` and ``U(n,LANES-1)``
+``u_last``
+=====================  =======================  ====  ======================================================
+
+The window unit delays ``in_valid`` to form ``window_active``. The unwrap unit
+delays ``U(n,0)`` and ``U(n,LANES-1)`` to ``n+M+29``, and the top delays
+``v_I`` and ``s`` to the same cycle for the frame tracker. The frame tracker
+hands the slip corrector, per output cycle, the offset of each cycle together
+with the data read from the buffer, so that the correction and decoding happen
+in the output stage. The register port delivers the settings into the core
+domain and collects the counters from the frame tracker and the tracker.
+
+Size
+----
+
+The first synthesis sets ``LANES``. The figures are recorded in the run table
+(see the runs folder). At 12 lanes the plan expects about 82,000 cells.
