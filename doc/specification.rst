@@ -117,7 +117,9 @@ Rotation tracker
 
 The tracker keeps a unit quaternion ``q = (w, x, y, z)`` in an accumulator
 ``qa`` of four 24-bit two's complement values (1.0 = 2^22). Its working copy is
-``q16 = qa >>> 8`` (16 bits, 1.0 = 2^14). The accumulator resets to
+``q16 = qa >>> 8`` (16 bits, 1.0 = 2^14), and a short copy
+``q12 = qa >>> 12`` (12 bits, 1.0 = 2^10) feeds the products of the increment,
+the renormalization and the matrix. The accumulator resets to
 ``(2^22, 0, 0, 0)``. Zero is a fixed point from which the loop never leaves, so
 the reset value must be the identity.
 
@@ -135,20 +137,20 @@ Lane sums and gain:
 
 ``a`` and ``b`` are half-angle increments about the S2 and S3 axes in units of
 2^-22. The increment of cycle ``t`` is formed from the sums of input cycle
-``t-13`` and the working copy of cycle ``t-2``, with ``(w, x, y, z) = q16(t-2)``
+``t-13`` and the short copy of cycle ``t-2``, with ``(w, x, y, z) = q12(t-2)``
 and ``(a, b) = (a(t-13), b(t-13))``:
 
-* ``dw = rnd(-(a*y + b*z), 14)``
-* ``dx = rnd(a*z - b*y, 14)``
-* ``dy = rnd(a*w + b*x, 14)``
-* ``dz = rnd(b*w - a*x, 14)``
+* ``dw = rnd(-(a*y + b*z), 10)``
+* ``dx = rnd(a*z - b*y, 10)``
+* ``dy = rnd(a*w + b*x, 10)``
+* ``dz = rnd(b*w - a*x, 10)``
 
-Renormalization of cycle ``t`` uses the working copy of cycle ``t-3``, with
-``(w, x, y, z) = q16(t-3)``:
+Renormalization of cycle ``t`` uses the copies of cycle ``t-3``. The norm is
+taken from ``q16``, because its error must be resolved well below 2^-10:
 
-* ``n2 = w^2 + x^2 + y^2 + z^2``
+* ``n2 = w^2 + x^2 + y^2 + z^2`` with ``(w, x, y, z) = q16(t-3)``
 * ``err = sat18(rnd(2^28 - n2, 6))``
-* ``r_i = rnd(q_i * err, 18)`` for each component ``q_i`` of ``q16(t-3)``.
+* ``r_i = rnd(p_i * err, 14)`` for each component ``p_i`` of ``q12(t-3)``.
 
 This applies ``q <- q + k q (1 - |q|^2) / 2`` with ``k = 1/8``.
 
@@ -159,8 +161,8 @@ Accumulator update, for every cycle ``t >= 0``:
 except in a flip cycle (below). Before cycle 0, ``q16`` is the identity and
 ``a``, ``b`` are zero.
 
-Rotation matrix, formed in three cycles from ``(w, x, y, z) = q16(t-3)`` into a
-register at the tracker, each entry ``sat12(rnd(expr, 18))``:
+Rotation matrix, formed in three cycles from ``(w, x, y, z) = q12(t-3)`` into a
+register at the tracker, each entry ``sat12(rnd(expr, 10))``:
 
 ====  ===========================  ====  ===========================
 m11   ``w^2 + x^2 - y^2 - z^2``    m12   ``2*(x*y - w*z)``
@@ -172,7 +174,7 @@ m33   ``w^2 - x^2 - y^2 + z^2``
 
 The matrix passes two broadcast registers (mid-height, then the lane group) and
 the lane's coefficient register, so the coefficients in use in cycle ``t`` are
-``matrix(q16(t-6))``. All registers of the rotation loop are reset: the lane
+``matrix(q12(t-6))``. All registers of the rotation loop are reset: the lane
 sums and increments to zero, the matrix and coefficient registers to the
 identity (diagonal 1024).
 
@@ -245,11 +247,12 @@ The inner ring is scaled by 3 so that both rings give the same magnitude:
 
 * ``zs = 3z`` on the inner ring, ``zs = z`` on the outer ring, with
   ``A = Re zs`` and ``B = Im zs``;
-* ``wr = sat16(rnd(A^2 - B^2, 6))`` and ``wi = sat16(rnd(2*A*B, 6))``;
-* ``vr = sat12(rnd(wr^2 - wi^2, 8))`` and ``vi = sat12(rnd(2*wr*wi, 8))``.
+* ``wr = sat12(rnd(A^2 - B^2, 8))`` and ``wi = sat12(rnd(2*A*B, 8))``;
+* ``vr = sat11(rnd(wr^2 - wi^2, 5))`` and ``vi = sat11(rnd(2*wr*wi, 5))``.
 
 ``v = (vr, vi)`` is zero on the middle ring and when ``v_I(n) = 0``. At the
-nominal scale an outer or inner point gives ``|v|`` of about 845.
+nominal scale an outer or inner point gives ``|v|`` of about 420, which leaves
+a factor of 2.4 before ``v`` saturates.
 
 Window. The window of lane ``k`` in cycle ``n`` covers ``2*M*LANES + 1``
 symbols in transmission order, from lane ``k`` of cycle ``n-M`` to lane ``k``
@@ -264,18 +267,20 @@ sum over lanes 0 to ``k``. ``W`` has two 18-bit components. The window is
 before cycle 0 count as invalid.
 
 Angle. ``theta4(n,k)`` is the angle of ``W(n,k)`` in units of 1/512 turn, found
-by twelve CORDIC steps on 20-bit values with a 16-bit angle accumulator in
-units of 2^-16 turn (wrapping):
+by ten CORDIC steps on 16-bit values with a 16-bit angle accumulator in units
+of 2^-16 turn (wrapping):
 
-1. If ``Wr < 0``: ``x = -Wr``, ``y = -Wi``, ``acc = 32768``. Otherwise
-   ``x = Wr``, ``y = Wi``, ``acc = 0``.
-2. For ``i = 0 .. 11``: if ``y >= 0`` then ``x, y = x + (y >>> i), y - (x >>> i)``
+1. ``xr = Wr >>> 4`` and ``yr = Wi >>> 4``. If ``xr < 0``: ``x = -xr``,
+   ``y = -yr``, ``acc = 32768``. Otherwise ``x = xr``, ``y = yr``, ``acc = 0``.
+2. For ``i = 0 .. 9``: if ``y >= 0`` then ``x, y = x + (y >>> i), y - (x >>> i)``
    and ``acc += alpha[i]``, else ``x, y = x - (y >>> i), y + (x >>> i)`` and
    ``acc -= alpha[i]`` (both new values from the old ones).
 3. ``theta4 = ((acc + 64) >>> 7) mod 512``.
 
-``alpha = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``, which is
-``round(65536 * atan(2^-i) / (2 pi))``.
+``alpha = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20``, which is
+``round(65536 * atan(2^-i) / (2 pi))``. Ten steps resolve the angle to about
+0.1 degree, against the 0.7 degree step of ``theta4``. At the nominal scale
+``|W| / 16`` is about 640, so the shift loses nothing that the angle needs.
 
 Block unwrapping. The unwrapped estimate ``U`` is an 11-bit value: ``U`` mod
 2048 is the phase estimate ``phi`` in units of 1/2048 turn, and ``U`` mod 512
@@ -293,17 +298,17 @@ recurrence is ``Uref`` from one cycle to the next. Because neighbouring lanes
 share nearly all of their window, their estimates differ by far less than the
 eighth of a turn that the unwrapping tolerates.
 
-Field rotation. The field ``z(n,k)`` is rotated by ``-phi = -U(n,k)`` with
-twelve CORDIC steps on 14-bit values:
+Field rotation. The field ``z(n,k)`` is rotated by ``-phi = -U(n,k)`` with ten
+CORDIC steps on 13-bit values:
 
-1. ``x = 4*Re z``, ``y = 4*Im z``. With ``quad = U[10:9]`` the field is turned
+1. ``x = 2*Re z``, ``y = 2*Im z``. With ``quad = U[10:9]`` the field is turned
    by ``-quad`` quarter turns: ``quad = 1`` gives ``(y, -x)``, ``2`` gives
    ``(-x, -y)``, ``3`` gives ``(-y, x)``.
 2. ``rho = -32 * U[8:0]`` (units of 2^-16 turn).
-3. For ``i = 0 .. 11``: if ``rho < 0`` then ``x, y = x + (y >>> i), y - (x >>> i)``
+3. For ``i = 0 .. 9``: if ``rho < 0`` then ``x, y = x + (y >>> i), y - (x >>> i)``
    and ``rho += alpha[i]``, else ``x, y = x - (y >>> i), y + (x >>> i)`` and
    ``rho -= alpha[i]``.
-4. The soft field is ``I = sat8(rnd(x, 3))`` and ``Q = sat8(rnd(y, 3))``.
+4. The soft field is ``I = sat8(rnd(x, 2))`` and ``Q = sat8(rnd(y, 2))``.
 
 The CORDIC gain of 1.647 is kept, so at the nominal scale the inner components
 are about 33 and the outer about 100.
