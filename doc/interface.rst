@@ -3,7 +3,7 @@ Santolina-SVR interface
 
 The block has a streaming data path on ``clk`` and a register port on
 ``reg_clk``. The two clocks are asynchronous. The formats of the data and the
-processing are given in *Santolina-SVR specification*. ``LANES`` is 12.
+processing are given in *Santolina-SVR specification*. ``LANES`` is 6.
 
 Ports
 -----
@@ -45,7 +45,7 @@ Data path
 The data path never stalls and has no back pressure. Each cycle with
 ``stk_valid`` high delivers ``LANES`` symbols. ``stk_sof`` marks the pilot
 cycle that starts a frame, every 256 cycles, and counts only together with
-``stk_valid``. The output of a cycle's symbols appears exactly L = 294 cycles
+``stk_valid``. The output of a cycle's symbols appears exactly L = 298 cycles
 later. While ``fec_valid`` is low, ``fec_sof``, ``fec_soft`` and ``fec_bits``
 are zero.
 
@@ -80,7 +80,7 @@ Register map
 =======  ===============  ======  ========  ===========  ==============================================
 Address  Name             Access  Domain    Reset        Fields
 =======  ===============  ======  ========  ===========  ==============================================
-0x00     ID               R       reg_clk   0x5356000C   [31:8] 0x535600, [7:0] LANES
+0x00     ID               R       reg_clk   0x53560006   [31:8] 0x535600, [7:0] LANES
 0x01     CONTROL          RW      reg_clk   0x00000603   [0] TRACK_EN, [1] FLIP_EN, [11:8] GAIN_SHIFT
 0x02     RING             RW      reg_clk   0x00002619   [6:0] RING_LOW, [14:8] RING_HIGH
 0x03     PORT_STATUS      R       reg_clk   0x00000000   [0] CORE_READY, [1] SETTINGS_BUSY

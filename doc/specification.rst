@@ -28,21 +28,27 @@ Sizing
 ------
 
 ``LANES`` is the sizing parameter. It is even and lies between 6 and 14. The
-value in use is 12, chosen at the first synthesis (see `Size`_). Throughput is
-``LANES`` symbols per cycle, which is 17.4 GBd at 12 lanes. The frame buffer
-uses ``LANES/2`` SRAMs per bank.
+value in use is 6, chosen at the first synthesis (see `Size`_). Throughput is
+``LANES`` symbols per cycle, which is 8.7 GBd at 6 lanes and would be 17.4 GBd
+at the planned 12. The frame buffer uses ``LANES/2`` SRAMs per bank, so 6 SRAMs
+at 6 lanes.
 
-The window half-width in cycles is ``M = ceil(24 / LANES)``:
+The window half-width in cycles is ``M = ceil(36 / LANES)``:
 
 ========  ===  ======================  ===============
 LANES     M    window (symbols)        latency L
 ========  ===  ======================  ===============
-6         4    49                      296
-8         3    49                      295
-10        3    61                      295
-12        2    49                      294
-14        2    57                      294
+6         6    73                      298
+8         5    81                      297
+10        4    81                      296
+12        3    73                      295
+14        3    85                      295
 ========  ===  ======================  ===============
+
+The window is at least 73 symbols at every lane count. The model runs showed
+that 49 symbols, the least that the plan allowed, meet the slip bar at the
+threshold SNR with little margin (0.72 to 0.97 frames in 100), and that 73
+symbols cut the rate more than tenfold.
 
 Notation
 --------
@@ -206,10 +212,11 @@ a delay of ``d = 20`` cycles. The error then follows
 ``e(n+1) = e(n) - g e(n-d)``, which is stable for
 ``g < 2 sin(pi / (2 (2d + 1)))``, that is 0.0766 at ``d = 20`` and 0.0641 at
 the limit of 24. At the nominal scale the lane sums are about
-``12 x 8192 x angle`` per cycle, so ``g`` is about ``2^-(4.4 + G)``: 0.0117 at
-``G = 2``, the largest gain allowed, which leaves a factor of 6.5 for signal
-power above nominal. At ``G = 10`` the rounding of ``a`` and ``b`` leaves a dead
-zone of about 0.3 degrees, so larger shifts are refused.
+``LANES x 8192 x angle`` per cycle, so ``g`` is about ``2^-(5.4 + G)`` at 6
+lanes and ``2^-(4.2 + G)`` at 14. At ``G = 2``, the largest gain allowed, that
+is 0.0059 and 0.0137, which leaves a factor of 5.6 or more for signal power
+above nominal at every lane count. At ``G = 10`` the rounding of ``a`` and
+``b`` leaves a dead zone of about 0.3 degrees, so larger shifts are refused.
 
 The renormalization error follows the same equation with ``g = k = 1/8`` and
 ``d = 3``. The bound at ``d = 3`` is 0.445 and at ``d = 5`` is 0.285, so the
@@ -271,14 +278,19 @@ by ten CORDIC steps on 16-bit values with a 16-bit angle accumulator in units
 of 2^-16 turn (wrapping):
 
 1. ``xr = Wr >>> 4`` and ``yr = Wi >>> 4``. If ``xr < 0``: ``x = -xr``,
-   ``y = -yr``, ``acc = 32768``. Otherwise ``x = xr``, ``y = yr``, ``acc = 0``.
+   ``y = -yr``, ``acc = 0``. Otherwise ``x = xr``, ``y = yr``,
+   ``acc = 32768``.
 2. For ``i = 0 .. 9``: if ``y >= 0`` then ``x, y = x + (y >>> i), y - (x >>> i)``
    and ``acc += alpha[i]``, else ``x, y = x - (y >>> i), y + (x >>> i)`` and
    ``acc -= alpha[i]`` (both new values from the old ones).
 3. ``theta4 = ((acc + 64) >>> 7) mod 512``.
 
 ``alpha = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20``, which is
-``round(65536 * atan(2^-i) / (2 pi))``. Ten steps resolve the angle to about
+``round(65536 * atan(2^-i) / (2 pi))``. The steps find the angle of ``-W``,
+because the fourth powers of the diagonal points of both rings point along the
+negative real axis: a field at phase ``phi`` gives ``W`` at ``4 phi + pi``.
+Starting ``acc`` from the other half turn removes the ``pi`` at no cost. Ten
+steps resolve the angle to about
 0.1 degree, against the 0.7 degree step of ``theta4``. At the nominal scale
 ``|W| / 16`` is about 640, so the shift loses nothing that the angle needs.
 
@@ -356,14 +368,17 @@ Slip records. For a frame that opens at slot ``a`` the reference is
 ``dev(n) = wrap11(U(n, LANES-1) - U0)``, with ``dev(a-1)`` taken as 0. The
 frame records:
 
-* ``up``: the last cycle in which ``dev`` rises from at most 256 to above 256;
-* ``down``: the last cycle in which ``dev`` falls from at least -256 to below
-  -256.
+* ``up``: the last cycle in which ``dev`` rises from at most 128 to above 128;
+* ``down``: the last cycle in which ``dev`` falls from at least -128 to below
+  -128.
 
-An estimate that jumps by a quarter turn and stays there crosses the eighth of
-a turn once, at the jump, so the record marks the slip and not the end of the
-frame. An estimate that dithers around the boundary leaves its last crossing,
-which is where the final jump happened.
+The level of 128 is a sixteenth of a turn. An estimate that jumps by a quarter
+turn and stays there crosses it once, at the jump, so the record marks the slip
+and not the end of the frame. An estimate that dithers around the level leaves
+its last crossing, which is where the final jump happened. A phase step of 50
+to 60 degrees, which the estimator follows the short way, moves the estimate by
+only 30 to 40 degrees. The plan's eighth of a turn missed those, and the model
+runs found them with the lower level.
 
 Offsets. Each frame has an opening offset ``A``. It is ``Qp`` of its slot if
 that slot has a pilot, else the offset that the previous frame handed on. When
@@ -414,7 +429,7 @@ Outputs and latency
 -------------------
 
 The output of the symbols in input cycle ``n`` is in the output registers in
-cycle ``n + L``, with ``L = 292 + M`` (294 at 12 lanes). That is, symbols
+cycle ``n + L``, with ``L = 292 + M`` (298 at 6 lanes). That is, symbols
 sampled at one rising edge of ``clk`` appear on the ``fec_`` ports right after
 the L-th rising edge that follows. The limit is 300 cycles at every lane count.
 
@@ -425,7 +440,7 @@ the L-th rising edge that follows. The limit is 300 cycles at every lane count.
 * ``fec_bits`` lane ``k`` (bits ``2k+1`` to ``2k``) is the decoded pair.
 * While ``fec_valid`` is low every other output is zero.
 
-Latency budget at 12 lanes (cycle in which the result is registered, counted
+Latency budget (cycle in which the result is registered, counted
 from the input register):
 
 =====================================================  =====
@@ -450,9 +465,11 @@ Register settings in the core
 
 CONTROL and RING live in the ``reg_clk`` domain, and the core uses a copy that
 arrives through a four-phase handshake (see *Santolina-SVR interface*). The
-core's copy resets to the reset values of the registers. While no symbol is
-valid for 40 cycles the settings have no effect on any later output, so a
-testbench that changes them only inside such a gap sees exact results.
+core's copy resets to the reset values of the registers. Once no symbol has
+been valid for 300 cycles, the settings have no effect on any later output
+until symbols arrive again, so a testbench that changes them only inside such a
+gap sees exact results. The gap must cover the decision of the false-lock sum,
+which comes up to 264 cycles after the last valid symbol of a block.
 
 Resets
 ------
