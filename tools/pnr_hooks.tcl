@@ -10,3 +10,10 @@ proc hook_after_tracks {} {
 proc hook_repair_design {} {
   repair_design -case_ports
 }
+
+# Setup and hold on extracted wires, routed again round each change.
+proc hook_repair_routed {} {
+  repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+}
