@@ -8,6 +8,19 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set report [open $build_dir/floorplan.rpt w]
 
+# LANES
+# The lane count is read from the g_lane[k] prefixes that synthesis keeps on every cell.
+set lanes 0
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\[(\d+)\]\.} [string map {\\ ""} [$inst getName]] -> lane]} {
+    set lanes [expr {max($lanes, $lane + 1)}]
+  }
+}
+if {$lanes == 0} {
+  error "no g_lane\[k\] cells in the netlist"
+}
+puts $report "lanes $lanes"
+
 # AREAS
 # Flops count at the area of their scan twins, which replace them before placement.
 array set twin_area {}
@@ -41,9 +54,11 @@ foreach inst [$block getInsts] {
   incr group_cells($group)
   set cell_area [expr {$cell_area + $area}]
 }
-if {[llength $srams] != 4 * $sram_rows} {
-  error "expected [expr {4 * $sram_rows}] SRAMs, found [llength $srams]"
+if {[llength $srams] == 0 || [llength $srams] % (2 * $sram_rows) != 0} {
+  error "[llength $srams] SRAMs do not make mirrored pairs of columns of $sram_rows"
 }
+set sram_columns [expr {[llength $srams] / $sram_rows}]
+set sram_pairs [expr {$sram_columns / 2}]
 
 # DIE
 # The die is 1.6 to 1 and the core, one margin m inside it, holds the cells and SRAMs at the
@@ -109,7 +124,11 @@ foreach mterm [$sram_object getMTerms] {
 }
 set flop_area $twin_area(DFFHQNx1_ASAP7_75t_L)
 set buffer_area [master_area [$db findMaster $hold_buffer]]
-set stack_height [expr {$sram_rows * $sram_height}]
+set stack_height [expr {$sram_rows * $sram_height + ($sram_rows - 1) * $sram_gap}]
+if {$stack_height > $core_height} {
+  error [format "a column of %d SRAMs stands %.3f um tall and the core only %.3f um at %.0f%% utilization" \
+    $sram_rows $stack_height $core_height [expr {100 * $core_utilization}]]
+}
 set facing [expr {2 * $sram_rows}]
 set hold_area [expr {$facing * $sram_inputs * $hold_buffers_per_input * $buffer_area}]
 set register_area [expr {$facing * ($sram_inputs + $sram_outputs) * $flop_area}]
@@ -118,8 +137,9 @@ set channel_logic [expr {$channel_cells / ($stack_height * $channel_fill)}]
 set macro_grid 0.432                    ;# common step of the sites (0.054) and the M4/M5 tracks (0.048)
 set channel_width [expr {ceil(($channel_logic + 2 * $macro_halo) / $macro_grid) * $macro_grid}]
 set halo_width [expr {ceil($macro_halo / $macro_grid) * $macro_grid}]
-set sram_region_width [expr {4 * $sram_width + 2 * $channel_width + 2 * $halo_width}]
+set sram_region_width [expr {$sram_columns * $sram_width + $sram_pairs * $channel_width + 2 * $halo_width}]
 
+puts $report [format "sram_columns %d of %d SRAMs, %d mirrored pairs" $sram_columns $sram_rows $sram_pairs]
 puts $report [format "sram_pins inputs %d outputs %d" $sram_inputs $sram_outputs]
 puts $report [format "channel_cells_um2 %.1f (%d hold buffers an input %.1f, registers %.1f, half the frame buffer %.1f)" \
   $channel_cells $hold_buffers_per_input $hold_area $register_area [expr {$group_area(sram) / 2}]]
@@ -143,30 +163,31 @@ puts $report [format "region east  x %.3f to %.3f width %.3f" $sram_ux $core_ux 
 puts $report [format "logic_fill_pct %.1f" [expr {100 * $logic_fill}]]
 
 # SRAM PLACEMENT
-# Four columns of three on the south edge, in two mirrored pairs that sit back to back.
-# Fakeram pins are on the west edge (M4), so the west column of a pair is mirrored (MY) and
-# both columns face the channel between them. Bank 0 takes the west column of a pair, bank 1
-# the east one, and the SRAMs of lane pair j stand in row j/2 of pair j%2, level with their lanes.
+# Columns of three on the south edge, in mirrored pairs that stand back to back. Fakeram pins
+# are on the west edge (M4), so the west column of a pair is mirrored (MY) and both columns face
+# the channel between them. Bank 0 takes the west column of a pair and bank 1 the east one. With
+# p pairs, the SRAMs of lane pair j stand in row j/p of pair j%p, level with their lanes.
 set column_x {}
+set column_orient {}
 set x [expr {$sram_lx + $halo_width}]
-lappend column_x $x
-set x [expr {$x + $sram_width + $channel_width}]
-lappend column_x $x
-set x [expr {$x + $sram_width}]
-lappend column_x $x
-set x [expr {$x + $sram_width + $channel_width}]
-lappend column_x $x
-set column_orient {MY R0 MY R0}
+for {set pair 0} {$pair < $sram_pairs} {incr pair} {
+  lappend column_x $x [expr {$x + $sram_width + $channel_width}]
+  lappend column_orient MY R0
+  set x [expr {$x + 2 * $sram_width + $channel_width}]
+}
 
 foreach inst $srams {
   set name [string map {\\ ""} [$inst getName]]
-  if {![regexp {g_bank\[(\d+)\]\.g_ram\[(\d+)\]} $name -> bank pair_index]} {
-    error "SRAM $name is not named g_bank\[b\].g_ram\[j\]"
+  if {![regexp {g_bank\[([01])\]\.g_ram\[(\d+)\]} $name -> bank pair_index]} {
+    error "SRAM $name is not named g_bank\[0 or 1\].g_ram\[j\]"
   }
-  set row [expr {$pair_index / 2}]
-  set column [expr {2 * ($pair_index % 2) + $bank}]
+  set row [expr {$pair_index / $sram_pairs}]
+  set column [expr {2 * ($pair_index % $sram_pairs) + $bank}]
+  if {$row >= $sram_rows} {
+    error "SRAM $name falls in row $row of $sram_rows"
+  }
   set x [lindex $column_x $column]
-  set y [expr {$core_ly + $row * $sram_height}]
+  set y [expr {$core_ly + $row * ($sram_height + $sram_gap)}]
   $inst setOrient [lindex $column_orient $column]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
@@ -221,7 +242,7 @@ if {$band < $min_tapped_band} {
 } else {
   puts $report [format "band above SRAMs %.3f um, open" $band]
 }
-foreach column {0 2} {
+for {set column 0} {$column < $sram_columns} {incr column 2} {
   set channel_lx [expr {[lindex $column_x $column] + $sram_width + $halo_width}]
   set channel_ux [expr {[lindex $column_x [expr {$column + 1}]] - $halo_width}]
   create_blockage -soft -region [list $channel_lx [expr {$stack_top - $mouth_depth}] \

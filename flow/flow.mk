@@ -1,6 +1,7 @@
 # LAYOUT STAGES
-# Included by the top makefile after tools/tools.mk. Each stage is redone when its input stage
-# or one of its scripts changes.
+# Included by the top makefile after tools/tools.mk. Each stage depends on a content stamp of its
+# inputs (content_stamp of the top makefile), so it is redone when the content of its input stage
+# or of one of its scripts changes, and not when only a date moves.
 FLOW_BUILD ?= build/santolina_svr
 FLOW_PLATFORM ?= $(FLOW_BUILD)/platform
 FLOW_KIT ?= /opt/orfs/flow/platforms/asap7
@@ -9,37 +10,83 @@ FLOW_SDC ?= constraints/func.sdc
 export FLOW_BUILD FLOW_PLATFORM FLOW_KIT FLOW_SDC
 
 RTL_SOURCES := $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_FILES) 2>/dev/null)
-LAYOUT_SCRIPTS = flow/settings.tcl $(PNR_HOOKS)
+LAYOUT_SCRIPTS = flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDC)
 
-.PHONY: platform synth floorplan place
+.PHONY: platform synth floorplan place cts route gds
 
 platform: $(FLOW_PLATFORM)/tech.lef
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.png
+cts: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts_clock.rpt
+route: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_clock.rpt
+gds: $(FLOW_BUILD)/final.gds
 
-$(FLOW_PLATFORM)/tech.lef: flow/make_platform.py scripts/check_layers.py
+# PLATFORM AND SYNTHESIS
+$(eval $(call content_stamp,platform,flow/make_platform.py scripts/check_layers.py))
+$(FLOW_PLATFORM)/tech.lef: $(STAMPS)/platform.md5
 	$(PYTHON) flow/make_platform.py --kit $(FLOW_KIT) --out $(FLOW_PLATFORM)
 	$(PYTHON) scripts/check_layers.py $(FLOW_PLATFORM)
 
-$(FLOW_BUILD)/synth.v: $(RTL_FILES) $(RTL_SOURCES) $(FLOW_SDC) $(SYNTH_SCRIPTS)
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(RTL_SOURCES) $(FLOW_SDC) $(SYNTH_SCRIPTS)))
+$(FLOW_BUILD)/synth.v: $(STAMPS)/synth.md5
 	mkdir -p $(FLOW_BUILD)
 	$(SYNTH) $(FLOW_BUILD) $(RTL_FILES) $(FLOW_SDC) > $(FLOW_BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
 	@cat $(FLOW_BUILD)/synth_area.rpt
 
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.v $(FLOW_PLATFORM)/tech.lef $(FLOW_SDC) $(LAYOUT_SCRIPTS) \
-    flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+# FLOORPLAN AND PLACEMENT
+$(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth.v $(FLOW_PLATFORM)/tech.lef $(LAYOUT_SCRIPTS) \
+  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl))
+$(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5
 	$(PNR) flow/floorplan.tcl > $(FLOW_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/floorplan.log; exit 1; }
-	@grep -E '^(die|core|utilization|region|channel|lane_channel)' $(FLOW_BUILD)/floorplan.rpt
+	@grep -E '^(lanes|die|core|utilization|region|channel|lane_channel|sram_columns)' $(FLOW_BUILD)/floorplan.rpt
 
-$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_SDC) $(LAYOUT_SCRIPTS) \
-    flow/place.tcl flow/scan_stitch.tcl
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/floorplan.odb $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl))
+$(FLOW_BUILD)/placed.odb: $(STAMPS)/place.md5
 	$(PNR) flow/place.tcl > $(FLOW_BUILD)/place.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/place.log; exit 1; }
 	@cat $(FLOW_BUILD)/place.rpt
 
-$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.odb flow/picture.tcl
+$(FLOW_BUILD)/placed.def $(FLOW_BUILD)/placed.v: $(FLOW_BUILD)/placed.odb ;
+
+$(eval $(call content_stamp,picture,$(FLOW_BUILD)/placed.odb flow/picture.tcl))
+$(FLOW_BUILD)/placed.png: $(STAMPS)/picture.md5
 	$(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+# CLOCK TREE
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/placed.odb $(LAYOUT_SCRIPTS) flow/cts.tcl))
+$(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.md5
+	$(PNR) flow/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/cts.log; exit 1; }
+	@cat $(FLOW_BUILD)/cts.rpt
+
+# A clock report that fails is removed, so that the next call runs it again.
+$(eval $(call content_stamp,cts_clock,$(FLOW_BUILD)/cts.odb $(LAYOUT_SCRIPTS) scripts/clock_report.tcl))
+$(FLOW_BUILD)/cts_clock.rpt: $(STAMPS)/cts_clock.md5
+	CLOCK_STAGE=cts $(PNR) scripts/clock_report.tcl > $(FLOW_BUILD)/cts_clock.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/cts_clock.log; rm -f $@; exit 1; }
+
+# ROUTING
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/cts.odb $(LAYOUT_SCRIPTS) flow/route.tcl))
+$(FLOW_BUILD)/route.odb: $(STAMPS)/route.md5
+	$(PNR) flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/route.log; exit 1; }
+	@cat $(FLOW_BUILD)/route.rpt
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb ;
+
+$(eval $(call content_stamp,route_clock,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef $(LAYOUT_SCRIPTS) \
+  scripts/clock_report.tcl))
+$(FLOW_BUILD)/route_clock.rpt: $(STAMPS)/route_clock.md5
+	CLOCK_STAGE=route $(PNR) scripts/clock_report.tcl > $(FLOW_BUILD)/route_clock.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/route_clock.log; rm -f $@; exit 1; }
+
+# GDS
+$(eval $(call content_stamp,gds,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.def flow/gds.py scripts/check_gds_layers.py))
+$(FLOW_BUILD)/final.gds: $(STAMPS)/gds.md5
+	$(PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def --platform $(FLOW_PLATFORM) --kit $(FLOW_KIT) \
+	  --out $@ > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
+	$(PYTHON) scripts/check_gds_layers.py --kit $(FLOW_KIT) $@ || { rm -f $@; exit 1; }

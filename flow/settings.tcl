@@ -15,15 +15,22 @@ set lef_files [list \
   $platform_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/fakeram7_256x32.lef]
-set lib_files {}
-foreach vt {LVT SLVT} {
-  lappend lib_files $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  foreach group {AO OA SIMPLE} {
-    lappend lib_files $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+# Timing corners by the kit's process letters. The SRAM has one typical view, which serves both.
+set corners {slow SS fast FF}
+proc corner_lib_files {process} {
+  set dir $::kit_dir/lib/NLDM
+  set files {}
+  foreach vt {LVT SLVT} {
+    lappend files $dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    foreach group {AO OA SIMPLE} {
+      lappend files $dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    }
+    lappend files $dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
   }
-  lappend lib_files $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend files $dir/fakeram7_256x32.lib
+  return $files
 }
-lappend lib_files $kit_dir/lib/NLDM/fakeram7_256x32.lib
+set lib_files [corner_lib_files SS]
 # Flops and clock gates stay LVT, and repair keeps to flops that have a scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
@@ -34,10 +41,12 @@ set core_utilization 0.56
 set aspect_ratio 1.6                    ;# width over height
 set core_margin 2.16                    ;# die edge to core, eight rows
 set site asap7sc7p5t
-set lanes 12
 set sram_master fakeram7_256x32
-set sram_rows 3
+set sram_rows 3                         ;# SRAMs in a column, columns in mirrored pairs
 set macro_halo 2.0
+# SRAMs in a column stand three M4 tracks apart. Abutted, each one's obstruction counts as wide
+# metal beside the pins at its neighbour's edge, and the router cannot reach them cleanly.
+set sram_gap 0.144
 set min_tapped_band 14.0                ;# rows of a shorter band beside macros get no taps
 set hold_buffers_per_input 5
 set hold_buffer BUFx2_ASAP7_75t_L
@@ -68,6 +77,23 @@ set derate 0.05
 set scan_chains 16
 set reg_chain 15
 
+# CLOCK TREE
+# Estimates price clock wires on M5, which has 19 ohm/um against the platform's 51.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30                   ;# ps, under the 34 ps (5%) allowed off the mean
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 40.0                     ;# um between trunk buffers
+set clock_spread_pct 5                  ;# port registers around the mean arrival, share of the period
+set setup_margin 0
+set hold_margin 10                      ;# ps, so that SRAM inputs keep their 50 ps at sign-off
+
+# ROUTING
+# The filler of each threshold flavour in use, as the placer fills each implant with its own.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
 # HOOKS
 # Commands of one tool alone live in the file named by PNR_HOOKS, as procs hook_POINT.
 # run_hook tells whether a hook ran, so that a step can fall back to the plain command.
@@ -95,6 +121,37 @@ proc read_design {netlist} {
   }
   read_verilog $netlist
   link_design $::design
+}
+
+proc read_corners {} {
+  define_corners {*}[dict keys $::corners]
+  dict for {corner process} $::corners {
+    foreach lib [corner_lib_files $process] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# From the clock tree on, scan enable is left free so that hold repair also sees the shift paths.
+# Once clock_tree_built is 1, port budgets count from the mean clock arrival.
+proc read_constraints_scan_free {} {
+  set ::env(SCAN_EN_FREE) 1
+  read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  # scan_en is held constant in both sign-off modes and changes at the tester's pace, so setup
+  # from it at the core clock's rate is left out of repair. Its hold stays checked.
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+proc report_corner_slack {report} {
+  foreach corner [dict keys $::corners] {
+    foreach {check side} {setup max hold min} {
+      puts $report [format "%s_wns_ps %s %.1f" $check $corner [sta::worst_slack -$side -scene $corner]]
+      puts $report [format "%s_tns_ps %s %.1f" $check $corner [sta::total_negative_slack -$side -scene $corner]]
+    }
+  }
 }
 
 proc read_constraints {} {

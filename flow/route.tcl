@@ -1,0 +1,145 @@
+source flow/settings.tcl
+set_thread_count $thread_count
+
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_corners
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints_scan_free
+source $platform_dir/fastroute.tcl
+
+set block [ord::get_db_block]
+set report [open $build_dir/route.rpt w]
+
+proc count_markers {path} {
+  set markers 0
+  set channel [open $path r]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $channel
+  return $markers
+}
+
+# Global routing that ends in overflow leaves detailed routing with more than it can mend, so
+# the stage stops there, as it does on any other failure of the global router.
+proc route_globally {args} {
+  set congestion $::build_dir/congestion.rpt
+  file delete $congestion
+  if {[catch {global_route -congestion_report_file $congestion {*}$args} message]} {
+    set places [expr {[file exists $congestion] ? [count_markers $congestion] : 0}]
+    puts $::report "global route failed: $message, $places congested places"
+    close $::report
+    error "global routing failed ($message, $places congested places in $congestion); detailed routing is not run"
+  }
+}
+
+# M6 over the SRAMs, as guide length against track length. The power grid's M6 straps come on top.
+proc sram_m6_usage {} {
+  set block [ord::get_db_block]
+  set lx ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$lx eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] lx ly ux uy
+      }
+      set lx [expr {min($lx, [$box xMin])}]
+      set ly [expr {min($ly, [$box yMin])}]
+      set ux [expr {max($ux, [$box xMax])}]
+      set uy [expr {max($uy, [$box yMax])}]
+    }
+  }
+  set layer [[ord::get_db_tech] findLayer M6]
+  set pitch [$layer getPitch]
+  set tracks [expr {double($uy - $ly) / $pitch * ($ux - $lx)}]
+  set used 0.0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ne "M6"} {
+        continue
+      }
+      set box [$guide getBox]
+      set from [expr {max([$box xMin], $lx)}]
+      set to [expr {min([$box xMax], $ux)}]
+      if {$to > $from && [$box yMax] > $ly && [$box yMin] < $uy} {
+        set used [expr {$used + $to - $from}]
+      }
+    }
+  }
+  puts $::report [format "sram_region_um %.3f %.3f %.3f %.3f" \
+    [microns $lx] [microns $ly] [microns $ux] [microns $uy]]
+  puts $::report [format "sram_m6_usage_pct %.1f (%.0f um of guides on %.0f um of tracks)" \
+    [expr {100.0 * $used / $tracks}] [microns $used] [microns $tracks]]
+}
+
+# GLOBAL ROUTE
+route_globally
+puts $report "global_route_overflow 0"
+estimate_parasitics -global_routing
+puts $report "# timing at global route, before repair"
+report_corner_slack $report
+
+# REPAIR AT GLOBAL ROUTE
+global_route -start_incremental
+if {![run_hook repair_design]} {
+  repair_design
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+route_globally -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+puts $report "# timing at global route, after repair"
+report_corner_slack $report
+sram_m6_usage
+
+# ANTENNAS
+# The kit's LEF has no antenna rules and no diode cell, so nothing is found on ASAP7. The
+# check stays for a platform that has them.
+set antenna_violations [check_antennas -report_file $build_dir/antenna.rpt]
+if {$antenna_violations > 0} {
+  repair_antennas -ratio_margin 20
+}
+puts $report "antenna_violations $antenna_violations"
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+puts $report "router_violations [count_markers $build_dir/route_drc.rpt]"
+
+# REPAIR ON EXTRACTED WIRES
+if {[run_hook repair_routed]} {
+  puts $report "repaired on extracted wires and routed again"
+}
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+drt::check_drc -output_file $build_dir/final_drc.rpt
+puts $report "final_violations [count_markers $build_dir/final_drc.rpt]"
+
+# RESULTS
+# Written before extraction, which drops the router's patches.
+write_db $build_dir/route.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+puts $report "# timing on extracted wires"
+report_corner_slack $report
+report_design_area
+foreach corner [dict keys $corners] {
+  report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1
+  report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 1
+}
+close $report
