@@ -47,7 +47,7 @@ LANES     M    window (symbols)        latency L
 
 The window is at least 73 symbols at every lane count. The model runs showed
 that 49 symbols, the least that the plan allowed, meet the slip bar at the
-threshold SNR with little margin (0.72 to 0.97 frames in 100), and that 73
+threshold SNR with little margin (0.68 to 1.00 frames in 100), and that 73
 symbols cut the rate more than tenfold.
 
 Notation
