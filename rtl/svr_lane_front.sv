@@ -1,0 +1,217 @@
+// Front end of one lane, from the input register to the correlations that feed the tracker.
+module svr_lane_front (
+  input  logic         clk,
+  input  logic         rst,
+  // No clock gates here, because every register belongs to the rotation loop.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [27:0]  lane_data,
+  input  logic         in_valid,
+  input  logic [107:0] coef,
+  input  logic [6:0]   ring_low,
+  input  logic [6:0]   ring_high,
+  output logic [29:0]  rot,
+  output logic [1:0]   ring,
+  output logic         valid3,
+  output logic [20:0]  c2,
+  output logic [20:0]  c3,
+  output logic [10:0]  flip_term
+);
+
+  // STEP CYCLES
+  localparam int DEROTATOR_CYCLES = 3;
+  localparam int ERROR_CYCLES = 2;
+  localparam int CORRELATION_CYCLES = 2;
+  localparam int FLIP_TERM_CYCLES = 1;
+  localparam int CORRELATION_LATENCY = DEROTATOR_CYCLES + ERROR_CYCLES + CORRELATION_CYCLES;
+  localparam int FLIP_TERM_LATENCY = DEROTATOR_CYCLES + FLIP_TERM_CYCLES;
+
+  localparam logic [107:0] IDENTITY = {12'sd1024, 36'd0, 12'sd1024, 36'd0, 12'sd1024};
+
+  localparam logic [1:0] RING_INNER = 2'd0;
+  localparam logic [1:0] RING_MIDDLE = 2'd1;
+  localparam logic [1:0] RING_OUTER = 2'd2;
+
+  // INPUT AND COEFFICIENT REGISTERS
+  logic [27:0]  lane_q;
+  logic [107:0] coef_q;
+
+  always_ff @(posedge clk) begin
+    lane_q <= lane_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_q <= IDENTITY;
+    end else begin
+      coef_q <= coef;
+    end
+  end
+
+  // VALID PIPELINE
+  logic [6:1] valid_q;   // valid_q[k] holds v_I(n) in cycle n+k
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[5:1], in_valid};
+    end
+  end
+
+  assign valid3 = valid_q[3];
+
+  // DEROTATOR
+  logic signed [6:0]  stokes [3];
+  logic signed [18:0] product_q [3][3];
+  logic signed [19:0] row_sum_q [3];
+  logic signed [9:0]  rotated_q [3];
+  logic signed [11:0] rounded [3];
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      stokes[j] = $signed(lane_q[7*j+7 +: 7]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        product_q[i][j] <= 19'($signed(coef_q[36*i+12*j +: 12])) * 19'(stokes[j]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      row_sum_q[i] <= 20'(product_q[i][0]) + 20'(product_q[i][1]) + 20'(product_q[i][2]);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      rounded[i] = 12'((row_sum_q[i] + 20'sd128) >>> 8);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (rounded[i] > 12'sd511) begin
+        rotated_q[i] <= 10'sd511;
+      end else if (rounded[i] < -12'sd512) begin
+        rotated_q[i] <= -10'sd512;
+      end else begin
+        rotated_q[i] <= rounded[i][9:0];
+      end
+    end
+  end
+
+  assign rot = {rotated_q[2], rotated_q[1], rotated_q[0]};
+
+  // RING DECISION
+  logic [6:0]        s0_q [2];
+  logic [1:0]        ring_q;
+  logic signed [7:0] predicted_q;   // S1p = S0 - 2P
+
+  always_ff @(posedge clk) begin
+    s0_q[0] <= lane_q[6:0];
+    s0_q[1] <= s0_q[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_q[1] <= ring_low) begin
+      ring_q <= RING_INNER;
+      predicted_q <= $signed({1'b0, s0_q[1]}) - 8'sd6;
+    end else if (s0_q[1] > ring_high) begin
+      ring_q <= RING_OUTER;
+      predicted_q <= $signed({1'b0, s0_q[1]}) - 8'sd58;
+    end else begin
+      ring_q <= RING_MIDDLE;
+      predicted_q <= $signed({1'b0, s0_q[1]}) - 8'sd32;
+    end
+  end
+
+  assign ring = ring_q;
+
+  // FALSE-LOCK TERM
+  logic signed [10:0] flip_term_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || !valid_q[3] || predicted_q == 8'sd0) begin
+      flip_term_q <= '0;
+    end else if (predicted_q < 8'sd0) begin
+      flip_term_q <= -11'(rotated_q[0]);
+    end else begin
+      flip_term_q <= 11'(rotated_q[0]);
+    end
+  end
+
+  assign flip_term = flip_term_q;
+
+  // ERROR
+  logic signed [11:0] difference_q;
+  logic signed [10:0] error_q;
+  logic signed [9:0]  s2_q [2];
+  logic signed [9:0]  s3_q [2];
+
+  always_ff @(posedge clk) begin
+    difference_q <= 12'(rotated_q[0]) - 12'(predicted_q) * 12'sd4;
+    s2_q[0] <= rotated_q[1];
+    s3_q[0] <= rotated_q[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (difference_q > 12'sd1023) begin
+      error_q <= 11'sd1023;
+    end else if (difference_q < -12'sd1024) begin
+      error_q <= -11'sd1024;
+    end else begin
+      error_q <= difference_q[10:0];
+    end
+    s2_q[1] <= s2_q[0];
+    s3_q[1] <= s3_q[0];
+  end
+
+  // CORRELATION
+  // Each product is split on the upper and lower five bits of S2' or S3', and the halves are
+  // added in the second cycle.
+  logic signed [15:0] c2_high_q;   // e * S2'[9:5]
+  logic signed [15:0] c2_low_q;    // e * S2'[4:0]
+  logic signed [15:0] c3_high_q;
+  logic signed [15:0] c3_low_q;
+  logic signed [20:0] c2_q;
+  logic signed [20:0] c3_q;
+
+  always_ff @(posedge clk) begin
+    c2_high_q <= 16'(error_q) * 16'($signed(s2_q[1][9:5]));
+    c2_low_q <= 16'(error_q) * 16'($signed({1'b0, s2_q[1][4:0]}));
+    c3_high_q <= 16'(error_q) * 16'($signed(s3_q[1][9:5]));
+    c3_low_q <= 16'(error_q) * 16'($signed({1'b0, s3_q[1][4:0]}));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !valid_q[6]) begin
+      c2_q <= '0;
+      c3_q <= '0;
+    end else begin
+      c2_q <= (21'(c2_high_q) <<< 5) + 21'(c2_low_q);
+      c3_q <= (21'(c3_high_q) <<< 5) + 21'(c3_low_q);
+    end
+  end
+
+  assign c2 = c2_q;
+  assign c3 = c3_q;
+
+  // SCHEDULE CHECKS
+  // A reset only clears, so each check is written in the direction that a reset cannot break.
+  valid_latency: assert property (@(posedge clk) disable iff (rst)
+    valid3 |-> $past(in_valid, DEROTATOR_CYCLES));
+
+  correlation_latency: assert property (@(posedge clk) disable iff (rst)
+    (c2 != '0 || c3 != '0) |-> $past(in_valid, CORRELATION_LATENCY));
+
+  flip_term_latency: assert property (@(posedge clk) disable iff (rst)
+    flip_term != '0 |-> $past(in_valid, FLIP_TERM_LATENCY));
+
+endmodule
