@@ -24,57 +24,56 @@ module svr_cordic_rotate (
   // table that the rho recurrence fills at elaboration. A set bit stands for rho < 0.
   localparam logic [511:0][9:0] DIRECTIONS = direction_table();
 
-  // QUADRANT PRE-ROTATION
-  // The field is kept at its own scale here, and the factor of 2 is applied by the next stage.
-  logic signed [9:0] s2, s3;
-  logic signed [10:0] x_turned, y_turned;
-  logic signed [10:0] x_first_q, y_first_q;
-  logic [9:0] direction_first_q;
+  // QUADRANT PRE-ROTATION AND FIRST STEP
+  // After the quarter turns and step 0 each part is s2 and s3 with a sign apiece, so it is
+  // formed as one sum with inverted operands and the carries as a constant. The field is
+  // kept at its own scale here, and the factor of 2 is applied by the next stage.
+  logic signed [11:0] s2, s3;
+  logic [1:0] x_negate, y_negate;     // s3 high, s2 low
+  logic turn_first;
+  logic signed [11:0] x_first, y_first;
+  logic signed [11:0] x_first_q, y_first_q;
+  logic [9:1] direction_first_q;
 
-  assign s2 = field[9:0];
-  assign s3 = field[19:10];
+  assign s2 = 12'($signed(field[9:0]));
+  assign s3 = 12'($signed(field[19:10]));
+  assign turn_first = DIRECTIONS[angle[8:0]][0];
 
   always_comb begin
-    case (angle[10:9])
-      2'd0: begin
-        x_turned = 11'(s2);
-        y_turned = 11'(s3);
-      end
-      2'd1: begin
-        x_turned = 11'(s3);
-        y_turned = -11'(s2);
-      end
-      2'd2: begin
-        x_turned = -11'(s2);
-        y_turned = -11'(s3);
-      end
-      default: begin
-        x_turned = -11'(s3);
-        y_turned = 11'(s2);
-      end
+    case ({angle[10:9], turn_first})
+      3'b001: {x_negate, y_negate} = 4'b0001;
+      3'b000: {x_negate, y_negate} = 4'b1000;
+      3'b011: {x_negate, y_negate} = 4'b0111;
+      3'b010: {x_negate, y_negate} = 4'b0001;
+      3'b101: {x_negate, y_negate} = 4'b1110;
+      3'b100: {x_negate, y_negate} = 4'b0111;
+      3'b111: {x_negate, y_negate} = 4'b1000;
+      default: {x_negate, y_negate} = 4'b1110;
     endcase
+    x_first = (s2 ^ {12{x_negate[0]}}) + (s3 ^ {12{x_negate[1]}}) + 12'(x_negate[0]) + 12'(x_negate[1]);
+    y_first = (s2 ^ {12{y_negate[0]}}) + (s3 ^ {12{y_negate[1]}}) + 12'(y_negate[0]) + 12'(y_negate[1]);
   end
 
   always_ff @(posedge stage_clock[0]) begin
-    x_first_q <= x_turned;
-    y_first_q <= y_turned;
-    direction_first_q <= DIRECTIONS[angle[8:0]];
+    x_first_q <= x_first;
+    y_first_q <= y_first;
+    direction_first_q <= DIRECTIONS[angle[8:0]][9:1];
   end
 
   // STEPS
-  // Stage s ends after step LAST[s]. Steps 8 and 9 get a stage each, the second with the
-  // rounding of the soft field, because a pair of steps is the longest path here.
-  localparam int LAST [6] = '{-1, 1, 3, 5, 7, 8};
+  // Stage s ends after step LAST[s]. Step 9 goes with the rounding and saturation of the
+  // soft field.
+  localparam int LAST [7] = '{0, 1, 3, 5, 6, 7, 8};
 
-  logic signed [12:0] x_word [6];
-  logic signed [12:0] y_word [6];
-  logic [9:0] direction_word [6];
+  logic signed [12:0] x_word [7];
+  logic signed [12:0] y_word [7];
+  logic [9:0] direction_word [7];
 
   assign x_word[0] = 13'(x_first_q) <<< 1;
   assign y_word[0] = 13'(y_first_q) <<< 1;
-  assign direction_word[0] = direction_first_q;
+  assign direction_word[0] = {direction_first_q, 1'b0};
 
-  for (genvar s = 1; s < 6; s++) begin : g_stage
+  for (genvar s = 1; s < 7; s++) begin : g_stage
     logic signed [12:0] x, y;
     logic signed [12:0] x_q, y_q;
     logic [9:LAST[s]+1] direction_q;
@@ -103,31 +102,25 @@ module svr_cordic_rotate (
     assign direction_word[s] = {direction_q, (LAST[s]+1)'(0)};
   end
 
-  // LAST STEP AND ROUNDING
+  // LAST STEP, ROUNDING AND SOFT FIELD
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [12:0] x_last, y_last;
-  logic signed [10:0] i_rounded_q, q_rounded_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] soft_q;
 
   always_comb begin
-    if (direction_word[5][9]) begin
-      x_last = x_word[5] + (y_word[5] >>> 9) + 13'sd2;
-      y_last = y_word[5] - (x_word[5] >>> 9) + 13'sd2;
+    if (direction_word[6][9]) begin
+      x_last = x_word[6] + (y_word[6] >>> 9) + 13'sd2;
+      y_last = y_word[6] - (x_word[6] >>> 9) + 13'sd2;
     end else begin
-      x_last = x_word[5] - (y_word[5] >>> 9) + 13'sd2;
-      y_last = y_word[5] + (x_word[5] >>> 9) + 13'sd2;
+      x_last = x_word[6] - (y_word[6] >>> 9) + 13'sd2;
+      y_last = y_word[6] + (x_word[6] >>> 9) + 13'sd2;
     end
   end
 
-  always_ff @(posedge stage_clock[6]) begin
-    i_rounded_q <= 11'(x_last >>> 2);
-    q_rounded_q <= 11'(y_last >>> 2);
-  end
-
-  // SOFT FIELD
-  logic [15:0] soft_q;
-
   always_ff @(posedge clk) begin
     if (valid) begin
-      soft_q <= {saturate8(i_rounded_q), saturate8(q_rounded_q)};
+      soft_q <= {saturate8(x_last[12:2]), saturate8(y_last[12:2])};
     end else begin
       soft_q <= '0;
     end

@@ -21,51 +21,81 @@ module svr_cordic_vector (
   end
 
   // STAGE VALUES
-  // Stage s holds x and y ahead of step 2s. The widths are the exact ranges over every window
-  // sum: x never leaves [0, 19078], and |y| shrinks with the steps. Only the turns are kept
-  // instead of an angle, which is summed once they are all known.
-  localparam int Y_BITS [5] = '{15, 14, 12, 11, 9};
-  localparam int X_LOW [5] = '{0, 0, 0, 0, 8};  // step 8 reads x >>> 8 alone
+  // Stage s ends after step LAST[s]. The widths are the ranges over every window sum: x never
+  // leaves [0, 19078], and |y| shrinks with the steps. The angle of each stage adds the turns
+  // that are known when the stage starts, so the turn of a second step waits a stage.
+  localparam int LAST [6] = '{0, 1, 2, 4, 6, 7};
+  localparam int Y_BITS [6] = '{15, 14, 15, 13, 11, 9};
+  localparam int X_LOW [6] = '{0, 0, 0, 0, 0, 8};    // step 8 reads x >>> 8 alone
 
-  logic signed [15:0] x_word [5];
-  logic signed [15:0] y_word [5];
-  logic [10:0] turn_word [6];         // half turn in bit 0, then y >= 0 ahead of each step
+  logic [14:0] x_word [6];
+  logic signed [15:0] y_word [6];
+  logic [15:0] angle_word [6];
+  logic late_turn_word [6];           // y >= 0 ahead of a second step
 
-  // PRE-ROTATION
-  logic signed [13:0] x_short, y_short;
-  logic [13:0] x_first_q;
+  // PRE-ROTATION AND FIRST STEP
+  // x = |xr| + |yr|, and y = |yr| - |xr| when the pre-rotated y is not negative, else
+  // |xr| - |yr|. Each is one sum with inverted operands and the carries as a constant.
+  logic signed [15:0] x_short, y_short;
+  logic x_negative, y_negative, y_zero, turn_first;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [15:0] x_first, y_first;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [14:0] x_first_q;
   logic signed [14:0] y_first_q;
-  logic half_turn_q;
+  logic [15:0] angle_first_q;
 
-  assign x_short = window_sum[17:4];
-  assign y_short = window_sum[35:22];
+  assign x_short = 16'($signed(window_sum[17:4]));
+  assign y_short = 16'($signed(window_sum[35:22]));
+  assign x_negative = x_short[15];
+  assign y_negative = y_short[15];
+  assign y_zero = (y_short == 16'sd0);
+  assign turn_first = x_negative ? (y_negative | y_zero) : !y_negative;
 
-  always_ff @(posedge stage_clock[0]) begin
-    half_turn_q <= !x_short[13];
-    if (x_short[13]) begin
-      x_first_q <= 14'(-15'(x_short));
-      y_first_q <= -15'(y_short);
+  always_comb begin
+    x_first = (x_short ^ {16{x_negative}}) + (y_short ^ {16{y_negative}})
+      + 16'(x_negative) + 16'(y_negative);
+    if (turn_first) begin
+      y_first = (y_short ^ {16{y_negative}}) + (x_short ^ {16{!x_negative}})
+        + 16'(y_negative) + 16'(!x_negative);
     end else begin
-      x_first_q <= 14'(x_short);
-      y_first_q <= 15'(y_short);
+      y_first = (x_short ^ {16{x_negative}}) + (y_short ^ {16{!y_negative}})
+        + 16'(x_negative) + 16'(!y_negative);
     end
   end
 
-  assign x_word[0] = 16'(x_first_q);
-  assign y_word[0] = 16'(y_first_q);
-  assign turn_word[0] = 11'(half_turn_q);
+  // The rounding constant of theta4 is added at the start, which is the same modulo 2^16.
+  always_ff @(posedge stage_clock[0]) begin
+    x_first_q <= x_first[14:0];
+    y_first_q <= y_first[14:0];
+    angle_first_q <= {!x_negative, 15'd64} + (turn_first ? ALPHA[0] : -ALPHA[0]);
+  end
 
-  // STEP PAIRS
-  for (genvar s = 1; s < 5; s++) begin : g_stage
+  assign x_word[0] = x_first_q;
+  assign y_word[0] = 16'(y_first_q);
+  assign angle_word[0] = angle_first_q;
+  assign late_turn_word[0] = 1'b0;
+
+  // STEPS
+  for (genvar s = 1; s < 6; s++) begin : g_stage
     logic signed [15:0] x, y;
-    logic [2*s:0] turn;
+    logic [15:0] angle;
+    logic late_turn;
 
     always_comb begin
-      x = x_word[s-1];
+      x = 16'(x_word[s-1]);
       y = y_word[s-1];
-      turn = (2*s+1)'(turn_word[s-1]);
-      for (int step = 2 * s - 2; step < 2 * s; step++) begin
-        turn[step+1] = (y >= 0);
+      angle = angle_word[s-1];
+      late_turn = 1'b0;
+      if (LAST[s-2 < 0 ? 0 : s-2] + 1 < LAST[s-1]) begin
+        angle = late_turn_word[s-1] ? angle + ALPHA[LAST[s-1]] : angle - ALPHA[LAST[s-1]];
+      end
+      for (int step = LAST[s-1] + 1; step <= LAST[s]; step++) begin
+        if (step == LAST[s-1] + 1) begin
+          angle = (y >= 0) ? angle + ALPHA[step] : angle - ALPHA[step];
+        end else begin
+          late_turn = (y >= 0);
+        end
         if (y >= 0) begin
           {x, y} = {x + (y >>> step), y - (x >>> step)};
         end else begin
@@ -76,48 +106,39 @@ module svr_cordic_vector (
 
     logic [14:X_LOW[s]] x_q;
     logic signed [Y_BITS[s]-1:0] y_q;
-    logic [2*s:0] turn_q;
+    logic [15:0] angle_q;
+    logic late_turn_q;
 
     always_ff @(posedge stage_clock[s]) begin
       x_q <= x[14:X_LOW[s]];
       y_q <= y[Y_BITS[s]-1:0];
-      turn_q <= turn;
+      angle_q <= angle;
+      late_turn_q <= late_turn;
     end
 
-    assign x_word[s] = 16'(x_q) << X_LOW[s];
+    assign x_word[s] = 15'(x_q) << X_LOW[s];
     assign y_word[s] = 16'(y_q);
-    assign turn_word[s] = 11'(turn_q);
+    assign angle_word[s] = angle_q;
+    assign late_turn_word[s] = late_turn_q;
   end
 
-  // LAST TWO STEPS
+  // LAST TWO STEPS AND ANGLE
   // Step 8 is needed only for the sign of y ahead of step 9, and step 9 only for its turn.
+  // Both sums for the turn of step 9 are formed while that sign settles.
   logic signed [15:0] y_last;
-  logic [10:0] turn_last_q;
-
-  assign y_last = (y_word[4] >= 0) ? y_word[4] - (x_word[4] >>> 8) : y_word[4] + (x_word[4] >>> 8);
-
-  always_ff @(posedge stage_clock[5]) begin
-    turn_last_q <= {y_last >= 0, y_word[4] >= 0, turn_word[4][8:0]};
-  end
-
-  // ANGLE
-  // The rounding constant of theta4 is added at the start, which is the same modulo 2^16.
-  logic [15:0] angle;
+  logic [15:0] angle_base;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] angle_up, angle_down;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0] theta_q;
 
-  always_comb begin
-    angle = {turn_last_q[0], 15'd64};
-    for (int step = 0; step < 10; step++) begin
-      if (turn_last_q[step+1]) begin
-        angle = angle + ALPHA[step];
-      end else begin
-        angle = angle - ALPHA[step];
-      end
-    end
-  end
+  assign y_last = (y_word[5] >= 0) ? y_word[5] - 16'(x_word[5][14:8]) : y_word[5] + 16'(x_word[5][14:8]);
+  assign angle_base = (y_word[5] >= 0) ? angle_word[5] + ALPHA[8] : angle_word[5] - ALPHA[8];
+  assign angle_up = angle_base + ALPHA[9];
+  assign angle_down = angle_base - ALPHA[9];
 
   always_ff @(posedge stage_clock[6]) begin
-    theta_q <= angle[15:7];
+    theta_q <= (y_last >= 0) ? angle_up[15:7] : angle_down[15:7];
   end
 
   assign theta = theta_q;

@@ -33,36 +33,51 @@ module svr_fourth_power (
 
   // FIRST SQUARE
   // The squares are taken of the field itself, and the inner ring's factor of 9 is applied in
-  // the next cycle, so the multipliers stay 10 bits wide.
+  // the next cycle, so the multipliers stay 10 bits wide. The second factor is split into its
+  // low five bits and the rest, and the two halves are added in the next cycle.
   logic signed [9:0] s2, s3;
-  logic signed [19:0] difference_q;   // s2^2 - s3^2
-  logic signed [19:0] product_q;      // s2 s3
+  logic signed [15:0] difference_low_q;    // s2^2 - s3^2 over the low bits
+  logic signed [14:0] difference_high_q;   // the same over the high bits, weight 32
+  logic signed [15:0] product_low_q;       // s2 s3
+  logic signed [14:0] product_high_q;
   logic inner_q;
 
   assign s2 = field[9:0];
   assign s3 = field[19:10];
 
   always_ff @(posedge stage_clock[0]) begin
-    difference_q <= s2 * s2 - s3 * s3;
-    product_q <= s2 * s3;
+    difference_low_q <= 16'(s2) * 16'($signed({1'b0, s2[4:0]})) - 16'(s3) * 16'($signed({1'b0, s3[4:0]}));
+    difference_high_q <= 15'(s2) * 15'($signed(s2[9:5])) - 15'(s3) * 15'($signed(s3[9:5]));
+    product_low_q <= 16'(s2) * 16'($signed({1'b0, s3[4:0]}));
+    product_high_q <= 15'(s2) * 15'($signed(s3[9:5]));
     inner_q <= ~ring[1];
   end
 
-  // SCALE AND ROUND TO 12 BITS
-  // rnd(2AB, 8) equals rnd(AB, 7).
+  // SCALE AND ROUND
+  // rnd(2AB, 8) equals rnd(AB, 7). Saturation to 12 bits waits for the next cycle.
+  logic [22:0] inner_mask;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [22:0] real_scaled, imag_scaled;
-  logic signed [15:0] real_shifted, imag_shifted;
-  logic signed [11:0] wr_q, wi_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [14:0] real_shifted_q;
+  logic signed [15:0] imag_shifted_q;
 
-  assign real_scaled = 23'(difference_q) + (inner_q ? 23'(difference_q) <<< 3 : 23'sd0) + 23'sd128;
-  assign imag_scaled = 23'(product_q) + (inner_q ? 23'(product_q) <<< 3 : 23'sd0) + 23'sd64;
-  assign real_shifted = 16'(real_scaled >>> 8);
-  assign imag_shifted = 16'(imag_scaled >>> 7);
+  assign inner_mask = {23{inner_q}};
+  assign real_scaled = 23'(difference_low_q) + (23'(difference_high_q) <<< 5)
+    + (inner_mask & (23'(difference_low_q) <<< 3)) + (inner_mask & (23'(difference_high_q) <<< 8)) + 23'sd128;
+  assign imag_scaled = 23'(product_low_q) + (23'(product_high_q) <<< 5)
+    + (inner_mask & (23'(product_low_q) <<< 3)) + (inner_mask & (23'(product_high_q) <<< 8)) + 23'sd64;
 
   always_ff @(posedge stage_clock[1]) begin
-    wr_q <= saturate12(real_shifted);
-    wi_q <= saturate12(imag_shifted);
+    real_shifted_q <= real_scaled[22:8];
+    imag_shifted_q <= imag_scaled[22:7];
   end
+
+  // SATURATE TO 12 BITS
+  logic signed [11:0] wr, wi;
+
+  assign wr = saturate12(16'(real_shifted_q));
+  assign wi = saturate12(imag_shifted_q);
 
   // OPERAND SELECTION
   // The second square saturates unless one factor is short. wr^2 - wi^2 = (wr + wi)(wr - wi)
@@ -72,12 +87,12 @@ module svr_fourth_power (
   logic signed [12:0] w_sum, w_difference;
   logic fits_sum, fits_difference, fits_wr, fits_wi;
 
-  assign w_sum = 13'(wr_q) + 13'(wi_q);
-  assign w_difference = 13'(wr_q) - 13'(wi_q);
+  assign w_sum = 13'(wr) + 13'(wi);
+  assign w_difference = 13'(wr) - 13'(wi);
   assign fits_sum = (w_sum[12:8] == {5{w_sum[8]}});
   assign fits_difference = (w_difference[12:8] == {5{w_difference[8]}});
-  assign fits_wr = (wr_q[11:7] == {5{wr_q[7]}});
-  assign fits_wi = (wi_q[11:7] == {5{wi_q[7]}});
+  assign fits_wr = (wr[11:7] == {5{wr[7]}});
+  assign fits_wi = (wi[11:7] == {5{wi[7]}});
 
   logic signed [12:0] real_long_q;
   logic signed [8:0] real_short_q;
@@ -94,43 +109,47 @@ module svr_fourth_power (
       real_short_q <= w_sum[8:0];
     end
     if (fits_wi) begin
-      imag_long_q <= wr_q;
-      imag_short_q <= wi_q[7:0];
+      imag_long_q <= wr;
+      imag_short_q <= wi[7:0];
     end else begin
-      imag_long_q <= wi_q;
-      imag_short_q <= wr_q[7:0];
+      imag_long_q <= wi;
+      imag_short_q <= wr[7:0];
     end
     real_clip_q <= {~fits_sum & ~fits_difference, w_sum[12] ^ w_difference[12]};
-    imag_clip_q <= {~fits_wr & ~fits_wi, wr_q[11] ^ wi_q[11]};
+    imag_clip_q <= {~fits_wr & ~fits_wi, wr[11] ^ wi[11]};
   end
 
   // SECOND SQUARE
-  // rnd(2 wr wi, 5) equals rnd(wr wi, 4).
+  // rnd(2 wr wi, 5) equals rnd(wr wi, 4). The short factor is split into its low four bits
+  // and the rest, and the halves and the rounding constant are added in the next cycle.
+  logic signed [17:0] real_low_q, real_high_q;
+  logic signed [15:0] imag_low_q, imag_high_q;
+  logic [1:0] real_clip_late_q, imag_clip_late_q;
+
+  always_ff @(posedge stage_clock[3]) begin
+    real_low_q <= 18'(real_long_q) * 18'($signed({1'b0, real_short_q[3:0]}));
+    real_high_q <= 18'(real_long_q) * 18'($signed(real_short_q[8:4]));
+    imag_low_q <= 16'(imag_long_q) * 16'($signed({1'b0, imag_short_q[3:0]}));
+    imag_high_q <= 16'(imag_long_q) * 16'($signed(imag_short_q[7:4]));
+    real_clip_late_q <= real_clip_q;
+    imag_clip_late_q <= imag_clip_q;
+  end
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [21:0] real_product;
   logic signed [19:0] imag_product;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [16:0] real_rounded_q;
-  logic signed [15:0] imag_rounded_q;
-  logic [1:0] real_clip_late_q, imag_clip_late_q;
 
-  assign real_product = 22'(real_long_q) * 22'(real_short_q) + 22'sd16;
-  assign imag_product = 20'(imag_long_q) * 20'(imag_short_q) + 20'sd8;
-
-  always_ff @(posedge stage_clock[3]) begin
-    real_rounded_q <= real_product[21:5];
-    imag_rounded_q <= imag_product[19:4];
-    real_clip_late_q <= real_clip_q;
-    imag_clip_late_q <= imag_clip_q;
-  end
+  assign real_product = 22'(real_low_q) + (22'(real_high_q) <<< 4) + 22'sd16;
+  assign imag_product = 20'(imag_low_q) + (20'(imag_high_q) <<< 4) + 20'sd8;
 
   // SATURATE TO 11 BITS
   logic signed [10:0] vr_q, vi_q;
 
   always_ff @(posedge clk) begin
-    if (use_q[4]) begin
-      vr_q <= saturate11(real_clip_late_q, 17'(real_rounded_q));
-      vi_q <= saturate11(imag_clip_late_q, 17'(imag_rounded_q));
+    if (use_q[4] && !rst) begin
+      vr_q <= saturate11(real_clip_late_q, real_product[21:5]);
+      vi_q <= saturate11(imag_clip_late_q, 17'($signed(imag_product[19:4])));
     end else begin
       vr_q <= '0;
       vi_q <= '0;

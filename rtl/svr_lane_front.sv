@@ -50,22 +50,29 @@ module svr_lane_front (
   end
 
   // VALID PIPELINE
-  logic [6:1] valid_q;   // valid_q[k] holds v_I(n) in cycle n+k
+  logic [5:1] valid_q;   // valid_q[k] holds v_I(n) in cycle n+k
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[5:1], in_valid};
+      valid_q <= {valid_q[4:1], in_valid};
     end
   end
 
   assign valid3 = valid_q[3];
 
   // DEROTATOR
+  // Each product is split on the upper four and lower three bits of the Stokes component. The
+  // six parts of a row are compressed to two rows, and the carry-propagate add follows with the
+  // rounding. Both rows are taken modulo 2^20, which holds every row sum plus the half LSB.
   logic signed [6:0]  stokes [3];
-  logic signed [18:0] product_q [3][3];
-  logic signed [19:0] row_sum_q [3];
+  logic signed [15:0] product_high_q [3][3];   // m * S[6:3]
+  logic signed [14:0] product_low_q [3][3];    // m * S[2:0]
+  logic [19:0]        row_part [3][6];
+  logic [19:0]        row_sum_q [3];
+  logic [19:0]        row_carry_q [3];
+  logic signed [19:0] row_total [3];
   logic signed [9:0]  rotated_q [3];
   logic signed [11:0] rounded [3];
 
@@ -78,20 +85,31 @@ module svr_lane_front (
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       for (int j = 0; j < 3; j++) begin
-        product_q[i][j] <= 19'($signed(coef_q[36*i+12*j +: 12])) * 19'(stokes[j]);
+        product_high_q[i][j] <= 16'($signed(coef_q[36*i+12*j +: 12])) * 16'($signed(stokes[j][6:3]));
+        product_low_q[i][j] <= 15'($signed(coef_q[36*i+12*j +: 12])) * 15'($signed({1'b0, stokes[j][2:0]}));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        row_part[i][j] = 20'(product_high_q[i][j]) <<< 3;
+        row_part[i][j+3] = 20'(product_low_q[i][j]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      row_sum_q[i] <= 20'(product_q[i][0]) + 20'(product_q[i][1]) + 20'(product_q[i][2]);
+      {row_carry_q[i], row_sum_q[i]} <= compress_six(row_part[i]);
     end
   end
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      rounded[i] = 12'((row_sum_q[i] + 20'sd128) >>> 8);
+      row_total[i] = $signed(row_sum_q[i] + row_carry_q[i] + 20'd128);
+      rounded[i] = 12'(row_total[i] >>> 8);
     end
   end
 
@@ -106,6 +124,24 @@ module svr_lane_front (
       end
     end
   end
+
+  // Three levels of carry-save adders, carry row in the upper half of the result.
+  function automatic logic [39:0] compress_three(input logic [19:0] a, input logic [19:0] b,
+                                                 input logic [19:0] c);
+    logic [19:0] carry;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [39:0] compress_six(input logic [19:0] part [6]);
+    logic [39:0] first;
+    logic [39:0] second;
+    logic [39:0] third;
+    first = compress_three(part[0], part[1], part[2]);
+    second = compress_three(part[3], part[4], part[5]);
+    third = compress_three(first[19:0], first[39:20], second[19:0]);
+    return compress_three(third[19:0], third[39:20], second[39:20]);
+  endfunction
 
   assign rot = {rotated_q[2], rotated_q[1], rotated_q[0]};
 
@@ -151,7 +187,7 @@ module svr_lane_front (
 
   // ERROR
   logic signed [11:0] difference_q;
-  logic signed [10:0] error_q;
+  logic signed [10:0] error_q [2];   // copies for c2 and c3
   logic signed [9:0]  s2_q [2];
   logic signed [9:0]  s3_q [2];
 
@@ -162,12 +198,14 @@ module svr_lane_front (
   end
 
   always_ff @(posedge clk) begin
-    if (difference_q > 12'sd1023) begin
-      error_q <= 11'sd1023;
-    end else if (difference_q < -12'sd1024) begin
-      error_q <= -11'sd1024;
-    end else begin
-      error_q <= difference_q[10:0];
+    for (int copy = 0; copy < 2; copy++) begin
+      if (difference_q > 12'sd1023) begin
+        error_q[copy] <= 11'sd1023;
+      end else if (difference_q < -12'sd1024) begin
+        error_q[copy] <= -11'sd1024;
+      end else begin
+        error_q[copy] <= difference_q[10:0];
+      end
     end
     s2_q[1] <= s2_q[0];
     s3_q[1] <= s3_q[0];
@@ -175,7 +213,8 @@ module svr_lane_front (
 
   // CORRELATION
   // Each product is split on the upper and lower five bits of S2' or S3', and the halves are
-  // added in the second cycle.
+  // added in the second cycle. The halves are cleared for an invalid symbol and in reset, which
+  // leaves only the add ahead of c2_q and c3_q.
   logic signed [15:0] c2_high_q;   // e * S2'[9:5]
   logic signed [15:0] c2_low_q;    // e * S2'[4:0]
   logic signed [15:0] c3_high_q;
@@ -184,14 +223,21 @@ module svr_lane_front (
   logic signed [20:0] c3_q;
 
   always_ff @(posedge clk) begin
-    c2_high_q <= 16'(error_q) * 16'($signed(s2_q[1][9:5]));
-    c2_low_q <= 16'(error_q) * 16'($signed({1'b0, s2_q[1][4:0]}));
-    c3_high_q <= 16'(error_q) * 16'($signed(s3_q[1][9:5]));
-    c3_low_q <= 16'(error_q) * 16'($signed({1'b0, s3_q[1][4:0]}));
+    if (rst || !valid_q[5]) begin
+      c2_high_q <= '0;
+      c2_low_q <= '0;
+      c3_high_q <= '0;
+      c3_low_q <= '0;
+    end else begin
+      c2_high_q <= 16'(error_q[0]) * 16'($signed(s2_q[1][9:5]));
+      c2_low_q <= 16'(error_q[0]) * 16'($signed({1'b0, s2_q[1][4:0]}));
+      c3_high_q <= 16'(error_q[1]) * 16'($signed(s3_q[1][9:5]));
+      c3_low_q <= 16'(error_q[1]) * 16'($signed({1'b0, s3_q[1][4:0]}));
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !valid_q[6]) begin
+    if (rst) begin
       c2_q <= '0;
       c3_q <= '0;
     end else begin

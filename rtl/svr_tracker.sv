@@ -35,9 +35,11 @@ module svr_tracker #(
   localparam int LOOP_LIMIT = 24;
   localparam int SUMS_TO_INCREMENT = LANE_SUM_CYCLES + GAIN_CYCLES + INCREMENT_CYCLES;
 
-  // The false-lock terms arrive at n+4 and their lane total three cycles later.
+  // The false-lock terms arrive at n+4 and their lane total two cycles later, one cycle ahead
+  // of the correlation sums, so that the flip decision can be registered before the flip cycle.
   localparam int FLIP_TERM_ARRIVAL = 4;
-  localparam logic [7:0] TOTAL_TERM_DELAY = 8'(FLIP_TERM_ARRIVAL + LANE_SUM_CYCLES);
+  localparam int TERM_SUM_CYCLES = 2;
+  localparam logic [7:0] TOTAL_TERM_DELAY = 8'(FLIP_TERM_ARRIVAL + TERM_SUM_CYCLES);
   localparam logic [7:0] FLIP_COUNT_START = 8'd32;
 
   // SIZES
@@ -51,7 +53,6 @@ module svr_tracker #(
 
   localparam logic [107:0] IDENTITY = {12'sd1024, 36'd0, 12'sd1024, 36'd0, 12'sd1024};
   localparam logic signed [23:0] ACCUMULATOR_ONE = 24'sd4194304;     // 2^22
-  localparam logic signed [15:0] WORKING_ONE = 16'sd16384;           // 2^14
   localparam logic signed [11:0] SHORT_ONE = 12'sd1024;              // 2^10
   localparam logic signed [33:0] SUM_ONE = 34'sd268435456;
 
@@ -59,17 +60,14 @@ module svr_tracker #(
   // The settings are registered once on arrival, so that their long wires from the register
   // port end at a flop and not in the gain or the accumulator select.
   logic       track_en_q;
-  logic       flip_en_q;
   logic [3:0] gain_shift_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       track_en_q <= 1'b1;
-      flip_en_q <= 1'b1;
       gain_shift_q <= 4'd6;
     end else begin
       track_en_q <= track_en;
-      flip_en_q <= flip_en;
       gain_shift_q <= gain_shift;
     end
   end
@@ -83,12 +81,11 @@ module svr_tracker #(
   logic signed [TERM_WIDTH-1:0] group_term_q [GROUPS];
   logic signed [SUM_WIDTH-1:0]  half_c2 [2];
   logic signed [SUM_WIDTH-1:0]  half_c3 [2];
-  logic signed [TERM_WIDTH-1:0] half_term [2];
   logic signed [SUM_WIDTH-1:0]  half_c2_q [2];
   logic signed [SUM_WIDTH-1:0]  half_c3_q [2];
-  logic signed [TERM_WIDTH-1:0] half_term_q [2];
   logic signed [SUM_WIDTH-1:0]  total_c2_q;
   logic signed [SUM_WIDTH-1:0]  negated_c3_q;   // -C3, ready for a
+  logic signed [TERM_WIDTH-1:0] total_term;
   logic signed [TERM_WIDTH-1:0] total_term_q;
 
   always_comb begin
@@ -119,11 +116,11 @@ module svr_tracker #(
   always_comb begin
     half_c2 = '{default: '0};
     half_c3 = '{default: '0};
-    half_term = '{default: '0};
+    total_term = '0;
     for (int g = 0; g < GROUPS; g++) begin
       half_c2[g / SOUTH_GROUPS] = half_c2[g / SOUTH_GROUPS] + group_c2_q[g];
       half_c3[g / SOUTH_GROUPS] = half_c3[g / SOUTH_GROUPS] + group_c3_q[g];
-      half_term[g / SOUTH_GROUPS] = half_term[g / SOUTH_GROUPS] + group_term_q[g];
+      total_term = total_term + group_term_q[g];
     end
   end
 
@@ -131,17 +128,15 @@ module svr_tracker #(
     if (rst) begin
       half_c2_q <= '{default: '0};
       half_c3_q <= '{default: '0};
-      half_term_q <= '{default: '0};
       total_c2_q <= '0;
       negated_c3_q <= '0;
       total_term_q <= '0;
     end else begin
       half_c2_q <= half_c2;
       half_c3_q <= half_c3;
-      half_term_q <= half_term;
       total_c2_q <= half_c2_q[0] + half_c2_q[1];
       negated_c3_q <= -(half_c3_q[0] + half_c3_q[1]);
-      total_term_q <= half_term_q[0] + half_term_q[1];
+      total_term_q <= total_term;
     end
   end
 
@@ -151,8 +146,8 @@ module svr_tracker #(
   logic signed [SUM_WIDTH:0] shifted_b;
   logic signed [SUM_WIDTH:0] rounded_a;
   logic signed [SUM_WIDTH:0] rounded_b;
-  logic signed [15:0]        gain_a_q;
-  logic signed [15:0]        gain_b_q;
+  logic signed [15:0]        gain_a_q [2];   // copies for w, x and for y, z
+  logic signed [15:0]        gain_b_q [2];
 
   always_comb begin
     shifted_a = $signed({negated_c3_q, 1'b0}) >>> gain_shift_q;
@@ -162,12 +157,14 @@ module svr_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !track_en_q) begin
-      gain_a_q <= '0;
-      gain_b_q <= '0;
-    end else begin
-      gain_a_q <= saturate16(rounded_a);
-      gain_b_q <= saturate16(rounded_b);
+    for (int copy = 0; copy < 2; copy++) begin
+      if (rst || !track_en_q) begin
+        gain_a_q[copy] <= '0;
+        gain_b_q[copy] <= '0;
+      end else begin
+        gain_a_q[copy] <= saturate16(rounded_a);
+        gain_b_q[copy] <= saturate16(rounded_b);
+      end
     end
   end
 
@@ -181,18 +178,16 @@ module svr_tracker #(
   endfunction
 
   // ACCUMULATOR
-  // The norm and the matrix read their own copies of the accumulator, so that its flops drive
-  // little more than the increment products and their own adders.
+  // The working and short copies are slices of the accumulator register, so that the only path
+  // into it is the add, the saturation and the flip select.
   logic signed [23:0] accumulator_q [4];   // qa, w x y z
-  logic signed [15:0] norm_copy_q [4];     // q16
-  logic signed [11:0] short_copy_q [4];    // q12
   logic signed [25:0] accumulator_sum [4];
   logic signed [23:0] accumulator_next [4];
   logic signed [15:0] working [4];         // q16
   logic signed [11:0] short_working [4];   // q12
   logic signed [18:0] increment_q [4];
   logic signed [15:0] correction_q [4];
-  logic               flip;
+  logic [3:0]         flip_q;              // one copy per component
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -204,15 +199,20 @@ module svr_tracker #(
 
   // The flip maps (w, x, y, z) to (-y, z, w, -x). A negated -2^23 saturates to 2^23 - 1.
   always_comb begin
-    if (flip) begin
+    for (int i = 0; i < 4; i++) begin
+      accumulator_next[i] = saturate24(accumulator_sum[i]);
+    end
+    if (flip_q[0]) begin
       accumulator_next[0] = saturate24(-26'(accumulator_q[2]));
+    end
+    if (flip_q[1]) begin
       accumulator_next[1] = accumulator_q[3];
+    end
+    if (flip_q[2]) begin
       accumulator_next[2] = accumulator_q[0];
+    end
+    if (flip_q[3]) begin
       accumulator_next[3] = saturate24(-26'(accumulator_q[1]));
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        accumulator_next[i] = saturate24(accumulator_sum[i]);
-      end
     end
   end
 
@@ -220,12 +220,8 @@ module svr_tracker #(
     for (int i = 0; i < 4; i++) begin
       if (rst) begin
         accumulator_q[i] <= i == 0 ? ACCUMULATOR_ONE : 24'sd0;
-        norm_copy_q[i] <= i == 0 ? WORKING_ONE : 16'sd0;
-        short_copy_q[i] <= i == 0 ? SHORT_ONE : 12'sd0;
       end else begin
         accumulator_q[i] <= accumulator_next[i];
-        norm_copy_q[i] <= accumulator_next[i][23:8];
-        short_copy_q[i] <= accumulator_next[i][23:12];
       end
     end
   end
@@ -245,6 +241,7 @@ module svr_tracker #(
   logic [7:0]         block_count_q;   // cycle mod 256
   logic [7:0]         total_block;     // block(n) of the input cycle in total_term_q
   logic signed [21:0] flip_sum_q;      // F
+  logic               flip_decision;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -265,36 +262,75 @@ module svr_tracker #(
     end
   end
 
-  // F is complete while the first input cycle of the next block is being added.
-  assign flip = total_block == 8'd0 && flip_sum_q < 22'sd0 && flip_en_q && track_en_q;
-  assign flip_event = flip;
+  // F is complete while the first input cycle of the next block is being added, one cycle before
+  // the flip. The settings are taken at the ports here, because their registered copies hold the
+  // same values in the flip cycle.
+  assign flip_decision = total_block == 8'd0 && flip_sum_q < 22'sd0 && flip_en && track_en;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flip_q <= '0;
+    end else begin
+      flip_q <= {4{flip_decision}};
+    end
+  end
+
+  assign flip_event = flip_q[0];
 
   // INCREMENT
+  // The short copy is split into its upper six bits and its lower six bits, and each half gives a
+  // sum of two products. The halves are joined and rounded in the second cycle.
   localparam int W = 0;
   localparam int X = 1;
   localparam int Y = 2;
   localparam int Z = 3;
 
-  logic signed [28:0] increment_sum_q [4];   // d before rounding
+  logic signed [6:0]  short_high [4];
+  logic signed [6:0]  short_low [4];
+  logic signed [15:0] gain_a [4];
+  logic signed [15:0] gain_b [4];
+  logic signed [23:0] increment_high_q [4];   // sum on q12[11:6]
+  logic signed [23:0] increment_low_q [4];    // sum on q12[5:0], with the half LSB of d
+  logic signed [28:0] increment_sum [4];      // d before the shift
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      short_high[i] = 7'($signed(short_working[i][11:6]));
+      short_low[i] = $signed({1'b0, short_working[i][5:0]});
+      gain_a[i] = gain_a_q[i / 2];
+      gain_b[i] = gain_b_q[i / 2];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      increment_sum_q <= '{default: '0};
+      increment_high_q <= '{default: '0};
+      increment_low_q <= '{default: 24'sd512};
     end else begin
-      increment_sum_q[W] <= -(29'(gain_a_q) * 29'(short_working[Y]) + 29'(gain_b_q) * 29'(short_working[Z]));
-      increment_sum_q[X] <= 29'(gain_a_q) * 29'(short_working[Z]) - 29'(gain_b_q) * 29'(short_working[Y]);
-      increment_sum_q[Y] <= 29'(gain_a_q) * 29'(short_working[W]) + 29'(gain_b_q) * 29'(short_working[X]);
-      increment_sum_q[Z] <= 29'(gain_b_q) * 29'(short_working[W]) - 29'(gain_a_q) * 29'(short_working[X]);
+      increment_high_q[W] <= -(24'(gain_a[W]) * 24'(short_high[Y]) + 24'(gain_b[W]) * 24'(short_high[Z]));
+      increment_high_q[X] <= 24'(gain_a[X]) * 24'(short_high[Z]) - 24'(gain_b[X]) * 24'(short_high[Y]);
+      increment_high_q[Y] <= 24'(gain_a[Y]) * 24'(short_high[W]) + 24'(gain_b[Y]) * 24'(short_high[X]);
+      increment_high_q[Z] <= 24'(gain_b[Z]) * 24'(short_high[W]) - 24'(gain_a[Z]) * 24'(short_high[X]);
+      increment_low_q[W] <= 24'sd512 - (24'(gain_a[W]) * 24'(short_low[Y]) + 24'(gain_b[W]) * 24'(short_low[Z]));
+      increment_low_q[X] <= 24'sd512 + 24'(gain_a[X]) * 24'(short_low[Z]) - 24'(gain_b[X]) * 24'(short_low[Y]);
+      increment_low_q[Y] <= 24'sd512 + 24'(gain_a[Y]) * 24'(short_low[W]) + 24'(gain_b[Y]) * 24'(short_low[X]);
+      increment_low_q[Z] <= 24'sd512 + 24'(gain_b[Z]) * 24'(short_low[W]) - 24'(gain_a[Z]) * 24'(short_low[X]);
     end
   end
 
   // A full-scale dy reaches 2^17, which takes the nineteenth bit.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      increment_sum[i] = (29'(increment_high_q[i]) <<< 6) + 29'(increment_low_q[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (rst) begin
         increment_q[i] <= '0;
       end else begin
-        increment_q[i] <= 19'((increment_sum_q[i] + 29'sd512) >>> 10);
+        increment_q[i] <= 19'(increment_sum[i] >>> 10);
       end
     end
   end
@@ -312,7 +348,7 @@ module svr_tracker #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      square[i] = 32'(norm_copy_q[i]) * 32'(norm_copy_q[i]);
+      square[i] = 32'(working[i]) * 32'(working[i]);
     end
   end
 
@@ -324,7 +360,7 @@ module svr_tracker #(
         delayed_q[1][i] <= i == 0 ? SHORT_ONE : 12'sd0;
       end else begin
         norm_square_q[i] <= square[i][30:0];
-        delayed_q[0][i] <= short_copy_q[i];
+        delayed_q[0][i] <= short_working[i];
         delayed_q[1][i] <= delayed_q[0][i];
       end
     end
@@ -392,7 +428,7 @@ module svr_tracker #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      short_square[i] = 24'(short_copy_q[i]) * 24'(short_copy_q[i]);
+      short_square[i] = 24'(short_working[i]) * 24'(short_working[i]);
     end
   end
 
@@ -408,7 +444,7 @@ module svr_tracker #(
       if (rst) begin
         cross_q[p] <= '0;
       end else begin
-        cross_q[p] <= 24'(short_copy_q[FIRST[p]]) * 24'(short_copy_q[SECOND[p]]);
+        cross_q[p] <= 24'(short_working[FIRST[p]]) * 24'(short_working[SECOND[p]]);
       end
     end
   end
@@ -482,16 +518,24 @@ module svr_tracker #(
   end
 
   // SCHEDULE CHECKS
+  // The checks stay off until a reset has been seen, because a four-state simulator starts the
+  // loop registers and rst itself at x. This flag feeds the checks only.
+  logic reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    reset_seen_q <= reset_seen_q === 1'b1 || rst === 1'b1;
+  end
+
   loop_depth: assert property (@(posedge clk) LOOP_CYCLES <= LOOP_LIMIT);
 
   // Quiet lane sums must give a zero increment exactly SUMS_TO_INCREMENT cycles later.
-  increment_schedule: assert property (@(posedge clk) disable iff (rst)
+  increment_schedule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen_q !== 1'b1)
     $past(c2 == '0 && c3 == '0, SUMS_TO_INCREMENT)
       |-> {increment_q[0], increment_q[1], increment_q[2], increment_q[3]} == '0);
 
   // After a reset the whole chain holds the identity for a while, which the check allows.
   for (genvar g = 0; g < GROUPS; g++) begin : g_broadcast_check
-    broadcast_schedule: assert property (@(posedge clk) disable iff (rst)
+    broadcast_schedule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen_q !== 1'b1)
       group_coef_q[g] == $past(matrix_q, BROADCAST_CYCLES) || group_coef_q[g] == IDENTITY);
   end
 

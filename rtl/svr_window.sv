@@ -15,12 +15,15 @@ module svr_window #(
   output window_active
 );
 
-  // W(n,k) is built as the sum of T(n-M) .. T(n+M-1) plus the prefix over k of
-  // d(n,l) = v(n+M,l) - v(n-M,l-1), so only the lanes of cycle n-M are delayed. The prefix
-  // is formed in groups of three lanes.
+  // W(n,k) = S(n) + P(n+M,k) - P(n-M,k-1), with P the prefix over the lanes of one cycle
+  // and S(n) the sliding sum of T(n-M) .. T(n+M-1). The past term and T(n-M-1) are added
+  // up long before they are needed and delayed as one value C, so that the sliding sum and
+  // each lane take a single add once the newest cycle is known.
   localparam int PAST = 2 * WINDOW_HALF;
   localparam int GROUP = 3;
-  localparam int GROUPS = (LANES + GROUP - 1) / GROUP;
+  localparam int PREFIX_BITS = 11 + $clog2(LANES + 1);
+  localparam int CHAIN_BITS = PREFIX_BITS + 1;
+  localparam int CHAIN = PAST - 2;    // C(c) in cycle c+12 .. c+PAST+9
 
   // WINDOW ACTIVITY
   // active_at[i] is the active flag of window n in cycle n+M+i.
@@ -41,121 +44,165 @@ module svr_window #(
   assign active_at = {active_q, in_valid | (|recent_q)};
   assign window_active = active_q[12];
 
-  // LANE VALUES
-  logic signed [10:0] value [LANES][2];   // v(n) in cycle n+8, real first
+  // CYCLES SINCE RESET
+  // started_q[i] is set from cycle i after reset on.
+  logic [PAST:1] started_q;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_value
-    assign value[l][0] = fourth[24*l+10:24*l];
-    assign value[l][1] = fourth[24*l+22:24*l+12];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started_q <= '0;
+    end else begin
+      started_q <= {started_q[PAST-1:1], 1'b1};
+    end
   end
 
-  // PAST LANES
-  // Stage s holds v(n) in cycle n+8+s and loads only when window n+M is active, the one
-  // window that reads it. Odd stages hold the complement, so that the flops of the kit,
-  // which only have an inverted output, chain without inverters.
-  logic [22*(LANES-1)-1:0] past_word [PAST+1];
+  // INPUT REGISTER
+  // v(n) in cycle n+9. The lanes arrive from the whole height of the block, so nothing is
+  // added ahead of this register.
+  logic [22*LANES-1:0] value_q;
 
-  for (genvar l = 0; l < LANES - 1; l++) begin : g_past_value
-    assign past_word[0][22*l +: 22] = {value[l][1], value[l][0]};
-  end
-
-  for (genvar s = 1; s <= PAST; s++) begin : g_past
-    localparam logic [22*(LANES-1)-1:0] POLARITY = (s % 2 == 1) ? '1 : '0;
-    logic stage_clock;
-    logic [22*(LANES-1)-1:0] past_q;
-
-    // With M above 3 the early stages load before the window that reads them can be known
-    // active, so they run ungated.
-    if (7 + s >= PAST) begin : g_gated
-      svr_clock_gate u_gate (.clk(clk), .enable(active_at[7+s-PAST]), .scan_en(scan_en), .gated_clk(stage_clock));
-    end else begin : g_free
-      assign stage_clock = clk;
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      value_q[22*l +: 22] <= {fourth[24*l+12 +: 11], fourth[24*l +: 11]};
     end
-
-    always_ff @(posedge stage_clock) begin
-      past_q <= past_word[s-1] ^ POLARITY;
-    end
-
-    assign past_word[s] = past_q ^ POLARITY;
   end
 
   // STAGE CLOCKS
-  logic [3:0] stage_clock;
+  logic [2:0] stage_clock;
 
-  svr_clock_gate u_gate_difference (.clk(clk), .enable(active_at[8]), .scan_en(scan_en), .gated_clk(stage_clock[0]));
-  svr_clock_gate u_gate_group (.clk(clk), .enable(active_at[9]), .scan_en(scan_en), .gated_clk(stage_clock[1]));
-  svr_clock_gate u_gate_offset (.clk(clk), .enable(active_at[10]), .scan_en(scan_en), .gated_clk(stage_clock[2]));
-  svr_clock_gate u_gate_sum (.clk(clk), .enable(active_at[11]), .scan_en(scan_en), .gated_clk(stage_clock[3]));
+  svr_clock_gate u_gate_change (.clk(clk), .enable(active_at[9]), .scan_en(scan_en), .gated_clk(stage_clock[0]));
+  svr_clock_gate u_gate_lane (.clk(clk), .enable(active_at[10]), .scan_en(scan_en), .gated_clk(stage_clock[1]));
+  svr_clock_gate u_gate_sum (.clk(clk), .enable(active_at[11]), .scan_en(scan_en), .gated_clk(stage_clock[2]));
 
   // Real and imaginary parts go through the same pipeline.
   for (genvar c = 0; c < 2; c++) begin : g_part
 
-    // CYCLE TOTALS
-    // total_word[i] holds T(n) in cycle n+10+i.
-    logic signed [12:0] group_total_q [GROUPS];
-    logic signed [14:0] total_word [PAST];
+    // PREFIX OVER THE LANES
+    // local_q holds the prefix within each group of three lanes in cycle n+10, and prefix_q
+    // the full prefix P(n,k) in cycle n+11. The value register may hold data from before the
+    // reset in the first cycle after it, so that cycle is cleared here.
+    logic signed [PREFIX_BITS-1:0] local_q [LANES];
+    logic signed [PREFIX_BITS-1:0] prefix_q [LANES];
+    logic signed [PREFIX_BITS-1:0] total_q;        // T(n) in cycle n+10
+    logic signed [PREFIX_BITS-1:0] total_late_q;   // T(n-1) in cycle n+11
 
     always_ff @(posedge clk) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_total_q[g] <= group_sum(g);
+      if (rst || !started_q[1]) begin
+        local_q <= '{default: '0};
+        total_q <= '0;
+      end else begin
+        for (int l = 0; l < LANES; l++) begin
+          local_q[l] <= local_prefix(l);
+        end
+        total_q <= total();
       end
     end
 
-    for (genvar i = 0; i < PAST; i++) begin : g_total
-      logic signed [14:0] total_q;
-
-      if (i == 0) begin : g_first
-        always_ff @(posedge clk) begin
-          total_q <= groups_total();
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        prefix_q <= '{default: '0};
+        total_late_q <= '0;
+      end else begin
+        for (int l = 0; l < LANES; l++) begin
+          prefix_q[l] <= full_prefix(l);
         end
-      end else begin : g_later
-        always_ff @(posedge clk) begin
-          total_q <= total_word[i-1];
-        end
+        total_late_q <= prefix_q[LANES-1];
       end
-
-      assign total_word[i] = total_q;
     end
 
-    // DIFFERENCES
-    logic signed [11:0] difference_q [LANES];
+    // PAST TERMS
+    // Stage j holds C(c,k) = T(c-1) + P(c,k-1) in cycle c+11+j, which window c+M reads.
+    // Lane 0 carries T(c-1) alone for the sliding sum and runs ungated, the other lanes load
+    // only when that window can be known active. Odd stages hold the complement, so that the
+    // flops of the kit, which only have an inverted output, chain without inverters.
+    logic [CHAIN_BITS*LANES-1:0] chain_word [CHAIN+1];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_chain_first
+      if (l == 0) begin : g_total
+        assign chain_word[0][0 +: CHAIN_BITS] = CHAIN_BITS'(total_late_q);
+      end else begin : g_past
+        assign chain_word[0][CHAIN_BITS*l +: CHAIN_BITS] =
+          CHAIN_BITS'(total_late_q) + CHAIN_BITS'(prefix_q[l-1]);
+      end
+    end
+
+    for (genvar j = 1; j <= CHAIN; j++) begin : g_chain
+      localparam logic [CHAIN_BITS*LANES-1:0] POLARITY = (j % 2 == 1) ? '1 : '0;
+      localparam int ACTIVE = 10 + j - PAST;
+      logic stage_clock_past;
+      logic [CHAIN_BITS-1:0] past_total_q;
+      logic [CHAIN_BITS*(LANES-1)-1:0] past_q;
+      logic [CHAIN_BITS*LANES-1:0] load;
+
+      // The last stage takes zero until the sliding sum holds every total it would remove,
+      // because the chain may hold values from before the reset.
+      if (j == CHAIN) begin : g_clear
+        assign load = (started_q[PAST-1] && !rst) ? chain_word[j-1] : '0;
+      end else begin : g_pass
+        assign load = chain_word[j-1];
+      end
+
+      if (ACTIVE >= 0) begin : g_gated
+        svr_clock_gate u_gate (.clk(clk), .enable(active_at[ACTIVE]), .scan_en(scan_en), .gated_clk(stage_clock_past));
+      end else begin : g_free
+        assign stage_clock_past = clk;
+      end
+
+      always_ff @(posedge clk) begin
+        past_total_q <= load[CHAIN_BITS-1:0] ^ POLARITY[CHAIN_BITS-1:0];
+      end
+
+      always_ff @(posedge stage_clock_past) begin
+        past_q <= load[CHAIN_BITS*LANES-1:CHAIN_BITS] ^ POLARITY[CHAIN_BITS*LANES-1:CHAIN_BITS];
+      end
+
+      assign chain_word[j] = {past_q, past_total_q} ^ POLARITY;
+    end
+
+    // NEWEST TOTAL LESS PAST TERM
+    // In cycle n+M+10, change_q[k] holds T(n+M-1) - C(n-M,k).
+    logic signed [17:0] total_change_q;
+    logic signed [17:0] change_q [1:LANES-1];
+    logic signed [17:0] rest [LANES];
+    logic signed [17:0] rest_q [1:LANES-1];
+    logic signed [17:0] sliding_q;   // S(n) in cycle n+M+11
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        total_change_q <= '0;
+        sliding_q <= '0;
+      end else begin
+        total_change_q <= change(0);
+        sliding_q <= sliding_q + total_change_q;
+      end
+    end
 
     always_ff @(posedge stage_clock[0]) begin
-      difference_q[0] <= 12'(value[0][c]);
       for (int l = 1; l < LANES; l++) begin
-        difference_q[l] <= 12'(value[l][c]) - 12'(past_value(l - 1));
+        change_q[l] <= change(l);
       end
     end
 
-    // PREFIX IN GROUPS
-    logic signed [13:0] local_prefix_q [LANES];
-    logic signed [17:0] middle_sum_q;   // T(n-M) .. T(n+M-1)
-
+    // SLIDING SUM LESS PAST PREFIX
+    // rest[k] is S(n) - P(n-M,k-1) in cycle n+M+11.
     always_ff @(posedge stage_clock[1]) begin
-      for (int l = 0; l < LANES; l++) begin
-        local_prefix_q[l] <= local_prefix(l);
+      for (int l = 1; l < LANES; l++) begin
+        rest_q[l] <= sliding_q + change_q[l];
       end
-      middle_sum_q <= middle_sum();
     end
 
-    // GROUP OFFSETS
-    // Each group gets the middle sum plus the totals of the groups below it.
-    logic signed [13:0] local_prefix_late_q [LANES];
-    logic signed [17:0] offset_q [GROUPS];
+    assign rest[0] = sliding_q;
 
-    always_ff @(posedge stage_clock[2]) begin
-      local_prefix_late_q <= local_prefix_q;
-      for (int g = 0; g < GROUPS; g++) begin
-        offset_q[g] <= group_offset(g);
-      end
+    for (genvar l = 1; l < LANES; l++) begin : g_rest
+      assign rest[l] = rest_q[l];
     end
 
     // WINDOW SUMS
     logic signed [17:0] window_part_q [LANES];
 
-    always_ff @(posedge stage_clock[3]) begin
+    always_ff @(posedge stage_clock[2]) begin
       for (int l = 0; l < LANES; l++) begin
-        window_part_q[l] <= offset_q[l/GROUP] + 18'(local_prefix_late_q[l]);
+        window_part_q[l] <= rest[l] + 18'(prefix_q[l]);
       end
     end
 
@@ -164,53 +211,35 @@ module svr_window #(
     end
 
     // SUMS
-    function automatic logic signed [10:0] past_value(input int lane);
-      return past_word[PAST][22*lane+11*c +: 11];
-    endfunction
-
-    function automatic logic signed [12:0] group_sum(input int g);
-      logic signed [12:0] sum;
-      sum = '0;
-      for (int l = GROUP * g; l < GROUP * g + GROUP && l < LANES; l++) begin
-        sum = sum + 13'(value[l][c]);
-      end
-      return sum;
-    endfunction
-
-    function automatic logic signed [14:0] groups_total();
-      logic signed [14:0] sum;
-      sum = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        sum = sum + 15'(group_total_q[g]);
-      end
-      return sum;
-    endfunction
-
-    function automatic logic signed [13:0] local_prefix(input int lane);
-      logic signed [13:0] sum;
+    function automatic logic signed [PREFIX_BITS-1:0] local_prefix(input int lane);
+      logic signed [PREFIX_BITS-1:0] sum;
       sum = '0;
       for (int l = GROUP * (lane / GROUP); l <= lane; l++) begin
-        sum = sum + 14'(difference_q[l]);
+        sum = sum + PREFIX_BITS'($signed(value_q[22*l+11*c +: 11]));
       end
       return sum;
     endfunction
 
-    function automatic logic signed [17:0] middle_sum();
-      logic signed [17:0] sum;
+    function automatic logic signed [PREFIX_BITS-1:0] full_prefix(input int lane);
+      logic signed [PREFIX_BITS-1:0] sum;
+      sum = local_q[lane];
+      for (int g = 0; g < lane / GROUP; g++) begin
+        sum = sum + local_q[GROUP*g+GROUP-1];
+      end
+      return sum;
+    endfunction
+
+    function automatic logic signed [PREFIX_BITS-1:0] total();
+      logic signed [PREFIX_BITS-1:0] sum;
       sum = '0;
-      for (int i = 0; i < PAST; i++) begin
-        sum = sum + 18'(total_word[i]);
+      for (int l = 0; l < LANES; l++) begin
+        sum = sum + PREFIX_BITS'($signed(value_q[22*l+11*c +: 11]));
       end
       return sum;
     endfunction
 
-    function automatic logic signed [17:0] group_offset(input int g);
-      logic signed [17:0] sum;
-      sum = middle_sum_q;
-      for (int h = 0; h < g; h++) begin
-        sum = sum + 18'(local_prefix_q[GROUP*h+GROUP-1]);
-      end
-      return sum;
+    function automatic logic signed [17:0] change(input int lane);
+      return 18'(total_q) - 18'($signed(chain_word[CHAIN][CHAIN_BITS*lane +: CHAIN_BITS]));
     endfunction
   end
 
