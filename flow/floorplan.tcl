@@ -104,9 +104,10 @@ puts $report [format "utilization_pct %.1f" \
 
 # SRAM REGION
 # Each channel faces two columns of SRAMs. Every SRAM input needs about five hold buffers, and
-# a register as every output does, or half the frame buffer logic if that is more. Packed at
-# channel_fill over the height of the stack they give the channel's logic width, and the halos
-# of both columns come on top.
+# the frame buffer logic (write and read registers, flags and counters) gathers there too.
+# Packed at channel_fill over the height of the stack they give the channel's logic width, and
+# the halos of both columns come on top. The first placement put the whole frame buffer in the
+# channels, at 79% density when only half of it had been counted.
 set sram_object [$db findMaster $sram_master]
 set sram_width [microns [$sram_object getWidth]]
 set sram_height [microns [$sram_object getHeight]]
@@ -132,7 +133,7 @@ if {$stack_height > $core_height} {
 set facing [expr {2 * $sram_rows}]
 set hold_area [expr {$facing * $sram_inputs * $hold_buffers_per_input * $buffer_area}]
 set register_area [expr {$facing * ($sram_inputs + $sram_outputs) * $flop_area}]
-set channel_cells [expr {$hold_area + max($register_area, $group_area(sram) / 2)}]
+set channel_cells [expr {$hold_area + max($register_area, $group_area(sram) / $sram_pairs)}]
 set channel_logic [expr {$channel_cells / ($stack_height * $channel_fill)}]
 set macro_grid 0.432                    ;# common step of the sites (0.054) and the M4/M5 tracks (0.048)
 set channel_width [expr {ceil(($channel_logic + 2 * $macro_halo) / $macro_grid) * $macro_grid}]
@@ -141,8 +142,8 @@ set sram_region_width [expr {$sram_columns * $sram_width + $sram_pairs * $channe
 
 puts $report [format "sram_columns %d of %d SRAMs, %d mirrored pairs" $sram_columns $sram_rows $sram_pairs]
 puts $report [format "sram_pins inputs %d outputs %d" $sram_inputs $sram_outputs]
-puts $report [format "channel_cells_um2 %.1f (%d hold buffers an input %.1f, registers %.1f, half the frame buffer %.1f)" \
-  $channel_cells $hold_buffers_per_input $hold_area $register_area [expr {$group_area(sram) / 2}]]
+puts $report [format "channel_cells_um2 %.1f (%d hold buffers an input %.1f, registers %.1f, frame buffer share %.1f)" \
+  $channel_cells $hold_buffers_per_input $hold_area $register_area [expr {$group_area(sram) / $sram_pairs}]]
 puts $report [format "channel_width_um %.3f (logic %.3f at %.0f%% fill, halos %.1f)" \
   $channel_width $channel_logic [expr {100 * $channel_fill}] $macro_halo]
 
@@ -151,7 +152,9 @@ puts $report [format "channel_width_um %.3f (logic %.3f at %.0f%% fill, halos %.
 set logic_width [expr {$core_width - $sram_region_width}]
 set logic_area [expr {$cell_area - $group_area(sram)}]
 set logic_fill [expr {$logic_area / ($logic_width * $core_height)}]
-set east_width [expr {$group_area(east) / ($logic_fill * $core_height)}]
+# The east region also takes the output buffers and the ends of the read path, so it is filled
+# to east_fill only. The first placement filled it to 81% at the west region's fill.
+set east_width [expr {$group_area(east) / ($east_fill * $core_height)}]
 set east_width [expr {ceil($east_width / $macro_grid) * $macro_grid}]
 set sram_lx [expr {$core_lx + floor(($logic_width - $east_width) / $macro_grid) * $macro_grid}]
 set sram_ux [expr {$sram_lx + $sram_region_width}]

@@ -131,6 +131,15 @@ check_placement
 
 region_density "detailed placement"
 
+# SETUP REPAIR
+# Keeping SLVT out of the repair by dont_use made it swap the SLVT cells of synthesis back to
+# LVT, which cost 60 ps, so the repair may use SLVT and the mix is reported below.
+estimate_parasitics -placement
+puts $report [format "setup_wns_before_repair_ps %.1f" [sta::worst_slack -max]]
+repair_timing -setup
+detailed_placement
+check_placement
+
 # TIMING AT SS, FUNC MODE
 estimate_parasitics -placement
 puts $report [format "setup_wns_ps %.1f" [sta::worst_slack -max]]

@@ -22,10 +22,11 @@ sdc = ["constraints/shift.sdc"]
 # LEFs of every threshold flavour stand here too.
 [platform]
 lef = [
-    "build/platform/asap7_tech_7m.lef",
-    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "build/santolina_svr/platform/tech.lef",
+    "build/santolina_svr/platform/asap7sc7p5t_28_R_1x_220121a.lef",
+    "build/santolina_svr/platform/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/santolina_svr/platform/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "build/santolina_svr/platform/fakeram7_256x32.lef",
 ]
 
 [[macro]]
