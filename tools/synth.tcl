@@ -81,7 +81,8 @@ if {[llength $clock_gates]} {
 }
 puts "clock gates kept: [llength $clock_gates]"
 
-synthesize
+# The stages guide the equivalence check of the layout's netlists and leave the netlist unchanged.
+synthesize -stages $build_dir/stages
 write_netlist -flat -paths $build_dir/synth.v
 
 # REPORTS

@@ -9,4 +9,9 @@ SIM = poppy sim
 EQUIV = eqcheck --config
 PYTHON = python3
 
-export PNR_HOOKS
+# OWN CHECKS
+EQUIV_CHECK = bash tools/equiv.sh
+SCAN_SHIFT_CHECK = bash tools/scan_shift.sh
+FOUR_STATE_CHECK = bash tools/four_state.sh
+
+export PNR_HOOKS PYTHON

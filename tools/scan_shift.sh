@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+set -u
+
+netlist=""
+chains=""
+file_list=""
+out=""
+libs=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --netlist) netlist=$2; shift 2 ;;
+        --chains) chains=$2; shift 2 ;;
+        --files) file_list=$2; shift 2 ;;
+        --lib) libs+=(--liberty "$2"); shift 2 ;;
+        --out) out=$2; shift 2 ;;
+        *) echo "FAIL: scan shift: unknown option $1"; exit 2 ;;
+    esac
+done
+python=${PYTHON:-python3}
+
+fail() {
+    echo "FAIL: scan shift of $netlist: $*"
+    exit 1
+}
+
+# INPUTS
+[ -n "$netlist" ] && [ -n "$chains" ] && [ -n "$file_list" ] && [ -n "$out" ] && [ ${#libs[@]} -gt 0 ] \
+    || fail "usage: tools/scan_shift.sh --netlist V --chains TXT --files F --lib L.. --out DIR"
+for file in "$netlist" "$chains" "$file_list" sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v; do
+    [ -f "$file" ] || fail "missing $file"
+done
+sources=$(sed -e 's|//.*||' -e 's|#.*||' "$file_list")
+for file in $sources; do
+    [ -f "$file" ] || fail "missing $file of $file_list"
+done
+mkdir -p "$out"
+start=$(date +%s)
+
+# MODELS AND CHAINS
+"$python" scripts/netlist_copy.py "$netlist" "$out/netlist.v" --rename-top santolina_svr_netlist \
+    || fail "no copy of the netlist"
+"$python" scripts/make_cell_models.py --netlist "$out/netlist.v" "${libs[@]}" \
+    --have sim/cells/ICGx1_ASAP7_75t_L.sv --have sim/fakeram7_256x32.v --out "$out/cells.v" \
+    || fail "no cell models"
+"$python" scripts/scan_chain_include.py "$chains" "$out/scan_chains.svh" || fail "cannot read $chains"
+
+# BUILD
+rm -rf "$out/obj"
+timeout 900 poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique -j 4 --top-module scan_shift_tb -Mdir "$out/obj" -I"$out" \
+    "$out/cells.v" sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v "$out/netlist.v" $sources \
+    tests/scan_shift_tb.sv > "$out/build.log" 2>&1 \
+    || { tail -10 "$out/build.log"; fail "the testbench did not build (log: $out/build.log)"; }
+built=$(date +%s)
+
+# RUN
+# Flops and memories start at random values, as after power-up.
+(cd "$out" && timeout 600 ./obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1) > "$out/run.log" 2>&1
+status=$?
+finished=$(date +%s)
+grep -E '^(ERROR|NOTE)' "$out/run.log" | head -30
+if [ $status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$out/run.log"; then
+    fail "exit $status, $(grep -E '^SCAN SHIFT' "$out/run.log" || echo 'no result') (log: $out/run.log)"
+fi
+echo "PASS: $netlist shifts through every chain of $chains and then runs with the RTL," \
+    "built in $((built - start)) s and run in $((finished - built)) s"
