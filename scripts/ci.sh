@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+ci_dir=build/ci
+mkdir -p "$ci_dir"
+passed=0
+failed=0
+failures=""
+
+record() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (log: $ci_dir/$name.log)"
+        tail -n 25 "$ci_dir/$name.log"
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+}
+
+step() {
+    local name=$1
+    shift
+    "$@" > "$ci_dir/$name.log" 2>&1
+    record "$name" $?
+}
+
+# FUNCTION, IN THE BACKGROUND
+# The bench, its mutants and the design rules run beside the layout, each with its own folder.
+( make -s SIGNOFF_ARGS="--out $ci_dir/function" function-ci > "$ci_dir/function.log" 2>&1; echo $? > "$ci_dir/function.status" ) &
+function_job=$!
+
+# OWN CHECKS ON THEIR FAILING CASES
+step selftest make -s selftest
+
+# LAYOUT AT FULL SIZE
+step layout make -s place
+if [ -f build/santolina_svr/placed.def ]; then
+    step early make -s SIGNOFF_ARGS="--out $ci_dir/early" early
+    step floorplan make -s check-floorplan
+    step vt_mix make -s vt-mix
+    step equivalence make -s equiv
+fi
+
+# COLLECT
+wait "$function_job"
+record function "$(cat "$ci_dir/function.status" 2>/dev/null || echo 1)"
+
+echo
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def remove_port(text, port):
+    header_match = re.search(r"\bmodule\s+\S+\s*\((.*?)\);", text, re.S)
+    if not header_match:
+        raise ValueError("no module header")
+    names = [name.strip() for name in header_match.group(1).split(",")]
+    if port not in names:
+        raise ValueError(f"no port {port} in the module header")
+    names.remove(port)
+    header = ",\n    ".join(names)
+    text = text[:header_match.start(1)] + header + text[header_match.end(1):]
+
+    # The port's nets stay as a wire of another name, so cells and assigns that drove it keep their load.
+    declaration = re.compile(r"^(\s*)output\s+(\[[^\]]+\]\s*)?" + re.escape(port) + r"\s*;", re.M)
+    if len(declaration.findall(text)) != 1:
+        raise ValueError(f"no single output declaration of {port}")
+    inner = f"{port}_cut"
+    if re.search(r"(?<![\\\w$])" + re.escape(inner) + r"(?![\w$])", text):
+        raise ValueError(f"the netlist already has a net {inner}")
+    text = declaration.sub(lambda match: f"{match.group(1)}wire {match.group(2) or ''}{inner};", text)
+    body_start = text.index(");", header_match.start()) + 2
+    body = re.sub(r"(?<![\\\w$])" + re.escape(port) + r"(?![\w$])", inner, text[body_start:])
+    return text[:body_start] + body
+
+
+def rename_top(text, name):
+    modules = re.findall(r"^\s*module\s+(\S+)", text, re.M)
+    if len(modules) != 1:
+        raise ValueError(f"expected one module, found {len(modules)}")
+    return re.sub(r"^(\s*module\s+)\S+", lambda match: match.group(1) + name, text, count=1, flags=re.M)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Copies a flat netlist with some output ports turned into inner wires, "
+        "or with its top module renamed."
+    )
+    parser.add_argument("netlist")
+    parser.add_argument("copy")
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--rename-top")
+    args = parser.parse_args()
+
+    try:
+        with open(args.netlist) as handle:
+            text = handle.read()
+        for port in args.remove_port:
+            text = remove_port(text, port)
+        if args.rename_top:
+            text = rename_top(text, args.rename_top)
+    except (OSError, ValueError) as error:
+        print(f"netlist copy: {args.netlist}: {error}", file=sys.stderr)
+        sys.exit(1)
+    with open(args.copy, "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    main()

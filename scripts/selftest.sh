@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+python=${PYTHON:-python3}
+kit=${FLOW_KIT:-/opt/orfs/flow/platforms/asap7}
+build=${FLOW_BUILD:-build/santolina_svr}
+cases=build/checks/selftest
+rm -rf "$cases"
+mkdir -p "$cases"
+caught=0
+missed=0
+
+# Each check must exit non-zero on its failing case and print the fault that the case holds, since
+# a check may also fail on the build for other reasons. A case that cannot be made counts as missed.
+expect_failure() {
+    local name=$1 fault=$2
+    shift 2
+    if "$@" > "$cases/$name.log" 2>&1; then
+        echo "FAIL: $name passed its failing case (log: $cases/$name.log)"
+        missed=$((missed + 1))
+    elif ! grep -qE "$fault" "$cases/$name.log"; then
+        echo "FAIL: $name failed without naming the fault of its case, /$fault/ (log: $cases/$name.log)"
+        missed=$((missed + 1))
+    else
+        echo "caught $name: $(grep -m1 -E "$fault" "$cases/$name.log")"
+        caught=$((caught + 1))
+    fi
+}
+
+make_case() {
+    local name=$1
+    shift
+    if ! "$@" > "$cases/$name.case.log" 2>&1; then
+        echo "FAIL: the failing case of $name could not be made (log: $cases/$name.case.log)"
+        missed=$((missed + 1))
+        return 1
+    fi
+}
+
+# LIBRARY AND GDS CHECKS
+expect_failure vt_mix "SLVT share over" "$python" scripts/check_vt_mix.py tests/cases/vt_mix_over_limit.v
+expect_failure layers "M8|M9" "$python" scripts/check_layers.py "$kit/lef/asap7_tech_1x_201209.lef"
+make_case gds_layers "$python" tests/cases/gds_shape_on_m8.py "$cases/shape_on_m8.gds" \
+    && expect_failure gds_layers "M8 \\(80/0\\)" \
+        "$python" scripts/check_gds_layers.py --kit "$kit" "$cases/shape_on_m8.gds"
+
+# LAYOUT CHECKS
+# These take the placed build as their start and change one thing in a copy.
+make_case floorplan "$python" tests/cases/floorplan_pin_on_wrong_edge.py "$build" "$cases/floorplan" \
+    && expect_failure floorplan "^FAIL pin sides" "$python" scripts/check_floorplan.py "$cases/floorplan"
+
+make_case equiv "$python" tests/cases/netlist_pins_swapped.py "$build/placed.v" "$cases/pins_swapped.v" \
+    && expect_failure equiv "^FAIL: equivalence.*not equal" \
+        make -s equiv LAST_NETLIST="$cases/pins_swapped.v" CHECKS_BUILD="$cases"
+
+# The netlist is copied so that make does not take it for the flow's and rebuild it.
+make_case scan_shift "$python" tests/cases/scan_chains_swapped.py "$build/scan_chains.txt" \
+    "$cases/chains_swapped.txt" \
+    && make_case scan_shift cp "$build/placed.v" "$cases/placed.v" \
+    && expect_failure scan_shift "chain 0 position" \
+        make -s scan-shift LAST_NETLIST="$cases/placed.v" SCAN_CHAINS="$cases/chains_swapped.txt" \
+        CHECKS_BUILD="$cases"
+
+# RTL CHECKS
+make_case four_state "$python" tests/cases/rtl_unreset_valid_flags.py rtl/files.f "$cases/unreset" \
+    && expect_failure four_state "rtl: ERROR.*fec_(valid|sof) is x" \
+        make -s four-state FOUR_STATE_DESIGNS=rtl RTL_FILES="$cases/unreset/files.f" CHECKS_BUILD="$cases"
+
+echo
+if [ "$missed" -ne 0 ]; then
+    echo "FAIL: $missed of $((caught + missed)) failing cases were not caught"
+    exit 1
+fi
+echo "PASS: all $caught failing cases were caught"
