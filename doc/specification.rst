@@ -526,6 +526,76 @@ In the ``shift`` mode both clock ports carry the 100 MHz shift clock and
 ``scan_en`` is high. The scan chains never cross domains, so the two clocks
 stay unrelated in both modes.
 
+Floorplan
+---------
+
+The die is a rectangle of 1.6 to 1, long east-west. It is sized at the first
+synthesis so that the standard cells (each flop at the area of its scan twin,
+taps and fill not counted) and the SRAMs fill 56% of the core. The frozen
+outline, from the netlist of commit 384e83d:
+
+=====================  ===================================
+Item                   Value
+=====================  ===================================
+cells and SRAMs        15,858 um2 of cells, 2,107 um2 of SRAM
+die                    232.416 x 145.260 um, 33,760.7 um2
+core                   228.096 x 140.940 um, 32,147.9 um2
+core margin            2.16 um (eight rows)
+=====================  ===================================
+
+The regions follow the data flow from west to east and are sized from each
+group's synthesized area, not by fixed fractions:
+
+* West region, 181.9 um wide: the six lanes, stacked south to north in lane
+  order, each in a stripe about 15 um high with its derotator at the west end
+  and its phase estimator to the east. The window and unwrap logic share the
+  region. The tracker sits at mid-height in the middle of the region (104.8 by
+  47.0 um, under a fence), so that the lane sums and the coefficient broadcast
+  each span half the height. The two lanes beside it take taller stripes.
+* SRAM region, 40.0 um wide: two columns of three SRAMs abutting the south
+  edge, in one mirrored pair whose pins (all on the west edge of the macro,
+  on M4) face a shared channel of 19.0 um. Bank 0 is the west column
+  (mirrored) and bank 1 the east one, and lane pair ``j`` is stored in row
+  ``j``, level with its lanes. The channel holds the write and read
+  registers, the valid and slot flags and the hold buffers. It is sized for
+  five hold buffers an SRAM input (91.9 um2), the registers (161.8 um2) and
+  the frame buffer logic (837.7 um2) at 50% fill. A stack of three SRAMs is
+  126.3 um tall, and the band of 14.65 um left above it is just wide enough
+  to carry taps, so it stays open. The mouths of the channel carry soft
+  placement blockages.
+* East region, 6.2 um wide: the slip corrector, the decoder and the output
+  registers, filled to 30% because the output buffers and the end of the
+  read path land there too.
+
+The floorplan check holds each region to at most 60% of its free area after
+global placement. Pins sit on their edges: the Stokes bus on the west, the
+output bus on the east (both in lane order from the south, each lane's pins
+level with its stripe, and the valid and pilot pins at mid-height), the
+register port at the middle of the north edge, and the clock, core reset and
+scan pins at the middle of the south edge. The pin orders of both data edges
+are written by the flow (see *Santolina-SVR integration notes*).
+
+Signals use M2 to M7. The SRAMs block M1 to M4, and M5 and M7 run north-south,
+so M6 is the only layer on which buses cross the SRAM region east to west. At
+six lanes 96 soft-field bits and 12 decoded bits leave the region eastward
+and 96 soft-field bits enter it from the west, about 200 nets against the 400
+of the plan at 12 lanes.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Straps run on M5 (vertical, 0.12 um every 5.4 um),
+M6 (horizontal) and M7 (vertical), with M4 to M5 macro grids over the SRAMs.
+The M6 and M7 straps are pairs of 0.288 um every 2.304 um, which covers a
+quarter of each layer. The plan's sheet estimate at 2.1 W/mm2 and 0.63 V
+gives each bump on the 50 um grid of its rail 2,500 um2, or 8.3 mA. A rail's
+straps then act as a sheet of 0.76 / c ohm for a coverage c of each layer,
+and a point feed 1.2 um across drops ``I R / (2 pi) ln(50 / 1.2)``: 15 mV
+(2.4%) at c = 0.25, against the limit of 3%, and 58 mV at the kit's stock
+6.5%. The feed points stand for bumps on a 50 um grid per rail, VSS offset by
+half a pitch from VDD in both directions, each on the nearest M7 strap of its
+rail, and are given to sign-off as its power sources.
+
 Hierarchy
 ---------
 

@@ -153,7 +153,7 @@ set logic_width [expr {$core_width - $sram_region_width}]
 set logic_area [expr {$cell_area - $group_area(sram)}]
 set logic_fill [expr {$logic_area / ($logic_width * $core_height)}]
 # The east region also takes the output buffers and the ends of the read path, so it is filled
-# to east_fill only. The first placement filled it to 81% at the west region's fill.
+# to east_fill only. The first placement filled it to 81% at the west region's fill, and 35% still gave 61%.
 set east_width [expr {$group_area(east) / ($east_fill * $core_height)}]
 set east_width [expr {ceil($east_width / $macro_grid) * $macro_grid}]
 set sram_lx [expr {$core_lx + floor(($logic_width - $east_width) / $macro_grid) * $macro_grid}]

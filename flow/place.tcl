@@ -137,6 +137,13 @@ region_density "detailed placement"
 estimate_parasitics -placement
 puts $report [format "setup_wns_before_repair_ps %.1f" [sta::worst_slack -max]]
 repair_timing -setup
+estimate_parasitics -placement
+lassign [recover_threshold 26.5 60.0] cells slvt swapped
+puts $report "slvt_recovery $swapped of $slvt SLVT cells back to LVT, $cells cells"
+# Swapping cells of 60 ps of slack or more cost 25 ps on paths that held several of them, so a
+# second repair mends those paths by sizing and buffering alone, which keeps the mix.
+estimate_parasitics -placement
+repair_timing -setup -skip_vt_swap
 detailed_placement
 check_placement
 

@@ -51,7 +51,7 @@ set min_tapped_band 14.0                ;# rows of a shorter band beside macros 
 set hold_buffers_per_input 5
 set hold_buffer BUFx2_ASAP7_75t_L
 set channel_fill 0.5
-set east_fill 0.35
+set east_fill 0.3
 set mouth_depth 6.0
 set tracker_offset 0.3                  ;# share of the west region west of the tracker
 set tracker_rows 2                      ;# lane stripes that the tracker region spans
@@ -193,4 +193,47 @@ proc dbu {value} {
 
 proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# THRESHOLD RECOVERY
+# Setup repair takes SLVT wherever it helps, with no regard to the limit of 28% of instances.
+# This swaps SLVT cells back to their LVT twins, most slack first, until the share is under
+# target_pct, touching only cells whose outputs keep at least margin_ps of setup slack.
+proc recover_threshold {target_pct margin_ps} {
+  set db [ord::get_db]
+  set candidates {}
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {![string match *_ASAP7_75t_SL [$master getName]]} {
+      continue
+    }
+    incr slvt
+    set twin [$db findMaster [regsub {_SL$} [$master getName] {_L}]]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set slack 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    if {$slack > $margin_ps} {
+      lappend candidates [list $slack $inst $twin]
+    }
+  }
+  set excess [expr {$slvt - int($target_pct / 100.0 * $cells)}]
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if {$swapped >= $excess} {
+      break
+    }
+    [lindex $candidate 1] swapMaster [lindex $candidate 2]
+    incr swapped
+  }
+  return [list $cells $slvt $swapped]
 }

@@ -39,10 +39,13 @@ step selftest make -s selftest
 # LAYOUT AT FULL SIZE
 step layout make -s place
 if [ -f build/santolina_svr/placed.def ]; then
+    step flow_result python3 scripts/check_flow_result.py build/santolina_svr signoff/pending
     step early make -s SIGNOFF_ARGS="--out $ci_dir/early" early
     step floorplan make -s check-floorplan
     step vt_mix make -s vt-mix
     step equivalence make -s equiv
+    step scan_shift make -s scan-shift
+    step four_state make -s four-state
 fi
 
 # COLLECT

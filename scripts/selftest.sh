@@ -46,6 +46,12 @@ make_case gds_layers "$python" tests/cases/gds_shape_on_m8.py "$cases/shape_on_m
         "$python" scripts/check_gds_layers.py --kit "$kit" "$cases/shape_on_m8.gds"
 
 # LAYOUT CHECKS
+make_case flow_result mkdir -p "$cases/flow_result" \
+    && make_case flow_result cp tests/cases/flow_result_negative_slack.rpt "$cases/flow_result/place.rpt" \
+    && make_case flow_result touch "$cases/flow_result/pending" \
+    && expect_failure flow_result "not listed in signoff/pending" \
+        "$python" scripts/check_flow_result.py "$cases/flow_result" "$cases/flow_result/pending"
+
 # These take the placed build as their start and change one thing in a copy.
 make_case floorplan "$python" tests/cases/floorplan_pin_on_wrong_edge.py "$build" "$cases/floorplan" \
     && expect_failure floorplan "^FAIL pin sides" "$python" scripts/check_floorplan.py "$cases/floorplan"
