@@ -15,3 +15,12 @@ SCAN_SHIFT_CHECK = bash tools/scan_shift.sh
 FOUR_STATE_CHECK = bash tools/four_state.sh
 
 export PNR_HOOKS PYTHON
+
+# TOOL CHECK
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@gatesyn --version | head -1
+	@eqcheck --version | head -1
