@@ -33,9 +33,6 @@ step() {
 ( make -s SIGNOFF_ARGS="--out $ci_dir/function" function-ci > "$ci_dir/function.log" 2>&1; echo $? > "$ci_dir/function.status" ) &
 function_job=$!
 
-# OWN CHECKS ON THEIR FAILING CASES
-step selftest make -s selftest
-
 # LAYOUT AT FULL SIZE
 step layout make -s place
 if [ -f build/santolina_svr/placed.def ]; then
@@ -47,6 +44,10 @@ if [ -f build/santolina_svr/placed.def ]; then
     step scan_shift make -s scan-shift
     step four_state make -s four-state
 fi
+
+# OWN CHECKS ON THEIR FAILING CASES
+# The layout cases start from the placed build, so they come after it.
+step selftest make -s selftest
 
 # COLLECT
 wait "$function_job"
