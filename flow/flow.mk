@@ -90,3 +90,17 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.md5
 	$(PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def --platform $(FLOW_PLATFORM) --kit $(FLOW_KIT) \
 	  --out $@ > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
 	$(PYTHON) scripts/check_gds_layers.py --kit $(FLOW_KIT) $@ || { rm -f $@; exit 1; }
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing model of each corner, netlist, parasitics and constraints.
+.PHONY: views
+views: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/santolina_svr_slow.lib $(FLOW_BUILD)/views/santolina_svr_fast.lib
+
+$(eval $(call content_stamp,views,$(FLOW_BUILD)/route.odb $(LAYOUT_SCRIPTS) flow/views.tcl))
+$(FLOW_BUILD)/views/santolina_svr_slow.lib: $(STAMPS)/views.md5
+	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(FLOW_BUILD)/views_slow.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/views_slow.log; exit 1; }
+
+$(FLOW_BUILD)/views/santolina_svr_fast.lib: $(STAMPS)/views.md5
+	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(FLOW_BUILD)/views_fast.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/views_fast.log; exit 1; }
