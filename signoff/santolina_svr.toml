@@ -70,6 +70,36 @@ reason = "scan flops are swapped in and stitched during layout, and the RTL has 
 # POWER
 
 [power]
-# Bump feed points (layer, x and y in um), which the flow writes once the grid is built, for example:
-# sources.VDD = [["M7", 25.0, 25.0], ["M7", 75.0, 75.0]]
-# sources.VSS = [["M7", 25.0, 75.0], ["M7", 75.0, 25.0]]
+# Bump feed points on the M7 straps, 50 um apart per rail with VSS half a pitch off VDD, as
+# flow/pdn.tcl writes them for the frozen outline (build/santolina_svr/power_sources.toml).
+sources.VDD = [
+  ["M7", 15.332, 14.660],
+  ["M7", 63.716, 14.660],
+  ["M7", 114.404, 14.660],
+  ["M7", 165.092, 14.660],
+  ["M7", 215.780, 14.660],
+  ["M7", 15.332, 64.660],
+  ["M7", 63.716, 64.660],
+  ["M7", 114.404, 64.660],
+  ["M7", 165.092, 64.660],
+  ["M7", 215.780, 64.660],
+  ["M7", 15.332, 114.660],
+  ["M7", 63.716, 114.660],
+  ["M7", 114.404, 114.660],
+  ["M7", 165.092, 114.660],
+  ["M7", 215.780, 114.660],
+]
+sources.VSS = [
+  ["M7", 39.524, 39.660],
+  ["M7", 90.212, 39.660],
+  ["M7", 138.596, 39.660],
+  ["M7", 189.284, 39.660],
+  ["M7", 39.524, 89.660],
+  ["M7", 90.212, 89.660],
+  ["M7", 138.596, 89.660],
+  ["M7", 189.284, 89.660],
+  ["M7", 39.524, 139.660],
+  ["M7", 90.212, 139.660],
+  ["M7", 138.596, 139.660],
+  ["M7", 189.284, 139.660],
+]
