@@ -20,7 +20,7 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.png
 cts: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts_clock.rpt
 route: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_clock.rpt
-gds: $(FLOW_BUILD)/final.gds
+gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/routed.png
 
 # PLATFORM AND SYNTHESIS
 $(eval $(call content_stamp,platform,flow/make_platform.py scripts/check_layers.py))
@@ -104,3 +104,9 @@ $(FLOW_BUILD)/views/santolina_svr_slow.lib: $(STAMPS)/views.md5
 $(FLOW_BUILD)/views/santolina_svr_fast.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(FLOW_BUILD)/views_fast.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/views_fast.log; exit 1; }
+
+# PICTURE OF THE ROUTED BLOCK
+$(eval $(call content_stamp,routed_picture,$(FLOW_BUILD)/final.def flow/picture.tcl))
+$(FLOW_BUILD)/routed.png: $(STAMPS)/routed_picture.md5
+	PICTURE_STAGE=routed $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }

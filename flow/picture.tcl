@@ -3,7 +3,12 @@ set_thread_count $thread_count
 foreach lef $lef_files {
   read_lef $lef
 }
-read_def $build_dir/placed.def
+set stage placed
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+array set stage_def {placed placed.def routed final.def}
+read_def $build_dir/$stage_def($stage)
 
 # Supply straps hide the cells, so only cells, macros and pins are drawn.
 proc draw_placement {} {
@@ -12,10 +17,14 @@ proc draw_placement {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Nets/*" visible false
+  # A routed picture shows the signal wires, a placed one the cells alone.
+  set routed [expr {$::stage eq "routed"}]
+  gui::set_display_controls "Shape Types/Routing/*" visible $routed
+  gui::set_display_controls "Nets/*" visible $routed
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 2000 $::build_dir/placed.png
+  save_image -width 2000 $::build_dir/$::stage.png
 }
 gui::show draw_placement false
