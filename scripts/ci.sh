@@ -34,15 +34,21 @@ step() {
 function_job=$!
 
 # LAYOUT AT FULL SIZE
+# Through detailed routing and the GDS. The early sign-off judges the placed design, the other
+# checks the routed one.
 step layout make -s place
 if [ -f build/santolina_svr/placed.def ]; then
-    step flow_result python3 scripts/check_flow_result.py build/santolina_svr signoff/pending
     step early make -s SIGNOFF_ARGS="--out $ci_dir/early" early
     step floorplan make -s check-floorplan
-    step vt_mix make -s vt-mix
-    step equivalence make -s equiv
-    step scan_shift make -s scan-shift
-    step four_state make -s four-state
+    step routing make -s cts route gds
+fi
+if [ -f build/santolina_svr/final.v ]; then
+    final=build/santolina_svr/final.v
+    step flow_result python3 scripts/check_flow_result.py build/santolina_svr signoff/pending
+    step vt_mix python3 scripts/check_vt_mix.py "$final"
+    step equivalence make -s equiv LAST_NETLIST="$final"
+    step scan_shift make -s scan-shift LAST_NETLIST="$final"
+    step four_state make -s four-state LAST_NETLIST="$final"
 fi
 
 # OWN CHECKS ON THEIR FAILING CASES

@@ -1,0 +1,93 @@
+Runs
+====
+
+One row a run that decided something, in the order they were made. WNS, TNS
+and hold are at SS for setup and FF for hold, in ps, from the flow's own
+reports (estimated wires at placement, extracted wires after routing). Area is
+the cell area from synthesis or the design area from the layout tool. The
+records of the runs that changed the design are linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 9 8 9 7 7 6 10 15
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, 12 lanes
+     - before 26f0af7
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 32,376
+     - sizing.rst
+   * - revised word lengths, 6 lanes
+     - 384e83d
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16,477
+     - sizing.rst
+   * - first placement, no repair
+     - 26f0af7
+     - placement
+     - -156.5
+     - -71,994
+     - \-
+     - \-
+     - \-
+     - \-
+     - placement.rst
+   * - shorter stages, repair without SLVT
+     - 384e83d
+     - placement
+     - -189.3
+     - -175,223
+     - \-
+     - \-
+     - \-
+     - 17,292
+     - placement.rst
+   * - repair with SLVT, then recovery
+     - b0ec320
+     - placement
+     - +13.9
+     - 0
+     - \-
+     - \-
+     - \-
+     - 19,414
+     - placement.rst
+   * - clock trees and two-corner repair
+     - b0ec320
+     - clock tree
+     - -39.2
+     - -18,817
+     - -32.2
+     - \-
+     - \-
+     - \-
+     - routing.rst
+   * - routing on M2 to M7
+     - b0ec320
+     - detailed route
+     - -17.1
+     - -2,486
+     - +0.7
+     - 0
+     - 0
+     - 22,058
+     - routing.rst
