@@ -121,6 +121,11 @@ source flow/scan_stitch.tcl
 write_db $build_dir/stitched.odb
 write_def $build_dir/stitched.def
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches. With the sign-off aim set, the
+# tool leaves out ports whose outside the constraints give unless the directions are named.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 if {![run_hook repair_design]} {

@@ -53,11 +53,13 @@ to = ["u_core_reset.*", "u_reg_reset.*"]
 modes = ["func"]
 reason = "asynchronous resets, each taken into its domain by its own two-stage svr_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "while the chains shift, the scan muxes of the synchronizer flops select the chain, so neither raw reset reaches a register"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[7]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds these bits of the write data, and writes ignore them, as the register map gives"
 
 # SCAN
 
