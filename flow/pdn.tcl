@@ -5,18 +5,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Straps cover a quarter of M6 and of M7, as the sheet estimate asks. At 2.1 W/mm2 and 0.63 V
-# a bump on the 50 um grid of its rail feeds 2500 um2, or 8.3 mA. M6 and M7 have 0.38 ohm a
-# square, and a rail's straps cover c/2 of each layer, so the mesh acts as a sheet of 0.76/c
-# ohm. A point feed 1.2 um across then drops I R / (2 pi) ln(50 um / 1.2 um), which is 15 mV
-# (2.4%) at c = 0.25 against the limit of 3%, and 58 mV at the stock 6.5%. Two straps of
-# 0.288 um every 2.304 um match the kit's wide via rules on M6 and M7.
+# Straps cover 40% of M6 and of M7. The plan's sheet estimate at 2.1 W/mm2 asked for a quarter,
+# but the first sign-off measured 125.7 mW on 0.034 mm2 (3.7 W/mm2), 15 mA a bump, and read
+# 8.9% of drop on VSS with a quarter. M6 and M7 have 0.38 ohm a square, and a rail's straps
+# cover c/2 of each layer, so the mesh acts as a sheet of 0.76/c ohm: c = 0.4 brings the spread
+# between bumps to 0.6 of what a quarter gave. Two straps of 0.288 um every 1.44 um keep the
+# kit's wide via rules on M6 and M7, and leave 60% of M6 for the buses over the SRAMs, whose
+# first routing took 22%.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.864 -pitch 2.304 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.864 -pitch 2.304 -offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.432 -pitch 1.44 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.432 -pitch 1.44 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,8 +35,10 @@ foreach net {VDD VSS} {
 }
 
 # FEED POINTS
-# Bumps stand on a 50 um grid per rail, VSS half a pitch off VDD in both directions. Each feed
-# point lies on the nearest M7 strap of its rail.
+# Bumps stand on a 50 um grid per rail, VSS half a pitch off VDD in both directions. A bump's
+# pad is 16 um across and lands on every M7 strap of its rail under it, so each bump gives a
+# feed point on each such strap at three heights across the pad. One point a bump made the
+# first sign-off read the spreading of 15 mA from a single point, 25 mV of its 62.
 set block [ord::get_db_block]
 proc strap_centres {net_name} {
   set centres {}
@@ -61,18 +64,17 @@ foreach {net offset} [list VDD 0.25 VSS 0.75] {
   set points {}
   for {set y [expr {$core_ly + $offset * $bump_pitch}]} {$y < $core_uy} {set y [expr {$y + $bump_pitch}]} {
     for {set x [expr {$core_lx + $offset * $bump_pitch}]} {$x < $core_ux} {set x [expr {$x + $bump_pitch}]} {
-      set best ""
       foreach strap $straps {
         lassign $strap centre ly uy
-        if {$y < $ly || $y > $uy} {
+        if {abs($centre - $x) > $bump_pad / 2} {
           continue
         }
-        if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
-          set best $centre
+        foreach dy [list [expr {-$bump_pad / 2 + 1}] 0 [expr {$bump_pad / 2 - 1}]] {
+          set point_y [expr {$y + $dy}]
+          if {$point_y >= $ly && $point_y <= $uy} {
+            lappend points [format {["M7", %.3f, %.3f]} $centre $point_y]
+          }
         }
-      }
-      if {$best ne ""} {
-        lappend points [format {["M7", %.3f, %.3f]} $best $y]
       }
     }
   }

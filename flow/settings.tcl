@@ -71,6 +71,7 @@ set pin_pitch_north_south 0.576         ;# twelve M5 tracks
 
 # POWER
 set bump_pitch 50.0
+set bump_pad 16.0
 
 # PLACEMENT
 set place_density uniform                ;# each region spreads its cells over all its rows
