@@ -146,3 +146,21 @@ this repository that shows the fix. Runs of the testbench are named by their
      - A core reset sets ``need_settings``, held until a full transfer has
        been copied. Core registers are refused until then.
      - Bench ``core_reset`` (a 3 ns reset between two ``reg_clk`` edges).
+
+Status of the covering tests
+----------------------------
+
+* Every bench run named above passes, on the RTL and on the synthesized and
+  routed netlists from random and all-ones starts (whole sign-off run on
+  commit cd21c94).
+* The model runs meet their bars at 6, 12 and 14 lanes (``runs/model_runs.rst``).
+* R7: the scan shift simulation shifts zeros, ones and a pattern through all
+  16 chains of the routed netlist, then resets and runs traffic against the
+  RTL (``make scan-shift``).
+* R8 and R9: the floorplan check passes after global placement, with the
+  densest region at 59.7% and the SRAMs in two columns of three in one
+  mirrored pair at six lanes. Global routing ends with no overflow.
+* R10: signals take 22% of the M6 tracks over the SRAM region. The static
+  drop was 4.7% on VDD and 8.9% on VSS at the first sign-off, over the limit
+  of 3%, and stays open in the pending list with the grid changes that
+  followed (``runs/signoff_first.rst``).
