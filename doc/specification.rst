@@ -28,7 +28,7 @@ Sizing
 ------
 
 ``LANES`` is the sizing parameter. It is even and lies between 6 and 14. The
-value in use is 6, chosen at the first synthesis (see `Size`_). Throughput is
+value in use is 6, chosen at the first synthesis (see `Size and RTL freeze`_). Throughput is
 ``LANES`` symbols per cycle, which is 8.7 GBd at 6 lanes and would be 17.4 GBd
 at the planned 12. The frame buffer uses ``LANES/2`` SRAMs per bank, so 6 SRAMs
 at 6 lanes.
@@ -187,21 +187,21 @@ identity (diagonal 1024).
 Loop depth. A symbol in the input register in cycle ``n`` changes ``qa`` in
 cycle ``n+14`` and the coefficients in use in cycle ``n+20``:
 
-==========================================  ======
-Step                                        Cycles
-==========================================  ======
-derotator                                   3
-ring decision and error                     2
-correlation with S2' and S3'                2
-lane sum, registered on the way to the tracker  3
-gain                                        1
-increment                                   2
-accumulator                                 1
-rotation matrix                             3
-broadcast, mid-height then lane group       2
-coefficient register in the lane            1
-total                                       20
-==========================================  ======
+================================================  ======
+Step                                              Cycles
+================================================  ======
+derotator                                         3
+ring decision and error                           2
+correlation with S2' and S3'                      2
+lane sum, registered on the way to the tracker    3
+gain                                              1
+increment                                         2
+accumulator                                       1
+rotation matrix                                   3
+broadcast, mid-height then lane group             2
+coefficient register in the lane                  1
+total                                             20
+================================================  ======
 
 The limit is 24 cycles, so four are spare. A register added to this loop for
 timing must come out of the spare cycles, and the schedule above must then be
@@ -630,35 +630,109 @@ registers: ``in_valid`` and ``in_sof`` are ``v_I(n)`` and ``s(n)`` at ``n``.
 Unit interfaces (bit widths for one lane; buses across lanes are packed with
 lane 0 in the low bits):
 
-=====================  =======================  ====  ======================================================
-Signal                 From, to                 At    Content
-=====================  =======================  ====  ======================================================
-``stk_data`` slice     top, front               port  28 raw bits of the lane, registered in the front
-``in_valid``           top, front/phase/window  n     ``v_I(n)``
-``coef``               tracker, front           \-    108 bits, ``m11, m12, m13, m21 .. m33`` from bit 0 up,
-                                                      12 bits each, from the lane-group register
-``ring_low/high``      regs, front              \-    settings, 7 bits each
-``rot``                front, phase             n+3   ``S1', S2', S3'`` from bit 0 up, 10 bits each
-``ring``               front, phase             n+3   0 inner, 1 middle, 2 outer
-``valid3``             front, phase             n+3   ``v_I(n)``
-``c2``, ``c3``         front, tracker           n+7   21 bits each, zero when not valid
-``flip_term``          front, tracker           n+4   ``sign(S1p) * S1'``, 11 bits, zero when not valid
-``track_en``,          regs, tracker            \-    settings
-``flip_en``,
-``gain_shift``
-``quaternion``         tracker, regs            \-    ``q16``: w, x, y, z from bit 0 up, 16 bits each
-``flip_event``         tracker, regs            \-    one-cycle pulse per flip
-``fourth``             phase, window            n+8   ``vr, vi`` (12 bits each, vr low), zero when not used
-``window_sum``         window, phase            n+M+12  ``Wr, Wi`` (18 bits each, Wr low)
-``window_active``      window, unwrap           n+M+12  window active flag
-``theta``              phase, unwrap            n+M+19  ``theta4``, 9 bits
-``unwrapped``          unwrap, phase            n+M+21  ``U(n,k)``, 11 bits
-``soft``               phase, buffer            n+M+29  ``{I, Q}``, 16 bits, before correction
-``out_valid``,         top pipeline, frame      n+M+29  ``v_I(n)``, ``s(n)``
-``out_sof``
-``u_first``,           unwrap pipeline, frame   n+M+29  ``U(n,0)`` and ``U(n,LANES-1)``
-``u_last``
-=====================  =======================  ====  ======================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - At
+     - Content
+   * - ``stk_data`` slice
+     - top, front
+     - port
+     - 28 raw bits of the lane, registered in the front
+   * - ``in_valid``
+     - top, front/phase/window
+     - n
+     - ``v_I(n)``
+   * - ``coef``
+     - tracker, front
+     - \-
+     - 108 bits, ``m11, m12, m13, m21 .. m33`` from bit 0 up, 12 bits each, from the lane-group register
+   * - ``ring_low/high``
+     - regs, front
+     - \-
+     - settings, 7 bits each
+   * - ``rot``
+     - front, phase
+     - n+3
+     - ``S1', S2', S3'`` from bit 0 up, 10 bits each
+   * - ``ring``
+     - front, phase
+     - n+3
+     - 0 inner, 1 middle, 2 outer
+   * - ``valid3``
+     - front, phase
+     - n+3
+     - ``v_I(n)``
+   * - ``c2``, ``c3``
+     - front, tracker
+     - n+7
+     - 21 bits each, zero when not valid
+   * - ``flip_term``
+     - front, tracker
+     - n+4
+     - ``sign(S1p) * S1'``, 11 bits, zero when not valid
+   * - ``track_en``,
+     - regs, tracker
+     - \-
+     - settings
+   * - ``flip_en``,
+     - \-
+     - \-
+     - \-
+   * - ``gain_shift``
+     - \-
+     - \-
+     - \-
+   * - ``quaternion``
+     - tracker, regs
+     - \-
+     - ``q16``: w, x, y, z from bit 0 up, 16 bits each
+   * - ``flip_event``
+     - tracker, regs
+     - \-
+     - one-cycle pulse per flip
+   * - ``fourth``
+     - phase, window
+     - n+8
+     - ``vr, vi`` (12 bits each, vr low), zero when not used
+   * - ``window_sum``
+     - window, phase
+     - n+M+12
+     - ``Wr, Wi`` (18 bits each, Wr low)
+   * - ``window_active``
+     - window, unwrap
+     - n+M+12
+     - window active flag
+   * - ``theta``
+     - phase, unwrap
+     - n+M+19
+     - ``theta4``, 9 bits
+   * - ``unwrapped``
+     - unwrap, phase
+     - n+M+21
+     - ``U(n,k)``, 11 bits
+   * - ``soft``
+     - phase, buffer
+     - n+M+29
+     - ``{I, Q}``, 16 bits, before correction
+   * - ``out_valid``,
+     - top pipeline, frame
+     - n+M+29
+     - ``v_I(n)``, ``s(n)``
+   * - ``out_sof``
+     - \-
+     - \-
+     - \-
+   * - ``u_first``,
+     - unwrap pipeline, frame
+     - n+M+29
+     - ``U(n,0)`` and ``U(n,LANES-1)``
+   * - ``u_last``
+     - \-
+     - \-
+     - \-
 
 The window unit delays ``in_valid`` to form ``window_active``. The unwrap unit
 delays ``U(n,0)`` and ``U(n,LANES-1)`` to ``n+M+29``, and the top delays
@@ -668,8 +742,15 @@ with the data read from the buffer, so that the correction and decoding happen
 in the output stage. The register port delivers the settings into the core
 domain and collects the counters from the frame tracker and the tracker.
 
-Size
-----
+Size and RTL freeze
+-------------------
 
-The first synthesis sets ``LANES``. The figures are recorded in the run table
-(see the runs folder). At 12 lanes the plan expects about 82,000 cells.
+The first synthesis set ``LANES`` to 6 (see ``runs/sizing.rst``): 98,031
+cells at 6 lanes against about 82,000 planned, where 8 lanes gave 118,922 and
+12 gave 163,469.
+
+The RTL is frozen at commit 384e83d. Its netlist has 98,031 cells and
+16,477 um2 of cells and SRAMs at synthesis (14,413 um2 of standard cells).
+The outline that 56% utilization gives at 1.6:1 is 232.416 by 145.260 um, a
+die of 33,760.7 um2 with a core of 228.096 by 140.940 um. From here on an
+RTL change needs a reason from a report, a review or a failing test.
