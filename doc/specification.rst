@@ -673,18 +673,10 @@ lane 0 in the low bits):
      - front, tracker
      - n+4
      - ``sign(S1p) * S1'``, 11 bits, zero when not valid
-   * - ``track_en``,
+   * - ``track_en``, ``flip_en``, ``gain_shift``
      - regs, tracker
      - \-
      - settings
-   * - ``flip_en``,
-     - \-
-     - \-
-     - \-
-   * - ``gain_shift``
-     - \-
-     - \-
-     - \-
    * - ``quaternion``
      - tracker, regs
      - \-
@@ -717,22 +709,14 @@ lane 0 in the low bits):
      - phase, buffer
      - n+M+29
      - ``{I, Q}``, 16 bits, before correction
-   * - ``out_valid``,
+   * - ``out_valid``, ``out_sof``
      - top pipeline, frame
      - n+M+29
      - ``v_I(n)``, ``s(n)``
-   * - ``out_sof``
-     - \-
-     - \-
-     - \-
-   * - ``u_first``,
+   * - ``u_first``, ``u_last``
      - unwrap pipeline, frame
      - n+M+29
      - ``U(n,0)`` and ``U(n,LANES-1)``
-   * - ``u_last``
-     - \-
-     - \-
-     - \-
 
 The window unit delays ``in_valid`` to form ``window_active``. The unwrap unit
 delays ``U(n,0)`` and ``U(n,LANES-1)`` to ``n+M+29``, and the top delays
