@@ -5,19 +5,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Straps cover 40% of M6 and of M7. The plan's sheet estimate at 2.1 W/mm2 asked for a quarter,
-# but the first sign-off measured 125.7 mW on 0.034 mm2 (3.7 W/mm2), 15 mA a bump, and read
-# 8.9% of drop on VSS with a quarter. M6 and M7 have 0.38 ohm a square, and a rail's straps
-# cover c/2 of each layer, so the mesh acts as a sheet of 0.76/c ohm: c = 0.4 brings the spread
-# between bumps to 0.6 of what a quarter gave. Two straps of 0.288 um every 1.44 um keep the
-# kit's wide via rules on M6 and M7, and leave 60% of M6 for the buses over the SRAMs, whose
-# first routing took 22%.
+# Straps cover a quarter of M6 and of M7, as the plan's sheet estimate at 2.1 W/mm2 asks. M6 and
+# M7 have 0.38 ohm a square, and a rail's straps cover c/2 of each layer, so the mesh acts as a
+# sheet of 0.76/c ohm. A feed spread over a 16 um pad then drops I R / (2 pi) ln(50 um / 16 um).
+# The first sign-off measured 3.7 W/mm2, 15 mA a bump. Straps at 40% took routing from the
+# buses (setup fell by 30 ps and the east port registers left the clock window), so the grid
+# stays at a quarter until the drop is weighed against that (runs/signoff_first.rst).
+# Two straps of 0.288 um every 2.304 um match the kit's wide via rules on M6 and M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.432 -pitch 1.44 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.432 -pitch 1.44 -offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.864 -pitch 2.304 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.864 -pitch 2.304 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
