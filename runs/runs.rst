@@ -91,3 +91,23 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - 22,058
      - routing.rst
+   * - ports buffered
+     - b397a19
+     - detailed route
+     - -55.3
+     - -53,738
+     - +1.2
+     - 0
+     - 0
+     - \-
+     - signoff_first.rst
+   * - grid at 40% of M6 and M7
+     - bbdf1ec
+     - detailed route
+     - -85.8
+     - -68,914
+     - +0.7
+     - 0
+     - 0
+     - \-
+     - signoff_first.rst

@@ -50,3 +50,19 @@ Diagnosis and fixes
   rail under its 16 um pad, at three heights.
 * Record: the next whole run is made with ``--record`` and its figures are
   committed in ``runs/signoff.csv``.
+
+Grid at 40%
+-----------
+
+The grid with straps over 40% of M6 and M7 (the flow of commit bbdf1ec, run
+into ``build/sv3``) routed with no overflow and no DRC marker, but it took
+routing from the buses. The flow's setup slack on extracted wires fell from
+-55.3 ps (ports buffered, grid at a quarter) to -85.8 ps, and the clock report
+after routing failed:
+
+::
+
+    clock report: east clk registers at slow stand 36.3 ps off the mean, over 34.5 (5% of the period)
+
+The straps went back to a quarter of each layer, and the bumps keep their
+16 um pads. The drop at that grid is what the next whole run measures.
