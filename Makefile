@@ -82,5 +82,11 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Rebuilds the block to GDS and views from the committed files, runs the whole sign-off and
+# then the project's own checks on the routed design.
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)
+	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/final.v
+	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
+	bash scripts/selftest.sh

@@ -38,7 +38,35 @@ unless a row names another run.
 
 ## Status
 
-STATUS_TEXT
+The block is placed, routed and merged to GDS at full size (six lanes, six
+SRAMs) from committed files, and has been through two whole sign-off runs.
+The RTL is frozen at commit 384e83d (98,031 cells, die 232.416 x 145.260 um).
+Every open item stands in `signoff/pending` with its figure and reason.
+
+Closed:
+
+* specification, interface, review table and reference model, with the model
+  runs that settle the slip rate, the slip records and the renormalization;
+* RTL of every unit at six lanes, bit-exact with the model in all eleven
+  bench runs, also from random starts and on the synthesized and routed
+  netlists;
+* constraints of both modes, the floorplan, grid, scan (16 chains), clock
+  trees, routing on M2 to M7 and the GDS;
+* timing at both corners, DRC, LVS, equivalence, coverage and mutants at
+  sign-off, and the project's own checks (floorplan, threshold mix, GDS
+  layers, clock spread, scan shift, four-state reset, equivalence in CI).
+
+Open:
+
+* throughput: six symbols per cycle against the twelve of the locked goal,
+  because the first synthesis set the lane count to six (`runs/sizing.rst`);
+* static IR drop over 3% (`runs/signoff_first.rst`);
+* the flow's own setup figure after routing is negative, while sign-off's
+  extraction meets the clock.
+
+Checks that this repository writes itself are seen to fail on their cases in
+`tests/cases/` (`make selftest`). Flat timing across a hierarchy does not
+apply, because the block is one level.
 
 ## Layout of the repository
 
