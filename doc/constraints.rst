@@ -32,7 +32,7 @@ Port budgets
 A budget is the time spent outside the block, counted from the mean arrival of
 the clock at the block's registers. The SDC sources ``/opt/signoff/sdc.tcl``
 and gives every port delay against ``at_mean_arrival``. Before the clock tree
-this is the clock edge itself. Once ``clock_tree_built`` is 1, the helper adds
+this is the clock edge itself. Once ``clock_tree_built`` is 1, the procedure adds
 as reference pin the register whose arrival is nearest the mean at every
 corner. The flow must therefore read the SDC again after the tree is built and
 before timing repair.
