@@ -111,3 +111,13 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - \-
      - signoff_first.rst
+   * - second whole sign-off
+     - 12859ff
+     - sign-off
+     - +25.5
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 19,771
+     - signoff_second.rst

@@ -15,31 +15,34 @@ decoder. It is one flat block on ASAP7 cut to seven metal layers, at 1.45 GHz.
 
 ## Targets and results
 
-Figures from the whole sign-off run on commit cd21c94 (`runs/signoff_first.rst`)
+Figures from the second whole sign-off run, on the layout of commit 784d4ec
+with the sign-off configuration of commit 12859ff (`runs/signoff_second.rst`),
 unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.655 ps) | setup slack +52.5 ps, hold +5.7 ps at FF | sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.655 ps) | setup slack +25.5 ps; hold +7.7 ps at FF | sign-off |
 | Register-port clock | 100 MHz, asynchronous | met in both modes | sign-off |
-| Scan shift | 100 MHz, 16 chains | setup +307.7 ps in `shift`; 16 chains of 1,315 to 1,316 flops and 91 in chain 15 | sign-off; floorplan check |
-| Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | as set in `constraints/`; port registers within 20.2 ps of the mean arrival | sign-off |
-| SLVT share | at most 28% of instances | 26.5% of the routed netlist | `make vt-mix` on `final.v` |
+| Scan shift | 100 MHz, 16 chains | setup +286.1 ps in `shift`; 16 chains of 1,315 to 1,316 flops and 91 in chain 15 | sign-off; floorplan check |
+| Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | as set in `constraints/`; port registers within 17.7 ps of the mean arrival | sign-off |
+| SLVT share | at most 28% of instances | 22.1% of the routed netlist | `make vt-mix` on `final.v` |
 | Outline | 1.6:1, 56% at the first netlist | 232.416 x 145.260 um (1.600), 55.9% | floorplan check |
 | Latency | constant, at most 300 cycles | 298 cycles in every run | bench |
 | Rotation loop | at most 24 cycles | 20 cycles, by assertion | bench |
-| Throughput | 12 symbols per cycle (17.4 GBd) | 6 symbols per cycle (8.7 GBd) at 6 lanes | bench; open |
-| Static IR drop | at most 3% per rail | 4.73% VDD, 8.93% VSS | sign-off; open |
+| Throughput | 12 symbols per cycle (17.4 GBd) | 6 symbols per cycle (8.7 GBd) at 6 lanes | bench; **open** |
+| Static IR drop | at most 3% per rail | 1.67% VDD, **4.01% VSS** | sign-off; **open** |
 | GDS layers | nothing on M8, M9 or their vias | none | `make gds` |
-| DRC, LVS | clean | DRC 0, LVS clean | sign-off |
+| DRC, LVS | clean | DRC 0, router 0, LVS clean | sign-off |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 97.8% lines, 96.4% branches; 29 of 30 and 19 of 20 | sign-off |
 | Size | about 82,000 cells, 12 SRAMs | 98,031 cells, 6 SRAMs at 6 lanes | synthesis |
 | Slips at the threshold SNR (16.0 dB) | at most 1 frame in 100 | 0.07 (nominal) and 0.15 (fast phase) at 6 lanes | `runs/model_runs.rst` |
-| Power on the workload | | 125.7 mW | sign-off |
+| Power on the workload | | 125.2 mW, of which 17.8 mW clock | sign-off |
 
 ## Status
 
 The block is placed, routed and merged to GDS at full size (six lanes, six
-SRAMs) from committed files, and has been through two whole sign-off runs.
+SRAMs) from committed files, and has been through two whole sign-off runs. The
+second failed only the static drop on VSS, which is listed as open.
 The RTL is frozen at commit 384e83d (98,031 cells, die 232.416 x 145.260 um).
 Every open item stands in `signoff/pending` with its figure and reason.
 
@@ -60,7 +63,7 @@ Open:
 
 * throughput: six symbols per cycle against the twelve of the locked goal,
   because the first synthesis set the lane count to six (`runs/sizing.rst`);
-* static IR drop over 3% (`runs/signoff_first.rst`);
+* static drop on VSS of 4.0% against 3% at the east edge (`runs/signoff_second.rst`);
 * the flow's own setup figure after routing is negative, while sign-off's
   extraction meets the clock.
 
