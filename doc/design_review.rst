@@ -151,8 +151,8 @@ Status of the covering tests
 ----------------------------
 
 * Every bench run named above passes, on the RTL and on the synthesized and
-  routed netlists from random and all-ones starts (whole sign-off run on
-  commit cd21c94).
+  routed netlists from random and all-ones starts (whole sign-off runs on
+  commits cd21c94 and 12859ff).
 * The model runs meet their bars at 6, 12 and 14 lanes (``runs/model_runs.rst``).
 * R7: the scan shift simulation shifts zeros, ones and a pattern through all
   16 chains of the routed netlist, then resets and runs traffic against the
@@ -161,6 +161,6 @@ Status of the covering tests
   densest region at 59.7% and the SRAMs in two columns of three in one
   mirrored pair at six lanes. Global routing ends with no overflow.
 * R10: signals take 22% of the M6 tracks over the SRAM region. The static
-  drop was 4.7% on VDD and 8.9% on VSS at the first sign-off, over the limit
-  of 3%, and stays open in the pending list with the grid changes that
-  followed (``runs/signoff_first.rst``).
+  drop was 4.7% on VDD and 8.9% on VSS at the first sign-off. With each bump
+  fed over its pad it is 1.7% on VDD and 4.0% on VSS, which stays open in the
+  pending list (``runs/signoff_second.rst``).
