@@ -11,7 +11,7 @@ decoder. It is one flat block on ASAP7 cut to seven metal layers, at 1.45 GHz.
 
 **The block is not signed off.** See the status below.
 
-![placed block](doc/layout.png)
+![routed block, drawn by flow/picture.tcl](doc/layout.png)
 
 ## Targets and results
 
