@@ -1,5 +1,10 @@
+# Sign-off times the layout on NLDM tables with one extraction and no crosstalk. The aim's
+# defaults foretell a sign-off with crosstalk and 15% on late data where clock gates stand, so
+# the flow takes its preset for tables alone. Its extraction reads about 18% more wire
+# capacitance than sign-off's on the same layout, which puts late stages 1% slow, hence the
+# share of 0.99 (runs/correlation.rst).
 proc hook_after_constraints {} {
-  set_signoff_aim
+  set_signoff_aim -placed -share 0.99
 }
 
 proc hook_after_tracks {} {
