@@ -21,7 +21,7 @@ endef
 include flow/flow.mk
 
 .DEFAULT_GOAL := place
-.PHONY: bench mutants function-ci early check-floorplan vt-mix equiv scan-shift four-state selftest ci signoff \
+.PHONY: bench mutants function-ci early check-floorplan check-views compare-slack vt-mix equiv scan-shift four-state selftest ci signoff \
   model-runs
 
 # FUNCTION
@@ -45,6 +45,10 @@ early: $(FLOW_BUILD)/placed.def
 
 check-floorplan: $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)
+	$(PYTHON) scripts/power_sources.py --build $(FLOW_BUILD)/power_sources.toml --config $(SIGNOFF_CONFIG)
+
+check-views: views
+	$(PYTHON) scripts/check_views.py $(FLOW_BUILD)
 
 vt-mix: $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/placed.v
@@ -81,11 +85,21 @@ selftest:
 ci:
 	bash scripts/ci.sh
 
+# SLACK CORRELATION
+# The flow's final endpoints against sign-off's, setup at SS and hold at FF, in both modes.
+SIGNOFF_OUT ?= build/signoff/santolina_svr
+compare-slack:
+	$(PYTHON) scripts/compare_slack.py --setup $(FLOW_BUILD)/final_setup_slow.txt \
+	  --signoff-setup $(SIGNOFF_OUT)/timing/func/SS/sta.tsv $(SIGNOFF_OUT)/timing/shift/SS/sta.tsv \
+	  --hold $(FLOW_BUILD)/final_hold_fast.txt \
+	  --signoff-hold $(SIGNOFF_OUT)/timing/func/FF/sta.tsv $(SIGNOFF_OUT)/timing/shift/FF/sta.tsv
+
 # SIGN-OFF
 # Rebuilds the block to GDS and views from the committed files, runs the whole sign-off and
 # then the project's own checks on the routed design.
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) compare-slack check-views
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/final.v
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v

@@ -61,8 +61,8 @@ set sram_columns [expr {[llength $srams] / $sram_rows}]
 set sram_pairs [expr {$sram_columns / 2}]
 
 # DIE
-# The die is 1.6 to 1 and the core, one margin m inside it, holds the cells and SRAMs at the
-# target utilization, so the core height h solves 1.6 h^2 + 1.2 m h = area.
+# The outline was fixed at RTL freeze, when the core held the cells and SRAMs at 56% and the die
+# was 1.6 to 1 (doc/specification.rst, size and RTL freeze). It no longer follows the netlist.
 foreach lib [$db getLibs] {
   set site_object [$lib findSite $site]
   if {$site_object ne "NULL"} {
@@ -71,14 +71,15 @@ foreach lib [$db getLibs] {
 }
 set row_height [microns [$site_object getHeight]]
 set site_width [microns [$site_object getWidth]]
-set core_target [expr {($cell_area + $sram_area) / $core_utilization}]
 set margin $core_margin
-set core_height [expr {(-1.2 * $margin + sqrt(1.44 * $margin * $margin + 6.4 * $core_target)) / 3.2}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {$aspect_ratio * ($core_height + 2 * $margin) - 2 * $margin}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width $frozen_die_width
+set die_height $frozen_die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "the frozen core of $core_width by $core_height um is off the row and site grid"
+}
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $core_width}]
@@ -127,8 +128,8 @@ set flop_area $twin_area(DFFHQNx1_ASAP7_75t_L)
 set buffer_area [master_area [$db findMaster $hold_buffer]]
 set stack_height [expr {$sram_rows * $sram_height + ($sram_rows - 1) * $sram_gap}]
 if {$stack_height > $core_height} {
-  error [format "a column of %d SRAMs stands %.3f um tall and the core only %.3f um at %.0f%% utilization" \
-    $sram_rows $stack_height $core_height [expr {100 * $core_utilization}]]
+  error [format "a column of %d SRAMs stands %.3f um tall and the core only %.3f um" \
+    $sram_rows $stack_height $core_height]
 }
 set facing [expr {2 * $sram_rows}]
 set hold_area [expr {$facing * $sram_inputs * $hold_buffers_per_input * $buffer_area}]
@@ -360,55 +361,106 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source flow/pdn.tcl
 
 # PINS
-# West and east data pins run in lane order from the south, each lane's pins level with its
-# stripe, and valid and frame start sit at mid-height. Register port pins are at the middle of
-# the north edge, clock, core reset and scan pins at the middle of the south edge.
+# West and east data pins stand where the pin files put them, one line a pin (name, edge, layer,
+# position in um along the edge from the die's lower-left corner), in the neighbours' order.
+# Register port pins are at the middle of the north edge, clock, core reset and scan pins at the
+# middle of the south edge.
 proc snap {value offset pitch} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 set track_offset 0.012                  ;# M4 and M5 tracks alike
 set track_pitch 0.048
 
-proc edge_lane_pins {edge lane} {
-  set names {}
-  if {$edge eq "west"} {
-    for {set bit 0} {$bit < 28} {incr bit} {
-      lappend names "stk_data\[[expr {28 * $lane + $bit}]\]"
-    }
-  } else {
-    for {set bit 0} {$bit < 16} {incr bit} {
-      lappend names "fec_soft\[[expr {16 * $lane + $bit}]\]"
-    }
-    for {set bit 0} {$bit < 2} {incr bit} {
-      lappend names "fec_bits\[[expr {2 * $lane + $bit}]\]"
-    }
+set pin_files {constraints/pins_west.txt constraints/pins_east.txt}
+set edge_length [dict create west $die_height east $die_height south $die_width north $die_width]
+set edge_layer [dict create west $pin_layer_west_east east $pin_layer_west_east \
+  south $pin_layer_north_south north $pin_layer_north_south]
+set faults {}
+set filed {}
+foreach path $pin_files {
+  if {![file readable $path]} {
+    error "pin file $path is missing"
   }
-  return $names
+  set channel [open $path r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set where "$path line $number"
+    if {[catch {llength $line} count] || $count != 4} {
+      lappend faults "$where: not a pin, edge, layer and position: $line"
+      continue
+    }
+    lassign $line name edge layer position
+    if {[$block findBTerm $name] eq "NULL"} {
+      lappend faults "$where: unknown pin $name"
+      continue
+    }
+    if {![string match stk_* $name] && ![string match fec_* $name]} {
+      lappend faults "$where: $name is placed with the north and south pins, not from a pin file"
+      continue
+    }
+    if {[dict exists $filed $name]} {
+      lappend faults "$where: $name is filed twice"
+      continue
+    }
+    if {![dict exists $edge_length $edge]} {
+      lappend faults "$where: $name on edge $edge, not west, east, south or north"
+      continue
+    }
+    if {$layer ne [dict get $edge_layer $edge]} {
+      lappend faults "$where: $name on $layer, not on [dict get $edge_layer $edge] like the rest of the $edge edge"
+      continue
+    }
+    if {![string is double -strict $position]} {
+      lappend faults "$where: $name at $position, not a number"
+      continue
+    }
+    set track [expr {($position - $track_offset) / $track_pitch}]
+    if {abs($track - round($track)) > 1e-6} {
+      lappend faults [format "%s: %s at %s um, off the pin grid (%.3f + k %.3f um)" \
+        $where $name $position $track_offset $track_pitch]
+      continue
+    }
+    if {$position < 0 || $position > [dict get $edge_length $edge]} {
+      lappend faults "$where: $name at $position um, beyond the $edge edge"
+      continue
+    }
+    set spot [list $edge [expr {round($track)}]]
+    if {[info exists taken($spot)]} {
+      lappend faults "$where: $name at $position um on the $edge edge, where $taken($spot) already stands"
+      continue
+    }
+    set taken($spot) $name
+    dict set filed $name [list $edge $layer $position]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {([string match stk_* $name] || [string match fec_* $name]) && ![dict exists $filed $name]} {
+    lappend faults "$name is in no pin file"
+  }
+}
+if {[llength $faults]} {
+  error "pin files refused:\n  [join $faults "\n  "]"
 }
 
 set pin_order [open $build_dir/pin_order.txt w]
-foreach edge {west east} {
-  set controls [expr {$edge eq "west" ? {stk_valid stk_sof} : {fec_valid fec_sof}}]
-  set x [expr {$edge eq "west" ? 0.0 : $die_width}]
-  puts $pin_order "# $edge edge, south to north: pin y_um"
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    set names [edge_lane_pins $edge $lane]
-    if {$lane == $lanes / 2 - 1} {
-      lappend names [lindex $controls 0]
-    }
-    if {$lane == $lanes / 2} {
-      set names [linsert $names 0 [lindex $controls 1]]
-    }
-    set ly [lindex $stripe_bounds $lane]
-    set step [expr {([lindex $stripe_bounds [expr {$lane + 1}]] - $ly) / [llength $names]}]
-    set index 0
-    foreach name $names {
-      set y [snap [expr {$ly + ($index + 0.5) * $step}] $track_offset $track_pitch]
-      place_pin -pin_name $name -layer $pin_layer_west_east -location [list $x $y] -force_to_die_boundary
-      puts $pin_order [format "%s %.3f" $name $y]
-      incr index
-    }
+dict for {name place} $filed {
+  lassign $place edge layer position
+  switch $edge {
+    west {set location [list 0.0 $position]}
+    east {set location [list $die_width $position]}
+    south {set location [list $position 0.0]}
+    north {set location [list $position $die_height]}
   }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  puts $pin_order [format "%s %s %s %.3f" $name $edge $layer $position]
 }
 close $pin_order
 

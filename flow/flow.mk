@@ -12,15 +12,16 @@ export FLOW_BUILD FLOW_PLATFORM FLOW_KIT FLOW_SDC
 RTL_SOURCES := $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_FILES) 2>/dev/null)
 LAYOUT_SCRIPTS = flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDC)
 
-.PHONY: platform synth floorplan place cts route gds
+.PHONY: platform synth floorplan place cts route eco gds
 
 platform: $(FLOW_PLATFORM)/tech.lef
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.png
 cts: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts_clock.rpt
-route: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_clock.rpt
-gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/routed.png
+route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_clock.rpt
+gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/routed.png $(FLOW_BUILD)/final_clock.rpt
 
 # PLATFORM AND SYNTHESIS
 $(eval $(call content_stamp,platform,flow/make_platform.py scripts/check_layers.py))
@@ -37,7 +38,8 @@ $(FLOW_BUILD)/synth.v: $(STAMPS)/synth.md5
 
 # FLOORPLAN AND PLACEMENT
 $(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth.v $(FLOW_PLATFORM)/tech.lef $(LAYOUT_SCRIPTS) \
-  flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl))
+  flow/floorplan.tcl flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl \
+  constraints/pins_west.txt constraints/pins_east.txt))
 $(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5
 	$(PNR) flow/floorplan.tcl > $(FLOW_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/floorplan.log; exit 1; }
@@ -76,34 +78,48 @@ $(FLOW_BUILD)/route.odb: $(STAMPS)/route.md5
 	  || { tail -20 $(FLOW_BUILD)/route.log; exit 1; }
 	@cat $(FLOW_BUILD)/route.rpt
 
-$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb ;
+$(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb ;
 
-$(eval $(call content_stamp,route_clock,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.spef $(LAYOUT_SCRIPTS) \
+# ECO ON THE ROUTED DATABASE
+# Repair on extracted wires, fill and the final database (flow/eco.tcl).
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route.odb $(LAYOUT_SCRIPTS) flow/eco.tcl))
+$(FLOW_BUILD)/final.odb: $(STAMPS)/eco.md5
+	$(PNR) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
+	@grep -v -E '^(Startpoint|Endpoint)' $(FLOW_BUILD)/eco.rpt | sed -n '1,/^Design area/p'
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
+
+$(eval $(call content_stamp,final_clock,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(LAYOUT_SCRIPTS) \
   scripts/clock_report.tcl))
-$(FLOW_BUILD)/route_clock.rpt: $(STAMPS)/route_clock.md5
-	CLOCK_STAGE=route $(PNR) scripts/clock_report.tcl > $(FLOW_BUILD)/route_clock.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/route_clock.log; rm -f $@; exit 1; }
+$(FLOW_BUILD)/final_clock.rpt: $(STAMPS)/final_clock.md5
+	CLOCK_STAGE=final $(PNR) scripts/clock_report.tcl > $(FLOW_BUILD)/final_clock.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/final_clock.log; rm -f $@; exit 1; }
 
 # GDS
-$(eval $(call content_stamp,gds,$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.def flow/gds.py scripts/check_gds_layers.py))
+$(eval $(call content_stamp,gds,$(FLOW_BUILD)/final.def flow/gds.py scripts/check_gds_layers.py))
 $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.md5
 	$(PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def --platform $(FLOW_PLATFORM) --kit $(FLOW_KIT) \
 	  --out $@ > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; rm -f $@; exit 1; }
 	$(PYTHON) scripts/check_gds_layers.py --kit $(FLOW_KIT) $@ || { rm -f $@; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing model of each corner, netlist, parasitics and constraints.
+# GDS, abstract, timing model of each corner, netlist, parasitics and constraints, all from the
+# final database. The slow session also writes the abstract, the netlist and the constraints.
+VIEWS = $(FLOW_BUILD)/views
 .PHONY: views
-views: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/santolina_svr_slow.lib $(FLOW_BUILD)/views/santolina_svr_fast.lib
+views: $(FLOW_BUILD)/final.gds $(VIEWS)/santolina_svr_slow.lib $(VIEWS)/santolina_svr_fast.lib
 
-$(eval $(call content_stamp,views,$(FLOW_BUILD)/route.odb $(LAYOUT_SCRIPTS) flow/views.tcl))
-$(FLOW_BUILD)/views/santolina_svr_slow.lib: $(STAMPS)/views.md5
-	VIEW_CORNER=slow $(PNR) flow/views.tcl > $(FLOW_BUILD)/views_slow.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/views_slow.log; exit 1; }
+$(eval $(call content_stamp,views,$(sort $(FLOW_BUILD)/final.odb $(LAYOUT_SCRIPTS) flow/views.tcl \
+  constraints/func.sdc constraints/shift.sdc)))
+$(VIEWS)/santolina_svr_slow.lib $(VIEWS)/santolina_svr_fast.lib: $(VIEWS)/santolina_svr_%.lib: $(STAMPS)/views.md5
+	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_BUILD)/views_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/views_$*.log; rm -f $@; exit 1; }
 
-$(FLOW_BUILD)/views/santolina_svr_fast.lib: $(STAMPS)/views.md5
-	VIEW_CORNER=fast $(PNR) flow/views.tcl > $(FLOW_BUILD)/views_fast.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/views_fast.log; exit 1; }
+$(VIEWS)/santolina_svr_slow.spef $(VIEWS)/santolina_svr_fast.spef: $(VIEWS)/santolina_svr_%.spef: \
+  $(VIEWS)/santolina_svr_%.lib ;
+$(VIEWS)/santolina_svr.lef $(VIEWS)/santolina_svr.v $(VIEWS)/santolina_svr_func.sdc \
+  $(VIEWS)/santolina_svr_shift.sdc: $(VIEWS)/santolina_svr_slow.lib ;
 
 # PICTURE OF THE ROUTED BLOCK
 $(eval $(call content_stamp,routed_picture,$(FLOW_BUILD)/final.def flow/picture.tcl))

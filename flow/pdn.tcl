@@ -34,51 +34,5 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
 
-# FEED POINTS
-# Bumps stand on a 50 um grid per rail, VSS half a pitch off VDD in both directions. A bump's
-# pad is 16 um across and lands on every M7 strap of its rail under it, so each bump gives a
-# feed point on each such strap at three heights across the pad. One point a bump made the
-# first sign-off read the spreading of 15 mA from a single point, 25 mV of its 62.
-set block [ord::get_db_block]
-proc strap_centres {net_name} {
-  set centres {}
-  set net [[ord::get_db_block] findNet $net_name]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
-        continue
-      }
-      lappend centres [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMin]] [microns [$box yMax]]]
-    }
-  }
-  return $centres
-}
-
-set sources [open $build_dir/power_sources.toml w]
-puts $sources "\[power\]"
-foreach {net offset} [list VDD 0.25 VSS 0.75] {
-  set straps [strap_centres $net]
-  if {[llength $straps] == 0} {
-    error "no M7 straps on $net"
-  }
-  set points {}
-  for {set y [expr {$core_ly + $offset * $bump_pitch}]} {$y < $core_uy} {set y [expr {$y + $bump_pitch}]} {
-    for {set x [expr {$core_lx + $offset * $bump_pitch}]} {$x < $core_ux} {set x [expr {$x + $bump_pitch}]} {
-      foreach strap $straps {
-        lassign $strap centre ly uy
-        if {abs($centre - $x) > $bump_pad / 2} {
-          continue
-        }
-        foreach dy [list [expr {-$bump_pad / 2 + 1}] 0 [expr {$bump_pad / 2 - 1}]] {
-          set point_y [expr {$y + $dy}]
-          if {$point_y >= $ly && $point_y <= $uy} {
-            lappend points [format {["M7", %.3f, %.3f]} $centre $point_y]
-          }
-        }
-      }
-    }
-  }
-  puts $sources "sources.$net = \[\n  [join $points ",\n  "],\n\]"
-  puts "feed points on $net: [llength $points]"
-}
-close $sources
+source flow/bumps.tcl
+write_feed_points $build_dir

@@ -13,18 +13,6 @@ source $platform_dir/fastroute.tcl
 set block [ord::get_db_block]
 set report [open $build_dir/route.rpt w]
 
-proc count_markers {path} {
-  set markers 0
-  set channel [open $path r]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "*violation type:*" $line]} {
-      incr markers
-    }
-  }
-  close $channel
-  return $markers
-}
-
 # Global routing that ends in overflow leaves detailed routing with more than it can mend, so
 # the stage stops there, as it does on any other failure of the global router.
 proc route_globally {args} {
@@ -113,33 +101,14 @@ puts $report "antenna_violations $antenna_violations"
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 puts $report "router_violations [count_markers $build_dir/route_drc.rpt]"
 
-# REPAIR ON EXTRACTED WIRES
-if {[run_hook repair_routed]} {
-  puts $report "repaired on extracted wires and routed again"
-}
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement
-drt::check_drc -output_file $build_dir/final_drc.rpt
-puts $report "final_violations [count_markers $build_dir/final_drc.rpt]"
-
-# RESULTS
-# Written before extraction, which drops the router's patches.
+# RESULT
+# The routed database before any repair on extracted wires; flow/eco.tcl takes it from here.
 write_db $build_dir/route.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
 
-# TIMING ON EXTRACTED WIRES
+# TIMING ON EXTRACTED WIRES, BEFORE THE ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
-puts $report "# timing on extracted wires"
+puts $report "# timing on extracted wires, before the ECO"
 report_corner_slack $report
-report_design_area
-foreach corner [dict keys $corners] {
-  report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1
-  report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 1
-}
 close $report

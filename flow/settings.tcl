@@ -37,8 +37,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL
 set thread_count 8
 
 # FLOORPLAN
-set core_utilization 0.56
-set aspect_ratio 1.6                    ;# width over height
+# Outline fixed at RTL freeze (98,031 cells at 56% of the core, 1.6 to 1), a goal of the
+# specification since: 232.416 x 145.260 um = 33,760.7 um2.
+set frozen_die_width 232.416
+set frozen_die_height 145.260
 set core_margin 2.16                    ;# die edge to core, eight rows
 set site asap7sc7p5t
 set sram_master fakeram7_256x32
@@ -70,7 +72,10 @@ set pin_layer_north_south M5
 set pin_pitch_north_south 0.576         ;# twelve M5 tracks
 
 # POWER
-set bump_pitch 50.0
+# The slice's bump map, a chessboard of VDD and VSS over the die (flow/bumps.tcl): 24 sites,
+# 12 a rail, under the plan's one a rail per 2,500 um2 (13 on this die).
+set bump_columns 6
+set bump_rows 4
 set bump_pad 16.0
 
 # PLACEMENT
@@ -88,7 +93,9 @@ set clock_max_skew 30                   ;# ps, under the 34 ps (5%) allowed off 
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 40.0                     ;# um between trunk buffers
 set clock_spread_pct 5                  ;# port registers around the mean arrival, share of the period
-set setup_margin 0
+# The final extraction reads setup within 10 ps of sign-off at its 100 worst endpoints, 5 ps
+# low on average (runs/correlation.rst), so repairs from the tree on aim 10 ps above zero.
+set setup_margin 10
 set hold_margin 10                      ;# ps, so that SRAM inputs keep their 50 ps at sign-off
 
 # ROUTING
@@ -182,6 +189,19 @@ proc cell_group {name} {
     }
   }
   return other
+}
+
+# Markers in a report of the router or its checker.
+proc count_markers {path} {
+  set markers 0
+  set channel [open $path r]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $channel
+  return $markers
 }
 
 proc microns {value} {

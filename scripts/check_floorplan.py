@@ -22,6 +22,13 @@ PIN_SIDES = [
     ("rst_n", "south"),
 ]
 LANE_PINS = {"stk_data": 28, "fec_soft": 16, "fec_bits": 2}   # bits of each lane, lane 0 first
+PIN_FILES = [Path(__file__).resolve().parent.parent / "constraints" / name
+             for name in ("pins_west.txt", "pins_east.txt")]
+FILED_PREFIXES = ("stk_", "fec_")
+EDGES = ("west", "east", "south", "north")
+# The floorplan places each filed pin exactly at its position and DEF keeps 1 nm units, so a pin
+# more than one unit off has been moved. The next track is 0.048 um away.
+PIN_TOLERANCE = 0.001                   # um
 
 # SCAN TARGETS
 SCAN_CHAINS = 16
@@ -455,6 +462,74 @@ def check_pins(checks, design, lanes):
                   if not faults else "; ".join(faults[:10]))
 
 
+def read_pin_files(paths):
+    filed = []
+    faults = []
+    for path in paths:
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                name, edge, layer, position = words
+                filed.append({"file": path.name, "line": number, "name": name, "edge": edge,
+                              "layer": layer, "position": float(position)})
+            except ValueError:
+                faults.append(f"{path.name} line {number} is not a pin, edge, layer and position: {line.strip()}")
+                continue
+            if edge not in EDGES:
+                faults.append(f"{path.name} line {number}: edge {edge}")
+    return filed, faults
+
+
+def check_pin_files(checks, design, filed):
+    x0, y0, x1, y1 = design["die"]
+    faults = []
+    placed = {}
+    for entry in filed:
+        name = entry["name"]
+        where = f"{entry['file']} line {entry['line']}"
+        pin = design["pins"].get(name)
+        if name in placed:
+            faults.append(f"{name} filed twice ({where})")
+            continue
+        if pin is None or not pin["shapes"]:
+            faults.append(f"{name} of {where} is not placed in the DEF")
+            continue
+        layer, box = pin["shapes"][0]
+        sides = [side for side, touches in (("west", box[0] <= x0), ("east", box[2] >= x1),
+                                            ("south", box[1] <= y0), ("north", box[3] >= y1)) if touches]
+        along = (box[1] + box[3]) / 2 if entry["edge"] in ("west", "east") else (box[0] + box[2]) / 2
+        placed[name] = along
+        if sides != [entry["edge"]]:
+            faults.append(f"{name} on the {' and '.join(sides) or 'inside'}, filed on the {entry['edge']}")
+        if layer != entry["layer"] or len(pin["shapes"]) != 1:
+            faults.append(f"{name} on {', '.join(shape[0] for shape in pin['shapes'])}, filed on {entry['layer']}")
+        if abs(along - entry["position"]) > PIN_TOLERANCE:
+            faults.append(f"{name} at {along:.3f} um, filed at {entry['position']:.3f} um")
+    unfiled = sorted(name for name, pin in design["pins"].items()
+                     if name.startswith(FILED_PREFIXES) and name not in placed and pin["use"] not in ("POWER", "GROUND"))
+    if unfiled:
+        faults.append(f"{len(unfiled)} pins in no pin file, such as {unfiled[0]}")
+
+    # ORDER
+    # Along each edge from the die's lower-left corner the placed pins follow their file's lines.
+    sequences = defaultdict(list)
+    for entry in filed:
+        if entry["name"] in placed:
+            sequences[(entry["file"], entry["edge"])].append(entry["name"])
+    for (path, edge), names in sorted(sequences.items()):
+        for first, second in zip(names, names[1:]):
+            if placed[second] <= placed[first]:
+                faults.append(f"{second} at {placed[second]:.3f} um before {first} at {placed[first]:.3f} um "
+                              f"on the {edge} edge, against the order of {path}")
+    files = ", ".join(sorted({entry["file"] for entry in filed}))
+    checks.result("pin files", bool(filed) and not faults,
+                  f"{len(placed)} pins of {files} on their edges and layers, within {PIN_TOLERANCE} um and in order"
+                  if filed and not faults else "; ".join(faults[:10] or ["no pin in the pin files"])
+                  + (f" and {len(faults) - 10} more" if len(faults) > 10 else ""))
+
+
 def check_layers(checks, design, tech_lef):
     layers = routing_layers(tech_lef)
     faults = []
@@ -622,12 +697,17 @@ def main():
     parser.add_argument("build", help="build folder with floorplan.def, placed.def, floorplan.rpt and place.rpt")
     parser.add_argument("--def", dest="def_file", help="placed DEF to check; default BUILD/placed.def")
     parser.add_argument("--platform", help="platform folder with the LEFs; default BUILD/platform")
+    parser.add_argument("--pins", action="append", type=Path,
+                        help="pin file of the west or east edge, once a file; default constraints/pins_west.txt "
+                        "and constraints/pins_east.txt")
     args = parser.parse_args()
 
     build = Path(args.build)
     platform = Path(args.platform) if args.platform else build / "platform"
     placed = Path(args.def_file) if args.def_file else build / "placed.def"
-    inputs = [placed, build / "floorplan.def", build / "floorplan.rpt", build / "place.rpt", platform / "tech.lef"]
+    pin_files = args.pins or PIN_FILES
+    inputs = [placed, build / "floorplan.def", build / "floorplan.rpt", build / "place.rpt", platform / "tech.lef",
+              *pin_files]
     lefs = sorted(path for path in platform.glob("*.lef") if path.name != "tech.lef")
     missing = [str(path) for path in inputs if not path.is_file()]
     if not lefs:
@@ -668,6 +748,11 @@ def main():
     check_density(checks, place_report, lanes)
     check_macros(checks, design, macros, floorplan_report, manufacturing_grid(platform / "tech.lef"))
     check_pins(checks, design, lanes)
+    filed, faults = read_pin_files(pin_files)
+    if faults:
+        checks.result("pin files", False, "; ".join(faults[:10]))
+    else:
+        check_pin_files(checks, design, filed)
     check_scan(checks, design, macros)
     check_layers(checks, design, platform / "tech.lef")
     if checks.failed:

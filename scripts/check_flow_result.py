@@ -38,14 +38,22 @@ def main():
         pending = pending_keys(sys.argv[2])
         results = []
         route = build / "route.rpt"
+        eco = build / "eco.rpt"
         if route.exists():
             text = route.read_text()
             results.append(("overflow", last_value(text, r"^global_route_overflow\s+(\S+)", route), "global-route overflow", 0))
-            results.append(("router", last_value(text, r"^final_violations\s+(\S+)", route), "router DRC markers", 0))
-            for corner in ("slow", "fast"):
-                results.append(("setup", last_value(text, rf"^setup_wns_ps {corner}\s+(\S+)", route), f"routed setup WNS at {corner} (ps)", None))
-                results.append(("hold", last_value(text, rf"^hold_wns_ps {corner}\s+(\S+)", route), f"routed hold WNS at {corner} (ps)", None))
+            results.append(("router", last_value(text, r"^router_violations\s+(\S+)", route), "router DRC markers after routing", 0))
             stage = "route"
+        if eco.exists():
+            text = eco.read_text()
+            results.append(("router", last_value(text, r"^final_violations\s+(\S+)", eco), "router DRC markers after the ECO", 0))
+            for corner in ("slow", "fast"):
+                results.append(("setup", last_value(text, rf"^setup_wns_ps {corner}\s+(\S+)", eco), f"final setup WNS at {corner} (ps)", None))
+                results.append(("hold", last_value(text, rf"^hold_wns_ps {corner}\s+(\S+)", eco), f"final hold WNS at {corner} (ps)", None))
+            stage = "eco"
+        if route.exists() or eco.exists():
+            if not eco.exists():
+                raise ValueError(f"{eco}: missing, although the routing stage ran")
         else:
             place = build / "place.rpt"
             text = place.read_text()

@@ -40,7 +40,7 @@ step layout make -s place
 if [ -f build/santolina_svr/placed.def ]; then
     step early make -s SIGNOFF_ARGS="--out $ci_dir/early" early
     step floorplan make -s check-floorplan
-    step routing make -s cts route gds
+    step routing make -s cts route eco gds
 fi
 if [ -f build/santolina_svr/final.v ]; then
     final=build/santolina_svr/final.v

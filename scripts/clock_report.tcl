@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 
-# CLOCK_STAGE names the layout (cts or route), CLOCK_SPREAD_PCT may tighten the limit.
+# CLOCK_STAGE names the layout (cts or final), CLOCK_SPREAD_PCT may tighten the limit.
 set stage cts
 if {[info exists ::env(CLOCK_STAGE)]} {
   set stage $::env(CLOCK_STAGE)

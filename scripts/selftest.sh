@@ -73,6 +73,28 @@ make_case four_state "$python" tests/cases/rtl_unreset_valid_flags.py rtl/files.
     && expect_failure four_state "rtl: ERROR.*fec_(valid|sof) is x" \
         make -s four-state FOUR_STATE_DESIGNS=rtl RTL_FILES="$cases/unreset/files.f" CHECKS_BUILD="$cases"
 
+# FEED POINTS
+# The configuration loses its first VSS feed point.
+make_case power_sources "$python" -c "import sys, re; open(sys.argv[2], 'w').write(re.sub(r'(sources\.VSS = \[\n)[^\n]*\n', r'\1', open(sys.argv[1]).read()))" \
+        signoff/santolina_svr.toml "$cases/power_sources.toml" \
+    && expect_failure power_sources "^FAIL power sources: VSS" \
+        "$python" scripts/power_sources.py --build "$build/power_sources.toml" --config "$cases/power_sources.toml"
+
+# SLACK CORRELATION
+# One endpoint reads 15.5 ps lower in the flow than in sign-off.
+expect_failure compare_slack "^FAIL setup: g_lane\\[3\\].*product_low_q\\[14\\]" \
+    "$python" scripts/compare_slack.py --setup tests/cases/slack_flow_endpoints.txt \
+    --signoff-setup tests/cases/slack_signoff_endpoints.tsv
+
+# PIN FILES AND VIEWS
+make_case floorplan_pins "$python" tests/cases/floorplan_pins_swapped.py "$build" "$cases/floorplan_pins" \
+    && expect_failure floorplan_pins "^FAIL pin files.*against the order of pins_west.txt" \
+        "$python" scripts/check_floorplan.py "$cases/floorplan_pins"
+
+make_case views "$python" tests/cases/views_liberty_pin_removed.py "$build" "$cases/views" \
+    && expect_failure views "^FAIL slow Liberty ports.*stk_data as bits 1 to 167" \
+        "$python" scripts/check_views.py "$cases/views"
+
 echo
 if [ "$missed" -ne 0 ]; then
     echo "FAIL: $missed of $((caught + missed)) failing cases were not caught"

@@ -34,7 +34,7 @@ name = "fakeram7_256x32"
 
 # CROSSINGS
 
-# Handshake levels. The patterns are placeholders until the first synthesis gives the register names.
+# Handshake levels, matched by the register names that synthesis keeps.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.*req*", "u_regs.*ack*", "u_regs.*need_settings*"]
@@ -72,540 +72,510 @@ reason = "scan flops are swapped in and stitched during layout, and the RTL has 
 # POWER
 
 [power]
-# Bump feed points, as flow/pdn.tcl writes them for the frozen outline
-# (build/santolina_svr/power_sources.toml): bumps 50 um apart per rail, VSS half a pitch off
-# VDD, each over a 16 um pad that lands on every M7 strap of its rail under it, at three heights.
+# Bump feed points of the slice, written by flow/bumps.tcl into power_sources.toml of the
+# build and copied here by scripts/power_sources.py --write: a chessboard of 6 by 4 bumps over
+# the die, each over a 16 um pad that lands on every M7 strap of its rail under it, at three
+# heights.
 sources.VDD = [
-  ["M7", 22.244, 7.660],
-  ["M7", 22.244, 14.660],
-  ["M7", 22.244, 21.660],
-  ["M7", 19.940, 7.660],
-  ["M7", 19.940, 14.660],
-  ["M7", 19.940, 21.660],
-  ["M7", 17.636, 7.660],
-  ["M7", 17.636, 14.660],
-  ["M7", 17.636, 21.660],
-  ["M7", 15.332, 7.660],
-  ["M7", 15.332, 14.660],
-  ["M7", 15.332, 21.660],
-  ["M7", 13.028, 7.660],
-  ["M7", 13.028, 14.660],
-  ["M7", 13.028, 21.660],
-  ["M7", 10.724, 7.660],
-  ["M7", 10.724, 14.660],
-  ["M7", 10.724, 21.660],
-  ["M7", 8.420, 7.660],
-  ["M7", 8.420, 14.660],
-  ["M7", 8.420, 21.660],
-  ["M7", 70.628, 7.660],
-  ["M7", 70.628, 14.660],
-  ["M7", 70.628, 21.660],
-  ["M7", 68.324, 7.660],
-  ["M7", 68.324, 14.660],
-  ["M7", 68.324, 21.660],
-  ["M7", 66.020, 7.660],
-  ["M7", 66.020, 14.660],
-  ["M7", 66.020, 21.660],
-  ["M7", 63.716, 7.660],
-  ["M7", 63.716, 14.660],
-  ["M7", 63.716, 21.660],
-  ["M7", 61.412, 7.660],
-  ["M7", 61.412, 14.660],
-  ["M7", 61.412, 21.660],
-  ["M7", 59.108, 7.660],
-  ["M7", 59.108, 14.660],
-  ["M7", 59.108, 21.660],
-  ["M7", 56.804, 7.660],
-  ["M7", 56.804, 14.660],
-  ["M7", 56.804, 21.660],
-  ["M7", 121.316, 7.660],
-  ["M7", 121.316, 14.660],
-  ["M7", 121.316, 21.660],
-  ["M7", 119.012, 7.660],
-  ["M7", 119.012, 14.660],
-  ["M7", 119.012, 21.660],
-  ["M7", 116.708, 7.660],
-  ["M7", 116.708, 14.660],
-  ["M7", 116.708, 21.660],
-  ["M7", 114.404, 7.660],
-  ["M7", 114.404, 14.660],
-  ["M7", 114.404, 21.660],
-  ["M7", 112.100, 7.660],
-  ["M7", 112.100, 14.660],
-  ["M7", 112.100, 21.660],
-  ["M7", 109.796, 7.660],
-  ["M7", 109.796, 14.660],
-  ["M7", 109.796, 21.660],
-  ["M7", 107.492, 7.660],
-  ["M7", 107.492, 14.660],
-  ["M7", 107.492, 21.660],
-  ["M7", 172.004, 7.660],
-  ["M7", 172.004, 14.660],
-  ["M7", 172.004, 21.660],
-  ["M7", 169.700, 7.660],
-  ["M7", 169.700, 14.660],
-  ["M7", 169.700, 21.660],
-  ["M7", 167.396, 7.660],
-  ["M7", 167.396, 14.660],
-  ["M7", 167.396, 21.660],
-  ["M7", 165.092, 7.660],
-  ["M7", 165.092, 14.660],
-  ["M7", 165.092, 21.660],
-  ["M7", 162.788, 7.660],
-  ["M7", 162.788, 14.660],
-  ["M7", 162.788, 21.660],
-  ["M7", 160.484, 7.660],
-  ["M7", 160.484, 14.660],
-  ["M7", 160.484, 21.660],
-  ["M7", 158.180, 7.660],
-  ["M7", 158.180, 14.660],
-  ["M7", 158.180, 21.660],
-  ["M7", 220.388, 7.660],
-  ["M7", 220.388, 14.660],
-  ["M7", 220.388, 21.660],
-  ["M7", 218.084, 7.660],
-  ["M7", 218.084, 14.660],
-  ["M7", 218.084, 21.660],
-  ["M7", 215.780, 7.660],
-  ["M7", 215.780, 14.660],
-  ["M7", 215.780, 21.660],
-  ["M7", 213.476, 7.660],
-  ["M7", 213.476, 14.660],
-  ["M7", 213.476, 21.660],
-  ["M7", 211.172, 7.660],
-  ["M7", 211.172, 14.660],
-  ["M7", 211.172, 21.660],
-  ["M7", 208.868, 7.660],
-  ["M7", 208.868, 14.660],
-  ["M7", 208.868, 21.660],
-  ["M7", 22.244, 57.660],
-  ["M7", 22.244, 64.660],
-  ["M7", 22.244, 71.660],
-  ["M7", 19.940, 57.660],
-  ["M7", 19.940, 64.660],
-  ["M7", 19.940, 71.660],
-  ["M7", 17.636, 57.660],
-  ["M7", 17.636, 64.660],
-  ["M7", 17.636, 71.660],
-  ["M7", 15.332, 57.660],
-  ["M7", 15.332, 64.660],
-  ["M7", 15.332, 71.660],
-  ["M7", 13.028, 57.660],
-  ["M7", 13.028, 64.660],
-  ["M7", 13.028, 71.660],
-  ["M7", 10.724, 57.660],
-  ["M7", 10.724, 64.660],
-  ["M7", 10.724, 71.660],
-  ["M7", 8.420, 57.660],
-  ["M7", 8.420, 64.660],
-  ["M7", 8.420, 71.660],
-  ["M7", 70.628, 57.660],
-  ["M7", 70.628, 64.660],
-  ["M7", 70.628, 71.660],
-  ["M7", 68.324, 57.660],
-  ["M7", 68.324, 64.660],
-  ["M7", 68.324, 71.660],
-  ["M7", 66.020, 57.660],
-  ["M7", 66.020, 64.660],
-  ["M7", 66.020, 71.660],
-  ["M7", 63.716, 57.660],
-  ["M7", 63.716, 64.660],
-  ["M7", 63.716, 71.660],
-  ["M7", 61.412, 57.660],
-  ["M7", 61.412, 64.660],
-  ["M7", 61.412, 71.660],
-  ["M7", 59.108, 57.660],
-  ["M7", 59.108, 64.660],
-  ["M7", 59.108, 71.660],
-  ["M7", 56.804, 57.660],
-  ["M7", 56.804, 64.660],
-  ["M7", 56.804, 71.660],
-  ["M7", 121.316, 57.660],
-  ["M7", 121.316, 64.660],
-  ["M7", 121.316, 71.660],
-  ["M7", 119.012, 57.660],
-  ["M7", 119.012, 64.660],
-  ["M7", 119.012, 71.660],
-  ["M7", 116.708, 57.660],
-  ["M7", 116.708, 64.660],
-  ["M7", 116.708, 71.660],
-  ["M7", 114.404, 57.660],
-  ["M7", 114.404, 64.660],
-  ["M7", 114.404, 71.660],
-  ["M7", 112.100, 57.660],
-  ["M7", 112.100, 64.660],
-  ["M7", 112.100, 71.660],
-  ["M7", 109.796, 57.660],
-  ["M7", 109.796, 64.660],
-  ["M7", 109.796, 71.660],
-  ["M7", 107.492, 57.660],
-  ["M7", 107.492, 64.660],
-  ["M7", 107.492, 71.660],
-  ["M7", 172.004, 57.660],
-  ["M7", 172.004, 64.660],
-  ["M7", 172.004, 71.660],
-  ["M7", 169.700, 57.660],
-  ["M7", 169.700, 64.660],
-  ["M7", 169.700, 71.660],
-  ["M7", 167.396, 57.660],
-  ["M7", 167.396, 64.660],
-  ["M7", 167.396, 71.660],
-  ["M7", 165.092, 57.660],
-  ["M7", 165.092, 64.660],
-  ["M7", 165.092, 71.660],
-  ["M7", 162.788, 57.660],
-  ["M7", 162.788, 64.660],
-  ["M7", 162.788, 71.660],
-  ["M7", 160.484, 57.660],
-  ["M7", 160.484, 64.660],
-  ["M7", 160.484, 71.660],
-  ["M7", 158.180, 57.660],
-  ["M7", 158.180, 64.660],
-  ["M7", 158.180, 71.660],
-  ["M7", 220.388, 57.660],
-  ["M7", 220.388, 64.660],
-  ["M7", 220.388, 71.660],
-  ["M7", 218.084, 57.660],
-  ["M7", 218.084, 64.660],
-  ["M7", 218.084, 71.660],
-  ["M7", 215.780, 57.660],
-  ["M7", 215.780, 64.660],
-  ["M7", 215.780, 71.660],
-  ["M7", 213.476, 57.660],
-  ["M7", 213.476, 64.660],
-  ["M7", 213.476, 71.660],
-  ["M7", 211.172, 57.660],
-  ["M7", 211.172, 64.660],
-  ["M7", 211.172, 71.660],
-  ["M7", 208.868, 57.660],
-  ["M7", 208.868, 64.660],
-  ["M7", 208.868, 71.660],
-  ["M7", 22.244, 107.660],
-  ["M7", 22.244, 114.660],
-  ["M7", 22.244, 121.660],
-  ["M7", 19.940, 107.660],
-  ["M7", 19.940, 114.660],
-  ["M7", 19.940, 121.660],
-  ["M7", 17.636, 107.660],
-  ["M7", 17.636, 114.660],
-  ["M7", 17.636, 121.660],
-  ["M7", 15.332, 107.660],
-  ["M7", 15.332, 114.660],
-  ["M7", 15.332, 121.660],
-  ["M7", 13.028, 107.660],
-  ["M7", 13.028, 114.660],
-  ["M7", 13.028, 121.660],
-  ["M7", 10.724, 107.660],
-  ["M7", 10.724, 114.660],
-  ["M7", 10.724, 121.660],
-  ["M7", 8.420, 107.660],
-  ["M7", 8.420, 114.660],
-  ["M7", 8.420, 121.660],
-  ["M7", 70.628, 107.660],
-  ["M7", 70.628, 114.660],
-  ["M7", 70.628, 121.660],
-  ["M7", 68.324, 107.660],
-  ["M7", 68.324, 114.660],
-  ["M7", 68.324, 121.660],
-  ["M7", 66.020, 107.660],
-  ["M7", 66.020, 114.660],
-  ["M7", 66.020, 121.660],
-  ["M7", 63.716, 107.660],
-  ["M7", 63.716, 114.660],
-  ["M7", 63.716, 121.660],
-  ["M7", 61.412, 107.660],
-  ["M7", 61.412, 114.660],
-  ["M7", 61.412, 121.660],
-  ["M7", 59.108, 107.660],
-  ["M7", 59.108, 114.660],
-  ["M7", 59.108, 121.660],
-  ["M7", 56.804, 107.660],
-  ["M7", 56.804, 114.660],
-  ["M7", 56.804, 121.660],
-  ["M7", 121.316, 107.660],
-  ["M7", 121.316, 114.660],
-  ["M7", 121.316, 121.660],
-  ["M7", 119.012, 107.660],
-  ["M7", 119.012, 114.660],
-  ["M7", 119.012, 121.660],
-  ["M7", 116.708, 107.660],
-  ["M7", 116.708, 114.660],
-  ["M7", 116.708, 121.660],
-  ["M7", 114.404, 107.660],
-  ["M7", 114.404, 114.660],
-  ["M7", 114.404, 121.660],
-  ["M7", 112.100, 107.660],
-  ["M7", 112.100, 114.660],
-  ["M7", 112.100, 121.660],
-  ["M7", 109.796, 107.660],
-  ["M7", 109.796, 114.660],
-  ["M7", 109.796, 121.660],
-  ["M7", 107.492, 107.660],
-  ["M7", 107.492, 114.660],
-  ["M7", 107.492, 121.660],
-  ["M7", 172.004, 107.660],
-  ["M7", 172.004, 114.660],
-  ["M7", 172.004, 121.660],
-  ["M7", 169.700, 107.660],
-  ["M7", 169.700, 114.660],
-  ["M7", 169.700, 121.660],
-  ["M7", 167.396, 107.660],
-  ["M7", 167.396, 114.660],
-  ["M7", 167.396, 121.660],
-  ["M7", 165.092, 107.660],
-  ["M7", 165.092, 114.660],
-  ["M7", 165.092, 121.660],
-  ["M7", 162.788, 107.660],
-  ["M7", 162.788, 114.660],
-  ["M7", 162.788, 121.660],
-  ["M7", 160.484, 107.660],
-  ["M7", 160.484, 114.660],
-  ["M7", 160.484, 121.660],
-  ["M7", 158.180, 107.660],
-  ["M7", 158.180, 114.660],
-  ["M7", 158.180, 121.660],
-  ["M7", 220.388, 107.660],
-  ["M7", 220.388, 114.660],
-  ["M7", 220.388, 121.660],
-  ["M7", 218.084, 107.660],
-  ["M7", 218.084, 114.660],
-  ["M7", 218.084, 121.660],
-  ["M7", 215.780, 107.660],
-  ["M7", 215.780, 114.660],
-  ["M7", 215.780, 121.660],
-  ["M7", 213.476, 107.660],
-  ["M7", 213.476, 114.660],
-  ["M7", 213.476, 121.660],
-  ["M7", 211.172, 107.660],
-  ["M7", 211.172, 114.660],
-  ["M7", 211.172, 121.660],
-  ["M7", 208.868, 107.660],
-  ["M7", 208.868, 114.660],
-  ["M7", 208.868, 121.660],
+  ["M7", 26.852, 11.157],
+  ["M7", 26.852, 18.157],
+  ["M7", 26.852, 25.157],
+  ["M7", 24.548, 11.157],
+  ["M7", 24.548, 18.157],
+  ["M7", 24.548, 25.157],
+  ["M7", 22.244, 11.157],
+  ["M7", 22.244, 18.157],
+  ["M7", 22.244, 25.157],
+  ["M7", 19.940, 11.157],
+  ["M7", 19.940, 18.157],
+  ["M7", 19.940, 25.157],
+  ["M7", 17.636, 11.157],
+  ["M7", 17.636, 18.157],
+  ["M7", 17.636, 25.157],
+  ["M7", 15.332, 11.157],
+  ["M7", 15.332, 18.157],
+  ["M7", 15.332, 25.157],
+  ["M7", 13.028, 11.157],
+  ["M7", 13.028, 18.157],
+  ["M7", 13.028, 25.157],
+  ["M7", 102.884, 11.157],
+  ["M7", 102.884, 18.157],
+  ["M7", 102.884, 25.157],
+  ["M7", 100.580, 11.157],
+  ["M7", 100.580, 18.157],
+  ["M7", 100.580, 25.157],
+  ["M7", 98.276, 11.157],
+  ["M7", 98.276, 18.157],
+  ["M7", 98.276, 25.157],
+  ["M7", 95.972, 11.157],
+  ["M7", 95.972, 18.157],
+  ["M7", 95.972, 25.157],
+  ["M7", 93.668, 11.157],
+  ["M7", 93.668, 18.157],
+  ["M7", 93.668, 25.157],
+  ["M7", 91.364, 11.157],
+  ["M7", 91.364, 18.157],
+  ["M7", 91.364, 25.157],
+  ["M7", 89.060, 11.157],
+  ["M7", 89.060, 18.157],
+  ["M7", 89.060, 25.157],
+  ["M7", 181.220, 11.157],
+  ["M7", 181.220, 18.157],
+  ["M7", 181.220, 25.157],
+  ["M7", 178.916, 11.157],
+  ["M7", 178.916, 18.157],
+  ["M7", 178.916, 25.157],
+  ["M7", 176.612, 11.157],
+  ["M7", 176.612, 18.157],
+  ["M7", 176.612, 25.157],
+  ["M7", 174.308, 11.157],
+  ["M7", 174.308, 18.157],
+  ["M7", 174.308, 25.157],
+  ["M7", 172.004, 11.157],
+  ["M7", 172.004, 18.157],
+  ["M7", 172.004, 25.157],
+  ["M7", 169.700, 11.157],
+  ["M7", 169.700, 18.157],
+  ["M7", 169.700, 25.157],
+  ["M7", 167.396, 11.157],
+  ["M7", 167.396, 18.157],
+  ["M7", 167.396, 25.157],
+  ["M7", 66.020, 47.472],
+  ["M7", 66.020, 54.472],
+  ["M7", 66.020, 61.472],
+  ["M7", 63.716, 47.472],
+  ["M7", 63.716, 54.472],
+  ["M7", 63.716, 61.472],
+  ["M7", 61.412, 47.472],
+  ["M7", 61.412, 54.472],
+  ["M7", 61.412, 61.472],
+  ["M7", 59.108, 47.472],
+  ["M7", 59.108, 54.472],
+  ["M7", 59.108, 61.472],
+  ["M7", 56.804, 47.472],
+  ["M7", 56.804, 54.472],
+  ["M7", 56.804, 61.472],
+  ["M7", 54.500, 47.472],
+  ["M7", 54.500, 54.472],
+  ["M7", 54.500, 61.472],
+  ["M7", 52.196, 47.472],
+  ["M7", 52.196, 54.472],
+  ["M7", 52.196, 61.472],
+  ["M7", 142.052, 47.472],
+  ["M7", 142.052, 54.472],
+  ["M7", 142.052, 61.472],
+  ["M7", 139.748, 47.472],
+  ["M7", 139.748, 54.472],
+  ["M7", 139.748, 61.472],
+  ["M7", 137.444, 47.472],
+  ["M7", 137.444, 54.472],
+  ["M7", 137.444, 61.472],
+  ["M7", 135.140, 47.472],
+  ["M7", 135.140, 54.472],
+  ["M7", 135.140, 61.472],
+  ["M7", 132.836, 47.472],
+  ["M7", 132.836, 54.472],
+  ["M7", 132.836, 61.472],
+  ["M7", 130.532, 47.472],
+  ["M7", 130.532, 54.472],
+  ["M7", 130.532, 61.472],
+  ["M7", 128.228, 47.472],
+  ["M7", 128.228, 54.472],
+  ["M7", 128.228, 61.472],
+  ["M7", 220.388, 47.472],
+  ["M7", 220.388, 54.472],
+  ["M7", 220.388, 61.472],
+  ["M7", 218.084, 47.472],
+  ["M7", 218.084, 54.472],
+  ["M7", 218.084, 61.472],
+  ["M7", 215.780, 47.472],
+  ["M7", 215.780, 54.472],
+  ["M7", 215.780, 61.472],
+  ["M7", 213.476, 47.472],
+  ["M7", 213.476, 54.472],
+  ["M7", 213.476, 61.472],
+  ["M7", 211.172, 47.472],
+  ["M7", 211.172, 54.472],
+  ["M7", 211.172, 61.472],
+  ["M7", 208.868, 47.472],
+  ["M7", 208.868, 54.472],
+  ["M7", 208.868, 61.472],
+  ["M7", 206.564, 47.472],
+  ["M7", 206.564, 54.472],
+  ["M7", 206.564, 61.472],
+  ["M7", 26.852, 83.787],
+  ["M7", 26.852, 90.787],
+  ["M7", 26.852, 97.787],
+  ["M7", 24.548, 83.787],
+  ["M7", 24.548, 90.787],
+  ["M7", 24.548, 97.787],
+  ["M7", 22.244, 83.787],
+  ["M7", 22.244, 90.787],
+  ["M7", 22.244, 97.787],
+  ["M7", 19.940, 83.787],
+  ["M7", 19.940, 90.787],
+  ["M7", 19.940, 97.787],
+  ["M7", 17.636, 83.787],
+  ["M7", 17.636, 90.787],
+  ["M7", 17.636, 97.787],
+  ["M7", 15.332, 83.787],
+  ["M7", 15.332, 90.787],
+  ["M7", 15.332, 97.787],
+  ["M7", 13.028, 83.787],
+  ["M7", 13.028, 90.787],
+  ["M7", 13.028, 97.787],
+  ["M7", 102.884, 83.787],
+  ["M7", 102.884, 90.787],
+  ["M7", 102.884, 97.787],
+  ["M7", 100.580, 83.787],
+  ["M7", 100.580, 90.787],
+  ["M7", 100.580, 97.787],
+  ["M7", 98.276, 83.787],
+  ["M7", 98.276, 90.787],
+  ["M7", 98.276, 97.787],
+  ["M7", 95.972, 83.787],
+  ["M7", 95.972, 90.787],
+  ["M7", 95.972, 97.787],
+  ["M7", 93.668, 83.787],
+  ["M7", 93.668, 90.787],
+  ["M7", 93.668, 97.787],
+  ["M7", 91.364, 83.787],
+  ["M7", 91.364, 90.787],
+  ["M7", 91.364, 97.787],
+  ["M7", 89.060, 83.787],
+  ["M7", 89.060, 90.787],
+  ["M7", 89.060, 97.787],
+  ["M7", 181.220, 83.787],
+  ["M7", 181.220, 90.787],
+  ["M7", 181.220, 97.787],
+  ["M7", 178.916, 83.787],
+  ["M7", 178.916, 90.787],
+  ["M7", 178.916, 97.787],
+  ["M7", 176.612, 83.787],
+  ["M7", 176.612, 90.787],
+  ["M7", 176.612, 97.787],
+  ["M7", 174.308, 83.787],
+  ["M7", 174.308, 90.787],
+  ["M7", 174.308, 97.787],
+  ["M7", 172.004, 83.787],
+  ["M7", 172.004, 90.787],
+  ["M7", 172.004, 97.787],
+  ["M7", 169.700, 83.787],
+  ["M7", 169.700, 90.787],
+  ["M7", 169.700, 97.787],
+  ["M7", 167.396, 83.787],
+  ["M7", 167.396, 90.787],
+  ["M7", 167.396, 97.787],
+  ["M7", 66.020, 120.102],
+  ["M7", 66.020, 127.102],
+  ["M7", 66.020, 134.102],
+  ["M7", 63.716, 120.102],
+  ["M7", 63.716, 127.102],
+  ["M7", 63.716, 134.102],
+  ["M7", 61.412, 120.102],
+  ["M7", 61.412, 127.102],
+  ["M7", 61.412, 134.102],
+  ["M7", 59.108, 120.102],
+  ["M7", 59.108, 127.102],
+  ["M7", 59.108, 134.102],
+  ["M7", 56.804, 120.102],
+  ["M7", 56.804, 127.102],
+  ["M7", 56.804, 134.102],
+  ["M7", 54.500, 120.102],
+  ["M7", 54.500, 127.102],
+  ["M7", 54.500, 134.102],
+  ["M7", 52.196, 120.102],
+  ["M7", 52.196, 127.102],
+  ["M7", 52.196, 134.102],
+  ["M7", 142.052, 120.102],
+  ["M7", 142.052, 127.102],
+  ["M7", 142.052, 134.102],
+  ["M7", 139.748, 120.102],
+  ["M7", 139.748, 127.102],
+  ["M7", 139.748, 134.102],
+  ["M7", 137.444, 120.102],
+  ["M7", 137.444, 127.102],
+  ["M7", 137.444, 134.102],
+  ["M7", 135.140, 120.102],
+  ["M7", 135.140, 127.102],
+  ["M7", 135.140, 134.102],
+  ["M7", 132.836, 120.102],
+  ["M7", 132.836, 127.102],
+  ["M7", 132.836, 134.102],
+  ["M7", 130.532, 120.102],
+  ["M7", 130.532, 127.102],
+  ["M7", 130.532, 134.102],
+  ["M7", 128.228, 120.102],
+  ["M7", 128.228, 127.102],
+  ["M7", 128.228, 134.102],
+  ["M7", 220.388, 120.102],
+  ["M7", 220.388, 127.102],
+  ["M7", 220.388, 134.102],
+  ["M7", 218.084, 120.102],
+  ["M7", 218.084, 127.102],
+  ["M7", 218.084, 134.102],
+  ["M7", 215.780, 120.102],
+  ["M7", 215.780, 127.102],
+  ["M7", 215.780, 134.102],
+  ["M7", 213.476, 120.102],
+  ["M7", 213.476, 127.102],
+  ["M7", 213.476, 134.102],
+  ["M7", 211.172, 120.102],
+  ["M7", 211.172, 127.102],
+  ["M7", 211.172, 134.102],
+  ["M7", 208.868, 120.102],
+  ["M7", 208.868, 127.102],
+  ["M7", 208.868, 134.102],
+  ["M7", 206.564, 120.102],
+  ["M7", 206.564, 127.102],
+  ["M7", 206.564, 134.102],
 ]
 sources.VSS = [
-  ["M7", 46.436, 32.660],
-  ["M7", 46.436, 39.660],
-  ["M7", 46.436, 46.660],
-  ["M7", 44.132, 32.660],
-  ["M7", 44.132, 39.660],
-  ["M7", 44.132, 46.660],
-  ["M7", 41.828, 32.660],
-  ["M7", 41.828, 39.660],
-  ["M7", 41.828, 46.660],
-  ["M7", 39.524, 32.660],
-  ["M7", 39.524, 39.660],
-  ["M7", 39.524, 46.660],
-  ["M7", 37.220, 32.660],
-  ["M7", 37.220, 39.660],
-  ["M7", 37.220, 46.660],
-  ["M7", 34.916, 32.660],
-  ["M7", 34.916, 39.660],
-  ["M7", 34.916, 46.660],
-  ["M7", 32.612, 32.660],
-  ["M7", 32.612, 39.660],
-  ["M7", 32.612, 46.660],
-  ["M7", 97.124, 32.660],
-  ["M7", 97.124, 39.660],
-  ["M7", 97.124, 46.660],
-  ["M7", 94.820, 32.660],
-  ["M7", 94.820, 39.660],
-  ["M7", 94.820, 46.660],
-  ["M7", 92.516, 32.660],
-  ["M7", 92.516, 39.660],
-  ["M7", 92.516, 46.660],
-  ["M7", 90.212, 32.660],
-  ["M7", 90.212, 39.660],
-  ["M7", 90.212, 46.660],
-  ["M7", 87.908, 32.660],
-  ["M7", 87.908, 39.660],
-  ["M7", 87.908, 46.660],
-  ["M7", 85.604, 32.660],
-  ["M7", 85.604, 39.660],
-  ["M7", 85.604, 46.660],
-  ["M7", 83.300, 32.660],
-  ["M7", 83.300, 39.660],
-  ["M7", 83.300, 46.660],
-  ["M7", 145.508, 32.660],
-  ["M7", 145.508, 39.660],
-  ["M7", 145.508, 46.660],
-  ["M7", 143.204, 32.660],
-  ["M7", 143.204, 39.660],
-  ["M7", 143.204, 46.660],
-  ["M7", 140.900, 32.660],
-  ["M7", 140.900, 39.660],
-  ["M7", 140.900, 46.660],
-  ["M7", 138.596, 32.660],
-  ["M7", 138.596, 39.660],
-  ["M7", 138.596, 46.660],
-  ["M7", 136.292, 32.660],
-  ["M7", 136.292, 39.660],
-  ["M7", 136.292, 46.660],
-  ["M7", 133.988, 32.660],
-  ["M7", 133.988, 39.660],
-  ["M7", 133.988, 46.660],
-  ["M7", 131.684, 32.660],
-  ["M7", 131.684, 39.660],
-  ["M7", 131.684, 46.660],
-  ["M7", 196.196, 32.660],
-  ["M7", 196.196, 39.660],
-  ["M7", 196.196, 46.660],
-  ["M7", 193.892, 32.660],
-  ["M7", 193.892, 39.660],
-  ["M7", 193.892, 46.660],
-  ["M7", 191.588, 32.660],
-  ["M7", 191.588, 39.660],
-  ["M7", 191.588, 46.660],
-  ["M7", 189.284, 32.660],
-  ["M7", 189.284, 39.660],
-  ["M7", 189.284, 46.660],
-  ["M7", 186.980, 32.660],
-  ["M7", 186.980, 39.660],
-  ["M7", 186.980, 46.660],
-  ["M7", 184.676, 32.660],
-  ["M7", 184.676, 39.660],
-  ["M7", 184.676, 46.660],
-  ["M7", 182.372, 32.660],
-  ["M7", 182.372, 39.660],
-  ["M7", 182.372, 46.660],
-  ["M7", 46.436, 82.660],
-  ["M7", 46.436, 89.660],
-  ["M7", 46.436, 96.660],
-  ["M7", 44.132, 82.660],
-  ["M7", 44.132, 89.660],
-  ["M7", 44.132, 96.660],
-  ["M7", 41.828, 82.660],
-  ["M7", 41.828, 89.660],
-  ["M7", 41.828, 96.660],
-  ["M7", 39.524, 82.660],
-  ["M7", 39.524, 89.660],
-  ["M7", 39.524, 96.660],
-  ["M7", 37.220, 82.660],
-  ["M7", 37.220, 89.660],
-  ["M7", 37.220, 96.660],
-  ["M7", 34.916, 82.660],
-  ["M7", 34.916, 89.660],
-  ["M7", 34.916, 96.660],
-  ["M7", 32.612, 82.660],
-  ["M7", 32.612, 89.660],
-  ["M7", 32.612, 96.660],
-  ["M7", 97.124, 82.660],
-  ["M7", 97.124, 89.660],
-  ["M7", 97.124, 96.660],
-  ["M7", 94.820, 82.660],
-  ["M7", 94.820, 89.660],
-  ["M7", 94.820, 96.660],
-  ["M7", 92.516, 82.660],
-  ["M7", 92.516, 89.660],
-  ["M7", 92.516, 96.660],
-  ["M7", 90.212, 82.660],
-  ["M7", 90.212, 89.660],
-  ["M7", 90.212, 96.660],
-  ["M7", 87.908, 82.660],
-  ["M7", 87.908, 89.660],
-  ["M7", 87.908, 96.660],
-  ["M7", 85.604, 82.660],
-  ["M7", 85.604, 89.660],
-  ["M7", 85.604, 96.660],
-  ["M7", 83.300, 82.660],
-  ["M7", 83.300, 89.660],
-  ["M7", 83.300, 96.660],
-  ["M7", 145.508, 82.660],
-  ["M7", 145.508, 89.660],
-  ["M7", 145.508, 96.660],
-  ["M7", 143.204, 82.660],
-  ["M7", 143.204, 89.660],
-  ["M7", 143.204, 96.660],
-  ["M7", 140.900, 82.660],
-  ["M7", 140.900, 89.660],
-  ["M7", 140.900, 96.660],
-  ["M7", 138.596, 82.660],
-  ["M7", 138.596, 89.660],
-  ["M7", 138.596, 96.660],
-  ["M7", 136.292, 82.660],
-  ["M7", 136.292, 89.660],
-  ["M7", 136.292, 96.660],
-  ["M7", 133.988, 82.660],
-  ["M7", 133.988, 89.660],
-  ["M7", 133.988, 96.660],
-  ["M7", 131.684, 82.660],
-  ["M7", 131.684, 89.660],
-  ["M7", 131.684, 96.660],
-  ["M7", 196.196, 82.660],
-  ["M7", 196.196, 89.660],
-  ["M7", 196.196, 96.660],
-  ["M7", 193.892, 82.660],
-  ["M7", 193.892, 89.660],
-  ["M7", 193.892, 96.660],
-  ["M7", 191.588, 82.660],
-  ["M7", 191.588, 89.660],
-  ["M7", 191.588, 96.660],
-  ["M7", 189.284, 82.660],
-  ["M7", 189.284, 89.660],
-  ["M7", 189.284, 96.660],
-  ["M7", 186.980, 82.660],
-  ["M7", 186.980, 89.660],
-  ["M7", 186.980, 96.660],
-  ["M7", 184.676, 82.660],
-  ["M7", 184.676, 89.660],
-  ["M7", 184.676, 96.660],
-  ["M7", 182.372, 82.660],
-  ["M7", 182.372, 89.660],
-  ["M7", 182.372, 96.660],
-  ["M7", 46.436, 132.660],
-  ["M7", 46.436, 139.660],
-  ["M7", 44.132, 132.660],
-  ["M7", 44.132, 139.660],
-  ["M7", 41.828, 132.660],
-  ["M7", 41.828, 139.660],
-  ["M7", 39.524, 132.660],
-  ["M7", 39.524, 139.660],
-  ["M7", 37.220, 132.660],
-  ["M7", 37.220, 139.660],
-  ["M7", 34.916, 132.660],
-  ["M7", 34.916, 139.660],
-  ["M7", 32.612, 132.660],
-  ["M7", 32.612, 139.660],
-  ["M7", 97.124, 132.660],
-  ["M7", 97.124, 139.660],
-  ["M7", 94.820, 132.660],
-  ["M7", 94.820, 139.660],
-  ["M7", 92.516, 132.660],
-  ["M7", 92.516, 139.660],
-  ["M7", 90.212, 132.660],
-  ["M7", 90.212, 139.660],
-  ["M7", 87.908, 132.660],
-  ["M7", 87.908, 139.660],
-  ["M7", 85.604, 132.660],
-  ["M7", 85.604, 139.660],
-  ["M7", 83.300, 132.660],
-  ["M7", 83.300, 139.660],
-  ["M7", 145.508, 132.660],
-  ["M7", 145.508, 139.660],
-  ["M7", 143.204, 132.660],
-  ["M7", 143.204, 139.660],
-  ["M7", 140.900, 132.660],
-  ["M7", 140.900, 139.660],
-  ["M7", 138.596, 132.660],
-  ["M7", 138.596, 139.660],
-  ["M7", 136.292, 132.660],
-  ["M7", 136.292, 139.660],
-  ["M7", 133.988, 132.660],
-  ["M7", 133.988, 139.660],
-  ["M7", 131.684, 132.660],
-  ["M7", 131.684, 139.660],
-  ["M7", 196.196, 132.660],
-  ["M7", 196.196, 139.660],
-  ["M7", 193.892, 132.660],
-  ["M7", 193.892, 139.660],
-  ["M7", 191.588, 132.660],
-  ["M7", 191.588, 139.660],
-  ["M7", 189.284, 132.660],
-  ["M7", 189.284, 139.660],
-  ["M7", 186.980, 132.660],
-  ["M7", 186.980, 139.660],
-  ["M7", 184.676, 132.660],
-  ["M7", 184.676, 139.660],
-  ["M7", 182.372, 132.660],
-  ["M7", 182.372, 139.660],
+  ["M7", 64.868, 11.157],
+  ["M7", 64.868, 18.157],
+  ["M7", 64.868, 25.157],
+  ["M7", 62.564, 11.157],
+  ["M7", 62.564, 18.157],
+  ["M7", 62.564, 25.157],
+  ["M7", 60.260, 11.157],
+  ["M7", 60.260, 18.157],
+  ["M7", 60.260, 25.157],
+  ["M7", 57.956, 11.157],
+  ["M7", 57.956, 18.157],
+  ["M7", 57.956, 25.157],
+  ["M7", 55.652, 11.157],
+  ["M7", 55.652, 18.157],
+  ["M7", 55.652, 25.157],
+  ["M7", 53.348, 11.157],
+  ["M7", 53.348, 18.157],
+  ["M7", 53.348, 25.157],
+  ["M7", 51.044, 11.157],
+  ["M7", 51.044, 18.157],
+  ["M7", 51.044, 25.157],
+  ["M7", 143.204, 11.157],
+  ["M7", 143.204, 18.157],
+  ["M7", 143.204, 25.157],
+  ["M7", 140.900, 11.157],
+  ["M7", 140.900, 18.157],
+  ["M7", 140.900, 25.157],
+  ["M7", 138.596, 11.157],
+  ["M7", 138.596, 18.157],
+  ["M7", 138.596, 25.157],
+  ["M7", 136.292, 11.157],
+  ["M7", 136.292, 18.157],
+  ["M7", 136.292, 25.157],
+  ["M7", 133.988, 11.157],
+  ["M7", 133.988, 18.157],
+  ["M7", 133.988, 25.157],
+  ["M7", 131.684, 11.157],
+  ["M7", 131.684, 18.157],
+  ["M7", 131.684, 25.157],
+  ["M7", 129.380, 11.157],
+  ["M7", 129.380, 18.157],
+  ["M7", 129.380, 25.157],
+  ["M7", 219.236, 11.157],
+  ["M7", 219.236, 18.157],
+  ["M7", 219.236, 25.157],
+  ["M7", 216.932, 11.157],
+  ["M7", 216.932, 18.157],
+  ["M7", 216.932, 25.157],
+  ["M7", 214.628, 11.157],
+  ["M7", 214.628, 18.157],
+  ["M7", 214.628, 25.157],
+  ["M7", 212.324, 11.157],
+  ["M7", 212.324, 18.157],
+  ["M7", 212.324, 25.157],
+  ["M7", 210.020, 11.157],
+  ["M7", 210.020, 18.157],
+  ["M7", 210.020, 25.157],
+  ["M7", 207.716, 11.157],
+  ["M7", 207.716, 18.157],
+  ["M7", 207.716, 25.157],
+  ["M7", 205.412, 11.157],
+  ["M7", 205.412, 18.157],
+  ["M7", 205.412, 25.157],
+  ["M7", 25.700, 47.472],
+  ["M7", 25.700, 54.472],
+  ["M7", 25.700, 61.472],
+  ["M7", 23.396, 47.472],
+  ["M7", 23.396, 54.472],
+  ["M7", 23.396, 61.472],
+  ["M7", 21.092, 47.472],
+  ["M7", 21.092, 54.472],
+  ["M7", 21.092, 61.472],
+  ["M7", 18.788, 47.472],
+  ["M7", 18.788, 54.472],
+  ["M7", 18.788, 61.472],
+  ["M7", 16.484, 47.472],
+  ["M7", 16.484, 54.472],
+  ["M7", 16.484, 61.472],
+  ["M7", 14.180, 47.472],
+  ["M7", 14.180, 54.472],
+  ["M7", 14.180, 61.472],
+  ["M7", 11.876, 47.472],
+  ["M7", 11.876, 54.472],
+  ["M7", 11.876, 61.472],
+  ["M7", 104.036, 47.472],
+  ["M7", 104.036, 54.472],
+  ["M7", 104.036, 61.472],
+  ["M7", 101.732, 47.472],
+  ["M7", 101.732, 54.472],
+  ["M7", 101.732, 61.472],
+  ["M7", 99.428, 47.472],
+  ["M7", 99.428, 54.472],
+  ["M7", 99.428, 61.472],
+  ["M7", 97.124, 47.472],
+  ["M7", 97.124, 54.472],
+  ["M7", 97.124, 61.472],
+  ["M7", 94.820, 47.472],
+  ["M7", 94.820, 54.472],
+  ["M7", 94.820, 61.472],
+  ["M7", 92.516, 47.472],
+  ["M7", 92.516, 54.472],
+  ["M7", 92.516, 61.472],
+  ["M7", 90.212, 47.472],
+  ["M7", 90.212, 54.472],
+  ["M7", 90.212, 61.472],
+  ["M7", 180.068, 47.472],
+  ["M7", 180.068, 54.472],
+  ["M7", 180.068, 61.472],
+  ["M7", 177.764, 47.472],
+  ["M7", 177.764, 54.472],
+  ["M7", 177.764, 61.472],
+  ["M7", 175.460, 47.472],
+  ["M7", 175.460, 54.472],
+  ["M7", 175.460, 61.472],
+  ["M7", 173.156, 47.472],
+  ["M7", 173.156, 54.472],
+  ["M7", 173.156, 61.472],
+  ["M7", 170.852, 47.472],
+  ["M7", 170.852, 54.472],
+  ["M7", 170.852, 61.472],
+  ["M7", 168.548, 47.472],
+  ["M7", 168.548, 54.472],
+  ["M7", 168.548, 61.472],
+  ["M7", 64.868, 83.787],
+  ["M7", 64.868, 90.787],
+  ["M7", 64.868, 97.787],
+  ["M7", 62.564, 83.787],
+  ["M7", 62.564, 90.787],
+  ["M7", 62.564, 97.787],
+  ["M7", 60.260, 83.787],
+  ["M7", 60.260, 90.787],
+  ["M7", 60.260, 97.787],
+  ["M7", 57.956, 83.787],
+  ["M7", 57.956, 90.787],
+  ["M7", 57.956, 97.787],
+  ["M7", 55.652, 83.787],
+  ["M7", 55.652, 90.787],
+  ["M7", 55.652, 97.787],
+  ["M7", 53.348, 83.787],
+  ["M7", 53.348, 90.787],
+  ["M7", 53.348, 97.787],
+  ["M7", 51.044, 83.787],
+  ["M7", 51.044, 90.787],
+  ["M7", 51.044, 97.787],
+  ["M7", 143.204, 83.787],
+  ["M7", 143.204, 90.787],
+  ["M7", 143.204, 97.787],
+  ["M7", 140.900, 83.787],
+  ["M7", 140.900, 90.787],
+  ["M7", 140.900, 97.787],
+  ["M7", 138.596, 83.787],
+  ["M7", 138.596, 90.787],
+  ["M7", 138.596, 97.787],
+  ["M7", 136.292, 83.787],
+  ["M7", 136.292, 90.787],
+  ["M7", 136.292, 97.787],
+  ["M7", 133.988, 83.787],
+  ["M7", 133.988, 90.787],
+  ["M7", 133.988, 97.787],
+  ["M7", 131.684, 83.787],
+  ["M7", 131.684, 90.787],
+  ["M7", 131.684, 97.787],
+  ["M7", 129.380, 83.787],
+  ["M7", 129.380, 90.787],
+  ["M7", 129.380, 97.787],
+  ["M7", 219.236, 83.787],
+  ["M7", 219.236, 90.787],
+  ["M7", 219.236, 97.787],
+  ["M7", 216.932, 83.787],
+  ["M7", 216.932, 90.787],
+  ["M7", 216.932, 97.787],
+  ["M7", 214.628, 83.787],
+  ["M7", 214.628, 90.787],
+  ["M7", 214.628, 97.787],
+  ["M7", 212.324, 83.787],
+  ["M7", 212.324, 90.787],
+  ["M7", 212.324, 97.787],
+  ["M7", 210.020, 83.787],
+  ["M7", 210.020, 90.787],
+  ["M7", 210.020, 97.787],
+  ["M7", 207.716, 83.787],
+  ["M7", 207.716, 90.787],
+  ["M7", 207.716, 97.787],
+  ["M7", 205.412, 83.787],
+  ["M7", 205.412, 90.787],
+  ["M7", 205.412, 97.787],
+  ["M7", 25.700, 120.102],
+  ["M7", 25.700, 127.102],
+  ["M7", 25.700, 134.102],
+  ["M7", 23.396, 120.102],
+  ["M7", 23.396, 127.102],
+  ["M7", 23.396, 134.102],
+  ["M7", 21.092, 120.102],
+  ["M7", 21.092, 127.102],
+  ["M7", 21.092, 134.102],
+  ["M7", 18.788, 120.102],
+  ["M7", 18.788, 127.102],
+  ["M7", 18.788, 134.102],
+  ["M7", 16.484, 120.102],
+  ["M7", 16.484, 127.102],
+  ["M7", 16.484, 134.102],
+  ["M7", 14.180, 120.102],
+  ["M7", 14.180, 127.102],
+  ["M7", 14.180, 134.102],
+  ["M7", 11.876, 120.102],
+  ["M7", 11.876, 127.102],
+  ["M7", 11.876, 134.102],
+  ["M7", 104.036, 120.102],
+  ["M7", 104.036, 127.102],
+  ["M7", 104.036, 134.102],
+  ["M7", 101.732, 120.102],
+  ["M7", 101.732, 127.102],
+  ["M7", 101.732, 134.102],
+  ["M7", 99.428, 120.102],
+  ["M7", 99.428, 127.102],
+  ["M7", 99.428, 134.102],
+  ["M7", 97.124, 120.102],
+  ["M7", 97.124, 127.102],
+  ["M7", 97.124, 134.102],
+  ["M7", 94.820, 120.102],
+  ["M7", 94.820, 127.102],
+  ["M7", 94.820, 134.102],
+  ["M7", 92.516, 120.102],
+  ["M7", 92.516, 127.102],
+  ["M7", 92.516, 134.102],
+  ["M7", 90.212, 120.102],
+  ["M7", 90.212, 127.102],
+  ["M7", 90.212, 134.102],
+  ["M7", 180.068, 120.102],
+  ["M7", 180.068, 127.102],
+  ["M7", 180.068, 134.102],
+  ["M7", 177.764, 120.102],
+  ["M7", 177.764, 127.102],
+  ["M7", 177.764, 134.102],
+  ["M7", 175.460, 120.102],
+  ["M7", 175.460, 127.102],
+  ["M7", 175.460, 134.102],
+  ["M7", 173.156, 120.102],
+  ["M7", 173.156, 127.102],
+  ["M7", 173.156, 134.102],
+  ["M7", 170.852, 120.102],
+  ["M7", 170.852, 127.102],
+  ["M7", 170.852, 134.102],
+  ["M7", 168.548, 120.102],
+  ["M7", 168.548, 127.102],
+  ["M7", 168.548, 134.102],
 ]
+
