@@ -40,7 +40,7 @@ step layout make -s place
 if [ -f build/santolina_svr/placed.def ]; then
     step early make -s SIGNOFF_ARGS="--out $ci_dir/early" early
     step floorplan make -s check-floorplan
-    step routing make -s cts route eco gds
+    step routing make -s cts route eco gds views
 fi
 if [ -f build/santolina_svr/final.v ]; then
     final=build/santolina_svr/final.v
@@ -49,6 +49,7 @@ if [ -f build/santolina_svr/final.v ]; then
     step equivalence make -s equiv LAST_NETLIST="$final"
     step scan_shift make -s scan-shift LAST_NETLIST="$final"
     step four_state make -s four-state LAST_NETLIST="$final"
+    step views make -s check-views
 fi
 
 # OWN CHECKS ON THEIR FAILING CASES
