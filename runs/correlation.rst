@@ -69,13 +69,22 @@ largest over the 100 worst endpoints   -11.4 ps          -5.3 ps
 Hold at FF agreed to +0.4 ps on average at share 1, with one of sign-off's
 100 worst endpoints missing from the flow's list of 1,000.
 
+The third new layout (``build/try3``, share 0.99, setup margin 10 ps) was
+timed by ``signoff run --only slack,clocks,electrical``, and ``make
+compare-slack`` read::
+
+    setup: flow WNS 12.6 ps, sign-off WNS 13.7 ps, difference -1.1 ps (limit 10)
+    setup: 100 of sign-off's 100 worst endpoints, flow minus sign-off mean +0.6 ps, largest -5.5 ps
+    hold: flow WNS 10.0 ps, sign-off WNS 9.6 ps, difference +0.5 ps (limit 10)
+    hold: 100 of sign-off's 100 worst endpoints, flow minus sign-off mean +0.4 ps, largest +1.4 ps
+
 The aim also changed how much the flow repairs:
 
 =================================  ==================  ==================
 Figure                             784d4ec             new aim (try3)
 =================================  ==================  ==================
 flow's post-route setup at SS      -55.3 ps            +12.6 ps
-sign-off setup at SS               +25.5 ps            see below
+sign-off setup at SS               +25.5 ps            +13.7 ps
 SLVT share after placement         23.7%               15.6%
 hold buffers in the netlist        29,027              11,651
 cells of the routed netlist        139,431             114,775
