@@ -53,6 +53,11 @@ check-views: views
 vt-mix: $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/placed.v
 
+# The netlist is no prerequisite, so that a report on final.v starts no layout stage.
+.PHONY: clock-gating
+clock-gating:
+	$(PYTHON) scripts/clock_gating.py $(LAST_NETLIST)
+
 # NETLIST CHECKS
 # LAST_NETLIST is the newest netlist that CI builds, final.v once it runs the router.
 LAST_NETLIST ?= $(FLOW_BUILD)/placed.v
@@ -102,5 +107,6 @@ signoff: gds views
 	$(MAKE) compare-slack check-views
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/final.v
+	$(MAKE) clock-gating LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
 	bash scripts/selftest.sh

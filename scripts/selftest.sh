@@ -60,12 +60,13 @@ make_case equiv "$python" tests/cases/netlist_pins_swapped.py "$build/placed.v" 
     && expect_failure equiv "^FAIL: equivalence.*not equal" \
         make -s equiv LAST_NETLIST="$cases/pins_swapped.v" CHECKS_BUILD="$cases"
 
-# The netlist is copied so that make does not take it for the flow's and rebuild it.
+# The chains are stitched again along the clock tree, so the case takes the routed netlist, which
+# is copied so that make does not take it for the flow's and rebuild it.
 make_case scan_shift "$python" tests/cases/scan_chains_swapped.py "$build/scan_chains.txt" \
     "$cases/chains_swapped.txt" \
-    && make_case scan_shift cp "$build/placed.v" "$cases/placed.v" \
+    && make_case scan_shift cp "$build/final.v" "$cases/final.v" \
     && expect_failure scan_shift "chain 0 position" \
-        make -s scan-shift LAST_NETLIST="$cases/placed.v" SCAN_CHAINS="$cases/chains_swapped.txt" \
+        make -s scan-shift LAST_NETLIST="$cases/final.v" SCAN_CHAINS="$cases/chains_swapped.txt" \
         CHECKS_BUILD="$cases"
 
 # RTL CHECKS
@@ -94,6 +95,14 @@ make_case floorplan_pins "$python" tests/cases/floorplan_pins_swapped.py "$build
 make_case views "$python" tests/cases/views_liberty_pin_removed.py "$build" "$cases/views" \
     && expect_failure views "^FAIL slow Liberty ports.*stk_data as bits 1 to 167" \
         "$python" scripts/check_views.py "$cases/views"
+
+# POWER AND CLOCK GATING
+# A power table without its total column, and a register whose clock net has no driver.
+expect_failure power_groups "^FAIL power_groups: .*no column total_w" \
+    "$python" scripts/power_groups.py --power tests/cases/power_instances_no_total.tsv \
+    --netlist tests/cases/clock_gating_clock_undriven.v --lef "$kit/lef/asap7sc7p5t_28_L_1x_220121a.lef"
+expect_failure clock_gating "^FAIL clock_gating: the clock of u_out.q_reg\\[2\\] leads nowhere" \
+    "$python" scripts/clock_gating.py tests/cases/clock_gating_clock_undriven.v
 
 echo
 if [ "$missed" -ne 0 ]; then

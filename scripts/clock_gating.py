@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+
+from power_groups import (BUFFER_CELL, GATE_CELL, REGISTER_CELL, InputError, Netlist, groups_of,
+                          ordered_groups)
+
+
+def clock_source(netlist, instance):
+    """The clock gate or clock port behind a register's clock pin, through buffers and inverters."""
+    net = netlist.pins[instance].get("CLK")
+    if net is None or net.startswith("const:"):
+        raise InputError(f"{instance} has no clock net on CLK")
+    for _ in range(64):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            raise InputError(f"the clock of {instance} leads nowhere: net {net} has no driver")
+        cell_name, pin = driver
+        if cell_name == "port":
+            return "port", pin
+        cell = netlist.cells[cell_name]
+        if GATE_CELL.match(cell):
+            return "gate", cell_name
+        if not BUFFER_CELL.match(cell) or "A" not in netlist.pins[cell_name]:
+            raise InputError(f"the clock of {instance} leads to {cell_name} ({cell}), neither buffer, "
+                             "inverter, clock gate nor port")
+        net = netlist.pins[cell_name]["A"]
+    raise InputError(f"the clock of {instance} passes more than 64 buffers")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Share of registers behind a clock gate, by group.")
+    parser.add_argument("netlist", help="flat netlist, synthesized or routed")
+    args = parser.parse_args()
+
+    try:
+        netlist = Netlist(args.netlist)
+        group = groups_of(netlist)
+        registers = [instance for instance, cell in netlist.cells.items() if REGISTER_CELL.match(cell)]
+        if not registers:
+            raise InputError(f"no register in {args.netlist}")
+        groups = ordered_groups(group.values())
+        counts = {name: collections.Counter() for name in groups}
+        ports = collections.Counter()
+        units = collections.defaultdict(collections.Counter)
+        for instance in registers:
+            kind, source = clock_source(netlist, instance)
+            counts[group[instance]][kind] += 1
+            unit = re.sub(r"\[\d+\]", "[*]", instance.rsplit(".", 1)[0]) if "." in instance else "(top)"
+            units[unit][kind] += 1
+            if kind == "port":
+                ports[source] += 1
+    except InputError as error:
+        print(f"FAIL clock_gating: {error}")
+        return 1
+
+    gated = sum(row["gate"] for row in counts.values())
+    print(f"{'group':<24}{'registers':>10}{'gated':>8}{'ungated':>9}{'share':>8}")
+    for name in groups:
+        row = counts[name]
+        total = row["gate"] + row["port"]
+        if total:
+            print(f"{name:<24}{total:>10}{row['gate']:>8}{row['port']:>9}{100.0 * row['gate'] / total:>7.1f}%")
+    print(f"{'total':<24}{len(registers):>10}{gated:>8}{len(registers) - gated:>9}"
+          f"{100.0 * gated / len(registers):>7.1f}%")
+    print()
+    gates = sum(1 for cell in netlist.cells.values() if GATE_CELL.match(cell))
+    print(f"clock gates: {gates}; ungated registers by clock port: "
+          + ", ".join(f"{port} {count}" for port, count in sorted(ports.items())))
+    for name in groups:
+        row = counts[name]
+        if row["port"]:
+            state = "ungated" if not row["gate"] else "partly gated"
+            print(f"{state} group: {name}, {row['port']} of {row['port'] + row['gate']} registers on the bare clock")
+
+    # units by instance path, generate indices folded
+    print()
+    print(f"{'unit':<48}{'registers':>10}{'ungated':>9}")
+    for unit in sorted(units):
+        row = units[unit]
+        if row["port"]:
+            print(f"{unit:<48}{row['gate'] + row['port']:>10}{row['port']:>9}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
