@@ -197,6 +197,13 @@ foreach {iterm old_net} $sram_clocks {
     [$parent getName] [$buffer getName] $how]
 }
 
+# SCAN CHAINS ALONG THE TREE
+# Chains stitched by location before the tree pair flops on different leaves, whose skew cost
+# most of the hold buffers on scan paths. Each chain is stitched again in tree order, so that
+# neighbours share a leaf buffer, and scan_chains.txt is written again.
+source flow/scan_restitch.tcl
+restitch_scan_chains $build_dir/scan_chains.txt
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean clock arrival, so the constraints are read again.
 set ::clock_tree_built 1

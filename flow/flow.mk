@@ -59,7 +59,7 @@ $(FLOW_BUILD)/placed.png: $(STAMPS)/picture.md5
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
 # CLOCK TREE
-$(eval $(call content_stamp,cts,$(FLOW_BUILD)/placed.odb $(LAYOUT_SCRIPTS) flow/cts.tcl))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/placed.odb $(LAYOUT_SCRIPTS) flow/cts.tcl flow/scan_restitch.tcl))
 $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.md5
 	$(PNR) flow/cts.tcl > $(FLOW_BUILD)/cts.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/cts.log; exit 1; }
