@@ -115,20 +115,35 @@ module svr_frame_buffer #(
   assign next_low = {low_select[14:0], low_select[15]};
   assign read_high = {high_select[15:0], high_select[31:16]};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_flags <= '0;
-      slot_flags <= '0;
-    end else begin
-      for (int group = 0; group < 32; group++) begin
+  // Each group of sixteen is written in 16 cycles out of 512, so it has a clock gate of its own.
+  for (genvar group = 0; group < 32; group++) begin : g_flag_group
+    logic        flag_clk;
+    logic [15:0] group_valid;
+    logic [15:0] group_slot;
+
+    svr_clock_gate u_flag_gate (
+      .clk       (clk),
+      .enable    (rst || high_select[group]),
+      .scan_en   (scan_en),
+      .gated_clk (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      if (rst) begin
+        group_valid <= '0;
+        group_slot <= '0;
+      end else begin
         for (int low = 0; low < 16; low++) begin
           if (high_select[group] && low_select[low]) begin
-            valid_flags[16*group + low] <= write_valid;
-            slot_flags[16*group + low] <= write_slot;
+            group_valid[low] <= write_valid;
+            group_slot[low] <= write_slot;
           end
         end
       end
     end
+
+    assign valid_flags[16*group +: 16] = group_valid;
+    assign slot_flags[16*group +: 16] = group_slot;
   end
 
   always_ff @(posedge clk) begin
