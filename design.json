@@ -68,7 +68,8 @@
       "+test=dither",
       "+test=gain",
       "+test=false_lock",
-      "+test=noisy"
+      "+test=noisy",
+      "+test=buffer_sweep"
     ]
   },
   "spec": "doc/specification.rst",
