@@ -23,8 +23,8 @@ this repository that shows the fix. Runs of the testbench are named by their
        20 dB, and most frames at 6 lanes.
      - high
      - Only inner and outer ring symbols contribute, normalized by ring (the
-       inner ring scaled by 3). The window is set in symbols, at least 49 at
-       every lane count (``M = ceil(24 / LANES)`` cycles each way).
+       inner ring scaled by 3). The window is set in symbols, at least 73 at
+       every lane count (``M = ceil(36 / LANES)`` cycles each way).
      - Model run R1 (6, 12 and 14 lanes, 200 frames at the threshold SNR);
        bench ``noisy``.
    * - R2
@@ -146,6 +146,70 @@ this repository that shows the fix. Runs of the testbench are named by their
      - A core reset sets ``need_settings``, held until a full transfer has
        been copied. Core registers are refused until then.
      - Bench ``core_reset`` (a 3 ns reset between two ``reg_clk`` edges).
+
+Power plan change
+-----------------
+
+The bump map changed after the second sign-off run, so the new Power grid
+section of the specification was reviewed once more, by a reviewer given only
+the requirements, the plan and that section with the layout facts it rests
+on. None of the cases showed a failed requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The sheet estimate called a quarter of M6 and M7 each rail's cover,
+       where each rail has an eighth, and at the stated coverage it read
+       2.2% where sign-off measured 2.55%, so it is not conservative.
+     - medium
+     - The section states each rail's eighth and the sheet of about 3 ohm,
+       and uses the estimate only to compare maps. Sign-off's drop decides.
+     - Sign-off ``ir`` on the released layout.
+   * - P2
+     - The IR limit is shared between the levels of a hierarchy, and the
+       slice's share was not stated for the chip.
+     - medium
+     - The integration notes give the slice's measured drop against its 3%
+       and say that the chip's drop to the bumps adds to it.
+     - Integration notes, power.
+   * - P3
+     - Both rails reach the edges alike, but not the SRAM region: its far
+       point is 50 um from VDD and 39 um from VSS.
+     - medium
+     - The claim is limited to the edges, and the section names each rail's
+       far corners. Each rail's worst point is reported.
+     - Sign-off ``ir``, each rail's worst point.
+   * - P4
+     - The plan has twelve SRAMs at 14.4 mW, the layout six, and the section
+       did not say what the SRAMs draw in the drop analysis.
+     - medium
+     - The section states six SRAMs at six lanes and the locked 1.2 mW each.
+     - Sign-off ``power`` and ``ir`` (``macro_mw`` in the limits).
+   * - P5
+     - A 16 um pad covers seven M7 straps of the other rail, and no layer
+       above M7 exists in the slice to carry it.
+     - medium
+     - The pads stand on the chip's redistribution layer above M7 and connect
+       only to their own rail's straps. The section says so.
+     - Integration notes, bump map.
+   * - P6
+     - No M6 track budget over the SRAM region for the new map.
+     - medium
+     - The section gives signals at 18% and straps at 25% of M6 there.
+     - M6 usage over the SRAM region in the routing report.
+   * - P7
+     - The plan's 50 um grid per rail was replaced without a change to the
+       plan's own section.
+     - low
+     - The Power grid section of the specification was rewritten.
+     - This section.
 
 Status of the covering tests
 ----------------------------

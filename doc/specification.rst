@@ -586,15 +586,43 @@ Power grid
 
 M1 and M2 carry the rails. Straps run on M5 (vertical, 0.12 um every 5.4 um),
 M6 (horizontal) and M7 (vertical), with M4 to M5 macro grids over the SRAMs.
-The M6 and M7 straps are pairs of 0.288 um every 2.304 um, which covers a
-quarter of each layer. The plan's sheet estimate at 2.1 W/mm2 and 0.63 V
-gives each bump on the 50 um grid of its rail 2,500 um2, or 8.3 mA. A rail's
-straps then act as a sheet of 0.76 / c ohm for a coverage c of each layer,
-and a point feed 1.2 um across drops ``I R / (2 pi) ln(50 / 1.2)``: 15 mV
-(2.4%) at c = 0.25, against the limit of 3%, and 58 mV at the kit's stock
-6.5%. The feed points stand for bumps on a 50 um grid per rail, VSS offset by
-half a pitch from VDD in both directions, each on the nearest M7 strap of its
-rail, and are given to sign-off as its power sources.
+On M6 and M7 a VDD and a VSS strap of 0.288 um each repeat every 2.304 um, so
+the two rails together cover a quarter of each layer and each rail an eighth.
+A rail then acts as a sheet of about 3 ohm (0.38 ohm a square over an eighth
+of M6 and of M7 in parallel), and a bump that feeds area A at current density
+J drops about ``J A R / (2 pi) ln(r / 8 um)`` across its 16 um pad, where r
+is the distance to the farthest point it feeds. This estimate read 2.2% where
+sign-off measured 2.55% on the same layout, because it leaves out the vias
+and rails below M6, so it is used only to compare maps.
+
+The slice is fed by 24 bumps on a chessboard of 6 columns by 4 rows over the
+die, 38.7 um apart east-west and 36.3 um north-south, VDD and VSS
+alternating in both directions, 12 a rail against the 13 that one bump per
+2,500 um2 allows. The outer bumps stand half a pitch inside the die's edge
+(19.4 um and 18.2 um), and the farthest point of every edge is 57.8 um from
+the nearest bump of either rail. Turned half a turn about the die's centre
+each rail's map is its own, and mirrored east to west it is the other rail's.
+Inside the die the rails differ: VDD's far corners are the south-east one,
+beside the SRAMs and the output registers, and the north-west one, and the
+SRAM region's farthest point is 50 um from a VDD bump and 39 um from a VSS
+bump.
+
+The pads and bumps belong to the chip's redistribution layer above M7, which
+the slice does not draw. Each pad connects to the M7 straps of its own rail
+under it, six or seven of them since the bump pitch is not a whole number of
+strap pitches, and the other rail's straps pass under it. Each own-rail strap
+under a pad gets a feed point at three heights across the pad. These points
+are sign-off's power sources, and the integration notes give the map as what
+the chip's bump plan must give the slice.
+
+Sign-off assumes 1.2 mW for each of the six SRAMs (six at six lanes, where
+the plan had twelve at twelve). The first map put each rail on its own 50 um
+grid, VSS half a pitch off VDD. It gave VDD 15 bumps and VSS 12, and left the
+east 40 um of the core beyond the last VSS column, where VSS dropped 4.0% and
+VDD 1.7% on the same straps. On that layout the chessboard read 2.55% on VDD
+and 1.94% on VSS (run record *Static IR drop*). The straps stay at a quarter
+of M6 and M7. Signals take 18% of the M6 tracks over the SRAM region, so the
+straps and the buses together use about 43% of M6 there.
 
 Hierarchy
 ---------
