@@ -84,7 +84,8 @@ proc restitch_trace_chain {chain} {
 }
 
 # The load that carries the end of a chain to scan_out: the port itself, or the input of the
-# buffers that serve scan_out alone.
+# buffers that serve scan_out alone. Inverters end the walk, since taking the input of one would
+# hand scan_out the complement of the last flop.
 proc restitch_tail_load {chain} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -96,7 +97,7 @@ proc restitch_tail_load {chain} {
       error "scan restitch: scan_out\[$chain\] has no driver"
     }
     set inst [$driver getInst]
-    if {[restitch_is_flop $inst] || ![restitch_is_buffer $inst]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       return $load
     }
     set input [$inst findITerm A]
