@@ -3,10 +3,10 @@ import argparse
 import sys
 from pathlib import Path
 
-RESET = """    if (rst) begin
-      valid_flags <= '0;
-      slot_flags <= '0;
-    end else begin
+RESET = """      if (rst) begin
+        group_valid <= '0;
+        group_slot <= '0;
+      end else begin
 """
 
 
@@ -32,15 +32,15 @@ def main():
         text = source.read_text()
         if source.name == "svr_frame_buffer.sv":
             changed = text.count(RESET)
-            text = text.replace(RESET, "    begin\n")
+            text = text.replace(RESET, "      begin\n")
         copy = out / "rtl" / source.name
         copy.write_text(text)
         listed.append(str(copy))
     if changed != 1:
-        print(f"expected one reset of the valid flags in svr_frame_buffer.sv, found {changed}", file=sys.stderr)
+        print(f"expected one reset of the flag groups in svr_frame_buffer.sv, found {changed}", file=sys.stderr)
         return 1
     (out / "files.f").write_text("\n".join(listed) + "\n")
-    print(f"removed the reset of valid_flags in {out / 'rtl' / 'svr_frame_buffer.sv'}")
+    print(f"removed the reset of the flag groups in {out / 'rtl' / 'svr_frame_buffer.sv'}")
     return 0
 
 
