@@ -86,7 +86,7 @@
   },
   "goal": {
     "figure": "bench_symbols_per_cycle",
-    "claimed": 12
+    "claimed": 6
   },
   "lineage": {
     "kind": "own",

@@ -202,7 +202,8 @@ on. None of the cases showed a failed requirement.
    * - P6
      - No M6 track budget over the SRAM region for the new map.
      - medium
-     - The section gives signals at 18% and straps at 25% of M6 there.
+     - The section gives the signals' share (18% on the first new layout,
+       10.6% in the release build) and the straps' 25% of M6 there.
      - M6 usage over the SRAM region in the routing report.
    * - P7
      - The plan's 50 um grid per rail was replaced without a change to the
@@ -215,16 +216,16 @@ Status of the covering tests
 ----------------------------
 
 * Every bench run named above passes, on the RTL and on the synthesized and
-  routed netlists from random and all-ones starts (whole sign-off runs on
-  commits cd21c94 and 12859ff).
+  routed netlists from random and all-ones starts (release run, see the README).
 * The model runs meet their bars at 6, 12 and 14 lanes (``runs/model_runs.rst``).
 * R7: the scan shift simulation shifts zeros, ones and a pattern through all
   16 chains of the routed netlist, then resets and runs traffic against the
   RTL (``make scan-shift``).
 * R8 and R9: the floorplan check passes after global placement, with the
-  densest region at 59.7% and the SRAMs in two columns of three in one
-  mirrored pair at six lanes. Global routing ends with no overflow.
-* R10: signals take 22% of the M6 tracks over the SRAM region. The static
-  drop was 4.7% on VDD and 8.9% on VSS at the first sign-off. With each bump
-  fed over its pad it is 1.7% on VDD and 4.0% on VSS, which stays open in the
-  pending list (``runs/signoff_second.rst``).
+  SRAMs in two columns of three in one mirrored pair at six lanes. Global
+  routing ends with no overflow.
+* R10 and P6: signals take 10.6% of the M6 tracks over the SRAM region in the
+  release build, and the straps 25%.
+* P1 to P5: with the chessboard map the release run reads a static drop of
+  2.31% on VDD and 1.92% on VSS against 3%, at the south-east SRAM corner for
+  VDD and at the west edge for VSS.

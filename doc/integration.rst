@@ -4,80 +4,233 @@ Santolina-SVR integration notes
 Santolina-SVR is one of eight identical per-wavelength slices of the module
 DSP. It sits between the equalizer, whose flops drive the Stokes bus on the
 west edge, and the FEC decoder, which takes the output bus on the east edge.
-These notes give what the level above needs to place, connect and time it.
-The ports, registers and resets are specified in *Santolina-SVR interface*.
+These notes give what the level above needs to place, feed, connect and time
+it. The ports, the register map and what each reset does are specified in
+*Santolina-SVR interface*, the register map under its own heading there.
 
-Views
+Figures marked with a run come from that run. The release run is the whole
+sign-off run named in the README, on the layout that ``make`` rebuilds from
+the same commit.
+
+Outline
+-------
+
+The die is 232.416 by 145.260 um (33,760.7 um2), with the core 2.16 um inside
+it on every side. Signals use M2 to M7 only, and nothing is drawn on M8, M9 or
+their vias. The SRAMs stand in two columns of three at the east end of the
+core, from x = 186.2 to 221.9 um.
+
+Pin orders
+----------
+
+The west and east data pins stand where two files of the team put them,
+``constraints/pins_west.txt`` (the equalizer's Stokes bus) and
+``constraints/pins_east.txt`` (the FEC decoder's output bus). The floorplan
+reads them, the floorplan check holds the placed pins to them, and the views
+check holds the abstract to them. Each line gives a pin, its edge, its layer
+and its position in um along the edge from the die's lower-left corner, and
+the lines follow the neighbour's order from south to north::
+
+   stk_data[0] west M4 2.508
+
+Both buses are in lane order, lane 0 at the south end, each lane's pins level
+with its stripe of logic, so the buses reach the neighbours without turning.
+The equalizer and the FEC decoder must place their own pins in the same order.
+
+==============  ==================================================================
+Edge            Order from south to north
+==============  ==================================================================
+west            for each lane ``k`` from 0 to 5, ``stk_data[28k]`` to
+                ``stk_data[28k+27]``, with ``stk_valid`` and ``stk_sof`` between
+                lanes 2 and 3
+east            for each lane ``k``, ``fec_soft[16k]`` to ``fec_soft[16k+15]``,
+                then ``fec_bits[2k]`` and ``fec_bits[2k+1]``, with ``fec_valid``
+                and ``fec_sof`` between lanes 2 and 3
+north           the register port at the middle of the edge (M5)
+south           ``clk``, ``rst_n``, ``scan_en`` and the scan pins at the middle of
+                the edge (M5)
+==============  ==================================================================
+
+West and east pins are on M4, on the grid of its tracks (0.012 um plus a
+multiple of 0.048 um).
+
+Power
 -----
 
-``make views`` writes the hand-off views of the routed block into
-``build/santolina_svr/views/``, and ``make gds`` the merged GDS:
+The chip's bump plan must give the slice 24 bumps on a chessboard of 6
+columns by 4 rows, VDD and VSS alternating in both directions, 12 a rail.
+Column ``i`` (0 to 5) stands at x = 19.368 + 38.736 i um and row ``j`` (0 to
+3) at y = 18.158 + 36.315 j um from the die's lower-left corner. A bump is
+VDD where ``i + j`` is even and VSS where it is odd, so the south-west bump is
+VDD:
 
-=============================  ==================================================
-File                           Content
-=============================  ==================================================
-``final.gds``                  merged GDS, no shape on M8, M9 or their vias
-``santolina_svr.lef``          abstract on the seven-layer technology
-``santolina_svr_slow.lib``     timing model at SS, 0.63 V, 100 C
-``santolina_svr_fast.lib``     timing model at FF
-``santolina_svr.v``            routed netlist
-``santolina_svr_slow.spef``    parasitics extracted from the routed layout (also ``_fast``)
-``santolina_svr_func.sdc``     constraints of the functional mode
-``santolina_svr_shift.sdc``    constraints of scan shift
-=============================  ==================================================
+==========  ====  ====  ====  =====  =====  =====
+y \ x (um)  19.4  58.1  96.8  135.6  174.3  213.0
+==========  ====  ====  ====  =====  =====  =====
+127.1       VSS   VDD   VSS   VDD    VSS    VDD
+90.8        VDD   VSS   VDD   VSS    VDD    VSS
+54.5        VSS   VDD   VSS   VDD    VSS    VDD
+18.2        VDD   VSS   VDD   VSS    VDD    VSS
+==========  ====  ====  ====  =====  =====  =====
 
-Each timing model is written in a session with only its own corner loaded,
-from a copy of the functional SDC without the port drivers, because a model
-otherwise counts the driving cell of the clock port into every arc. The SRAM
-has only a typical view, so every figure that rests on it is an estimate.
+Each bump's 16 um pad is on the chip's redistribution layer above M7 and must
+connect to the M7 straps of its own rail under it, six or seven of them. The
+slice's grid ends on M7, with straps of 0.288 um every 2.304 um for each rail
+on M6 and M7. Abutting slices in the same orientation continue the
+chessboard.
 
-Outline and pins
-----------------
+==============  ====================================================
+Figure          Value
+==============  ====================================================
+workload power  114.3 mW, 163 mA on each rail at 0.7 V
+VDD drop        2.31% (16.2 mV) at (210.4, 8.4) um, beside the SRAMs
+VSS drop        1.92% (13.4 mV) at (4.4, 18.4) um, the west edge
+==============  ====================================================
 
-The die is 232.416 by 145.260 um. Power enters at the bump feed points on the
-M7 straps, 50 um apart per rail, VSS half a pitch off VDD. Signals use M2 to M7
-only.
+All three are from the release run.
 
-The data pins are in lane order along their edges, lane 0 at the south end,
-each lane's pins level with its stripe of logic. The equalizer and the FEC
-decoder should order their own pins the same way, so that the buses cross to
-the neighbours without turning.
+The slice's drop is measured from ideal bumps, with 1.2 mW assumed for each
+SRAM as the specification requires, and its limit is 3% of the supply. The
+slice takes 2.31% at this level. The chip's own drop, from its supply through
+the package and bumps to the slice's pads, adds to it, so the chip's IR
+budget must hold the slice's 2.31% and its own share together. The power rests
+on the workload run of the testbench without cell delays, at TT, with the
+SRAMs' power from their Liberty view, so it is an estimate.
 
-==============  =====================================================================
-Edge            Order from south to north
-==============  =====================================================================
-west            for each lane ``k`` from 0 to 5, ``stk_data[28k]`` to
-                ``stk_data[28k+27]`` within the lane's stripe; ``stk_valid`` and
-                ``stk_sof`` at mid-height, between lanes 2 and 3
-east            for each lane ``k``, ``fec_soft[16k]`` to ``fec_soft[16k+15]``, then
-                ``fec_bits[2k]`` and ``fec_bits[2k+1]``; ``fec_valid`` and ``fec_sof``
-                at mid-height
-north           the register port at the middle of the edge
-south           ``clk``, ``rst_n`` and the scan pins at the middle of the edge
-==============  =====================================================================
+Clocks
+------
 
-The exact pin positions are written by the floorplan into
-``build/santolina_svr/pin_order.txt``.
+``clk`` runs at 1.45 GHz (689.655 ps) and ``reg_clk`` at 100 MHz,
+asynchronous to each other. Each has its own tree inside the slice, and the
+chip's tree must balance to the insertion delays below, measured from the
+clock pin to the registers' clock pins on the routed layout.
 
-Clocks and resets
------------------
+===========  ======  ============  ===================  =======  =========
+Clock        Corner  From the pin  With a BUFx4 driver  Skew     Registers
+===========  ======  ============  ===================  =======  =========
+``clk``      SS      264.0 ps      280.1 ps             37.2 ps  19,727
+``clk``      FF      165.4 ps      172.6 ps             33.7 ps  19,727
+``reg_clk``  SS      58.3 ps       72.1 ps              3.0 ps   91
+``reg_clk``  FF      37.1 ps       43.5 ps              3.3 ps   91
+===========  ======  ============  ===================  =======  =========
 
-``clk`` runs at 1.45 GHz and ``reg_clk`` at 100 MHz, asynchronous to each
-other. The Stokes bus must arrive within 310 ps of the clock edge (equalizer
-flops plus wire), and the FEC decoder gets the output bus 275 ps before the
-next edge. Both budgets count from the mean clock arrival at the block's port
-registers, which lie within 5% of the period of that mean. Both resets may
-be asserted at any time, and both clocks must run while a reset is asserted
-and for three cycles after it ends.
+The insertion from the pin is the mean arrival that the timing models give
+(``make views``, no driver on the clock pin). The insertion with a driver
+comes from the project's clock report on the final extraction
+(``final_clock.rpt``), with the BUFx4 that the constraints put on the pin,
+midway between early and late arrival. Skew is the spread of the registers'
+arrivals in that report. All are from the release build. The SRAMs' clock
+pins arrive with the registers around them.
+
+The Stokes bus must arrive within 310 ps of the clock edge (equalizer flops
+plus wire), and the FEC decoder gets the output bus 275 ps before the next
+edge. Both budgets count from the mean clock arrival at the block's
+registers. The port registers lie within 5% of the period (34.5 ps) of that
+mean.
 
 Latency is exactly 298 cycles from the Stokes input to the output, at every
 input pattern, so the FEC frame alignment can count on it. ``fec_sof`` marks
 the first cycle of each output frame.
 
+Resets
+------
+
+``rst_n`` (core) and ``reg_rst_n`` (register port) are active low and may be
+asserted at any time. Each is sampled by a two-flop synchronizer of its own
+clock, so it must stay low for at least two cycles of that clock (1.4 ns for
+``rst_n``, 20 ns for ``reg_rst_n``), and both clocks must run while a reset
+is asserted and for three cycles after it ends. A core reset shorter than a
+``reg_clk`` cycle is handled: the core then asks for its settings again.
+
 Scan
 ----
 
-Scan is full scan in 16 chains. Chains 0 to 14 hold the ``clk`` domain and
-chain 15 the ``reg_clk`` domain. The scan flops have only an inverted output,
-so a chain of odd length delivers the complement of what was shifted in. The
-chain order is written by the flow into ``build/santolina_svr/scan_chains.txt``.
+Scan is full scan in 16 chains of scan flops, which have only an inverted
+output, so a bit is inverted at every flop and a chain of odd length delivers
+the complement of what was shifted in. ``scan_en`` is high for shift and low
+for capture, and must settle within half a shift period of either clock's
+edge. In shift mode both clock pins carry the 100 MHz shift clock. The SRAMs
+are outside the chains.
+
+=======  ===========  =====  =================================
+Chain    Clock        Flops  Ports
+=======  ===========  =====  =================================
+0 and 1  ``clk``      1,316  ``scan_in[k]``, ``scan_out[k]``
+2 to 14  ``clk``      1,315  ``scan_in[k]``, ``scan_out[k]``
+15       ``reg_clk``  91     ``scan_in[15]``, ``scan_out[15]``
+=======  ===========  =====  =================================
+
+The chains are stitched along the clock tree during layout, so their order
+follows the layout and is written by the flow into ``scan_chains.txt`` of
+the build, one flop a line from ``scan_in``.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final database (after the
+ECO stage) into ``build/santolina_svr/views/``, and ``make check-views``
+holds them to the netlist, the die, the pin files and the port budgets. Each
+timing model is written in a session of its own with only its corner loaded,
+from a copy of the functional SDC without its ``set_driving_cell`` lines,
+because a model otherwise counts the driving cell of the clock port into
+every arc.
+
+==============================  ============  ======  ===============================================
+File                            Target        Corner  Rests on
+==============================  ============  ======  ===============================================
+``final.gds``                   ``gds``               ``final.def`` merged with the kit's cell GDS.
+                                                      The SRAMs are empty cells, since the kit has
+                                                      no layout of them. No shape on M8, M9 or
+                                                      their vias
+``santolina_svr.lef``           ``views``             the seven-layer technology. Pins on M4 (west,
+                                                      east) and M5 (north, south), VDD and VSS on
+                                                      the M7 straps, obstructions on M1 to M7 only
+``santolina_svr_slow.lib``      ``views``     SS      the flow's extraction, the SS cell libraries
+                                                      and the SRAM's typical view
+``santolina_svr_fast.lib``      ``views``     FF      as the slow model, with the FF libraries
+``santolina_svr_slow.spef``     ``views``     SS      the flow's extraction of the final database
+``santolina_svr_fast.spef``     ``views``     FF      the same extraction, since the rules have one
+                                                      RC corner
+``santolina_svr.v``             ``views``             the final database, without fill and taps
+``santolina_svr_func.sdc``      ``views``             ``constraints/func.sdc``
+``santolina_svr_shift.sdc``     ``views``             ``constraints/shift.sdc``
+==============================  ============  ======  ===============================================
+
+The SRAM has only a typical Liberty view, used at both corners with a 10%
+derate, so every figure that rests on it is an estimate. Each model says so
+in its library comment, names the figures concerned, and gives the mean clock
+arrival at the registers, from which the port budgets count. The model's delay
+arcs carry no derate, while its setup checks include the 5% derates of the
+SDC, so the level above applies its own derates to the arcs.
+
+The flow's extraction reads about 18% more wire capacitance than sign-off's
+on the same layout (see the run record *Flow and sign-off timing
+correlation*), and the view sessions time on it with plain tables, without
+the 0.99 on late data that the flow's own stages take. The SPEF files and
+models are therefore slightly pessimistic against sign-off. In the release
+build the worst path of ``clk`` reads -2.7 ps in the slow model's session,
+where sign-off reads +14.6 ps on the same layout.
+
+The two SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which
+places the port budgets at the mean clock arrival once the tree is built.
+
+Port budgets in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads each model at zero input slew and at the 4 fF
+load of ``fec_*``, counts the budgets from the noted mean arrival, and
+requires 30 ps of slack on each, because sign-off counts the input budget
+from the late arrival of the register nearest the mean and the output budget
+from its early arrival, and drives the ports through buffers. On the try1
+layout that cost 28.1 ps on ``stk_*`` and 7.6 ps on ``fec_*`` at SS. The
+release build's models:
+
+======  =========  ==================  ============  ===================  ============
+Corner  Mean clk   Setup on ``stk_*``  Slack, 310    Clock-to-output      Slack, 275
+                                       ps budget     on ``fec_*``         ps budget
+======  =========  ==================  ============  ===================  ============
+SS      264.0 ps   -28.1 ps            122.7 ps      508.7 ps with the    149.0 ps
+                                                     5% derate
+FF      165.4 ps   -44.1 ps            237.4 ps      292.4 ps with the    266.6 ps
+                                                     5% derate
+======  =========  ==================  ============  ===================  ============

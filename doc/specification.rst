@@ -519,8 +519,17 @@ port registers on both data edges must lie within 5% of the period (34 ps) of
 the mean arrival, so the tree is built with a bound on skew, and skew and
 insertion delay are measured by the project's own script at each corner.
 Clock gates sit at lane and pipeline-group level and have ``scan_en`` as test
-enable. ``reg_clk`` enters at the middle of the north edge and has its own
-small tree.
+enable. A register that loads on an enable sits behind a gate. Registers that
+load every cycle do not, because a gate would be open every cycle: the
+rotation loop (the lane fronts and the tracker), the valid pipelines, the
+address and frame-position counters, the window's sliding sum and the port
+registers. 10,623 of the 19,818 registers (53.6%) sit behind one of 312
+gates (``make clock-gating``). ``reg_clk`` enters at the middle of the north
+edge and has its own small tree.
+
+After the clock tree is built, each scan chain is stitched again in the
+order of the tree, so that neighbours in a chain share a leaf buffer and
+their shift paths need no hold buffers.
 
 In the ``shift`` mode both clock ports carry the 100 MHz shift clock and
 ``scan_en`` is high. The scan chains never cross domains, so the two clocks
@@ -581,6 +590,31 @@ six lanes 96 soft-field bits and 12 decoded bits leave the region eastward
 and 96 soft-field bits enter it from the west, about 200 nets against the 400
 of the plan at 12 lanes.
 
+Power
+-----
+
+The plan expected 55 to 85 mW at TT, 2 to 3 W/mm2, of which 22 mW at clock
+pins and 14.4 mW in twelve SRAMs. At six lanes the workload of the testbench
+draws about 114 mW at sign-off, 3.4 W/mm2 of die, and we take that as the
+estimate. By group, from sign-off's power table on the released layout:
+
+======================  =======  ==========================================
+Group                   mW       Note
+======================  =======  ==========================================
+flops, all groups       40.2     a third of the power, clock pins included
+clock tree              16.4     1,009 buffers and 312 clock gates
+SRAMs                   24.2     six, from their Liberty view
+lanes 0 to 5            44.4     flops included
+window and unwrap       8.2
+tracker                 5.9
+hold buffers            2.4      6,420 cells
+======================  =======  ==========================================
+
+The flops' row overlaps the others, which include their own flops. The
+flops and the SRAMs are most of the difference from the plan. The IR
+analysis takes 1.2 mW for each SRAM, as the requirements state, while the
+power figure takes the Liberty view's.
+
 Power grid
 ----------
 
@@ -621,8 +655,9 @@ grid, VSS half a pitch off VDD. It gave VDD 15 bumps and VSS 12, and left the
 east 40 um of the core beyond the last VSS column, where VSS dropped 4.0% and
 VDD 1.7% on the same straps. On that layout the chessboard read 2.55% on VDD
 and 1.94% on VSS (run record *Static IR drop*). The straps stay at a quarter
-of M6 and M7. Signals take 18% of the M6 tracks over the SRAM region, so the
-straps and the buses together use about 43% of M6 there.
+of M6 and M7. Signals take 10.6% of the M6 tracks over the SRAM region in the
+release build, so the straps and the buses together use about 36% of M6
+there.
 
 Hierarchy
 ---------
@@ -766,3 +801,10 @@ The RTL is frozen at commit 384e83d. Its netlist has 98,031 cells and
 The outline that 56% utilization gives at 1.6:1 is 232.416 by 145.260 um, a
 die of 33,760.7 um2 with a core of 228.096 by 140.940 um. From here on an
 RTL change needs a reason from a report, a review or a failing test.
+
+One change followed, for a reason from the power report of the second
+sign-off run (run record *Power, hold buffers and clock gating*). The 1,024
+valid and slot flags of the frame buffer were its one large group of
+registers on the bare clock without a reason. Each group of 16 is written in
+16 cycles out of 512, so each group now has a clock gate of its own. The
+netlist has 97,501 cells and the six SRAMs, and the outline stays as frozen.

@@ -78,6 +78,14 @@ compare-slack`` read::
     hold: flow WNS 10.0 ps, sign-off WNS 9.6 ps, difference +0.5 ps (limit 10)
     hold: 100 of sign-off's 100 worst endpoints, flow minus sign-off mean +0.4 ps, largest +1.4 ps
 
+The release build (commit 520bac2) read the same way in its ``make
+signoff``::
+
+    setup: flow WNS 12.4 ps, sign-off WNS 14.6 ps, difference -2.2 ps (limit 10)
+    setup: 100 of sign-off's 100 worst endpoints, flow minus sign-off mean +0.1 ps, largest -6.4 ps
+    hold: flow WNS 10.0 ps, sign-off WNS 9.4 ps, difference +0.6 ps (limit 10)
+    hold: 100 of sign-off's 100 worst endpoints, flow minus sign-off mean +0.3 ps, largest +1.6 ps
+
 The aim also changed how much the flow repairs:
 
 =================================  ==================  ==================

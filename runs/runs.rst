@@ -121,3 +121,63 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - 19,771
      - signoff_second.rst
+   * - timing aim for tables alone, share 1 (``build/try1``)
+     - before a6b8134
+     - ECO
+     - +2.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 19,852
+     - correlation.rst
+   * - share 0.99, setup margin 10 ps (``build/try3``)
+     - 134abf8
+     - ECO
+     - +12.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 19,883
+     - correlation.rst
+   * - chains stitched along the tree (``build/try4``)
+     - 1ed73a6
+     - ECO
+     - +17.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 19,459
+     - power.rst
+   * - frame buffer flags gated, first release build
+     - b8c958a
+     - ECO
+     - +13.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 19,483
+     - signoff_release.rst
+   * - release build, chain tails mended
+     - 520bac2
+     - ECO
+     - +12.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 19,540
+     - signoff_release.rst
+   * - release whole sign-off
+     - 520bac2
+     - sign-off
+     - +14.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 17,293
+     - signoff_release.rst

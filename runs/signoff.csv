@@ -9,17 +9,17 @@ santolina_svr,bench_slips,0
 santolina_svr,bench_symbols_per_cycle,6
 santolina_svr,bench_workload_end_ns,1836.1
 santolina_svr,bench_workload_start_ns,199.4
-santolina_svr,cell_area_um2,19771.2
+santolina_svr,cell_area_um2,17292.8
 santolina_svr,core_area_um2,32147.9
 santolina_svr,die_area_um2,33760.7
 santolina_svr,excepted_endpoints,712
 santolina_svr,exceptions,16
-santolina_svr,hold_slack_ns,0.007666
+santolina_svr,hold_slack_ns,0.009409
 santolina_svr,max_delays_ns,10.689
 santolina_svr,period_ns,0.689655
-santolina_svr,power_mw,125.218
-santolina_svr,setup_slack_ns,0.025534
-santolina_svr,synth_cells,98031
+santolina_svr,power_mw,114.321
+santolina_svr,setup_slack_ns,0.014613
+santolina_svr,synth_cells,97501
 santolina_svr,throughput_gbaud,8.7
-santolina_svr,timed_endpoints,80388
-santolina_svr,wire_length_um,583972
+santolina_svr,timed_endpoints,80452
+santolina_svr,wire_length_um,521803

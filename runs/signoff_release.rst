@@ -1,0 +1,97 @@
+Release sign-off runs
+=====================
+
+Release 1.0 is built and signed off by ``make signoff SIGNOFF_ARGS="-j 8
+--record"`` from a clean checkout, with ``build/`` an empty folder. The
+target rebuilds the block from synthesis to the GDS and the hand-off views,
+runs the whole sign-off, and then the project's own checks: slack
+correlation, views, floorplan and pin files, threshold mix, clock gating,
+equivalence, scan shift, four-state reset and the selftest.
+
+Three such runs were made. The layout of the first differs from the later
+two only in one scan chain's tail, and the last two gave the same figures.
+The last, on commit 520bac2, is the release run, and its ``--record`` wrote
+``runs/signoff.csv``.
+
+=======  ============  ================  ====================================================================
+Commit   Took          Sign-off verdict  Own checks
+=======  ============  ================  ====================================================================
+b8c958a  about 40 min  SIGNOFF PASS      scan shift failed on chain 14
+5ae93f4  44 min        SIGNOFF PASS      all passed but the selftest, whose four-state case could not be made
+520bac2  42 min        SIGNOFF PASS      all passed, 14 of 14 selftest cases caught
+=======  ============  ================  ====================================================================
+
+* In the first build the scan re-stitch joined the tail of chain 14 between
+  the two inverters of a pair that placement repair had put ahead of the
+  port buffer, so ``scan_out[14]`` carried the complement of its last flop.
+  The scan-shift check failed with 3,950 errors on that chain, while
+  sign-off's equivalence check, which leaves ``scan_out`` out, passed. The
+  walk from ``scan_out`` now stops at inverters (commit 5ae93f4).
+* In the second the selftest's four-state case still looked for the reset
+  of the frame buffer's flags as they were written before the flag groups
+  got their clock gates. The case now removes the groups' reset, and the
+  four-state check fails on it again (commit 520bac2).
+
+Verdict of the release run
+--------------------------
+
+The check lines below are a subset, in the order of the report; all 28
+passed.
+
+::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS santolina_svr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures
+-------
+
+=========================================  ===================  ===================
+Figure                                     Second whole run     Release run
+                                           (12859ff)            (520bac2)
+=========================================  ===================  ===================
+setup slack at SS, ``func`` (ps)           +25.5                +14.6
+setup slack at SS, ``shift`` (ps)          +286.1               +229.5
+hold slack at FF, both modes (ps)          +7.7                 +9.4
+clock skew, insertion at SS (ps)           52.5, 277.3          36.7, 280.0
+port registers off the mean (ps)           17.7                 17.0
+drop on VDD, VSS                           1.67%, 4.01%         2.31%, 1.92%
+power on the workload (mW)                 125.2                114.3
+clock tree power (mW)                      17.8                 16.4
+synthesized cells                          98,031               97,501
+cells of the routed netlist                139,431              109,396
+cell area (um2), utilization               19,771, 68.5%        17,293, 60.8%
+wire length (mm)                           584.0                521.8
+coverage, lines and branches               97.8%, 96.4%         97.9%, 96.7%
+mutants caught                             29 of 30, 19 of 20   29 of 30, 19 of 20
+DRC, router markers                        0, 0                 0, 0
+verdict                                    FAIL (ir)            PASS
+=========================================  ===================  ===================
+
+Notes of the release run that say what was left out or estimated:
+
+* the SRAM has only a typical view, so paths through it, its power and the
+  drop are estimates, with 1.2 mW for each SRAM in the drop;
+* the workload's activity comes from a run without cell delays, so glitch
+  power is left out;
+* equivalence was compared with ``scan_en`` at 0 and without ``scan_out``,
+  and 2,567 of 60,672 compare points rest on 20,000 random cycles rather
+  than a proof;
+* the DRC deck ran on 72 of the die's 360 windows, and 29,296 markers of the
+  12 rules that stock blocks also break were not judged;
+* ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the
+  cells' pins, and the SRAMs were taken as their LEF pins;
+* one set of RC rules serves the slow and the fast corner.
