@@ -234,3 +234,32 @@ SS      264.0 ps   -28.1 ps            122.7 ps      508.7 ps with the    149.0 
 FF      165.4 ps   -44.1 ps            237.4 ps      292.4 ps with the    266.6 ps
                                                      5% derate
 ======  =========  ==================  ============  ===================  ============
+
+ECOs
+----
+
+Release 1.0 was laid out without spare cells. Release 1.1, which widens
+FRAMES to 32 bits (see *Santolina-SVR specification*, section *Changes in
+release 1.1*), is therefore made as an all-layer ECO on the routed database of
+1.0. The new cells are placed in the free space of 1.0's rows, no cell of 1.0
+is moved, and the wiring of the touched nets is routed again. The outline, the
+pins and the power grid stay as in 1.0, but the base layers change with the
+metal, so 1.1 needs a full mask set and its own hand-off views.
+
+The figures of the 1.1 layout (the cells added, the slack at both corners and
+the sign-off results) are given in the run record of the ECO,
+``runs/eco_frames.rst``, which is written with the 1.1 build.
+
+A metal-only ECO would keep the base layers of the previous release and change
+only the metal and via masks. In this block it would need the following from
+the layout of the release before it:
+
+* spare cells placed with the rest, a spread of scan flops, NAND, NOR and XOR
+  gates, inverters and buffers, with their inputs tied off;
+* spares in every region (each lane stripe, the tracker fence, the SRAM
+  channel and the east region), because at 689.655 ps a fix cannot afford a
+  long wire to a distant spare;
+* room for them in the utilization, counted in the 56% at which the outline is
+  sized and in the 60% that the floorplan check allows a region;
+* spare decap or gate-array fill in place of the plain filler of 1.0, so that
+  the free sites can still be turned into logic by metal alone.

@@ -84,7 +84,7 @@ Address  Name             Access  Domain    Reset        Fields
 0x01     CONTROL          RW      reg_clk   0x00000603   [0] TRACK_EN, [1] FLIP_EN, [11:8] GAIN_SHIFT
 0x02     RING             RW      reg_clk   0x00002619   [6:0] RING_LOW, [14:8] RING_HIGH
 0x03     PORT_STATUS      R       reg_clk   0x00000000   [0] CORE_READY, [1] SETTINGS_BUSY
-0x10     FRAMES           R       core      0            [15:0] slots seen since the counters were cleared
+0x10     FRAMES           R       core      0            [31:0] slots seen since the counters were cleared
 0x11     SLIPS            R       core      0            [15:0] frames corrected for a one-quadrant slip
 0x12     LARGE_CHANGES    R       core      0            [15:0] frames whose pilots differ by two quadrants
 0x13     OFFSLOT_PILOTS   R       core      0            [15:0] ``stk_sof`` away from a slot
@@ -94,15 +94,53 @@ Address  Name             Access  Domain    Reset        Fields
 0x17     QUAT_WX          R       core      0x40000000   [31:16] w, [15:0] x of the tracker's quaternion
 0x18     QUAT_YZ          R       core      0            [31:16] y, [15:0] z
 0x19     FRAME_STATUS     R       core      0            [0] aligned, [9:8] offset handed on by the last frame
-0x1F     CLEAR_COUNTS     W       core                   any write clears 0x10 to 0x16
+0x1F     CLEAR_COUNTS     W       core                   any write clears 0x10 to 0x16, FRAMES in full
 =======  ===============  ======  ========  ===========  ==============================================
 
-Bits not listed read as zero and are ignored on write. The counters stop at
-0xFFFF. The quaternion is the working copy ``q16`` (1.0 = 0x4000).
+Bits not listed read as zero and are ignored on write. The quaternion is the
+working copy ``q16`` (1.0 = 0x4000).
 
 PORT_STATUS is read in the ``reg_clk`` domain: CORE_READY is 1 when the core
 is out of reset and holds the current settings, and SETTINGS_BUSY is 1 while a
 settings transfer is in flight or waiting.
+
+The counters stop at all ones and hold there until they are cleared. FRAMES is
+32 bits wide and stops at 0xFFFFFFFF. The other six are 16 bits wide and stop
+at 0xFFFF. A core reset or any write of CLEAR_COUNTS clears all seven, all 32
+bits of FRAMES included. FRAMES was 16 bits in release 1.0 and stopped at
+0xFFFF. Software written for 1.0 that keeps only bits [15:0] will see them wrap
+after 65,535 slots, so it must read all 32 bits.
+
+Once the block is aligned a slot comes every 256 core cycles, which is 5.66
+million slots a second at 1.45 GHz. The table gives how long each counter
+lasts after a clear at the highest rate that the specification allows for it,
+or at the specification's slip bar for SLIPS.
+
+==============  =====  ==========  ============================================  =======
+Counter         Width  Stops at    Rate used                                     Lasts
+==============  =====  ==========  ============================================  =======
+FRAMES          32     0xFFFFFFFF  one per slot, 5.66 million a second           758 s
+SLIPS           16     0xFFFF      1 frame in 100 (the slip bar), 56,600 a       1.16 s
+                                   second
+LARGE_CHANGES   16     0xFFFF      one per frame                                 11.6 ms
+OFFSLOT_PILOTS  16     0xFFFF      every cycle but the slot, ``stk_sof`` held    45.4 us
+                                   high
+MISSING_PILOTS  16     0xFFFF      one per slot                                  11.6 ms
+REALIGNS        16     0xFFFF      one per slot, as a realignment makes a slot   11.6 ms
+FLIPS           16     0xFFFF      one per 256-cycle block of the tracker        11.6 ms
+==============  =====  ==========  ============================================  =======
+
+The figures come from these sums:
+
+* FRAMES, (2^32 - 1) x 256 / 1.45 GHz = 758 s
+* SLIPS, 65,535 / (0.01 x 5.66e6 a second) = 1.16 s
+* OFFSLOT_PILOTS, 65,535 x 256 / (255 x 1.45 GHz) = 45.4 us
+* the others, 65,535 x 256 / 1.45 GHz = 11.6 ms
+
+SLIPS counts at most once a frame, so on a link that slips in every frame it
+would stop after 11.6 ms as well. The ratio SLIPS / FRAMES is exact as long as
+neither counter has stopped, which for a link within the slip bar holds for
+reads up to 1.16 s apart.
 
 Clock crossings
 ---------------
@@ -130,11 +168,14 @@ Status. A read of a status register, or a write of CLEAR_COUNTS, raises a
 second handshake, ``status_req``. The core takes a snapshot of every counter,
 the quaternion and the frame status when it sees ``status_req`` high and its
 ``status_ack`` low, clears the counters in the same cycle for CLEAR_COUNTS,
-and raises ``status_ack``. The ``reg_clk`` side then answers from the snapshot,
-which stays stable until the next request, and lowers ``status_req``. It never
-raises ``status_req`` again before it has seen ``status_ack`` low, so a
-snapshot left over from before a reset can never answer a later read. If the
-core becomes not ready while a status access waits, the access is refused.
+and raises ``status_ack``. All 32 bits of FRAMES are taken in this one
+snapshot, on the same edge as the other counters, so a read of FRAMES never
+mixes the halves of two counts. The ``reg_clk`` side then answers from the
+snapshot, which stays stable until the next request, and lowers
+``status_req``. It never raises ``status_req`` again before it has seen
+``status_ack`` low, so a snapshot left over from before a reset can never
+answer a later read. If the core becomes not ready while a status access
+waits, the access is refused.
 
 Requests that meet
 ------------------

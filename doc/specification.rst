@@ -46,9 +46,10 @@ LANES     M    window (symbols)        latency L
 ========  ===  ======================  ===============
 
 The window is at least 73 symbols at every lane count. The model runs showed
-that 49 symbols, the least that the plan allowed, meet the slip bar at the
-threshold SNR with little margin (0.68 to 1.00 frames in 100), and that 73
-symbols cut the rate more than tenfold.
+that 49 symbols, the least that the plan allowed, meet the slip bar (at most
+1 frame in 100 corrected for a slip at the threshold SNR) with little margin
+(0.68 to 1.00 frames in 100), and that 73 symbols cut the rate more than
+tenfold.
 
 Notation
 --------
@@ -410,6 +411,12 @@ quadrant of the corrected soft field, ``d = (Qc - Qc_prev) mod 4`` is sent as
 in transmission order: lane ``k-1`` of the same cycle, and for lane 0 the last
 lane of the latest earlier output cycle with ``fec_valid`` high (0 after a core
 reset). The bits of a pilot symbol and of the symbol after it carry no data.
+
+Counters. The events above and the flips of the tracker are counted in seven
+counters that stop at all ones. FRAMES is 32 bits wide and stops at
+0xFFFFFFFF. SLIPS, LARGE_CHANGES, OFFSLOT_PILOTS, MISSING_PILOTS, REALIGNS and
+FLIPS are 16 bits wide and stop at 0xFFFF. A core reset or a write of
+CLEAR_COUNTS clears all seven, all 32 bits of FRAMES included.
 
 Frame buffer
 ------------
@@ -780,6 +787,14 @@ lane 0 in the low bits):
      - unwrap pipeline, frame
      - n+M+29
      - ``U(n,0)`` and ``U(n,LANES-1)``
+   * - ``counts``
+     - frame, regs
+     - \-
+     - 112 bits, FRAMES[15:0], SLIPS, LARGE_CHANGES, OFFSLOT_PILOTS, MISSING_PILOTS, REALIGNS and FLIPS from bit 0 up, 16 bits each
+   * - ``frames_high``
+     - frame, regs
+     - \-
+     - FRAMES[31:16], 16 bits
 
 The window unit delays ``in_valid`` to form ``window_active``. The unwrap unit
 delays ``U(n,0)`` and ``U(n,LANES-1)`` to ``n+M+29``, and the top delays
@@ -787,7 +802,11 @@ delays ``U(n,0)`` and ``U(n,LANES-1)`` to ``n+M+29``, and the top delays
 hands the slip corrector, per output cycle, the offset of each cycle together
 with the data read from the buffer, so that the correction and decoding happen
 in the output stage. The register port delivers the settings into the core
-domain and collects the counters from the frame tracker and the tracker.
+domain and takes a snapshot of the counters and of the tracker's quaternion on
+one gated clock. The high half of FRAMES is a register of its own in the frame
+tracker (``frames_high``) and in the snapshot (``frames_high_snapshot``), so
+that the other counters keep their bit positions. Both halves are taken on the
+same edge as the rest of the snapshot, so a read of FRAMES is never torn.
 
 Size and RTL freeze
 -------------------
@@ -808,3 +827,21 @@ valid and slot flags of the frame buffer were its one large group of
 registers on the bare clock without a reason. Each group of 16 is written in
 16 cycles out of 512, so each group now has a clock gate of its own. The
 netlist has 97,501 cells and the six SRAMs, and the outline stays as frozen.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 widens FRAMES from 16 to 32 bits. At 16 bits it stopped at
+0xFFFF, which a slot every 256 cycles reaches 11.6 ms after a clear
+(65,535 x 256 / 1.45 GHz). The slip bar is a share of frames, so SLIPS over
+FRAMES could only be read by software that polled faster than that. At 32 bits
+FRAMES lasts 758 s, and SLIPS, still 16 bits, lasts 1.16 s at the slip bar.
+The other counters keep 16 bits, and the register map keeps its addresses.
+
+1.1 is made as an all-layer ECO on the routed database of release 1.0, not by
+a new synthesis and layout (see *Santolina-SVR integration notes*, section
+*ECOs*). The RTL stays as released, and the change is kept as a patch against
+it (``eco/frames_32.patch``), so 1.0 still rebuilds from its own sources. The
+patched RTL is the reference for the equivalence check of the ECO. The other
+figures of this document (cell counts, timing, power and clock gating) are
+those of release 1.0.
