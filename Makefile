@@ -19,6 +19,7 @@ $(STAMPS)/$(1).md5: $(2) FORCE
 endef
 
 include flow/flow.mk
+include eco/frames.mk
 
 .DEFAULT_GOAL := place
 .PHONY: bench mutants function-ci early check-floorplan check-views compare-slack vt-mix equiv scan-shift four-state selftest ci signoff \
@@ -45,10 +46,11 @@ early: $(FLOW_BUILD)/placed.def
 
 check-floorplan: $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)
-	$(PYTHON) scripts/power_sources.py --build $(FLOW_BUILD)/power_sources.toml --config $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/power_sources.py --build $(FLOW_BUILD)/power_sources.toml --config signoff/santolina_svr.common.toml
 
 check-views: views
 	$(PYTHON) scripts/check_views.py $(FLOW_BUILD)
+	$(PYTHON) scripts/check_sdc_views.py $(FLOW_BUILD)
 
 vt-mix: $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/placed.v

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 # Debian packages the project's scripts use
-packages="make python3 rsync"
+packages="make patch python3 rsync"
 missing=""
 for package in $packages; do
     dpkg -s "$package" >/dev/null 2>&1 || missing="$missing $package"
