@@ -169,11 +169,11 @@ Views
 
 ``make views`` writes the hand-off views of the final database (after the
 ECO stage) into ``build/santolina_svr/views/``, and ``make check-views``
-holds them to the netlist, the die, the pin files and the port budgets. Each
-timing model is written in a session of its own with only its corner loaded,
-from a copy of the functional SDC without its ``set_driving_cell`` lines,
-because a model otherwise counts the driving cell of the clock port into
-every arc.
+holds them to the netlist, the die, the pin files and the port budgets, and
+reads each SDC view in OpenSTA. Each timing model is written in a session of
+its own with only its corner loaded, from a copy of the functional SDC
+without its ``set_driving_cell`` lines, because a model otherwise counts the
+driving cell of the clock port into every arc.
 
 ==============================  ============  ======  ===============================================
 File                            Target        Corner  Rests on
@@ -192,8 +192,9 @@ File                            Target        Corner  Rests on
 ``santolina_svr_fast.spef``     ``views``     FF      the same extraction, since the rules have one
                                                       RC corner
 ``santolina_svr.v``             ``views``             the final database, without fill and taps
-``santolina_svr_func.sdc``      ``views``             ``constraints/func.sdc``
-``santolina_svr_shift.sdc``     ``views``             ``constraints/shift.sdc``
+``santolina_svr_func.sdc``      ``views``     SS      ``constraints/func.sdc``, run in the slow
+                                                      session with each clock reference resolved
+``santolina_svr_shift.sdc``     ``views``     SS      ``constraints/shift.sdc``, as the func view
 ==============================  ============  ======  ===============================================
 
 The SRAM has only a typical Liberty view, used at both corners with a 10%
@@ -211,8 +212,46 @@ models are therefore slightly pessimistic against sign-off. In the release
 build the worst path of ``clk`` reads -2.7 ps in the slow model's session,
 where sign-off reads +14.6 ps on the same layout.
 
-The two SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which
-places the port budgets at the mean clock arrival once the tree is built.
+The SDC views stand alone. They hold plain SDC commands on ports, clocks,
+library cells and leaf pins, and no ``source``, environment variable, Tcl
+variable or procedure. Each gives what its mode's constraints give once the
+clock tree is built, with the same clocks, uncertainty, derates, case
+analysis, port drivers and loads, port budgets and exceptions, and keeps the
+comments that give the reason for each exception. The clocks are propagated,
+and each port budget on ``clk`` or ``reg_clk`` counts from a reference pin.
+That pin is the clock pin of the register nearest the clock's mean arrival
+at SS with the BUFx4 driver, which sign-off's constraints pick in the same
+way. In the release build these registers are
+``g_lane[2].u_lane.u_front.row_sum_q[1][18]$_DFF_P_`` for ``clk`` (mean
+280.1 ps) and ``u_regs.gain_setting[2]$_DFFE_PP_`` for ``reg_clk`` (mean
+72.1 ps). A one-off run of the helper at FF put them within 0.3 ps of the FF
+mean. The resets count from the clock's edge, as in the constraints. As a
+one-off comparison on the release database, each mode's constraints and its
+view were read into slow sessions of the router and written back by its SDC
+writer, and the two outputs were the same line for line (1,208 lines for
+``func``, 1,207 for ``shift``).
+
+``make check-views`` reads each SDC view in a fresh OpenSTA session
+(``sta``), with the kit's Liberty files of one corner, the view netlist and
+that corner's SPEF, for both modes at SS and FF. It fails on any error or
+warning after the Liberty files are read, on a session that does not run to
+its end, and on any line of a view that is not an SDC constraint command on
+object queries. The kit's Liberty files give 20 warnings of their own, which
+are counted and not held against the views. On views written by this flow
+from the release database (``scripts/check_sdc_views.py``), the sessions
+read these worst slacks:
+
+======  ======  =================  ================
+Mode    Corner  Worst setup slack  Worst hold slack
+======  ======  =================  ================
+func    SS      9.3 ps             22.6 ps
+func    FF      194.4 ps           10.0 ps
+shift   SS      215.8 ps           22.6 ps
+shift   FF      430.6 ps           10.5 ps
+======  ======  =================  ================
+
+They time on the flow's extraction, so they sit between the slow model's
+session and sign-off (-2.7 and +14.6 ps for setup of ``func`` at SS).
 
 Port budgets in the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

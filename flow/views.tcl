@@ -159,6 +159,195 @@ if {$corner eq "slow"} {
   close $channel
 
   write_verilog -remove_cells [concat $fill_cells $tap_cell] $views_dir/santolina_svr.v
-  file copy -force constraints/func.sdc $views_dir/santolina_svr_func.sdc
-  file copy -force constraints/shift.sdc $views_dir/santolina_svr_shift.sdc
+}
+
+# SDC VIEWS
+# The mode files source the sign-off helper and read the environment, and the level above has
+# neither. Each file is therefore run in a safe interpreter without env, whose SDC commands
+# write themselves out as plain lines, with every object query checked against this design and
+# each reference pin picked by the helper in this session. Port drivers and case analysis are
+# applied here as well, because the driver on clk moves the pick.
+proc sdc_word {word} {
+  if {[dict exists $::sdc_objects $word]} {
+    return [dict get $::sdc_objects $word text]
+  }
+  if {[regexp {^[-\w.*/]+$} $word]} {
+    return $word
+  }
+  return [list $word]
+}
+
+proc sdc_object {text objects} {
+  set handle sdc_object_[dict size $::sdc_objects]
+  dict set ::sdc_objects $handle [dict create text $text objects $objects]
+  return $handle
+}
+
+proc sdc_note {text} {
+  lappend ::sdc_lines $text
+}
+
+proc sdc_command {command args} {
+  lappend ::sdc_lines [join [concat $command [lmap word $args {sdc_word $word}]]]
+  if {$command in {set_case_analysis set_driving_cell set_input_transition}} {
+    set session_args {}
+    foreach word $args {
+      if {[dict exists $::sdc_objects $word]} {
+        lappend session_args [dict get $::sdc_objects $word objects]
+      } else {
+        lappend session_args $word
+      }
+    }
+    $command {*}$session_args
+  }
+}
+
+# A bus with every bit in the list is written as name[*]
+proc sdc_port_patterns {ports} {
+  set widths {}
+  foreach port [get_ports *] {
+    if {[regexp {^(.+)\[\d+\]$} [get_full_name $port] -> base]} {
+      dict incr widths $base
+    }
+  }
+  set bits {}
+  set patterns {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {[regexp {^(.+)\[\d+\]$} $name -> base]} {
+      dict lappend bits $base $name
+    } else {
+      lappend patterns $name
+    }
+  }
+  dict for {base names} $bits {
+    if {[llength $names] == [dict get $widths $base]} {
+      lappend patterns "$base\[*\]"
+    } else {
+      lappend patterns {*}$names
+    }
+  }
+  return [lsort $patterns]
+}
+
+proc sdc_query {command args} {
+  foreach word $args {
+    if {[dict exists $::sdc_objects $word]} {
+      error "$command of other objects cannot be written plainly"
+    }
+  }
+  if {[string match all_* $command]} {
+    set objects [$command {*}$args]
+    if {![llength $args]} {
+      return [sdc_object "\[$command\]" $objects]
+    }
+    if {$command eq "all_clocks"} {
+      error "all_clocks $args: only the plain query is written"
+    }
+    # Options such as all_inputs -no_clocks are not in every reader's SDC, so the ports are listed.
+    return [sdc_object "\[get_ports [sdc_word [join [sdc_port_patterns $objects]]]\]" $objects]
+  }
+  if {[llength [lsearch -all -glob $args -*]]} {
+    error "$command $args: only plain patterns are written"
+  }
+  set patterns [concat {*}$args]
+  foreach pattern $patterns {
+    if {![llength [$command -quiet $pattern]]} {
+      error "$command $pattern matches nothing in $::design"
+    }
+  }
+  return [sdc_object "\[$command [sdc_word [join $patterns]]\]" [$command $patterns]]
+}
+
+proc sdc_reference {clock} {
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    error "at_mean_arrival $clock gave no reference pin"
+  }
+  set pin [lindex $words $at+1]
+  if {![llength $::sdc_referenced]} {
+    sdc_note "set_propagated_clock \[all_clocks\]"
+  }
+  lappend ::sdc_referenced $clock
+  sdc_note [format "# %s counts from the register nearest its mean arrival at %s, %.1f ps with the drivers above" \
+    $clock $::sdc_corner [mean_clock_arrival $clock]]
+  lset words $at+1 [sdc_object "\[get_pins [sdc_word [get_full_name $pin]]\]" $pin]
+  return $words
+}
+
+proc sdc_source {path} {
+  if {[file normalize $path] ne [file normalize $::sdc_helper]} {
+    error "source $path cannot go into a view"
+  }
+}
+
+if {$corner eq "slow"} {
+  set sdc_helper /opt/signoff/sdc.tcl
+  if {[info commands at_mean_arrival] eq ""} {
+    source $sdc_helper
+  }
+  set sdc_corner [dict get $corners $corner]
+  set sdc_commands {
+    create_clock create_generated_clock set_clock_groups set_clock_latency set_clock_transition
+    set_clock_uncertainty set_propagated_clock set_timing_derate set_case_analysis set_driving_cell
+    set_input_transition set_load set_input_delay set_output_delay set_max_delay set_min_delay
+    set_false_path set_multicycle_path set_max_transition set_max_capacitance set_max_fanout
+  }
+  foreach mode {func shift} {
+    set sdc_objects {}
+    set sdc_lines [list "# $design, $mode mode: constraints/$mode.sdc with its clock references resolved" ""]
+    set sdc_referenced {}
+
+    # Comments between commands are kept, those inside a body are dropped.
+    set channel [open constraints/$mode.sdc r]
+    set script ""
+    set statement ""
+    foreach line [split [read $channel] "\n"] {
+      set text [string trim $line]
+      if {$statement eq "" && ($text eq "" || [string index $text 0] eq "#")} {
+        append script "sdc_note [list $text]\n"
+        continue
+      }
+      append statement $line "\n"
+      if {[info complete $statement]} {
+        append script $statement
+        set statement ""
+      }
+    }
+    close $channel
+
+    set reader [interp create -safe]
+    foreach command $sdc_commands {
+      interp alias $reader $command {} sdc_command $command
+    }
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells all_inputs all_outputs all_clocks} {
+      interp alias $reader $command {} sdc_query $command
+    }
+    interp alias $reader sdc_note {} sdc_note
+    interp alias $reader source {} sdc_source
+    interp alias $reader at_mean_arrival {} sdc_reference
+    interp alias $reader mean_clock_arrival {} mean_clock_arrival
+    if {[catch {$reader eval $script} message]} {
+      error "constraints/$mode.sdc: $message"
+    }
+    interp delete $reader
+
+    set kept {}
+    foreach line $sdc_lines {
+      if {$line eq "" && ([llength $kept] == 0 || [lindex $kept end] eq "")} {
+        continue
+      }
+      if {[regexp {sdc_object_\d+} $line]} {
+        error "constraints/$mode.sdc: an object list was taken apart in: $line"
+      }
+      lappend kept $line
+    }
+    while {[lindex $kept end] eq ""} {
+      set kept [lrange $kept 0 end-1]
+    }
+    set channel [open $views_dir/santolina_svr_$mode.sdc w]
+    puts $channel [join $kept "\n"]
+    close $channel
+  }
 }

@@ -520,15 +520,12 @@ def main():
         print(f"FAIL inputs: {fault}")
         return 1
 
-    # NETLIST AND CONSTRAINTS
+    # NETLIST AND PARASITICS
     try:
         faults = compare_ports(netlist_ports, read_verilog_ports(files["view netlist"]), "view netlist")
     except Unparsed as fault:
         faults = [f"unparsed: {fault}"]
     checks.result("netlist", not faults, f"{len(netlist_ports)} ports as final.v" if not faults else "; ".join(faults[:10]))
-    faults = [f"{files[mode + ' view sdc'].name} differs from constraints/{mode}.sdc" for mode in MODES
-              if files[f"{mode} view sdc"].read_bytes() != (ROOT / "constraints" / f"{mode}.sdc").read_bytes()]
-    checks.result("constraints", not faults, "func and shift as in constraints/" if not faults else "; ".join(faults))
     faults = []
     for corner in CORNERS:
         with files[f"{corner} spef"].open() as spef:
