@@ -9,6 +9,9 @@ SIM = poppy sim
 EQUIV = eqcheck --config
 PYTHON = python3
 
+# Testbench runs outside sign-off, as $(call SIM_RUN,FILE_LIST,TOP,PLUSARGS)
+SIM_RUN = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps --threads 4 --seed 1 $(3)
+
 # OWN CHECKS
 EQUIV_CHECK = bash tools/equiv.sh
 SCAN_SHIFT_CHECK = bash tools/scan_shift.sh
