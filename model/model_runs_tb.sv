@@ -30,7 +30,7 @@ module model_runs_tb #(
   logic fec_sof;
   logic [16*LANES-1:0] fec_soft;
   logic [2*LANES-1:0] fec_bits;
-  logic [15:0] count_frames;
+  logic [31:0] count_frames;
   logic [15:0] count_slips;
   logic [15:0] count_large;
   logic [15:0] count_offslot;
