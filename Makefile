@@ -102,13 +102,15 @@ compare-slack:
 	  --signoff-hold $(SIGNOFF_OUT)/timing/func/FF/sta.tsv $(SIGNOFF_OUT)/timing/shift/FF/sta.tsv
 
 # SIGN-OFF
-# Rebuilds the block to GDS and views from the committed files, runs the whole sign-off and
-# then the project's own checks on the routed design.
-signoff: gds views
+# Rebuilds the block to GDS and views from the committed files, and the ECO of release 1.1 on its
+# final database, runs the whole sign-off of each and then the project's own checks on both.
+signoff: gds views frames-gds frames-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	signoff run $(FRAMES_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) compare-slack check-views
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/final.v
 	$(MAKE) clock-gating LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
+	$(MAKE) frames-checks
 	bash scripts/selftest.sh

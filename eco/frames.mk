@@ -21,20 +21,23 @@ frames-views: $(FRAMES_BUILD)/final.gds $(FRAMES_BUILD)/views/santolina_svr_slow
 # PATCHED SOURCES
 # A copy of rtl/ and tb/ with the patch applied, its file list, and the design description of
 # the ECO's sign-off with its paths moved to the copy.
-$(eval $(call content_stamp,frames_src,$(FRAMES_PATCH) design.json $(RTL_FILES) $(RTL_SOURCES) \
+# The sources of 1.0 are named here, since checks of the ECO set RTL_FILES to the copy.
+BASE_FILES = rtl/files.f
+BASE_SOURCES := $(shell sed -e 's|//.*||' -e 's|#.*||' $(BASE_FILES) 2>/dev/null)
+$(eval $(call content_stamp,frames_src,$(FRAMES_PATCH) design.json $(BASE_FILES) $(BASE_SOURCES) \
   $(wildcard tb/*.sv)))
 $(FRAMES_FILES): $(STAMPS)/frames_src.md5
 	rm -rf $(FRAMES_SRC)
 	mkdir -p $(FRAMES_SRC)
 	cp -r rtl tb $(FRAMES_SRC)/
 	patch -s -p1 -d $(FRAMES_SRC) < $(FRAMES_PATCH)
-	sed -e 's|^rtl/|$(FRAMES_SRC)/rtl/|' $(RTL_FILES) > $(FRAMES_FILES)
+	sed -e 's|^rtl/|$(FRAMES_SRC)/rtl/|' $(BASE_FILES) > $(FRAMES_FILES)
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
 	  move = lambda p: "$(FRAMES_SRC)/" + p if p.startswith(("rtl/", "tb/")) else p; \
 	  d["files"] = [move(p) for p in d["files"]]; d["bench"]["files"] = [move(p) for p in d["bench"]["files"]]; \
 	  json.dump(d, open("$(FRAMES_BUILD)/design.json", "w"), indent=2)'
 
-FRAMES_SOURCES = $(patsubst rtl/%,$(FRAMES_SRC)/rtl/%,$(RTL_SOURCES))
+FRAMES_SOURCES = $(patsubst rtl/%,$(FRAMES_SRC)/rtl/%,$(BASE_SOURCES))
 $(FRAMES_SOURCES) $(FRAMES_BUILD)/design.json: $(FRAMES_FILES) ;
 
 # SYNTHESIS OF THE PATCHED RTL
@@ -50,6 +53,7 @@ $(eval $(call content_stamp,frames_eco,$(FLOW_BUILD)/final.odb $(LAYOUT_SCRIPTS)
   flow/scan_restitch.tcl))
 $(FRAMES_BUILD)/final.odb: $(STAMPS)/frames_eco.md5
 	mkdir -p $(FRAMES_BUILD)
+	ln -sfn $(abspath $(FLOW_PLATFORM)) $(FRAMES_BUILD)/platform
 	$(FRAMES_ENV) $(PNR) eco/frames_32.tcl > $(FRAMES_BUILD)/eco.log 2>&1 \
 	  || { tail -20 $(FRAMES_BUILD)/eco.log; exit 1; }
 	@grep -v -E '^(Startpoint|Endpoint)' $(FRAMES_BUILD)/eco.rpt | sed -n '1,/^Design area/p'
@@ -82,6 +86,37 @@ $(FRAMES_BUILD)/views/santolina_svr_slow.lib $(FRAMES_BUILD)/views/santolina_svr
   $(FRAMES_BUILD)/views/santolina_svr_%.lib: $(STAMPS)/frames_views.md5
 	VIEW_CORNER=$* $(FRAMES_ENV) $(PNR) flow/views.tcl > $(FRAMES_BUILD)/views_$*.log 2>&1 \
 	  || { tail -20 $(FRAMES_BUILD)/views_$*.log; rm -f $@; exit 1; }
+
+# OWN CHECKS OF THE ECO
+# The checks that follow sign-off on 1.0, run on the ECO's layout, netlist, views and patched RTL.
+# The floorplan check holds the ECO's final DEF to 1.0's floorplan. The netlist checks are called
+# directly, since a make call with RTL_FILES set to the copy would take 1.0's synthesis as stale.
+FRAMES_SIGNOFF_OUT ?= build/signoff/santolina_svr-frames
+FRAMES_CHECKS ?= build/checks/frames
+.PHONY: frames-checks
+frames-checks: $(FRAMES_BUILD)/final.v frames-views
+	$(MAKE) compare-slack FLOW_BUILD=$(FRAMES_BUILD) SIGNOFF_OUT=$(FRAMES_SIGNOFF_OUT)
+	$(PYTHON) scripts/check_views.py $(FRAMES_BUILD)
+	$(PYTHON) scripts/check_sdc_views.py $(FRAMES_BUILD)
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD) --def $(FRAMES_BUILD)/final.def
+	$(PYTHON) scripts/check_vt_mix.py $(FRAMES_BUILD)/final.v
+	$(MAKE) clock-gating LAST_NETLIST=$(FRAMES_BUILD)/final.v
+	$(MAKE) frames-equiv
+	$(SCAN_SHIFT_CHECK) --netlist $(FRAMES_BUILD)/final.v --chains $(FRAMES_BUILD)/scan_chains.txt \
+	  --files $(FRAMES_FILES) $(addprefix --lib ,$(CELL_LIBS)) --out $(FRAMES_CHECKS)/scan_shift
+	$(FOUR_STATE_CHECK) --rtl $(FRAMES_FILES) --netlist $(FRAMES_BUILD)/final.v $(addprefix --lib ,$(CELL_LIBS)) \
+	  --out $(FRAMES_CHECKS)/four_state
+	$(MAKE) frames-counter frames-wrap
+
+.PHONY: frames-equiv frames-function
+frames-equiv: $(FRAMES_BUILD)/final.v $(FRAMES_BUILD)/synth.v
+	$(EQUIV_CHECK) --netlist $(FRAMES_BUILD)/final.v --stages $(FRAMES_BUILD)/stages --files $(FRAMES_FILES) \
+	  $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --out $(FRAMES_CHECKS)/equiv
+
+# The ECO's bench and design rules on the patched sources, as CI runs them.
+frames-function: $(FRAMES_FILES)
+	signoff run $(FRAMES_CONFIG) $(SIGNOFF_ARGS) --only lock,design,bench
+	$(MAKE) frames-counter
 
 # BENCH RUNS OF THE ECO
 # The FRAMES wrap run of the patched testbench, which is too long for sign-off, and the unit test

@@ -125,7 +125,7 @@ set state_1_n [pin_net [register {u_regs.access_state[1]}] QN]
 set status_ack_seen_n [pin_net [register u_regs.u_status_ack_sync.second_stage] QN]
 set need_seen_n [pin_net [register u_regs.u_need_sync.second_stage] QN]
 set write [port_net reg_we]
-for {set bit 0} {$bit < 8} {incr bit} {
+for {set bit 0} {$bit < 4} {incr bit} {
   set address($bit) [port_net "reg_addr\[$bit\]"]
 }
 
@@ -250,22 +250,20 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # READ DATA OF 0x10
-# FRAMES[31:16] joins the answer of a status read of 0x10, in the state that answers from the
-# snapshot. The 1.0 read data holds zero there, so each bit is an OR with it.
-set address_high [net u_regs.frames_address_high]
+# FRAMES[31:16] joins the answer of a status read, in the state that answers from the snapshot,
+# when the low four bits of reg_addr select FRAMES. The 1.0 read data holds zero there, so each
+# bit is an OR with it.
 set address_low [net u_regs.frames_address_low]
 set answering_n [net u_regs.frames_answering_n]
 set address_match [net u_regs.frames_address_match]
 set frames_read [net u_regs.frames_read]
-cell u_regs.frames_address_high_or OR4x1_ASAP7_75t_L $rdata_place \
-  A $address(7) B $address(6) C $address(5) D $address(3) Y $address_high
 cell u_regs.frames_address_low_or OR4x1_ASAP7_75t_L $rdata_place \
-  A $address(2) B $address(1) C $address(0) D $write Y $address_low
-cell u_regs.frames_answering_or OR2x2_ASAP7_75t_L $rdata_place A $state_1_n B $status_ack_seen_n Y $answering_n
-cell u_regs.frames_address_match_nor NOR3x1_ASAP7_75t_L $rdata_place \
-  A $address_high B $address_low C $answering_n Y $address_match
-cell u_regs.frames_read_and AND4x1_ASAP7_75t_L $rdata_place \
-  A $address_match B $address(4) C $need_seen_n D $register_reset_n Y $frames_read
+  A $address(3) B $address(2) C $address(1) D $address(0) Y $address_low
+cell u_regs.frames_answering_or OR3x1_ASAP7_75t_L $rdata_place \
+  A $state_1_n B $status_ack_seen_n C $write Y $answering_n
+cell u_regs.frames_address_match_nor NOR2x1_ASAP7_75t_L $rdata_place A $address_low B $answering_n Y $address_match
+cell u_regs.frames_read_and AND3x1_ASAP7_75t_L $rdata_place \
+  A $address_match B $need_seen_n C $register_reset_n Y $frames_read
 for {set bit 0} {$bit < 16} {incr bit} {
   set held_value [net "u_regs.frames_held_value_$bit"]
   set answer [net "u_regs.frames_answer_[expr {$bit + 16}]"]

@@ -32,6 +32,9 @@ step() {
 # The bench, its mutants and the design rules run beside the layout, each with its own folder.
 ( make -s SIGNOFF_ARGS="--out $ci_dir/function" function-ci > "$ci_dir/function.log" 2>&1; echo $? > "$ci_dir/function.status" ) &
 function_job=$!
+( make -s SIGNOFF_ARGS="--out $ci_dir/frames_function" frames-function > "$ci_dir/frames_function.log" 2>&1; \
+  echo $? > "$ci_dir/frames_function.status" ) &
+frames_function_job=$!
 
 # LAYOUT AT FULL SIZE
 # Through detailed routing and the GDS. The early sign-off judges the placed design, the other
@@ -52,6 +55,16 @@ if [ -f build/santolina_svr/final.v ]; then
     step views make -s check-views
 fi
 
+# ECO OF RELEASE 1.1
+# The patch on a copy of the sources, and the ECO on the final database through routing.
+if [ -f build/santolina_svr/final.odb ]; then
+    step frames_layout make -s frames-synth eco-frames
+fi
+if [ -f build/frames/final.v ]; then
+    step frames_flow_result python3 scripts/check_flow_result.py build/frames signoff/pending
+    step frames_equivalence make -s frames-equiv
+fi
+
 # OWN CHECKS ON THEIR FAILING CASES
 # The layout cases start from the placed build, so they come after it.
 step selftest make -s selftest
@@ -59,6 +72,8 @@ step selftest make -s selftest
 # COLLECT
 wait "$function_job"
 record function "$(cat "$ci_dir/function.status" 2>/dev/null || echo 1)"
+wait "$frames_function_job"
+record frames_function "$(cat "$ci_dir/frames_function.status" 2>/dev/null || echo 1)"
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

@@ -77,7 +77,7 @@ make_case four_state "$python" tests/cases/rtl_unreset_valid_flags.py rtl/files.
 # FEED POINTS
 # The configuration loses its first VSS feed point.
 make_case power_sources "$python" -c "import sys, re; open(sys.argv[2], 'w').write(re.sub(r'(sources\.VSS = \[\n)[^\n]*\n', r'\1', open(sys.argv[1]).read()))" \
-        signoff/santolina_svr.toml "$cases/power_sources.toml" \
+        signoff/santolina_svr.common.toml "$cases/power_sources.toml" \
     && expect_failure power_sources "^FAIL power sources: VSS" \
         "$python" scripts/power_sources.py --build "$build/power_sources.toml" --config "$cases/power_sources.toml"
 
@@ -96,6 +96,14 @@ make_case views "$python" tests/cases/views_liberty_pin_removed.py "$build" "$ca
     && expect_failure views "^FAIL slow Liberty ports.*stk_data as bits 1 to 167" \
         "$python" scripts/check_views.py "$cases/views"
 
+# The func SDC view is swapped for one that sources a file the reader lacks.
+make_case sdc_views mkdir -p "$cases/sdc_views/views" \
+    && make_case sdc_views ln -sf "$(realpath "$build")"/views/{santolina_svr.v,santolina_svr_slow.spef,santolina_svr_fast.spef,santolina_svr_shift.sdc} \
+        "$cases/sdc_views/views/" \
+    && make_case sdc_views cp tests/cases/views_sdc_sources_missing.sdc "$cases/sdc_views/views/santolina_svr_func.sdc" \
+    && expect_failure sdc_views "^FAIL func slow session: sdc: .*couldn't read file \"/opt/signoff/missing/sdc.tcl\"" \
+        "$python" scripts/check_sdc_views.py "$cases/sdc_views"
+
 # POWER AND CLOCK GATING
 # A power table without its total column, and a register whose clock net has no driver.
 expect_failure power_groups "^FAIL power_groups: .*no column total_w" \
@@ -103,6 +111,18 @@ expect_failure power_groups "^FAIL power_groups: .*no column total_w" \
     --netlist tests/cases/clock_gating_clock_undriven.v --lef "$kit/lef/asap7sc7p5t_28_L_1x_220121a.lef"
 expect_failure clock_gating "^FAIL clock_gating: the clock of u_out.q_reg\\[2\\] leads nowhere" \
     "$python" scripts/clock_gating.py tests/cases/clock_gating_clock_undriven.v
+
+# FRAMES ECO
+# A copy of the patched RTL whose FRAMES counter wraps at 0xFFFFFFFF, and the 1.0 RTL, whose
+# FRAMES stops at 0xFFFF, under the wrap run.
+make_case frames_counter make -s frames-src \
+    && make_case frames_counter mkdir -p "$cases/frames_counter" \
+    && make_case frames_counter cp -r build/frames/src/rtl "$cases/frames_counter/" \
+    && make_case frames_counter patch -s -p1 -d "$cases/frames_counter" -i "$PWD/tests/cases/frames_counter_wraps.patch" \
+    && expect_failure frames_counter "^ERROR.*FRAMES left its top ffffffff" \
+        make -s frames-counter FRAMES_COUNTER_RTL="$cases/frames_counter/rtl" CHECKS_BUILD="$cases"
+expect_failure frames_wrap "^ERROR.*core register 10 reads 0000ffff" \
+    make -s frames-wrap FRAMES_WRAP_FILES=rtl/files.f CHECKS_BUILD="$cases"
 
 echo
 if [ "$missed" -ne 0 ]; then

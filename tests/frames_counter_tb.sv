@@ -1,0 +1,433 @@
+`timescale 1ns/1ps
+
+module frames_counter_tb;
+
+  localparam int FRAME = 256;
+  localparam logic [31:0] FRAMES_TOP = 32'hffff_ffff;
+  localparam logic [31:0] COUNT_TOP = 32'h0000_ffff;
+
+  // PINS
+
+  logic         clk = 1'b0;
+  logic         rst = 1'b1;
+  logic         out_sof = 1'b0;
+  logic [1:0]   pilot_signs = 2'd0;
+  logic         flip_event = 1'b0;
+  logic         settings_request = 1'b0;
+  logic         status_request = 1'b0;
+  logic         status_clear = 1'b0;
+
+  logic         slot;
+  logic [1:0]   offset;
+  logic         aligned;
+  logic [1:0]   handed_offset;
+  logic [111:0] counts;
+  logic [15:0]  frames_high;
+  logic         clear_counts;
+  logic         settings_acknowledge;
+  logic         need_settings;
+  logic         status_acknowledge;
+  logic [178:0] snapshot;
+  logic [15:0]  frames_high_snapshot;
+  logic         track_en;
+  logic         flip_en;
+  logic [3:0]   gain_shift;
+  logic [6:0]   ring_low;
+  logic [6:0]   ring_high;
+
+  svr_frame_track u_frame (
+    .clk           (clk),
+    .rst           (rst),
+    .out_sof       (out_sof),
+    .u_first       (11'd0),
+    .u_last        (11'd0),
+    .pilot_signs   (pilot_signs),
+    .flip_event    (flip_event),
+    .clear_counts  (clear_counts),
+    .flag_slot     (1'b0),
+    .slot          (slot),
+    .offset        (offset),
+    .aligned       (aligned),
+    .handed_offset (handed_offset),
+    .counts        (counts),
+    .frames_high   (frames_high)
+  );
+
+  svr_register_core u_core (
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (1'b0),
+    .settings_request     (settings_request),
+    .settings_hold        (20'h0),
+    .status_request       (status_request),
+    .status_clear         (status_clear),
+    .counts               (counts),
+    .frames_high          (frames_high),
+    .quaternion           (64'h0),
+    .aligned              (aligned),
+    .handed_offset        (handed_offset),
+    .settings_acknowledge (settings_acknowledge),
+    .need_settings        (need_settings),
+    .status_acknowledge   (status_acknowledge),
+    .snapshot             (snapshot),
+    .frames_high_snapshot (frames_high_snapshot),
+    .clear_counts         (clear_counts),
+    .track_en             (track_en),
+    .flip_en              (flip_en),
+    .gain_shift           (gain_shift),
+    .ring_low             (ring_low),
+    .ring_high            (ring_high)
+  );
+
+  initial
+    forever #0.5 clk = !clk;
+
+  // RESULTS
+
+  int    errors = 0;
+  string first_error = "";
+  int    cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("FRAMES COUNTER PASS");
+      $finish;
+    end
+    $display("FRAMES COUNTER FAIL: %0d errors, first: %s", errors, first_error);
+    $fatal(1, "frames counter test failed");
+  endtask
+
+  always @(posedge clk)
+    cycle++;
+
+  // COUNTER VALUES
+
+  function automatic logic [31:0] count_now(int i);
+    if (i == 0)
+      return {frames_high, counts[15:0]};
+    return {16'h0, counts[16*i +: 16]};
+  endfunction
+
+  function automatic logic [31:0] count_read(int i);
+    if (i == 0)
+      return {frames_high_snapshot, snapshot[15:0]};
+    return {16'h0, snapshot[16*i +: 16]};
+  endfunction
+
+  function automatic logic [31:0] count_top(int i);
+    return (i == 0) ? FRAMES_TOP : COUNT_TOP;
+  endfunction
+
+  function automatic string count_name(int i);
+    string names [7] = '{"FRAMES", "SLIPS", "LARGE_CHANGES", "OFFSLOT_PILOTS", "MISSING_PILOTS", "REALIGNS", "FLIPS"};
+    return names[i];
+  endfunction
+
+  // STEP WATCH
+  // From one cycle to the next a counter holds, steps by one below its top, or is cleared.
+  // Events that meet a counter at its top are counted, to show that the stop was reached.
+
+  bit          watch_on = 1'b0;
+  bit          watch_before = 1'b0;
+  bit          clear_before = 1'b0;
+  logic [31:0] value_before [7];
+  logic [6:0]  events_before;
+  int          held [7];
+  int          slot_cycle = -1;              // last cycle with slot high
+  int          snapshot_cycle = -1;          // last cycle whose edge took a snapshot
+
+  always @(negedge clk) begin : watch
+    logic [31:0] value;
+    if (watch_on && watch_before) begin
+      for (int i = 0; i < 7; i++) begin
+        value = count_now(i);
+        if (clear_before) begin
+          if (value !== 32'h0)
+            fail($sformatf("%s reads %h after CLEAR_COUNTS", count_name(i), value));
+        end else if (value_before[i] === count_top(i)) begin
+          if (value !== count_top(i))
+            fail($sformatf("%s left its top %h for %h", count_name(i), count_top(i), value));
+          if (events_before[i])
+            held[i]++;
+        end else if (value !== value_before[i] && value !== value_before[i] + 32'd1) begin
+          fail($sformatf("%s stepped from %h to %h", count_name(i), value_before[i], value));
+        end
+      end
+    end
+    for (int i = 0; i < 7; i++)
+      value_before[i] = count_now(i);
+    events_before = u_frame.events;
+    clear_before = clear_counts;
+    watch_before = watch_on;
+    if (slot)
+      slot_cycle = cycle;
+    if (u_core.snapshot_take)
+      snapshot_cycle = cycle;
+  end
+
+  // SEQUENCING
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  task automatic until_cycle(int target);
+    @(negedge clk);
+    if (cycle > target)
+      fail($sformatf("late for cycle %0d", target));
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  task automatic next_slot();
+    int from;
+    from = slot_cycle;
+    for (int i = 0; i <= FRAME && slot_cycle == from; i++)
+      @(negedge clk);
+    if (slot_cycle == from)
+      fail("no slot for a frame");
+  endtask
+
+  // Loads the counters between two events. The always_ff keeps a released value until it next
+  // assigns the counter.
+  logic [111:0] load_counts;
+  logic [15:0]  load_high;
+
+  task automatic load(logic [31:0] frames, logic [15:0] others);
+    @(negedge clk);
+    watch_on = 1'b0;
+    load_counts = {{6{others}}, frames[15:0]};
+    load_high = frames[31:16];
+    force u_frame.counts = load_counts;
+    force u_frame.frames_high = load_high;
+    @(negedge clk);
+    release u_frame.counts;
+    release u_frame.frames_high;
+    @(negedge clk);
+    if (count_now(0) !== frames || counts[111:16] !== {6{others}})
+      fail($sformatf("load of %h and %h gave FRAMES %h, counts %h", frames, others, count_now(0), counts));
+    watch_on = 1'b1;
+  endtask
+
+  // One status access as the register port makes it. Returns the cycle whose edge took the
+  // snapshot, -1 if none did.
+  task automatic status_access(bit clear, output int taken);
+    int waited;
+    @(negedge clk);
+    snapshot_cycle = -1;
+    status_clear = clear;
+    status_request = 1'b1;
+    waited = 0;
+    while (!status_acknowledge && waited < 10) begin
+      @(negedge clk);
+      waited++;
+    end
+    taken = snapshot_cycle;
+    if (!status_acknowledge)
+      fail("no status_acknowledge");
+    status_request = 1'b0;
+    waited = 0;
+    while (status_acknowledge && waited < 10) begin
+      @(negedge clk);
+      waited++;
+    end
+    status_clear = 1'b0;
+  endtask
+
+  task automatic expect_read(int i, logic [31:0] expected, string when);
+    int taken;
+    status_access(1'b0, taken);
+    if (count_read(i) !== expected)
+      fail($sformatf("%s reads %h %s, expected %h", count_name(i), count_read(i), when, expected));
+  endtask
+
+  // STOPS
+  // Pilots alternately 256 and 100 cycles apart, after an off-slot one, so that every pair
+  // is an off-slot pilot and a realignment with a slot without a pilot between them. The pilot
+  // quadrant steps by one and two turns in turn, so the realignments count as slips and as large
+  // changes alternately.
+
+  task automatic run_stops();
+    int pilot_at;
+    int quadrant;
+
+    load(FRAMES_TOP - 32'd3, 16'hfffd);
+    for (int i = 0; i < 7; i++)
+      held[i] = 0;
+    pilot_at = slot_cycle + 50;
+    quadrant = 0;
+    for (int pulse = 0; pulse < 32; pulse++) begin
+      if (pulse % 2 == 1)
+        quadrant = (quadrant + ((pulse % 4 == 1) ? 1 : 2)) % 4;
+      until_cycle(pilot_at);
+      pilot_signs = {quadrant[1] ^ quadrant[0], quadrant[1]};
+      out_sof = 1'b1;
+      @(negedge clk);
+      out_sof = 1'b0;
+      pilot_at += (pulse % 2 == 0) ? FRAME : 100;
+      for (int flip = 0; flip < 3; flip++) begin
+        wait_cycles(30);
+        flip_event = 1'b1;
+        @(negedge clk);
+        flip_event = 1'b0;
+      end
+    end
+    wait_cycles(FRAME + 4);
+
+    for (int i = 0; i < 7; i++) begin
+      if (count_now(i) !== count_top(i))
+        fail($sformatf("%s at %h, expected its top %h", count_name(i), count_now(i), count_top(i)));
+      if (held[i] < 2)
+        fail($sformatf("%s met only %0d events at its top", count_name(i), held[i]));
+      expect_read(i, count_top(i), "at the top");
+    end
+    $display("NOTE events held at the top: FRAMES %0d, SLIPS %0d, LARGE_CHANGES %0d, OFFSLOT_PILOTS %0d, MISSING_PILOTS %0d, REALIGNS %0d, FLIPS %0d",
+             held[0], held[1], held[2], held[3], held[4], held[5], held[6]);
+  endtask
+
+  // CLEAR
+
+  task automatic run_clear();
+    int taken;
+
+    // every bit of both halves set, then cleared away from a slot
+    next_slot();
+    load(32'ha5a5_5a5a, 16'h5a5a);
+    wait_cycles(20);
+    status_access(1'b1, taken);
+    if (count_now(0) !== 32'h0 || frames_high !== 16'h0 || counts !== '0)
+      fail($sformatf("CLEAR_COUNTS left FRAMES %h, counts %h", count_now(0), counts));
+    if (count_read(0) !== 32'ha5a5_5a5a)
+      fail($sformatf("snapshot of CLEAR_COUNTS holds FRAMES %h, expected %h", count_read(0), 32'ha5a5_5a5a));
+    expect_read(0, 32'h0, "after CLEAR_COUNTS");
+
+    // counting starts again from zero after a clear at the top
+    load(FRAMES_TOP - 32'd1, 16'h0);
+    next_slot();
+    next_slot();
+    wait_cycles(2);
+    if (count_now(0) !== FRAMES_TOP)
+      fail($sformatf("FRAMES at %h, expected %h", count_now(0), FRAMES_TOP));
+    status_access(1'b1, taken);
+    next_slot();
+    wait_cycles(2);
+    if (count_now(0) !== 32'h1)
+      fail($sformatf("FRAMES at %h one slot after a clear at the top, expected 1", count_now(0)));
+  endtask
+
+  // SNAPSHOT AGAINST THE CARRY
+  // The request is raised so that the snapshot falls from two cycles before to two cycles after
+  // the slot that carries FRAMES from 0x____ffff into its high half. Where both meet, the
+  // snapshot holds the count before the slot.
+
+  int latency;                                 // request raised to the cycle of the snapshot
+
+  task automatic measure_latency();
+    int raised;
+    int taken;
+    @(negedge clk);
+    raised = cycle + 1;
+    status_access(1'b0, taken);
+    latency = taken - raised;
+    $display("NOTE snapshot %0d cycles after the request", latency);
+    if (taken < 0 || latency < 0 || latency > 6)
+      fail($sformatf("snapshot taken at cycle %0d for a request at %0d", taken, raised));
+  endtask
+
+  task automatic run_carry();
+    logic [15:0] high;
+    logic [31:0] uncarried;
+    logic [31:0] carried;
+    logic [31:0] expected;
+    int taken;
+    int slot_at;
+    int met;
+
+    measure_latency();
+    met = 0;
+    for (int shift = -2; shift <= 2; shift++) begin
+      high = 16'h7ffd + 16'(shift + 2) * 16'h1111;
+      uncarried = {high, 16'hffff};
+      carried = {high + 16'd1, 16'h0};
+      next_slot();
+      slot_at = slot_cycle + FRAME;
+      load(uncarried, 16'h0);
+      until_cycle(slot_at - latency + shift - 1);
+      status_access(1'b0, taken);
+      if (taken == slot_at)
+        met++;
+      expected = (taken <= slot_at) ? uncarried : carried;
+      if (count_read(0) !== expected)
+        fail($sformatf("snapshot at cycle %0d, slot at %0d: FRAMES reads %h, expected %h", taken, slot_at,
+                       count_read(0), expected));
+
+      // the count goes on from the carry
+      while (cycle <= slot_at)
+        @(negedge clk);
+      if (count_now(0) !== carried)
+        fail($sformatf("FRAMES at %h after the carry, expected %h", count_now(0), carried));
+      next_slot();
+      wait_cycles(2);
+      expect_read(0, carried + 32'd1, "one slot after the carry");
+    end
+    if (met != 1)
+      fail($sformatf("the snapshot met the carrying slot %0d times, expected once", met));
+
+    // a clear in the cycle of the carrying slot: cleared, and the slot not counted
+    next_slot();
+    slot_at = slot_cycle + FRAME;
+    load(32'h1234_ffff, 16'h0);
+    until_cycle(slot_at - latency - 1);
+    status_access(1'b1, taken);
+    if (taken != slot_at)
+      fail($sformatf("clear at cycle %0d, slot at %0d", taken, slot_at));
+    if (count_now(0) !== 32'h0)
+      fail($sformatf("FRAMES at %h after a clear in the cycle of a slot", count_now(0)));
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    // reset, then the settings copied once, which lets status accesses through
+    wait_cycles(4);
+    rst = 1'b0;
+    wait_cycles(4);
+    settings_request = 1'b1;
+    while (!settings_acknowledge)
+      @(negedge clk);
+    settings_request = 1'b0;
+    wait_cycles(4);
+    if (need_settings)
+      fail("need_settings still set after a transfer");
+    watch_on = 1'b1;
+
+    // the first pilot aligns the frame
+    out_sof = 1'b1;
+    @(negedge clk);
+    out_sof = 1'b0;
+    wait_cycles(2);
+    if (!aligned || count_now(0) !== 32'h1)
+      fail($sformatf("aligned %b, FRAMES %h after the first pilot", aligned, count_now(0)));
+
+    run_stops();
+    run_clear();
+    run_carry();
+    finish_run();
+  end
+
+  initial begin : watchdog
+    #1000000;
+    fail("watchdog: not finished after 1 ms");
+    finish_run();
+  end
+
+endmodule
