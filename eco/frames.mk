@@ -78,6 +78,8 @@ $(eval $(call content_stamp,frames_picture,$(FRAMES_BUILD)/final.def flow/pictur
 $(FRAMES_BUILD)/routed.png: $(STAMPS)/frames_picture.md5
 	PICTURE_STAGE=routed $(FRAMES_ENV) $(VIEWER) flow/picture.tcl > $(FRAMES_BUILD)/routed_picture.log 2>&1 \
 	  || { tail -20 $(FRAMES_BUILD)/routed_picture.log; exit 1; }
+	PICTURE_STAGE=eco $(FRAMES_ENV) $(VIEWER) flow/picture.tcl > $(FRAMES_BUILD)/eco_picture.log 2>&1 \
+	  || { tail -20 $(FRAMES_BUILD)/eco_picture.log; exit 1; }
 
 # HAND-OFF VIEWS OF RELEASE 1.1
 $(eval $(call content_stamp,frames_views,$(sort $(FRAMES_BUILD)/final.odb $(LAYOUT_SCRIPTS) flow/views.tcl \
