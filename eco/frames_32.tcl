@@ -293,6 +293,58 @@ proc join_chain {flops before} {
 join_chain [lmap bit [lsort -integer [array names high]] {set high($bit)}] $low(15)
 join_chain [lmap bit [lsort -integer [array names held]] {set held($bit)}] $low_snapshot(15)
 
+# That makes two chains 16 flops longer. 1.0 cut the clk chains one after the other from one
+# order along the clock tree, so they are cut again from the same order at equal lengths. Only
+# the links at the cuts change, and the others keep their hold buffers. A chain still must not
+# end on a synchronizer's first stage.
+source flow/scan_restitch.tcl
+set clk_chains 15
+set order {}
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  lassign [restitch_trace_chain $chain] head flops
+  lappend heads $head
+  lappend tails [restitch_tail_load $chain]
+  set previous "head $chain"
+  foreach inst $flops {
+    set before($inst) $previous
+    set previous $inst
+  }
+  set last($chain) $previous
+  lappend order {*}$flops
+}
+set domain_of {}
+foreach inst $order {
+  dict set domain_of $inst clk
+}
+set first [restitch_first_stages $domain_of]
+set ::restitch_touched {}
+set recut_nets {}
+set start 0
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set length [expr {[llength $order] / $clk_chains + ($chain < [llength $order] % $clk_chains)}]
+  set flops [restitch_keep_end_clear [lrange $order $start [expr {$start + $length - 1}]] $first]
+  set previous "head $chain"
+  foreach inst $flops {
+    if {$before($inst) ne $previous} {
+      if {$previous eq "head $chain"} {
+        restitch_connect [$inst findITerm SI] [lindex $heads $chain]
+      } else {
+        restitch_connect [$inst findITerm SI] [[$previous findITerm QN] getNet]
+      }
+      lappend recut_nets [[$inst findITerm SI] getNet]
+    }
+    set previous $inst
+  }
+  if {$last($chain) ne $previous} {
+    restitch_connect [lindex $tails $chain] [[$previous findITerm QN] getNet]
+    lappend recut_nets [[lindex $tails $chain] getNet]
+  }
+  incr start $length
+}
+puts $report "scan_links_changed [llength [lsort -unique $::restitch_touched]]"
+
 # PLACE AND ROUTE THE CHANGE
 # From here on 1.0's cells are untouchable, and so are its nets but those that the change
 # joins, so that repair sizes and buffers only the logic of the change and the nets it loads.
@@ -305,6 +357,9 @@ foreach inst $added {
       set joined([$iterm getNet]) 1
     }
   }
+}
+foreach net [concat $recut_nets $::restitch_touched] {
+  set joined($net) 1
 }
 set held_nets {}
 foreach net [$block getNets] {
