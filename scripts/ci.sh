@@ -28,6 +28,10 @@ step() {
     record "$name" $?
 }
 
+# PATCHED SOURCES OF THE ECO
+# Made once here, since the function and layout jobs below both read them.
+step frames_sources make -s frames-src
+
 # FUNCTION, IN THE BACKGROUND
 # The bench, its mutants and the design rules run beside the layout, each with its own folder.
 ( make -s SIGNOFF_ARGS="--out $ci_dir/function" function-ci > "$ci_dir/function.log" 2>&1; echo $? > "$ci_dir/function.status" ) &
