@@ -97,7 +97,10 @@ FRAMES_SIGNOFF_OUT ?= build/signoff/santolina_svr-frames
 FRAMES_CHECKS ?= build/checks/frames
 .PHONY: frames-checks
 frames-checks: $(FRAMES_BUILD)/final.v frames-views
-	$(MAKE) compare-slack FLOW_BUILD=$(FRAMES_BUILD) SIGNOFF_OUT=$(FRAMES_SIGNOFF_OUT)
+	$(PYTHON) scripts/compare_slack.py --setup $(FRAMES_BUILD)/final_setup_slow.txt \
+	  --signoff-setup $(FRAMES_SIGNOFF_OUT)/timing/func/SS/sta.tsv $(FRAMES_SIGNOFF_OUT)/timing/shift/SS/sta.tsv \
+	  --hold $(FRAMES_BUILD)/final_hold_fast.txt \
+	  --signoff-hold $(FRAMES_SIGNOFF_OUT)/timing/func/FF/sta.tsv $(FRAMES_SIGNOFF_OUT)/timing/shift/FF/sta.tsv
 	$(PYTHON) scripts/check_views.py $(FRAMES_BUILD)
 	$(PYTHON) scripts/check_sdc_views.py $(FRAMES_BUILD)
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD) --def $(FRAMES_BUILD)/final.def

@@ -436,6 +436,8 @@ report_corner_slack $report
 report_design_area
 
 # ENDPOINTS FOR CORRELATION
+# Hundreds of hold endpoints sit at the flow's margin of 10 ps, so the hold list reaches further
+# than 1.0's, to reach the heads and tails of the new cuts too.
 proc write_endpoints {path side corner count} {
   set out [open $path w]
   puts $out "# endpoint slack_ps, $side at $corner, worst $count endpoints"
@@ -446,7 +448,7 @@ proc write_endpoints {path side corner count} {
   close $out
 }
 write_endpoints $build_dir/final_setup_slow.txt max slow 1000
-write_endpoints $build_dir/final_hold_fast.txt min fast 1000
+write_endpoints $build_dir/final_hold_fast.txt min fast 20000
 
 foreach corner [dict keys $corners] {
   report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1
