@@ -104,7 +104,7 @@ compare-slack:
 # SIGN-OFF
 # Rebuilds the block to GDS and views from the committed files, and the ECO of release 1.1 on its
 # final database, runs the whole sign-off of each and then the project's own checks on both.
-signoff: gds views frames-gds frames-views
+signoff: gds views frames-synth frames-gds frames-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	signoff run $(FRAMES_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) compare-slack check-views
