@@ -6,11 +6,18 @@ DSP. It sits between the equalizer, whose flops drive the Stokes bus on the
 west edge, and the FEC decoder, which takes the output bus on the east edge.
 These notes give what the level above needs to place, feed, connect and time
 it. The ports, the register map and what each reset does are specified in
-*Santolina-SVR interface*, the register map under its own heading there.
+*Santolina-SVR interface*, the register map under its own heading there. The
+register map of 1.1 differs from that of 1.0 in FRAMES alone, which is 32 bits
+wide and read whole at 0x10, so software written for 1.0 must read all 32
+bits.
 
-Figures marked with a run come from that run. The release run is the whole
-sign-off run named in the README, on the layout that ``make`` rebuilds from
-the same commit.
+These notes are for release 1.1, which widens FRAMES to 32 bits as an ECO on
+the routed database of release 1.0 (see `ECOs`_). Its hand-off views come
+from the ECO's final database, which ``make frames-views`` builds in
+``build/frames``. Outline, pins, bumps, grid, resets and the clock trees are
+those of 1.0. Figures marked with a run come from that run. The release run
+is the whole sign-off run named in the README, on the layout that ``make``
+rebuilds from the same commit.
 
 Outline
 -------
@@ -82,7 +89,7 @@ chessboard.
 ==============  ====================================================
 Figure          Value
 ==============  ====================================================
-workload power  114.3 mW, 163 mA on each rail at 0.7 V
+workload power  114.4 mW, 163 mA on each rail at 0.7 V
 VDD drop        2.31% (16.2 mV) at (210.4, 8.4) um, beside the SRAMs
 VSS drop        1.92% (13.4 mV) at (4.4, 18.4) um, the west edge
 ==============  ====================================================
@@ -108,18 +115,18 @@ clock pin to the registers' clock pins on the routed layout.
 ===========  ======  ============  ===================  =======  =========
 Clock        Corner  From the pin  With a BUFx4 driver  Skew     Registers
 ===========  ======  ============  ===================  =======  =========
-``clk``      SS      264.0 ps      280.1 ps             37.2 ps  19,727
-``clk``      FF      165.4 ps      172.6 ps             33.7 ps  19,727
-``reg_clk``  SS      58.3 ps       72.1 ps              3.0 ps   91
-``reg_clk``  FF      37.1 ps       43.5 ps              3.3 ps   91
+``clk``      SS      264.1 ps      280.2 ps             37.3 ps  19,759
+``clk``      FF      165.5 ps      172.7 ps             33.7 ps  19,759
+``reg_clk``  SS      58.5 ps       72.4 ps              3.0 ps   91
+``reg_clk``  FF      37.3 ps       43.6 ps              3.3 ps   91
 ===========  ======  ============  ===================  =======  =========
 
 The insertion from the pin is the mean arrival that the timing models give
-(``make views``, no driver on the clock pin). The insertion with a driver
+(``make frames-views``, no driver on the clock pin). The insertion with a driver
 comes from the project's clock report on the final extraction
 (``final_clock.rpt``), with the BUFx4 that the constraints put on the pin,
 midway between early and late arrival. Skew is the spread of the registers'
-arrivals in that report. All are from the release build. The SRAMs' clock
+arrivals in that report. All are from the 1.1 build of the release. The SRAMs' clock
 pins arrive with the registers around them.
 
 The Stokes bus must arrive within 310 ps of the clock edge (equalizer flops
@@ -155,22 +162,26 @@ are outside the chains.
 =======  ===========  =====  =================================
 Chain    Clock        Flops  Ports
 =======  ===========  =====  =================================
-0 and 1  ``clk``      1,316  ``scan_in[k]``, ``scan_out[k]``
-2 to 14  ``clk``      1,315  ``scan_in[k]``, ``scan_out[k]``
+0 to 3   ``clk``      1,318  ``scan_in[k]``, ``scan_out[k]``
+4 to 14  ``clk``      1,317  ``scan_in[k]``, ``scan_out[k]``
 15       ``reg_clk``  91     ``scan_in[15]``, ``scan_out[15]``
 =======  ===========  =====  =================================
 
 The chains are stitched along the clock tree during layout, so their order
 follows the layout and is written by the flow into ``scan_chains.txt`` of
-the build, one flop a line from ``scan_in``.
+the build, one flop a line from ``scan_in``. The ECO of 1.1 adds 32 flops and
+cuts the ``clk`` chains again at equal lengths along the same order, so a
+test program of 1.0 must be generated again from the 1.1 chain file
+(``build/frames/scan_chains.txt``).
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final database (after the
-ECO stage) into ``build/santolina_svr/views/``, and ``make check-views``
-holds them to the netlist, the die, the pin files and the port budgets, and
-reads each SDC view in OpenSTA. Each timing model is written in a session of
+``make frames-views`` writes the hand-off views of 1.1 from the ECO's final
+database into ``build/frames/views/``, and ``make views`` those of 1.0 into
+``build/santolina_svr/views/``. ``make check-views`` (for 1.0) and ``make
+frames-checks`` (for 1.1) hold them to the netlist, the die, the pin files and
+the port budgets, and read each SDC view in OpenSTA. Each timing model is written in a session of
 its own with only its corner loaded, from a copy of the functional SDC
 without its ``set_driving_cell`` lines, because a model otherwise counts the
 driving cell of the clock port into every arc.
@@ -208,9 +219,9 @@ The flow's extraction reads about 18% more wire capacitance than sign-off's
 on the same layout (see the run record *Flow and sign-off timing
 correlation*), and the view sessions time on it with plain tables, without
 the 0.99 on late data that the flow's own stages take. The SPEF files and
-models are therefore slightly pessimistic against sign-off. In the release
-build the worst path of ``clk`` reads -2.7 ps in the slow model's session,
-where sign-off reads +14.6 ps on the same layout.
+models are therefore slightly pessimistic against sign-off. In the 1.1 build
+the worst path of ``clk`` reads -2.7 ps in the slow model's session, where
+sign-off reads +14.6 ps on the same layout, as in 1.0.
 
 The SDC views stand alone. They hold plain SDC commands on ports, clocks,
 library cells and leaf pins, and no ``source``, environment variable, Tcl
@@ -221,12 +232,13 @@ comments that give the reason for each exception. The clocks are propagated,
 and each port budget on ``clk`` or ``reg_clk`` counts from a reference pin.
 That pin is the clock pin of the register nearest the clock's mean arrival
 at SS with the BUFx4 driver, which sign-off's constraints pick in the same
-way. In the release build these registers are
-``g_lane[2].u_lane.u_front.row_sum_q[1][18]$_DFF_P_`` for ``clk`` (mean
-280.1 ps) and ``u_regs.gain_setting[2]$_DFFE_PP_`` for ``reg_clk`` (mean
-72.1 ps). A one-off run of the helper at FF put them within 0.3 ps of the FF
-mean. The resets count from the clock's edge, as in the constraints. As a
-one-off comparison on the release database, each mode's constraints and its
+way. In the 1.1 build these registers are
+``g_lane[1].u_lane.u_phase.u_vector.g_stage[1].x_q[4]$_DFF_P_`` for ``clk``
+(mean 280.2 ps) and ``u_regs.armed$_DFFE_PP_`` for ``reg_clk`` (mean
+72.4 ps). On the 1.0 build a one-off run of the helper at FF put the registers
+it had picked at SS within 0.3 ps of the FF mean. The resets count from the
+clock's edge, as in the constraints. As a one-off comparison on the 1.0
+database, each mode's constraints and its
 view were read into slow sessions of the router and written back by its SDC
 writer, and the two outputs were the same line for line (1,208 lines for
 ``func``, 1,207 for ``shift``).
@@ -237,17 +249,16 @@ that corner's SPEF, for both modes at SS and FF. It fails on any error or
 warning after the Liberty files are read, on a session that does not run to
 its end, and on any line of a view that is not an SDC constraint command on
 object queries. The kit's Liberty files give 20 warnings of their own, which
-are counted and not held against the views. On views written by this flow
-from the release database (``scripts/check_sdc_views.py``), the sessions
-read these worst slacks:
+are counted and not held against the views. On the views of 1.1
+(``scripts/check_sdc_views.py``), the sessions read these worst slacks:
 
 ======  ======  =================  ================
 Mode    Corner  Worst setup slack  Worst hold slack
 ======  ======  =================  ================
-func    SS      9.3 ps             22.6 ps
-func    FF      194.4 ps           10.0 ps
-shift   SS      215.8 ps           22.6 ps
-shift   FF      430.6 ps           10.5 ps
+func    SS      7.6 ps             22.6 ps
+func    FF      173.1 ps           10.0 ps
+shift   SS      82.0 ps            22.6 ps
+shift   FF      363.4 ps           10.5 ps
 ======  ======  =================  ================
 
 They time on the flow's extraction, so they sit between the slow model's
@@ -262,15 +273,15 @@ requires 30 ps of slack on each, because sign-off counts the input budget
 from the late arrival of the register nearest the mean and the output budget
 from its early arrival, and drives the ports through buffers. On the try1
 layout that cost 28.1 ps on ``stk_*`` and 7.6 ps on ``fec_*`` at SS. The
-release build's models:
+models of 1.1:
 
 ======  =========  ==================  ============  ===================  ============
 Corner  Mean clk   Setup on ``stk_*``  Slack, 310    Clock-to-output      Slack, 275
                                        ps budget     on ``fec_*``         ps budget
 ======  =========  ==================  ============  ===================  ============
-SS      264.0 ps   -28.1 ps            122.7 ps      508.7 ps with the    149.0 ps
+SS      264.1 ps   -28.1 ps            122.6 ps      508.7 ps with the    149.1 ps
                                                      5% derate
-FF      165.4 ps   -44.1 ps            237.4 ps      292.4 ps with the    266.6 ps
+FF      165.5 ps   -44.1 ps            237.3 ps      292.4 ps with the    266.7 ps
                                                      5% derate
 ======  =========  ==================  ============  ===================  ============
 
@@ -285,9 +296,11 @@ is moved, and the wiring of the touched nets is routed again. The outline, the
 pins and the power grid stay as in 1.0, but the base layers change with the
 metal, so 1.1 needs a full mask set and its own hand-off views.
 
-The figures of the 1.1 layout (the cells added, the slack at both corners and
-the sign-off results) are given in the run record of the ECO,
-``runs/eco_frames.rst``, which is written with the 1.1 build.
+The ECO adds 179 cells (32 of them flops) and removes, moves or resizes
+none; 333 nets are routed again, and the ``clk`` scan chains are cut again at
+equal lengths, which changes 39 scan links. The figures, the runs and a
+before-and-after table against 1.0 are in the run record *ECO of release
+1.1: FRAMES widened to 32 bits*.
 
 A metal-only ECO would keep the base layers of the previous release and change
 only the metal and via masks. In this block it would need the following from

@@ -181,3 +181,43 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - 17,293
      - signoff_release.rst
+   * - 1.1 ECO, first logic on the low half's next state
+     - before 5d34704
+     - ECO 1.1
+     - -83.1
+     - -812.5
+     - +7.3
+     - 0
+     - 0
+     - \-
+     - eco_frames.rst
+   * - 1.1 ECO, kept and stepped next states, 1.0 held
+     - 5d34704
+     - ECO 1.1
+     - +11.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - \-
+     - eco_frames.rst
+   * - 1.1 ECO, scan chains cut again
+     - 8ab66a3
+     - ECO 1.1
+     - +12.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 19,566
+     - eco_frames.rst
+   * - 1.1 ECO whole sign-off
+     - 8ab66a3
+     - sign-off
+     - +14.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 17,318
+     - eco_frames.rst

@@ -95,3 +95,39 @@ Notes of the release run that say what was left out or estimated:
 * ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the
   cells' pins, and the SRAMs were taken as their LEF pins;
 * one set of RC rules serves the slow and the fast corner.
+
+Release 1.1
+-----------
+
+``make signoff`` now rebuilds 1.0 and the ECO of 1.1 and runs the whole
+sign-off of both configurations, ``santolina_svr`` and
+``santolina_svr-frames``, and then the own checks on both builds.
+
+The first such run, from a clean checkout of commit 8ab66a3 with ``build/``
+empty and ``SIGNOFF_ARGS="-j 8 --record"``, gave ``SIGNOFF PASS
+santolina_svr`` with every figure equal to 1.0's release run, and then failed
+every check of the ECO: ``there is no file build/frames/design.json``. The
+target did not build the patched sources and their synthesis, which the
+ECO's configuration reads (mended in commit b1f45fe). The checkout lay
+outside the project's own folder, so ``lock`` was not applicable there.
+
+In the same checkout, updated to b1f45fe, ``make frames-synth`` and ``signoff
+run signoff/santolina_svr_frames.toml -j 8 --record`` gave ``SIGNOFF PASS
+santolina_svr-frames: 28 passed; not applicable: lock, antenna, rebuilt,
+levels, faults, record`` and wrote the ECO's rows of ``runs/signoff.csv``.
+Its figures are those of an earlier whole run of the ECO on the same layout,
+which failed only ``record`` for want of those rows.
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  goals        9 of 9 items passed
+    SIGNOFF PASS santolina_svr-frames: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
