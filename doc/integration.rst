@@ -235,7 +235,7 @@ at SS with the BUFx4 driver, which sign-off's constraints pick in the same
 way. In the 1.1 build these registers are
 ``g_lane[1].u_lane.u_phase.u_vector.g_stage[1].x_q[4]$_DFF_P_`` for ``clk``
 (mean 280.2 ps) and ``u_regs.armed$_DFFE_PP_`` for ``reg_clk`` (mean
-72.4 ps). On the 1.0 build a one-off run of the helper at FF put the registers
+72.4 ps). On the 1.0 build a one-off run of the reference procedure at FF put the registers
 it had picked at SS within 0.3 ps of the FF mean. The resets count from the
 clock's edge, as in the constraints. As a one-off comparison on the 1.0
 database, each mode's constraints and its

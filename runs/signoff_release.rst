@@ -131,3 +131,32 @@ which failed only ``record`` for want of those rows.
     PASS  lvs          7 of 7 items passed
     PASS  goals        9 of 9 items passed
     SIGNOFF PASS santolina_svr-frames: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The release commit of 1.1 is 11703b8, which holds both configurations'
+figures. A plain ``make signoff SIGNOFF_ARGS="-j 8"`` of it, from a clean
+checkout with ``build/`` empty, took 1 h 33 min (16 GB at most) and printed:
+
+::
+
+    SIGNOFF PASS santolina_svr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS santolina_svr-frames: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` passed for both. Every own check then passed on both
+builds: compare-slack, views and SDC views, floorplan and pin files,
+threshold mix, clock gating, equivalence, scan shift and four-state, and for
+the ECO also ``frames-counter`` and ``frames-wrap`` (51 s). The selftest caught
+17 of 17 cases.
+
+=================================  ======================  ======================
+Own check                          1.0                     1.1
+=================================  ======================  ======================
+compare-slack, setup               2.2 ps apart, at most   2.2 ps apart, at most
+                                   6.4 ps at the 100       6.5 ps
+                                   worst
+compare-slack, hold                0.6 ps apart, at most   0.9 ps apart, at most
+                                   1.6 ps                  9.2 ps
+clock gating                       10,623 of 19,818        10,639 of 19,850
+SLVT share                         20.7%                   20.7%
+equivalence (eqcheck)              92 s                    104 s
+scan chains, clk flops             1,315 to 1,316          1,317 to 1,318
+=================================  ======================  ======================
