@@ -74,6 +74,14 @@ size:
 * ``cells_added`` from 176, every cell that the script makes, to 208, which
   allows one repair cell for each of the 32 new flops.
 
+The release commit 11703b8 still states ``cells_added`` as 177 to 209, counted
+before the read decode lost a gate. The bounds of 176 to 208 were committed
+after it, and the 179 cells of the release build lie within both. The release
+run's ``goals`` passed on the first. ``signoff run --only frozen,goals`` on
+the same build passed the four goals of the ECO on the second, with
+``cells_added`` 179 (176 to 208), and could not judge the goals whose figures
+only a whole run measures.
+
 Scan
 ----
 

@@ -18,7 +18,7 @@ reason = "the 32 flops of FRAMES[31:16] and its snapshot are new sinks of the cl
 
 # GOALS OF THE ECO
 # Derived in the ECO's run record: no 1.0 cell moves, is resized or goes, and the change adds the
-# 177 cells that the ECO script makes, with at most one repair cell for each of its 32 flops.
+# 176 cells that the ECO script makes, with at most one repair cell for each of its 32 flops.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -33,5 +33,5 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 177
-max = 209
+min = 176
+max = 208
