@@ -101,6 +101,9 @@ Open:
   register) reads hold 9.2 ps higher in the flow than in sign-off, close to
   the 10 ps limit of the comparison, because the two count the scan input
   budget from different reference registers at FF;
+* the release commit states the ECO's `cells_added` goal as 177 to 209, one
+  off the derivation; the derived 176 to 208 came after it, and the release
+  build's 179 cells lie within both (`runs/eco_frames.rst`);
 * an RTL simulation from random flop values (not the sign-off bench, which
   starts the RTL from zero) stops at time 0 on the tracker's broadcast
   assertion in `rtl/svr_tracker.sv`, whose reset-seen flag can start at one;
