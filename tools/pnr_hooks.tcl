@@ -1,10 +1,9 @@
 # Sign-off times the layout on NLDM tables with one extraction and no crosstalk. The aim's
 # defaults foretell a sign-off with crosstalk and 15% on late data where clock gates stand, so
-# the flow takes its preset for tables alone. Its extraction reads about 18% more wire
-# capacitance than sign-off's on the same layout, which puts late stages 1% slow, hence the
-# share of 0.99 (runs/correlation.rst).
+# the flow takes its preset for tables alone, at a share of 1. The final timing reads sign-off's
+# own extraction (runs/extraction.rst), so no share offsets the router's heavier one any more.
 proc hook_after_constraints {} {
-  set_signoff_aim -placed -share 0.99
+  set_signoff_aim -placed -share 1.0
 }
 
 proc hook_after_tracks {} {

@@ -16,6 +16,7 @@ SIM_RUN = $(SIM) -f $(1) --top $(2) --timescale 1ns/1ps --threads 4 --seed 1 $(3
 EQUIV_CHECK = bash tools/equiv.sh
 SCAN_SHIFT_CHECK = bash tools/scan_shift.sh
 FOUR_STATE_CHECK = bash tools/four_state.sh
+RANDOM_START_CHECK = bash tools/random_start.sh
 
 export PNR_HOOKS PYTHON
 
