@@ -192,11 +192,13 @@ module santolina_svr #(
   logic             aligned;
   logic [1:0]       handed_offset;
   logic [111:0]     counts;
+  logic [15:0]      frames_high;
   logic             clear_counts;
 
   svr_frame_track u_frame (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .out_sof       (out_sof),
     .u_first       (u_first),
     .u_last        (u_last),
@@ -208,7 +210,8 @@ module santolina_svr #(
     .offset        (offset),
     .aligned       (aligned),
     .handed_offset (handed_offset),
-    .counts        (counts)
+    .counts        (counts),
+    .frames_high   (frames_high)
   );
 
   // FRAME BUFFER AND OUTPUT
@@ -266,6 +269,7 @@ module santolina_svr #(
     .reg_err       (reg_err),
     .reg_rdata     (reg_rdata),
     .counts        (counts),
+    .frames_high   (frames_high),
     .quaternion    (quaternion),
     .aligned       (aligned),
     .handed_offset (handed_offset),

@@ -3,6 +3,7 @@
 module svr_frame_track (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
   input  logic          out_sof,         // n+M+29
   input  logic [10:0]   u_first,         // n+M+29
   input  logic [10:0]   u_last,          // n+M+29
@@ -14,7 +15,8 @@ module svr_frame_track (
   output logic [1:0]    offset,          // n+M+288
   output logic          aligned,
   output logic [1:0]    handed_offset,
-  output logic [111:0]  counts           // FRAMES to FLIPS, 16 bits each
+  output logic [111:0]  counts,          // FRAMES[15:0] to FLIPS, 16 bits each
+  output logic [15:0]   frames_high      // FRAMES[31:16]
 );
 
   // FRAME POSITION
@@ -231,12 +233,36 @@ module svr_frame_track (
   assign events[5] = realign;
   assign events[6] = flip_event;
 
-  // A counter stops at 0xFFFF. The flag is set on the step to that value, to keep the all-ones
-  // test out of the increment path.
+  // A counter stops at all ones, FRAMES at 0xFFFFFFFF and the others at 0xFFFF. The flag is set
+  // on the step to that value, to keep the all-ones test out of the increment path. The high half
+  // of FRAMES is a register of its own, so that the other counters keep their bit positions.
   logic [6:0] saturated;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 7; i++) begin
+  // Clock gate of the counters and their stop flags. An event opens it also for a stopped counter,
+  // which then holds. Four of the events come only with a slot, so stop flags in the enable would
+  // give them terms that matter only once FRAMES has stopped.
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = rst || clear_counts || |events;
+
+  svr_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_load),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst || clear_counts) begin
+      frames_high <= '0;
+      counts[15:0] <= '0;
+      saturated[0] <= 1'b0;
+    end else if (events[0] && !saturated[0]) begin
+      {frames_high, counts[15:0]} <= {frames_high, counts[15:0]} + 32'd1;
+      saturated[0] <= {frames_high, counts[15:0]} == 32'hfffffffe;
+    end
+    for (int i = 1; i < 7; i++) begin
       if (rst || clear_counts) begin
         counts[16*i +: 16] <= '0;
         saturated[i] <= 1'b0;

@@ -251,13 +251,21 @@ module svr_lane_front (
 
   // SCHEDULE CHECKS
   // A reset only clears, so each check is written in the direction that a reset cannot break.
-  valid_latency: assert property (@(posedge clk) disable iff (rst)
+  // The checks wait for a first reset, as the tracker's do, so that a random start passes.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  valid_latency: assert property (@(posedge clk) disable iff (rst || !$sampled(reset_seen))
     valid3 |-> $past(in_valid, DEROTATOR_CYCLES));
 
-  correlation_latency: assert property (@(posedge clk) disable iff (rst)
+  correlation_latency: assert property (@(posedge clk) disable iff (rst || !$sampled(reset_seen))
     (c2 != '0 || c3 != '0) |-> $past(in_valid, CORRELATION_LATENCY));
 
-  flip_term_latency: assert property (@(posedge clk) disable iff (rst)
+  flip_term_latency: assert property (@(posedge clk) disable iff (rst || !$sampled(reset_seen))
     flip_term != '0 |-> $past(in_valid, FLIP_TERM_LATENCY));
 
 endmodule

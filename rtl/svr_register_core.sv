@@ -9,6 +9,7 @@ module svr_register_core (
   input  logic            status_request,     // reg_clk level
   input  logic            status_clear,       // reg_clk, stable while status_request is high
   input  logic [111:0]    counts,
+  input  logic [15:0]     frames_high,
   input  logic [63:0]     quaternion,
   input  logic            aligned,
   input  logic [1:0]      handed_offset,
@@ -16,6 +17,7 @@ module svr_register_core (
   output logic            need_settings,
   output logic            status_acknowledge,
   output logic [178:0]    snapshot,           // stable while status_acknowledge is high
+  output logic [15:0]     frames_high_snapshot,
   output logic            clear_counts,
   output logic            track_en,
   output logic            flip_en,
@@ -99,6 +101,7 @@ module svr_register_core (
 
   always_ff @(posedge snapshot_clk) begin
     snapshot <= {handed_offset, aligned, quaternion, counts};
+    frames_high_snapshot <= frames_high;
   end
 
 endmodule

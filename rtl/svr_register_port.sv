@@ -19,6 +19,7 @@ module svr_register_port #(
   output logic            reg_err,
   output logic [31:0]     reg_rdata,
   input  logic [111:0]    counts,
+  input  logic [15:0]     frames_high,
   input  logic [63:0]     quaternion,
   input  logic            aligned,
   input  logic [1:0]      handed_offset,
@@ -40,6 +41,7 @@ module svr_register_port #(
   logic         need_settings;
   logic         status_acknowledge;
   logic [178:0] snapshot;
+  logic [15:0]  frames_high_snapshot;
 
   svr_register_core u_core (
     .clk                  (clk),
@@ -50,6 +52,7 @@ module svr_register_port #(
     .status_request       (status_request),
     .status_clear         (status_clear),
     .counts               (counts),
+    .frames_high          (frames_high),
     .quaternion           (quaternion),
     .aligned              (aligned),
     .handed_offset        (handed_offset),
@@ -57,6 +60,7 @@ module svr_register_port #(
     .need_settings        (need_settings),
     .status_acknowledge   (status_acknowledge),
     .snapshot             (snapshot),
+    .frames_high_snapshot (frames_high_snapshot),
     .clear_counts         (clear_counts),
     .track_en             (track_en),
     .flip_en              (flip_en),
@@ -244,6 +248,7 @@ module svr_register_port #(
 
   always_comb begin
     case (reg_addr[3:0])
+      4'h0: status_data = {frames_high_snapshot, snapshot[15:0]};
       4'h7: status_data = {snapshot[127:112], snapshot[143:128]};
       4'h8: status_data = {snapshot[159:144], snapshot[175:160]};
       4'h9: status_data = {22'd0, snapshot[178:177], 7'd0, snapshot[176]};

@@ -518,24 +518,28 @@ module svr_tracker #(
   end
 
   // SCHEDULE CHECKS
-  // The checks stay off until a reset has been seen, because a four-state simulator starts the
-  // loop registers and rst itself at x. This flag feeds the checks only.
-  logic reset_seen_q;
+  // The checks stay off until a reset has acted, because a simulation may start the loop registers
+  // and rst itself at x or at random values. The flag feeds the checks only, so it is a variable
+  // with an initializer, which no random start can set. The checks read its sampled value, since
+  // disable iff reads current values and the flag rises on an edge that still samples the state
+  // from before the reset.
+  bit reset_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
-    reset_seen_q <= reset_seen_q === 1'b1 || rst === 1'b1;
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
   end
 
   loop_depth: assert property (@(posedge clk) LOOP_CYCLES <= LOOP_LIMIT);
 
   // Quiet lane sums must give a zero increment exactly SUMS_TO_INCREMENT cycles later.
-  increment_schedule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen_q !== 1'b1)
+  increment_schedule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
     $past(c2 == '0 && c3 == '0, SUMS_TO_INCREMENT)
       |-> {increment_q[0], increment_q[1], increment_q[2], increment_q[3]} == '0);
 
   // After a reset the whole chain holds the identity for a while, which the check allows.
   for (genvar g = 0; g < GROUPS; g++) begin : g_broadcast_check
-    broadcast_schedule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen_q !== 1'b1)
+    broadcast_schedule: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !$sampled(reset_seen))
       group_coef_q[g] == $past(matrix_q, BROADCAST_CYCLES) || group_coef_q[g] == IDENTITY);
   end
 

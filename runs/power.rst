@@ -179,11 +179,36 @@ register port and synchronizers          121      reg_clk at 100 MHz, synchroniz
                                                   copies that load on a handshake
 =======================================  =======  ==========================================
 
+Release 1.2 puts the frame tracker's event counters, their stop flags and
+FRAMES[31:16] behind one clock gate of their own (*Santolina-SVR
+specification*, section *Changes in release 1.2*). We synthesized 1.1's
+patched RTL and the 1.2 RTL with the same synthesis script and constraints,
+and ran ``python3 scripts/clock_gating.py NETLIST`` on both netlists.
+
+======================  ===============  ===============
+Figure                  1.1, patched     1.2
+======================  ===============  ===============
+registers               19,850           19,850
+behind a clock gate     10,639 (53.6%)   10,774 (54.3%)
+clock gates             312              313
+frame tracker, gated    0 of 270         135 of 270
+======================  ===============  ===============
+
+The netlist made for the sign-off of 1.1 is gone, so the 1.1 figures come
+from a new synthesis. Release 1.1 (11703b8) was checked out in a separate
+work tree, ``eco/frames_32.patch`` was applied with ``patch -p1``, and
+``make synth FLOW_BUILD=/var/cache/santolina-svr/rtl/synth11`` was run there.
+The 1.2 netlist was made from the 1.2 RTL by
+``make synth FLOW_BUILD=/var/cache/santolina-svr/rtl/synth``. The 135 gated
+registers are the seven counters (112), their stop flags (7) and
+FRAMES[31:16] (16). The power this saves was not measured.
+
 What was not done
 -----------------
 
-* The event counters of the frame tracker (112 bits) could be gated as the
-  flags were. They were left, since they draw about 0.2 mW.
+* The event counters of the frame tracker (112 bits) were left ungated
+  until release 1.1, since they draw about 0.2 mW. Release 1.2 gates them
+  (above).
 * The power rests on the workload run of the testbench without cell delays,
   so glitch power is left out, and the SRAMs' figures come from their
   Liberty view.

@@ -38,6 +38,7 @@ module frames_counter_tb;
   svr_frame_track u_frame (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .out_sof       (out_sof),
     .u_first       (11'd0),
     .u_last        (11'd0),
