@@ -229,3 +229,159 @@ Status of the covering tests
 * P1 to P5: with the chessboard map the release run reads a static drop of
   2.31% on VDD and 1.92% on VSS against 3%, at the south-east SRAM corner for
   VDD and at the west edge for VSS.
+
+Spare cell plan
+---------------
+
+Release 1.2 is a new base that carries spare cells, so that later fixes can
+be made in the metal and via masks alone. Before its first layout the Spare
+cells section of the specification was reviewed by one reviewer, who read
+the plan against the fixes it must serve, as that section lists them. The
+state of each fix is given as we found it in the flow, the spare check and
+the specification. The spare check is ``make check-spares``, named below by
+its results, and its figures are from the final DEF of the 1.2 layout build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SP1
+     - The CLK pins of the spare flops were left unconnected, so the tree
+       builder would not clock them and a used spare flop would have no
+       clock.
+     - high
+     - The flow puts the CLK pins on ``clk`` before the tree is built
+       (``flow/spares.tcl``), and the spare check requires the CLK of every
+       unused spare flop to lead back to the ``clk`` port through the tree.
+     - Spare check ``flop clocks``: 224 spare flops on 113 leaf nets of the
+       ``clk`` tree. The check fails on a copy of the CTS DEF with one spare
+       CLK taken off its net.
+   * - SP2
+     - The radius was counted as Manhattan distance to the group centre,
+       while the wire budget holds for the routed length to the farthest
+       cell, so a fix near the edge of the radius overran it.
+     - high
+     - The radius is derived from 18.6 um of routed leg. 15 um to the centre
+       and 1.9 um of half-width leave 10% for the router's detours. Note that
+       the longer row of a placed group is 4.0 um, so its far end lies 2.0 um
+       from the centre and 9% is left.
+     - Spare check ``radius``, for each cell type: all 108,114 row positions
+       within 15 um of a group, the worst at 14.661 um.
+   * - SP3
+     - The wire budget was not tied to the slack of the base, so the plan
+       could not say which paths a fix may cut.
+     - medium
+     - A one-gate fix needs about 70 ps of setup slack at SS on the path it
+       cuts, and a path with less is served by a flop. The spare figures of
+       each release give the share of endpoints with that slack.
+     - None yet. No spare figures of 1.2 have been written, so the share is
+       not known.
+   * - SP4
+     - Inverters were scarce. A flop used as a register needs one for its
+       QN and a mux needs two, so common fixes reached into a second group.
+     - medium
+     - Four inverters a group.
+     - Spare check ``contents``: four ``INVx2_ASAP7_75t_L`` in each of the
+       112 groups.
+   * - SP5
+     - The drive buffer was too weak for the block's long nets.
+     - medium
+     - ``BUFx6f_ASAP7_75t_L``, the size that repair chose for these nets.
+     - Spare check ``contents``.
+   * - SP6
+     - No spare clock gate, so a spare flop that must load with an enable
+       had no gated clock.
+     - medium
+     - A spare flop that needs an enable takes the gated leaf net of an
+       existing clock gate with that enable. There is no spare ICG, so a new
+       enable on an ungated register needs a mux on D, made with the AOI22.
+       This limitation stays open, and the specification does not state it
+       yet.
+     - None. The rule applies to an ECO.
+   * - SP7
+     - The scan rule for a used spare flop was ambiguous about the chain it
+       joins, its place in it and the chain's polarity.
+     - medium
+     - Fixed in the plan. The flop joins the nearest chain of its clock
+       domain, the shorter where two are near, next to a flop on the same
+       clock leaf net or else with a BUFx2 of its group on its SI link. The
+       rest of the chain is inverted once more, and the chain file and the
+       test program are generated again.
+     - None yet. The scan shift simulation of the first ECO that uses a
+       spare flop will show it.
+   * - SP8
+     - No check coped with a used spare. The spare check would fail an ECO
+       on every spare it had wired.
+     - medium
+     - The ECO lists the spares it uses, one instance a line, and the check
+       takes the list (``check-spares --used``, from make with
+       ``SPARES_USED``). Listed spares are held to their master and
+       placement, the others to the plan, and the radius is counted for each
+       cell type from the unused cells.
+     - On the 1.2 layout a list of two spares passes and a list that names
+       a cell not in the DEF fails. No ECO has used a spare yet.
+   * - SP9
+     - The integration notes of 1.1 asked for spare decap or gate-array fill
+       in place of plain filler, which the plan does not provide.
+     - low
+     - Plain filler. ASAP7 has no metal-programmable fill, so the groups are
+       the only logic a metal-only ECO can use. The integration notes now
+       say so.
+     - Integration notes, ECOs. The flow fills with the kit's ``FILLER``
+       cells.
+   * - SP10
+     - One tie cell holds 19 loads. Freeing a pin removes a via, but nothing
+       checks that a free access point lies next to each input for the new
+       wire, and a metal-only ECO can add no diode, so an antenna on a new
+       wire can only be cut by a layer jump.
+     - medium
+     - Partly open. Every input is tied within its group, the flop inputs to
+       one tie cell and the gate inputs to the other, and a tie cell has no
+       capacitance limit in the library. The access point check is not
+       implemented, and the plan has no text on antennas. The specification
+       still counts 19 pins and about 20 fF, while the group with four
+       inverters ties 21 gate inputs to one cell, about 22 fF at SS.
+     - Spare check ``tie-offs``: 21 gate inputs on the second tie net of
+       every group. Access points and antennas are not checked.
+   * - SP11
+     - A fix that spans two groups pays a leg of up to twice the radius,
+       about 55 ps.
+     - medium
+     - Such fixes are kept to selects, status bits and constants.
+     - None. The rule applies to an ECO.
+   * - SP12
+     - A fix in the ``reg_clk`` domain had no clock, reset or chain of its
+       own, since the spare flops hang on ``clk``.
+     - medium
+     - The CLK pin moves to a ``reg_clk`` leaf, the reset term comes from
+       ``reg_rst``, and the flop joins chain 15.
+     - None yet.
+   * - SP13
+     - The text disagreed in three places: the header of the spare script,
+       the region widths of the floorplan in the specification, and the band
+       above the SRAMs.
+     - low
+     - The script header is fixed and matches the script. The widths are to
+       be updated with the 1.2 floorplan: the specification gives 181.9 um
+       for the west region and 6.2 um for the east one, where the 1.2
+       floorplan report reads 181.008 and 7.040 um. The band is open: the
+       specification keeps it open, and the 1.2 floorplan places groups
+       ``spare_g076``, ``spare_g077`` and ``spare_g084`` in it.
+     - Floorplan report of the 1.2 layout build.
+
+Still open before the release of 1.2:
+
+* SP3, the share of endpoints with 70 ps of setup slack at SS, from the spare
+  figures of 1.2;
+* SP6, the missing ICG, which the specification must name as a limitation;
+* SP10, the access point check, antennas, and the tie count of 21 pins;
+* SP13, the region widths and the band above the SRAMs;
+* SP2, the half-width of 2.0 um against the 1.9 um of the derivation.
+
+SP6, SP7, SP11 and SP12 are rules for an ECO, so they have no test until an
+ECO uses them.

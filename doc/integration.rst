@@ -302,16 +302,111 @@ equal lengths, which changes 39 scan links. The figures, the runs and a
 before-and-after table against 1.0 are in the run record *ECO of release
 1.1: FRAMES widened to 32 bits*.
 
-A metal-only ECO would keep the base layers of the previous release and change
-only the metal and via masks. In this block it would need the following from
-the layout of the release before it:
+Release 1.2 is a new base. It is laid out in full with spare cells among the
+logic, so it needs a full mask set and hand-off views of its own. A later fix
+can then be made as a metal-only ECO on 1.2. Such an ECO keeps the base layers
+of 1.2 and changes only the via and metal layers from V1 to M7. The outline,
+the pins and the power grid stay as they are, and the ECO brings new hand-off
+views and new masks for those layers alone.
 
-* spare cells placed with the rest, a spread of scan flops, NAND, NOR and XOR
-  gates, inverters and buffers, with their inputs tied off;
-* spares in every region (each lane stripe, the tracker fence, the SRAM
-  channel and the east region), because at 689.655 ps a fix cannot afford a
-  long wire to a distant spare;
-* room for them in the utilization, counted in the 56% at which the outline is
-  sized and in the 60% that the floorplan check allows a region;
-* spare decap or gate-array fill in place of the plain filler of 1.0, so that
-  the free sites can still be turned into logic by metal alone.
+Spare cells
+~~~~~~~~~~~
+
+The spares of 1.2 stand in identical groups of 18 LVT cells on two abutting
+rows: two scan flops, two NAND2, two NOR2, an AOI22, an XOR2, four
+inverters, two ``BUFx2``, a ``BUFx6f``, two tie-low cells and a tie-high
+cell (see *Santolina-SVR specification*, section *Spare cells*). Every input
+of a spare is tied low within its group, and every output but those of the
+tie cells is open, so an unused spare loads nothing and drives nothing. The
+CLK pins of the spare flops are on the ``clk`` tree, so the spare flops are
+sinks of that tree, but they are on no scan chain.
+
+The groups are placed so that every row position of the core, outside the
+SRAMs and their halos, lies within a Manhattan distance of 15 um of a group
+centre. The figures are from the floorplan report of the 1.2 layout build,
+and the worst distance from the spare check on its final DEF:
+
+===========================  ==============================================
+Figure                       Value
+===========================  ==============================================
+groups                       112 (85 on the placement lattice, 27 added
+                             where a row position was still out of reach)
+cells                        2,016, of them 224 flops, 230.2 um2
+radius                       15 um, the worst row position at 14.661 um
+utilization                  56.7% of the core, spares included
+groups per region            16, 8, 15, 13, 8 and 8 in lanes 0 to 5, 10 in
+                             the tracker fence, 13 in the SRAM region, 8 in
+                             the east region
+===========================  ==============================================
+
+An ECO takes a spare by freeing its inputs from the tie net and wiring them
+and its output to the logic. It lists the spares it uses, and the spare check
+(``make check-spares SPARES_USED=list``) holds the other spares to the plan.
+
+Layers of a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO on 1.2 may change only the drawing layers in the first table
+below. Every layer in the second table is a base layer and must stay exactly
+as in 1.2. The numbers are those of the ASAP7 kit's KLayout layer properties
+(datatype 0, drawing). The last column says whether the GDS of the 1.2 layout
+build holds shapes on the layer, from a listing of its layers in KLayout.
+
+======  ===========  =====
+Layer   GDS layer    Drawn
+======  ===========  =====
+V1      21/0         yes
+M2      20/0         yes
+V2      25/0         yes
+M3      30/0         yes
+V3      35/0         yes
+M4      40/0         yes
+V4      45/0         yes
+M5      50/0         yes
+V5      55/0         yes
+M6      60/0         yes
+V6      65/0         yes
+M7      70/0         yes
+======  ===========  =====
+
+=================  ===========  =====
+Base layer         GDS layer    Drawn
+=================  ===========  =====
+well               1/0          yes
+fin                2/0          yes
+gate               7/0          yes
+dummy              8/0          no
+gate cut (GCut)    10/0         yes
+active             11/0         yes
+N select           12/0         yes
+P select           13/0         yes
+LIG                16/0         yes
+LISD               17/0         yes
+V0                 18/0         yes
+M1                 19/0         yes
+SDT                88/0         yes
+SLVT               97/0         yes
+LVT                98/0         yes
+SRAMDRC            99/0         no
+SRAMVT             110/0        no
+boundary           100/0        yes
+=================  ===========  =====
+
+The SRAM layers are empty in the slice because the SRAMs are black boxes in
+its GDS. V7 (75), M8 (80), V8 (85), M9 (90) and V9 (95) hold no shape in 1.2
+and must stay empty after an ECO. The pin shapes (datatype 251) and labels
+(datatype 2) of the block's ports on M4, M5 and M7 stay as they are, since an
+ECO moves no pin. The GDS also carries the DEF's placement blockages on 26/0
+and its regions on 27/0, two layers that the kit's map does not name. They
+are not masks.
+
+M1 holds only the cells' own shapes and the followpin rails. The router's
+lowest layer is M2, and in the GDS of the 1.2 layout build the M1 pad of every
+V1 via lies within a cell's M1 or a rail, so no wiring of the block lives on
+M1. The pins of every spare have M1 shapes, so an ECO reaches them through V1
+from M2. The D, SE and SI pins of the scan flop and the inputs of the XOR also
+have M2 shapes inside the cell, which the router may reach through V2. Note
+that ``SDFHx1``, ``XOR2x1`` and other cells of the layout (``FAx1``,
+``XNOR2x1`` and the ICGs from ``x2`` up) carry M2 and V1 shapes of their own,
+and the M1 and M2 rails are joined by V1 vias. An ECO changes these masks, so
+it must keep all of these shapes.

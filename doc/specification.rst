@@ -560,12 +560,14 @@ core margin            2.16 um (eight rows)
 =====================  ===================================
 
 The regions follow the data flow from west to east and are sized from each
-group's synthesized area, not by fixed fractions:
+group's synthesized area, not by fixed fractions. The widths below are those
+of release 1.2, whose netlist has 15,876 um2 of cells and whose spare groups
+add 230 um2 (56.7% of the core with the SRAMs):
 
-* West region, 181.9 um wide: the six lanes, stacked south to north in lane
+* West region, 181.0 um wide: the six lanes, stacked south to north in lane
   order, each in a stripe about 15 um high with its derotator at the west end
   and its phase estimator to the east. The window and unwrap logic share the
-  region. The tracker sits at mid-height in the middle of the region (104.8 by
+  region. The tracker sits at mid-height in the middle of the region (103.1 by
   47.0 um, under a fence), so that the lane sums and the coefficient broadcast
   each span half the height. The two lanes beside it take taller stripes.
 * SRAM region, 40.0 um wide: two columns of three SRAMs abutting the south
@@ -575,11 +577,11 @@ group's synthesized area, not by fixed fractions:
   ``j``, level with its lanes. The channel holds the write and read
   registers, the valid and slot flags and the hold buffers. It is sized for
   five hold buffers an SRAM input (91.9 um2), the registers (161.8 um2) and
-  the frame buffer logic (837.7 um2) at 50% fill. A stack of three SRAMs is
+  the frame buffer logic (846.8 um2) at 50% fill. A stack of three SRAMs is
   126.3 um tall, and the band of 14.65 um left above it is just wide enough
   to carry taps, so it stays open. The mouths of the channel carry soft
   placement blockages.
-* East region, 6.2 um wide: the slip corrector, the decoder and the output
+* East region, 7.0 um wide: the slip corrector, the decoder and the output
   registers, filled to 30% because the output buffers and the end of the
   read path land there too.
 
@@ -596,6 +598,138 @@ so M6 is the only layer on which buses cross the SRAM region east to west. At
 six lanes 96 soft-field bits and 12 decoded bits leave the region eastward
 and 96 soft-field bits enter it from the west, about 200 nets against the 400
 of the plan at 12 lanes.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a later fix can be
+made in the metal and via masks alone. The base is judged by the fixes such an
+ECO must be able to make at 689.655 ps:
+
+* a flop with its clock and scan (a pipeline stage, a sticky status bit, a
+  delayed enable);
+* a gate on an enable, or a set or clear term on a control;
+* an inverted polarity;
+* a 2-to-1 mux on a status bit or a select;
+* a hold fix on a short path, and a drive fix on a slow or overloaded net;
+* a constant that overrides a control.
+
+Group
+~~~~~
+
+Every spare sits in a group, and every group holds the same cells. The cells
+are LVT, the base threshold of the block:
+
+============  ========================  =====  ======================================
+Type          Cell                      Count  Serves
+============  ========================  =====  ======================================
+flop          ``SDFHx1_ASAP7_75t_L``    2      a register, or a register and its
+                                               partner (a synchronous reset, a
+                                               sticky bit and its output stage)
+NAND          ``NAND2x1_ASAP7_75t_L``   2      an AND gate on an enable (with an
+                                               inverter), a set term
+NOR           ``NOR2x1_ASAP7_75t_L``    2      an OR gate, a clear or reset term
+AOI22         ``AOI22x1_ASAP7_75t_L``   1      a 2-to-1 mux, with two inverters
+XOR           ``XOR2x1_ASAP7_75t_L``    1      a polarity under control, a compare bit
+inverter      ``INVx2_ASAP7_75t_L``     4      an inverted polarity, a mux select,
+                                               the true output of a flop
+buffer        ``BUFx2_ASAP7_75t_L``     2      a hold fix, one or two in series
+drive buffer  ``BUFx6f_ASAP7_75t_L``    1      a drive fix, splitting a load
+tie low       ``TIELOx1_ASAP7_75t_L``   2      the tie of the flops, and of the gates
+tie high      ``TIEHIx1_ASAP7_75t_L``   1      a constant one for a fix
+============  ========================  =====  ======================================
+
+The scan flop has only an inverted output (QN), so a flop used for a register
+takes an inverter as well, and a sticky bit with its reset term uses both NOR
+gates and one inverter of its group. Inverters are therefore the most used
+type, and a group holds four. The drive buffer matches the buffers that repair
+chose for this block's long nets (BUFx6f and BUFx12f), since a BUFx4 drives
+20 fF in 55 ps at SS and a BUFx6f in 36 ps.
+
+A group is 18 cells, 7.6 um of row, on two abutting rows (2.06 um2). A fix
+that needs more than one group holds takes the rest from the next group, at
+most twice the radius away. That leg costs about 55 ps, so fixes that span
+two groups are kept to selects, status bits and constants.
+
+* Inputs. Every input of a spare is tied low within its group: the D, SI and
+  SE pins of both flops to one tie cell, and every input of the gates to the
+  other (21 pins, about 22 fF at SS, and a tie cell has no capacitance limit
+  in the library). A metal change cuts a pin off its tie net by removing its via and
+  joins it to the logic. Spare gates, tie cells and tie nets are marked
+  dont_touch, so repair never buffers or removes them.
+* Outputs. Every output is left open, on no net, so a spare loads nothing and
+  drives nothing until it is used.
+* Clock. The CLK pins of the spare flops are on ``clk`` before the tree is
+  built, so the tree builder places them on its leaves and balances them with
+  the rest. A spare flop that must load with an enable takes its CLK from the
+  gated leaf net of a clock gate with that enable, as the block's own
+  registers do. A fix in the ``reg_clk`` domain moves the CLK pin to a
+  ``reg_clk`` leaf, where the 100 MHz register port leaves room for the skew,
+  and takes its reset from ``reg_rst``. Spare flops are not dont_touch,
+  because the tree builder refuses dont_touch sinks, but they are placed fixed
+  and the spare check holds their cell.
+* Reset. The block's registers reset synchronously, so a spare flop takes its
+  reset as a NOR term on D.
+* Scan. SE and SI are tied low, so an unused spare flop is on no chain. A used
+  spare flop joins the nearest chain of its clock domain (a ``reg_clk`` spare
+  joins chain 15), one of the shorter chains where two are near, next to a
+  flop on the same clock leaf net (else a BUFx2 of its group goes on its SI
+  link for shift hold). Its SE goes to the nearest ``scan_en`` net, its SI to
+  the QN of the flop before it, and the flop after it takes its SI from the
+  spare's QN. Each added flop inverts the rest of its chain once more, so the
+  chain file and the test program are generated again.
+* Fill. The free sites hold plain filler. ASAP7 has no metal-programmable
+  fill, so the groups are the only logic a metal-only ECO can use.
+
+An ECO lists the spares it uses, one instance a line, and ``make
+check-spares`` is given that list (``SPARES_USED``). It then holds the other
+spares to the plan and counts the radius with the unused cells of each type.
+A type that the ECO used is held to twice the radius, the reach of the next
+group, and the positions beyond one radius are counted.
+
+Radius
+~~~~~~
+
+A fix cuts a net at a sink, takes it to a spare and back, so it adds two legs
+of wire of length ``d``. We allow these legs 5% of the period (34.5 ps). The
+spare and the original driver are each about a ``x1`` drive, 5.1 kohm from the
+slope of ``NAND2x1_ASAP7_75t_L`` at SS (5.76 to 11.52 fF at 20 ps of input
+slew), and an ECO's short wires run on M2 and M3, whose mean in the platform's
+table is 41.3 ohm/um and 0.169 fF/um. With each leg driven by one of the two
+cells, the legs add
+
+    ``2 x 5.1 x 0.169 x d + 0.0413 x 0.169 x d^2 = 1.724 d + 0.0070 d^2`` ps
+
+which reaches 34.5 ps at ``d = 18.6`` um of routed wire. The radius is 15 um,
+Manhattan distance from any row position to the centre of a group. The
+farthest cell of a placed group lies 2.0 um beyond its centre (its longer row
+is 4.0 um), so a leg reaches 17.0 um to it, and the rest, 9%, is left for the
+router's detours round the base's wiring. Every row position of the core, outside the SRAMs and their
+halos, lies within the radius of a group.
+
+A fix with one gate adds that gate and the legs, 48 to 70 ps at SS, so a logic
+fix needs about 70 ps of setup slack at SS on the path it cuts. A path with
+less is served by a flop, which gives each half a cycle of its own. The spare
+figures of each release (``runs/spares.rst``) give the share of endpoints with
+that slack.
+
+Placement
+~~~~~~~~~
+
+The groups are placed fixed at the floorplan, after the taps and before
+timing-driven placement, so the design places round them and repair can't
+move them. The flow puts them on a diamond lattice of 0.9 of the radius (rows
+13.5 um apart, groups 27 um apart in a row, every other row shifted by
+half), snapped to free sites, and then adds a group wherever a row position is
+still out of reach, at the spot near it that reaches most of the others, and
+wherever a region holds none. Each lane stripe, the tracker fence, the SRAM
+channel and the east region hold at least one. The groups count in the
+utilization and in each region's density at placement. The east region,
+narrower than a group's reach, holds a column of groups and is widened for
+them, and the tracker fence is filled 0.03 below the logic fill, down from
+0.05, so that the lanes beside it keep their density under 60% with the spares
+in them. The plan is ``flow/spares.txt``, and ``make check-spares`` holds the
+layout to it.
 
 Power
 -----
@@ -845,3 +979,44 @@ it (``eco/frames_32.patch``), so 1.0 still rebuilds from its own sources. The
 patched RTL is the reference for the equivalence check of the ECO. The other
 figures of this document (cell counts, timing, power and clock gating) are
 those of release 1.0.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 carries the FRAMES function of 1.1 in its own RTL. The patch of
+1.1 is folded into the sources and the testbench, with its ports and widths as
+they were: ``frames_high`` (FRAMES[31:16]) is a register of the frame tracker
+that resets and clears with the other counters, FRAMES stops at 0xFFFFFFFF,
+``frames_high_snapshot`` is taken on the edge of the rest of the snapshot, and
+FRAMES (0x10) reads ``{frames_high_snapshot, FRAMES[15:0]}``. The testbench
+keeps the patch's 32-bit model of FRAMES and its ``frames_wrap`` run, which is
+too long for sign-off and runs as a test of its own.
+
+The folded RTL differs from the patch in three places. Each answers a report or
+a failing test, as the RTL freeze requires.
+
+* The seven event counters, their stop flags and ``frames_high`` (135
+  registers) are clocked through a clock gate of their own
+  (``u_frame.u_count_gate``), enabled by a core reset, CLEAR_COUNTS or any
+  event. The power record listed them among the frame tracker's registers on
+  the bare clock, although they load only on events (run record *Power, hold
+  buffers and clock gating*, section *Clock gating*). An event also opens the
+  gate for a counter that has stopped, which then holds, so the stop flags stay
+  out of the enable. ``svr_frame_track`` gains a ``scan_en`` input for the
+  gate's test pin, as the other gated units have.
+* The flag that holds the tracker's schedule checks off until a first reset was
+  a flop in 1.1. A simulation from random flop values could start it at one,
+  or lower ``rst`` at the first edge on which the flag rose, and the checks
+  then judged a random history. The testbench run from random flop values
+  stopped on the broadcast check at the first clock edge. The flag is now a
+  variable with an initializer, which a random start leaves alone, and the
+  checks read its sampled value. It feeds the checks alone, so synthesis drops
+  it. The run from random flop values is kept as a passing test
+  (``make random-start``), with the tracker of 1.1 as its failing case.
+* The schedule checks of the lane front were held off by ``rst`` alone and
+  failed the same random starts. They now wait for a first reset in the same
+  way.
+
+The software view is that of 1.1 (*Santolina-SVR interface*, section
+*Register map*). The addresses, widths, stop values and the clear are
+unchanged.

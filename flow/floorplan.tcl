@@ -100,8 +100,6 @@ puts $report [format "core_height_um %.3f" $core_height]
 puts $report [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]
 puts $report [format "cell_area_um2 %.1f (flops at scan-flop area)" $cell_area]
 puts $report [format "sram_area_um2 %.1f" $sram_area]
-puts $report [format "utilization_pct %.1f" \
-  [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 # SRAM REGION
 # Each channel faces two columns of SRAMs. Every SRAM input needs about five hold buffers, and
@@ -155,7 +153,11 @@ set logic_area [expr {$cell_area - $group_area(sram)}]
 set logic_fill [expr {$logic_area / ($logic_width * $core_height)}]
 # The east region also takes the output buffers and the ends of the read path, so it is filled
 # to east_fill only. The first placement filled it to 81% at the west region's fill, and 35% still gave 61%.
-set east_width [expr {$group_area(east) / ($east_fill * $core_height)}]
+# The east region is narrower than a spare group's reach, so it holds a column of groups, one
+# for each step of the spare lattice (0.9 of the radius, flow/spares.tcl) along its height.
+lassign [read_spare_plan] spare_roles spare_radius
+set east_spares [expr {ceil($core_height / (0.9 * $spare_radius)) * [spare_group_area $spare_roles]}]
+set east_width [expr {($group_area(east) + $east_spares) / ($east_fill * $core_height)}]
 set east_width [expr {ceil($east_width / $macro_grid) * $macro_grid}]
 set sram_lx [expr {$core_lx + floor(($logic_width - $east_width) / $macro_grid) * $macro_grid}]
 set sram_ux [expr {$sram_lx + $sram_region_width}]
@@ -504,6 +506,11 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "pins left unplaced: $unplaced"
 }
+
+# SPARES
+source flow/spares.tcl
+puts $report [format "utilization_pct %.1f (spares included)" \
+  [expr {100.0 * ($cell_area + $spare_area + $sram_area) / ($core_width * $core_height)}]]
 
 close $report
 write_db $build_dir/floorplan.odb

@@ -7,7 +7,7 @@ set stage placed
 if {[info exists ::env(PICTURE_STAGE)]} {
   set stage $::env(PICTURE_STAGE)
 }
-array set stage_def {placed placed.def routed final.def eco final.def}
+array set stage_def {placed placed.def routed final.def spares final.def}
 read_def $build_dir/$stage_def($stage)
 
 # Supply straps hide the cells, so only cells, macros and pins are drawn.
@@ -25,33 +25,16 @@ proc draw_placement {} {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  if {$::stage ne "eco"} {
+  if {$::stage ne "spares"} {
     save_image -width 2000 $::build_dir/$::stage.png
     return
   }
 
-  # The cells of an ECO, named *frames*, highlighted in a window round them.
-  set box ""
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *frames* [$inst getName]]} {
-      set inst_box [$inst getBBox]
-      if {$box eq ""} {
-        set box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
-      }
-      lassign $box x0 y0 x1 y1
-      set box [list [expr {min($x0, [$inst_box xMin])}] [expr {min($y0, [$inst_box yMin])}] \
-        [expr {max($x1, [$inst_box xMax])}] [expr {max($y1, [$inst_box yMax])}]]
-    }
+  # Spare groups highlighted over the placed cells
+  if {![llength [get_cells spare_*]]} {
+    error "no spare cell in the design"
   }
-  if {$box eq ""} {
-    error "no cell named *frames* in the design"
-  }
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  select -type Inst -name *frames* -highlight 0
-  lassign $box x0 y0 x1 y1
-  set margin [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  save_image -area [list [microns [expr {$x0 - $margin}]] [microns [expr {$y0 - $margin}]] \
-    [microns [expr {$x1 + $margin}]] [microns [expr {$y1 + $margin}]]] -width 900 $::build_dir/eco.png
+  select -type Inst -name spare_* -highlight 0
+  save_image -width 2000 $::build_dir/spares.png
 }
 gui::show draw_placement false

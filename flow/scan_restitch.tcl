@@ -1,5 +1,5 @@
 proc restitch_is_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
+  return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 proc restitch_is_buffer {inst} {

@@ -57,7 +57,7 @@ set east_fill 0.3
 set mouth_depth 6.0
 set tracker_offset 0.3                  ;# share of the west region west of the tracker
 set tracker_rows 2                      ;# lane stripes that the tracker region spans
-set fence_margin 0.05
+set fence_margin 0.03
 set tap_cell TAPCELL_ASAP7_75t_R         ;# from the RVT cell LEF, read for it alone
 set tap_distance 25
 set flop_scan_twins {
@@ -77,6 +77,47 @@ set pin_pitch_north_south 0.576         ;# twelve M5 tracks
 set bump_columns 6
 set bump_rows 4
 set bump_pad 16.0
+
+# SPARES
+# The plan's group, radius and regions from flow/spares.txt, as {roles radius region_minimum}
+proc read_spare_plan {} {
+  set path flow/spares.txt
+  set roles {}
+  set radius ""
+  set regions {}
+  set channel [open $path r]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line eq ""} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      radius_um {set radius [lindex $words 1]}
+      region {dict set regions [lindex $words 1] [lindex $words 2]}
+      default {
+        lassign $words role master_name count
+        if {[[ord::get_db] findMaster $master_name] eq "NULL" || ![string is integer -strict $count]} {
+          error "$path: no master or count in '$line'"
+        }
+        lappend roles $role $master_name $count
+      }
+    }
+  }
+  close $channel
+  if {$radius eq "" || ![llength $roles]} {
+    error "$path: no radius or no cells"
+  }
+  return [list $roles $radius $regions]
+}
+
+proc spare_group_area {roles} {
+  set area 0.0
+  foreach {role master_name count} $roles {
+    set area [expr {$area + $count * [master_area [[ord::get_db] findMaster $master_name]]}]
+  }
+  return $area
+}
 
 # PLACEMENT
 set place_density uniform                ;# each region spreads its cells over all its rows

@@ -669,7 +669,13 @@ def check_scan(checks, design, macros):
     stitched = [flop for flops in chains.values() for flop in flops]
     if len(stitched) != len(set(stitched)):
         faults.append("a flop stands in two chains")
-    left = scan_flops - set(stitched)
+    # Unused spare flops stay off the chains with SE and SI tied low (specification, section Spare cells)
+    def unused_spare(flop):
+        found = source(pins_of[flop].get("SE"), False)
+        return (flop.startswith("spare_") and found is not None and found[0] != "port"
+                and components[found[0]]["master"].startswith("TIELO"))
+    spares = {flop for flop in scan_flops if unused_spare(flop)}
+    left = scan_flops - set(stitched) - spares
     if left:
         faults.append(f"{len(left)} scan flops in no chain, such as {sorted(left)[0]}")
     core_lengths = [len(flops) for chain, flops in chains.items() if chain != REGISTER_CHAIN]
@@ -687,7 +693,8 @@ def check_scan(checks, design, macros):
         if flops and first_stage(flops[-1]):
             faults.append(f"chain {chain} ends on the synchronizer first stage {flops[-1]}")
     detail = (f"{len(chains)} chains, {min(core_lengths)} to {max(core_lengths)} clk flops, "
-              f"{len(chains.get(REGISTER_CHAIN, []))} reg_clk flops in chain {REGISTER_CHAIN}, no end on a first stage"
+              f"{len(chains.get(REGISTER_CHAIN, []))} reg_clk flops in chain {REGISTER_CHAIN}, no end on a first stage, "
+              f"{len(spares)} unused spare flops off the chains"
               if not faults else "; ".join(faults[:10]))
     checks.result("scan chains", not faults, detail)
 
