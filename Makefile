@@ -19,7 +19,6 @@ $(STAMPS)/$(1).md5: $(2) FORCE
 endef
 
 include flow/flow.mk
-include eco/frames.mk
 
 .DEFAULT_GOAL := place
 .PHONY: bench mutants function-ci early check-floorplan check-views compare-slack vt-mix equiv scan-shift four-state selftest ci signoff \
@@ -48,8 +47,16 @@ check-floorplan: $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)
 	$(PYTHON) scripts/power_sources.py --build $(FLOW_BUILD)/power_sources.toml --config signoff/santolina_svr.common.toml
 
+.PHONY: check-spares
+SPARES_USED ?=
+check-spares: $(FLOW_BUILD)/placed.def
+	$(PYTHON) scripts/check_spares.py $(FLOW_BUILD)$(if $(SPARES_USED), --used $(SPARES_USED))
+
+# Without a sign-off run of the layout (CI), CHECK_VIEWS_ARGS=--without-signoff reports the flow's
+# SPEF total and clk setup and leaves the two comparisons with sign-off marked as not made.
+CHECK_VIEWS_ARGS ?= --signoff $(SIGNOFF_OUT)
 check-views: views
-	$(PYTHON) scripts/check_views.py $(FLOW_BUILD)
+	$(PYTHON) scripts/check_views.py $(FLOW_BUILD) $(CHECK_VIEWS_ARGS)
 	$(PYTHON) scripts/check_sdc_views.py $(FLOW_BUILD)
 
 vt-mix: $(FLOW_BUILD)/placed.def
@@ -95,22 +102,61 @@ ci:
 # SLACK CORRELATION
 # The flow's final endpoints against sign-off's, setup at SS and hold at FF, in both modes.
 SIGNOFF_OUT ?= build/signoff/santolina_svr
-compare-slack:
+compare-slack: $(FLOW_BUILD)/final_setup_slow.txt $(FLOW_BUILD)/final_hold_fast.txt
 	$(PYTHON) scripts/compare_slack.py --setup $(FLOW_BUILD)/final_setup_slow.txt \
 	  --signoff-setup $(SIGNOFF_OUT)/timing/func/SS/sta.tsv $(SIGNOFF_OUT)/timing/shift/SS/sta.tsv \
 	  --hold $(FLOW_BUILD)/final_hold_fast.txt \
 	  --signoff-hold $(SIGNOFF_OUT)/timing/func/FF/sta.tsv $(SIGNOFF_OUT)/timing/shift/FF/sta.tsv
 
+# RTL TESTS
+# The FRAMES wrap run of the testbench, too long for sign-off, the unit test of the FRAMES counter
+# and its snapshot, and the testbench from random flop and memory values. Each passes only on its
+# PASS line.
+FRAMES_WRAP_FILES ?= $(RTL_FILES)
+FRAMES_WRAP_BENCH = model/svr_channel_pkg.sv model/santolina_svr_model.sv tb/santolina_svr_tb.sv
+FRAMES_COUNTER_RTL ?= rtl
+FRAMES_COUNTER_SOURCES = svr_sync2.sv svr_clock_gate.sv svr_frame_track.sv svr_register_core.sv
+CELL_MODELS = sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v
+
+.PHONY: frames-wrap frames-counter random-start
+
+frames-wrap:
+	@mkdir -p $(CHECKS_BUILD)/frames_wrap
+	@{ sed -e 's|//.*||' -e '/^[[:space:]]*$$/d' $(FRAMES_WRAP_FILES); printf '%s\n' $(CELL_MODELS) $(FRAMES_WRAP_BENCH); } \
+	  > $(CHECKS_BUILD)/frames_wrap/files.f
+	@start=$$(date +%s); \
+	timeout 1800 $(call SIM_RUN,$(CHECKS_BUILD)/frames_wrap/files.f,santolina_svr_tb,+test=frames_wrap) \
+	  > $(CHECKS_BUILD)/frames_wrap/run.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|SUMMARY|FIGURE cycles|BENCH)' $(CHECKS_BUILD)/frames_wrap/run.log | head -20; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(CHECKS_BUILD)/frames_wrap/run.log \
+	  || grep -q '^BENCH FAIL' $(CHECKS_BUILD)/frames_wrap/run.log; then \
+	  echo "FAIL: frames_wrap run, exit $$status (log: $(CHECKS_BUILD)/frames_wrap/run.log)"; exit 1; fi; \
+	echo "PASS: frames_wrap run in $$(( $$(date +%s) - start )) s"
+
+frames-counter:
+	@mkdir -p $(CHECKS_BUILD)/frames_counter
+	@printf '%s\n' $(addprefix $(FRAMES_COUNTER_RTL)/,$(FRAMES_COUNTER_SOURCES)) $(CELL_MODELS) \
+	  tests/frames_counter_tb.sv > $(CHECKS_BUILD)/frames_counter/files.f
+	@start=$$(date +%s); \
+	timeout 600 $(call SIM_RUN,$(CHECKS_BUILD)/frames_counter/files.f,frames_counter_tb,) \
+	  > $(CHECKS_BUILD)/frames_counter/run.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|NOTE|FRAMES COUNTER)' $(CHECKS_BUILD)/frames_counter/run.log | head -24; \
+	if [ $$status -ne 0 ] || ! grep -q '^FRAMES COUNTER PASS' $(CHECKS_BUILD)/frames_counter/run.log; then \
+	  echo "FAIL: frames counter test, exit $$status (log: $(CHECKS_BUILD)/frames_counter/run.log)"; exit 1; fi; \
+	echo "PASS: frames counter test in $$(( $$(date +%s) - start )) s"
+
+random-start:
+	$(RANDOM_START_CHECK) --rtl $(RTL_FILES) --out $(CHECKS_BUILD)/random_start
+
 # SIGN-OFF
-# Rebuilds the block to GDS and views from the committed files, and the ECO of release 1.1 on its
-# final database, runs the whole sign-off of each and then the project's own checks on both.
-signoff: gds views frames-synth frames-gds frames-views
+# Rebuilds the block to GDS and views from the committed files, runs the whole sign-off and then the
+# project's own checks.
+signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-	signoff run $(FRAMES_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) compare-slack check-views
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/final.v
 	$(MAKE) clock-gating LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
-	$(MAKE) frames-checks
+	$(MAKE) frames-counter frames-wrap
 	bash scripts/selftest.sh

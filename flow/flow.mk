@@ -20,7 +20,8 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/placed.png
 cts: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts_clock.rpt
 route: $(FLOW_BUILD)/route.odb
-eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_clock.rpt
+eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_clock.rpt $(FLOW_BUILD)/final_setup_slow.txt \
+  $(FLOW_BUILD)/final_hold_fast.txt
 gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/routed.png $(FLOW_BUILD)/final_clock.rpt
 
 # PLATFORM AND SYNTHESIS
@@ -38,12 +39,12 @@ $(FLOW_BUILD)/synth.v: $(STAMPS)/synth.md5
 
 # FLOORPLAN AND PLACEMENT
 $(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth.v $(FLOW_PLATFORM)/tech.lef $(LAYOUT_SCRIPTS) \
-  flow/floorplan.tcl flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl \
+  flow/floorplan.tcl flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl flow/spares.tcl flow/spares.txt \
   constraints/pins_west.txt constraints/pins_east.txt))
 $(FLOW_BUILD)/floorplan.odb: $(STAMPS)/floorplan.md5
 	$(PNR) flow/floorplan.tcl > $(FLOW_BUILD)/floorplan.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/floorplan.log; exit 1; }
-	@grep -E '^(lanes|die|core|utilization|region|channel|lane_channel|sram_columns)' $(FLOW_BUILD)/floorplan.rpt
+	@grep -E '^(lanes|die|core|utilization|region|channel|lane_channel|sram_columns|spare)' $(FLOW_BUILD)/floorplan.rpt
 
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/floorplan.odb $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl))
 $(FLOW_BUILD)/placed.odb: $(STAMPS)/place.md5
@@ -88,7 +89,29 @@ $(FLOW_BUILD)/final.odb: $(STAMPS)/eco.md5
 	  || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
 	@grep -v -E '^(Startpoint|Endpoint)' $(FLOW_BUILD)/eco.rpt | sed -n '1,/^Design area/p'
 
-$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
+
+# FINAL PARASITICS AND TIMING
+# The final SPEF is extracted as sign-off extracts it, in the open extractor (flow/extraction.tcl),
+# and each corner is timed in a session of its own (flow/final_timing.tcl).
+EXTRACT ?= openroad -exit -no_init -threads 4
+$(eval $(call content_stamp,extraction,$(FLOW_BUILD)/final.def $(FLOW_PLATFORM)/tech.lef flow/settings.tcl \
+  flow/extraction.tcl))
+$(FLOW_BUILD)/final.spef: $(STAMPS)/extraction.md5
+	$(EXTRACT) flow/extraction.tcl > $(FLOW_BUILD)/extraction.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/extraction.log; rm -f $@; exit 1; }
+
+$(eval $(call content_stamp,final_timing,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(LAYOUT_SCRIPTS) \
+  flow/final_timing.tcl))
+$(FLOW_BUILD)/final_setup_slow.txt: $(STAMPS)/final_timing.md5
+	FINAL_CORNER=slow $(PNR) flow/final_timing.tcl > $(FLOW_BUILD)/final_timing_slow.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/final_timing_slow.log; rm -f $@; exit 1; }
+	@head -4 $(FLOW_BUILD)/final_timing_slow.rpt
+
+$(FLOW_BUILD)/final_hold_fast.txt: $(STAMPS)/final_timing.md5
+	FINAL_CORNER=fast $(PNR) flow/final_timing.tcl > $(FLOW_BUILD)/final_timing_fast.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/final_timing_fast.log; rm -f $@; exit 1; }
+	@head -4 $(FLOW_BUILD)/final_timing_fast.rpt
 
 $(eval $(call content_stamp,final_clock,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(LAYOUT_SCRIPTS) \
   scripts/clock_report.tcl))
@@ -110,8 +133,8 @@ VIEWS = $(FLOW_BUILD)/views
 .PHONY: views
 views: $(FLOW_BUILD)/final.gds $(VIEWS)/santolina_svr_slow.lib $(VIEWS)/santolina_svr_fast.lib
 
-$(eval $(call content_stamp,views,$(sort $(FLOW_BUILD)/final.odb $(LAYOUT_SCRIPTS) flow/views.tcl \
-  constraints/func.sdc constraints/shift.sdc)))
+$(eval $(call content_stamp,views,$(sort $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(LAYOUT_SCRIPTS) \
+  flow/views.tcl constraints/func.sdc constraints/shift.sdc)))
 $(VIEWS)/santolina_svr_slow.lib $(VIEWS)/santolina_svr_fast.lib: $(VIEWS)/santolina_svr_%.lib: $(STAMPS)/views.md5
 	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_BUILD)/views_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/views_$*.log; rm -f $@; exit 1; }
@@ -126,3 +149,5 @@ $(eval $(call content_stamp,routed_picture,$(FLOW_BUILD)/final.def flow/picture.
 $(FLOW_BUILD)/routed.png: $(STAMPS)/routed_picture.md5
 	PICTURE_STAGE=routed $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
+	PICTURE_STAGE=spares $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/spares_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/spares_picture.log; exit 1; }

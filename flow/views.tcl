@@ -17,10 +17,10 @@ read_db $build_dir/final.odb
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-# The timer sees an extraction only once its SPEF is read back, and the constraints below
-# take their reference register from timing on these wires.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/santolina_svr_$corner.spef
+# The final extraction (flow/extraction.tcl) is sign-off's, and ASAP7 has one rules set, so both
+# corners hand off the same file. It is read before the constraints below, which take their
+# reference register from timing on these wires.
+file copy -force $build_dir/final.spef $views_dir/santolina_svr_$corner.spef
 read_spef $views_dir/santolina_svr_$corner.spef
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
@@ -100,6 +100,7 @@ if {[llength $on_sram]} {
   set estimates [format "no port arc passes through it, and the minimum period of clk does not rest on\
     it (the worst path of clk has %.1f ps of slack, the worst through an SRAM %.1f ps)" $worst $sram_worst]
 }
+puts $report [format "clk_setup_slack_ps %.1f" $worst]
 puts $report "sram_estimates $estimates"
 close $report
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -25,6 +26,13 @@ SIZE_TOLERANCE = 0.0005                 # um, half a database unit
 # on fec_* at SS, about 12 and 6 ps at FF. So the model must meet each budget with 30 ps to spare
 # for sign-off's to hold.
 BUDGET_MARGIN = 30.0                    # ps
+
+# SIGN-OFF CORRELATION
+# The hand-off SPEF is held to sign-off's own extraction of the same layout, and the worst setup of
+# clk that the slow view session reads to sign-off's setup WNS of the functional mode at SS.
+SPEF_TOLERANCE_PCT = 3.0
+CLOCK_SETUP_LIMIT = 5.0                 # ps
+SIGNOFF_DEFAULT = ROOT / "build" / "signoff" / DESIGN
 
 
 # FILES
@@ -313,6 +321,86 @@ def read_budgets(path):
     return budgets
 
 
+# SIGN-OFF CORRELATION
+def spef_total_capacitance(path):
+    scale = {"PF": 1.0, "FF": 1e-3, "NF": 1e3}
+    unit = None
+    total = 0.0
+    nets = 0
+    with path.open() as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                if len(words) != 3 or words[2].upper() not in scale:
+                    raise Unparsed(f"{path}: unparsed {line.strip()}")
+                unit = float(words[1]) * scale[words[2].upper()]
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                try:
+                    total += float(words[2])
+                except (IndexError, ValueError):
+                    raise Unparsed(f"{path}: unparsed {line.strip()}") from None
+                nets += 1
+    if unit is None or not nets:
+        raise Unparsed(f"{path}: no *C_UNIT or no *D_NET")
+    return total * unit, nets
+
+
+def views_clock_setup(path):
+    found = re.search(r"^clk_setup_slack_ps (-?[\d.]+)$", path.read_text(), re.M)
+    if not found:
+        raise Unparsed(f"{path}: no clk_setup_slack_ps line")
+    return float(found.group(1))
+
+
+def signoff_setup(path):
+    try:
+        value = json.loads(path.read_text())["figures"]["setup_slack_func_SS_ns"]
+        return float(value) * 1000.0
+    except (ValueError, KeyError, TypeError) as fault:
+        raise Unparsed(f"{path}: no figure setup_slack_func_SS_ns ({type(fault).__name__} {fault})") from None
+
+
+# Missing files fail these two checks alone, so that the other checks still report.
+def check_correlation(checks, files, build, signoff):
+    files = dict(files, **{"slow views report": build / "views_slow.rpt",
+                           "sign-off spef": signoff / "parasitics" / "SS.spef",
+                           "sign-off report": signoff / "report.json"})
+    missing = [str(path) for path in files.values() if not path.is_file() or path.stat().st_size == 0]
+    if missing:
+        for name in ("extraction against sign-off", "clk setup at SS against sign-off"):
+            checks.result(name, False, "missing or empty " + ", ".join(missing))
+        return
+    try:
+        flow, flow_nets = spef_total_capacitance(files["slow spef"])
+        signoff, signoff_nets = spef_total_capacitance(files["sign-off spef"])
+    except Unparsed as fault:
+        checks.result("extraction against sign-off", False, f"unparsed: {fault}")
+    else:
+        difference = (flow / signoff - 1.0) * 100.0
+        checks.result("extraction against sign-off", abs(difference) <= SPEF_TOLERANCE_PCT,
+                      f"slow SPEF {flow:.3f} pF on {flow_nets} nets, sign-off's SS.spef {signoff:.3f} pF on "
+                      f"{signoff_nets} nets, {difference:+.1f}% (limit {SPEF_TOLERANCE_PCT:g}%)")
+    try:
+        flow = views_clock_setup(files["slow views report"])
+        signoff = signoff_setup(files["sign-off report"])
+    except Unparsed as fault:
+        checks.result("clk setup at SS against sign-off", False, f"unparsed: {fault}")
+    else:
+        checks.result("clk setup at SS against sign-off", abs(flow - signoff) <= CLOCK_SETUP_LIMIT,
+                      f"slow view session {flow:.1f} ps, sign-off {signoff:.1f} ps, difference "
+                      f"{flow - signoff:+.1f} ps (limit {CLOCK_SETUP_LIMIT:g})")
+
+
+# Where no sign-off run exists (CI), the two comparisons are written down as not made, and the
+# flow's side of each is still read, so that a missing or unparsed file fails.
+def report_without_signoff(files, build):
+    flow, nets = spef_total_capacitance(files["slow spef"])
+    setup = views_clock_setup(build / "views_slow.rpt")
+    print(f"NOT CHECKED extraction against sign-off: no sign-off run given; slow SPEF {flow:.3f} pF on {nets} nets")
+    print(f"NOT CHECKED clk setup at SS against sign-off: no sign-off run given; slow view session {setup:.1f} ps")
+
+
 # CHECKS
 class Checks:
     def __init__(self):
@@ -491,11 +579,16 @@ def check_liberty(checks, corner, path, library, netlist_ports, budgets):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds the hand-off views of a routed build to its netlist, die, "
-                                     "layers, pin files and port budgets.")
+                                     "layers, pin files and port budgets, and its SPEF and clk setup to sign-off's.")
     parser.add_argument("build", help="build folder with final.v, final.def, final.gds, platform/ and views/")
     parser.add_argument("--views", type=Path, help="folder of the views; default BUILD/views")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints" / "func.sdc",
                         help="SDC with the port budgets; default constraints/func.sdc")
+    reference = parser.add_mutually_exclusive_group()
+    reference.add_argument("--signoff", type=Path, default=SIGNOFF_DEFAULT,
+                           help="sign-off's output folder of the same layout; default build/signoff/santolina_svr")
+    reference.add_argument("--without-signoff", action="store_true",
+                           help="no sign-off run of this layout: report the flow's figures, compare nothing")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -541,6 +634,14 @@ def main():
         checks.result("LEF", False, f"unparsed: {fault}")
     else:
         check_lef(checks, lef, netlist_ports, die, layers, {entry["name"]: entry for entry in filed})
+
+    if args.without_signoff:
+        try:
+            report_without_signoff(files, build)
+        except (Unparsed, OSError) as fault:
+            checks.result("flow figures for sign-off", False, f"unparsed or missing: {fault}")
+    else:
+        check_correlation(checks, files, build, args.signoff)
 
     # TIMING MODELS
     for corner in CORNERS:

@@ -28,17 +28,14 @@ step() {
     record "$name" $?
 }
 
-# PATCHED SOURCES OF THE ECO
-# Made once here, since the function and layout jobs below both read them.
-step frames_sources make -s frames-src
-
 # FUNCTION, IN THE BACKGROUND
-# The bench, its mutants and the design rules run beside the layout, each with its own folder.
+# The bench, its mutants and the design rules run beside the layout, each with its own folder, and
+# so do the counter, random-start and FRAMES wrap runs on the RTL.
 ( make -s SIGNOFF_ARGS="--out $ci_dir/function" function-ci > "$ci_dir/function.log" 2>&1; echo $? > "$ci_dir/function.status" ) &
 function_job=$!
-( make -s SIGNOFF_ARGS="--out $ci_dir/frames_function" frames-function > "$ci_dir/frames_function.log" 2>&1; \
-  echo $? > "$ci_dir/frames_function.status" ) &
-frames_function_job=$!
+( make -s CHECKS_BUILD=$ci_dir/rtl_tests frames-counter random-start frames-wrap > "$ci_dir/rtl_tests.log" 2>&1; \
+  echo $? > "$ci_dir/rtl_tests.status" ) &
+rtl_tests_job=$!
 
 # LAYOUT AT FULL SIZE
 # Through detailed routing and the GDS. The early sign-off judges the placed design, the other
@@ -47,6 +44,7 @@ step layout make -s place
 if [ -f build/santolina_svr/placed.def ]; then
     step early make -s SIGNOFF_ARGS="--out $ci_dir/early" early
     step floorplan make -s check-floorplan
+    step spares make -s check-spares
     step routing make -s cts route eco gds views
 fi
 if [ -f build/santolina_svr/final.v ]; then
@@ -56,17 +54,7 @@ if [ -f build/santolina_svr/final.v ]; then
     step equivalence make -s equiv LAST_NETLIST="$final"
     step scan_shift make -s scan-shift LAST_NETLIST="$final"
     step four_state make -s four-state LAST_NETLIST="$final"
-    step views make -s check-views
-fi
-
-# ECO OF RELEASE 1.1
-# The patch on a copy of the sources, and the ECO on the final database through routing.
-if [ -f build/santolina_svr/final.odb ]; then
-    step frames_layout make -s frames-synth eco-frames
-fi
-if [ -f build/frames/final.v ]; then
-    step frames_flow_result python3 scripts/check_flow_result.py build/frames signoff/pending
-    step frames_equivalence make -s frames-equiv
+    step views make -s CHECK_VIEWS_ARGS=--without-signoff check-views
 fi
 
 # OWN CHECKS ON THEIR FAILING CASES
@@ -76,8 +64,8 @@ step selftest make -s selftest
 # COLLECT
 wait "$function_job"
 record function "$(cat "$ci_dir/function.status" 2>/dev/null || echo 1)"
-wait "$frames_function_job"
-record frames_function "$(cat "$ci_dir/frames_function.status" 2>/dev/null || echo 1)"
+wait "$rtl_tests_job"
+record rtl_tests "$(cat "$ci_dir/rtl_tests.status" 2>/dev/null || echo 1)"
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

@@ -69,10 +69,46 @@ make_case scan_shift "$python" tests/cases/scan_chains_swapped.py "$build/scan_c
         make -s scan-shift LAST_NETLIST="$cases/final.v" SCAN_CHAINS="$cases/chains_swapped.txt" \
         CHECKS_BUILD="$cases"
 
+# SPARE CELLS
+# A copy of the placed build loses the spare groups at the core's south-west corner, and one spare
+# NAND input leaves its tie net for a signal net.
+make_case spares "$python" tests/cases/spares_untied_and_out_of_reach.py "$build" "$cases/spares" \
+    && expect_failure spares_tie "^FAIL tie-offs: spare_g[0-9]+_nand0 A on net [^ ]+, not the tie net spare_g[0-9]+_" \
+        "$python" scripts/check_spares.py "$cases/spares" \
+    && expect_failure spares_radius "^FAIL radius [a-z]+: [0-9]+ of [0-9]+ row positions out of reach" \
+        "$python" scripts/check_spares.py "$cases/spares"
+
+# Lists of used spares for the placed build: a line of two names, an unknown instance and a logic
+# cell, and every inverter of the groups that reach the core's south-west corner.
+make_case spares_used "$python" tests/cases/spares_used_lists.py "$build" "$cases/spares_used" \
+    && expect_failure spares_used_line "^FAIL inputs: .*two_on_a_line.txt line 2 not parsed" \
+        "$python" scripts/check_spares.py "$build" --used "$cases/spares_used/two_on_a_line.txt" \
+    && expect_failure spares_used_names "^FAIL used: spare_g[0-9]+_inv0 on line 2 is not an instance.*, not a spare" \
+        "$python" scripts/check_spares.py "$build" --used "$cases/spares_used/not_spares.txt" \
+    && expect_failure spares_used_radius "^FAIL radius inv: [0-9]+ of [0-9]+ row positions out of reach" \
+        "$python" scripts/check_spares.py "$build" --used "$cases/spares_used/corner_inverters.txt"
+
 # RTL CHECKS
 make_case four_state "$python" tests/cases/rtl_unreset_valid_flags.py rtl/files.f "$cases/unreset" \
     && expect_failure four_state "rtl: ERROR.*fec_(valid|sof) is x" \
         make -s four-state FOUR_STATE_DESIGNS=rtl RTL_FILES="$cases/unreset/files.f" CHECKS_BUILD="$cases"
+
+# RANDOM START
+# The tracker of 1.1, whose flag that holds the schedule checks off until a reset is a flop, fails
+# and rtl/ passes. The case keeps all eight seeds, because only seeds 3, 5 and 7 start the reset
+# synchronizer so that rst falls at the first edge, on which that flop rises.
+make_case random_start cp rtl/files.f "$cases/tracker_flop.f" \
+    && make_case random_start sed -i 's|^rtl/svr_tracker.sv$|tests/cases/tracker_reset_seen_flop.sv|' \
+        "$cases/tracker_flop.f" \
+    && make_case random_start grep -qx tests/cases/tracker_reset_seen_flop.sv "$cases/tracker_flop.f" \
+    && expect_failure random_start "assertion failed.*u_tracker\\.g_broadcast_check\\[0\\]\\.broadcast_schedule" \
+        make -s random-start RTL_FILES="$cases/tracker_flop.f" CHECKS_BUILD="$cases"
+if make -s random-start CHECKS_BUILD="$cases/rtl" > "$cases/random_start_rtl.log" 2>&1; then
+    echo "passed random_start on rtl/: $(grep -m1 '^PASS' "$cases/random_start_rtl.log")"
+else
+    echo "FAIL: random_start failed on rtl/ (log: $cases/random_start_rtl.log)"
+    missed=$((missed + 1))
+fi
 
 # FEED POINTS
 # The configuration loses its first VSS feed point.
@@ -96,6 +132,10 @@ make_case views "$python" tests/cases/views_liberty_pin_removed.py "$build" "$ca
     && expect_failure views "^FAIL slow Liberty ports.*stk_data as bits 1 to 167" \
         "$python" scripts/check_views.py "$cases/views"
 
+# A sign-off folder whose SPEF holds one net of 1 pF and whose setup WNS at SS is 200 ps.
+expect_failure views_signoff "^FAIL extraction against sign-off: .* [+-][0-9.]+% \\(limit 3%\\)" \
+    "$python" scripts/check_views.py "$build" --signoff tests/cases/views_signoff_far
+
 # The func SDC view is swapped for one that sources a file the reader lacks.
 make_case sdc_views mkdir -p "$cases/sdc_views/views" \
     && make_case sdc_views ln -sf "$(realpath "$build")"/views/{santolina_svr.v,santolina_svr_slow.spef,santolina_svr_fast.spef,santolina_svr_shift.sdc} \
@@ -112,17 +152,20 @@ expect_failure power_groups "^FAIL power_groups: .*no column total_w" \
 expect_failure clock_gating "^FAIL clock_gating: the clock of u_out.q_reg\\[2\\] leads nowhere" \
     "$python" scripts/clock_gating.py tests/cases/clock_gating_clock_undriven.v
 
-# FRAMES ECO
-# A copy of the patched RTL whose FRAMES counter wraps at 0xFFFFFFFF, and the 1.0 RTL, whose
-# FRAMES stops at 0xFFFF, under the wrap run.
-make_case frames_counter make -s frames-src \
-    && make_case frames_counter mkdir -p "$cases/frames_counter" \
-    && make_case frames_counter cp -r build/frames/src/rtl "$cases/frames_counter/" \
+# FRAMES COUNTER
+# Copies of the RTL whose FRAMES counter wraps at 0xFFFFFFFF, and whose FRAMES stops at 0xFFFF as
+# in release 1.0, under the counter test and the wrap run.
+make_case frames_counter mkdir -p "$cases/frames_counter" \
+    && make_case frames_counter cp -r rtl "$cases/frames_counter/" \
     && make_case frames_counter patch -s -p1 -d "$cases/frames_counter" -i "$PWD/tests/cases/frames_counter_wraps.patch" \
     && expect_failure frames_counter "^ERROR.*FRAMES left its top ffffffff" \
         make -s frames-counter FRAMES_COUNTER_RTL="$cases/frames_counter/rtl" CHECKS_BUILD="$cases"
-expect_failure frames_wrap "^ERROR.*core register 10 reads 0000ffff" \
-    make -s frames-wrap FRAMES_WRAP_FILES=rtl/files.f CHECKS_BUILD="$cases"
+make_case frames_wrap mkdir -p "$cases/frames_wrap" \
+    && make_case frames_wrap cp -r rtl "$cases/frames_wrap/" \
+    && make_case frames_wrap patch -s -p1 -d "$cases/frames_wrap" -i "$PWD/tests/cases/frames_counter_stops_at_16_bits.patch" \
+    && make_case frames_wrap sed -i "s|^rtl/|$cases/frames_wrap/rtl/|" "$cases/frames_wrap/rtl/files.f" \
+    && expect_failure frames_wrap "^ERROR.*core register 10 reads 0000ffff" \
+        make -s frames-wrap FRAMES_WRAP_FILES="$cases/frames_wrap/rtl/files.f" CHECKS_BUILD="$cases"
 
 echo
 if [ "$missed" -ne 0 ]; then
