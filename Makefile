@@ -158,5 +158,5 @@ signoff: gds views
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/final.v
 	$(MAKE) clock-gating LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
-	$(MAKE) frames-counter frames-wrap
+	$(MAKE) check-spares frames-counter frames-wrap random-start
 	bash scripts/selftest.sh
