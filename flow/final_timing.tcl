@@ -39,6 +39,18 @@ foreach path_end [find_timing_paths -path_delay $side -sort_by_slack -group_path
 }
 close $out
 
+# SCAN INPUTS
+# Hold from each chain head's port at this corner, whose budget counts from the reference register
+# picked in this session.
+foreach port [lsort -dictionary [lmap object [get_ports scan_in*] {get_full_name $object}]] {
+  set path_end [lindex [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    error "no hold path from $port"
+  }
+  puts $report [format "scan_in_hold_ps %s %s %.1f %s" $corner $port [expr {[get_property $path_end slack]}] \
+    [get_full_name [get_property $path_end endpoint]]]
+}
+
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 close $report
