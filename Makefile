@@ -160,3 +160,11 @@ signoff: gds views
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) check-spares frames-counter frames-wrap random-start
 	bash scripts/selftest.sh
+
+# PICTURES
+# The layout pictures in doc/ are the flow's pictures of the routed block, scaled down and cut to
+# 128 colours so that the repository stays small.
+.PHONY: doc-pictures
+doc-pictures: $(FLOW_BUILD)/routed.png
+	convert $(FLOW_BUILD)/routed.png -resize 1000x -colors 128 PNG8:doc/layout.png
+	convert $(FLOW_BUILD)/spares.png -resize 1000x -colors 128 PNG8:doc/spares.png
