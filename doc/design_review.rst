@@ -266,10 +266,10 @@ its results, and its figures are from the final DEF of the 1.2 layout build.
        while the wire budget holds for the routed length to the farthest
        cell, so a fix near the edge of the radius overran it.
      - high
-     - The radius is derived from 18.6 um of routed leg. 15 um to the centre
-       and 1.9 um of half-width leave 10% for the router's detours. Note that
-       the longer row of a placed group is 4.0 um, so its far end lies 2.0 um
-       from the centre and 9% is left.
+     - The radius is derived from 18.6 um of routed leg. The longer row of a
+       placed group is 4.0 um, so 15 um to the centre and 2.0 um of
+       half-width leave 9% for the router's detours, as the specification
+       now says.
      - Spare check ``radius``, for each cell type: all 108,114 row positions
        within 15 um of a group, the worst at 14.661 um.
    * - SP3
@@ -279,8 +279,8 @@ its results, and its figures are from the final DEF of the 1.2 layout build.
      - A one-gate fix needs about 70 ps of setup slack at SS on the path it
        cuts, and a path with less is served by a flop. The spare figures of
        each release give the share of endpoints with that slack.
-     - None yet. No spare figures of 1.2 have been written, so the share is
-       not known.
+     - Spare figures of 1.2: 38,362 of 40,319 setup endpoints (95.1%) have
+       at least 70 ps in sign-off's ``func`` timing at SS.
    * - SP4
      - Inverters were scarce. A flop used as a register needs one for its
        QN and a mux needs two, so common fixes reached into a second group.
@@ -300,8 +300,7 @@ its results, and its figures are from the final DEF of the 1.2 layout build.
      - A spare flop that needs an enable takes the gated leaf net of an
        existing clock gate with that enable. There is no spare ICG, so a new
        enable on an ungated register needs a mux on D, made with the AOI22.
-       This limitation stays open, and the specification does not state it
-       yet.
+       The specification states this limitation.
      - None. The rule applies to an ECO.
    * - SP7
      - The scan rule for a used spare flop was ambiguous about the chain it
@@ -322,9 +321,13 @@ its results, and its figures are from the final DEF of the 1.2 layout build.
        takes the list (``check-spares --used``, from make with
        ``SPARES_USED``). Listed spares are held to their master and
        placement, the others to the plan, and the radius is counted for each
-       cell type from the unused cells.
-     - On the 1.2 layout a list of two spares passes and a list that names
-       a cell not in the DEF fails. No ECO has used a spare yet.
+       cell type from the unused cells. A type that the ECO used is held to
+       twice the radius, since every group is the only one within 15 um of
+       some row positions.
+     - The self-test's cases: a list with two names on a line, a list naming
+       cells that are not spares, and a list that takes every inverter
+       within twice the radius of a corner all fail. No ECO has used a spare
+       yet.
    * - SP9
      - The integration notes of 1.1 asked for spare decap or gate-array fill
        in place of plain filler, which the plan does not provide.
@@ -343,9 +346,8 @@ its results, and its figures are from the final DEF of the 1.2 layout build.
      - Partly open. Every input is tied within its group, the flop inputs to
        one tie cell and the gate inputs to the other, and a tie cell has no
        capacitance limit in the library. The access point check is not
-       implemented, and the plan has no text on antennas. The specification
-       still counts 19 pins and about 20 fF, while the group with four
-       inverters ties 21 gate inputs to one cell, about 22 fF at SS.
+       implemented, and the plan has no text on antennas. The tie count in
+       the specification is corrected to 21 gate inputs, about 22 fF at SS.
      - Spare check ``tie-offs``: 21 gate inputs on the second tie net of
        every group. Access points and antennas are not checked.
    * - SP11
@@ -366,22 +368,16 @@ its results, and its figures are from the final DEF of the 1.2 layout build.
        the region widths of the floorplan in the specification, and the band
        above the SRAMs.
      - low
-     - The script header is fixed and matches the script. The widths are to
-       be updated with the 1.2 floorplan: the specification gives 181.9 um
-       for the west region and 6.2 um for the east one, where the 1.2
-       floorplan report reads 181.008 and 7.040 um. The band is open: the
-       specification keeps it open, and the 1.2 floorplan places groups
-       ``spare_g076``, ``spare_g077`` and ``spare_g084`` in it.
+     - The script header is fixed and matches the script. The specification
+       gives the 1.2 widths (west 181.0 um, east 7.0 um, tracker 103.1 by
+       47.0 um). The band above the SRAMs is tall enough for taps, so it is
+       open for placement, and groups ``spare_g076``, ``spare_g077`` and
+       ``spare_g084`` stand in it.
      - Floorplan report of the 1.2 layout build.
 
-Still open before the release of 1.2:
+Still open after the release of 1.2:
 
-* SP3, the share of endpoints with 70 ps of setup slack at SS, from the spare
-  figures of 1.2;
-* SP6, the missing ICG, which the specification must name as a limitation;
-* SP10, the access point check, antennas, and the tie count of 21 pins;
-* SP13, the region widths and the band above the SRAMs;
-* SP2, the half-width of 2.0 um against the 1.9 um of the derivation.
-
-SP6, SP7, SP11 and SP12 are rules for an ECO, so they have no test until an
-ECO uses them.
+* SP10, the check of free access points next to a spare's inputs, and the
+  antenna ratio of an ECO's new wires;
+* SP6, SP7, SP11 and SP12 are rules for an ECO, so they have no test until an
+  ECO uses them.

@@ -663,7 +663,8 @@ two groups are kept to selects, status bits and constants.
   built, so the tree builder places them on its leaves and balances them with
   the rest. A spare flop that must load with an enable takes its CLK from the
   gated leaf net of a clock gate with that enable, as the block's own
-  registers do. A fix in the ``reg_clk`` domain moves the CLK pin to a
+  registers do. There is no spare clock gate, so a new enable on a
+  register without one is made as a mux on D with the AOI22. A fix in the ``reg_clk`` domain moves the CLK pin to a
   ``reg_clk`` leaf, where the 100 MHz register port leaves room for the skew,
   and takes its reset from ``reg_rst``. Spare flops are not dont_touch,
   because the tree builder refuses dont_touch sinks, but they are placed fixed
@@ -975,10 +976,9 @@ The other counters keep 16 bits, and the register map keeps its addresses.
 1.1 is made as an all-layer ECO on the routed database of release 1.0, not by
 a new synthesis and layout (see *Santolina-SVR integration notes*, section
 *ECOs*). The RTL stays as released, and the change is kept as a patch against
-it (``eco/frames_32.patch``), so 1.0 still rebuilds from its own sources. The
-patched RTL is the reference for the equivalence check of the ECO. The other
-figures of this document (cell counts, timing, power and clock gating) are
-those of release 1.0.
+it (``eco/frames_32.patch`` in the release commit of 1.1), so 1.0 still
+rebuilds from its own sources. The patched RTL is the reference for the
+equivalence check of the ECO. Release 1.2 folds the change into the RTL.
 
 Changes in release 1.2
 ----------------------

@@ -5,7 +5,9 @@ Release 1.1 widens FRAMES to 32 bits (see *Santolina-SVR specification*,
 section *Changes in release 1.1*). It is made as an all-layer ECO on the
 routed database of release 1.0, since 1.0 has no spare cells. The sources of
 1.0 stay as they are and ``make`` still rebuilds the 1.0 database, on which
-the ECO script then works.
+the ECO script then works. The files named below stand in the release commit
+of 1.1, 11703b8; release 1.2 folds the change into the RTL, and they are no
+longer on main.
 
 How it is built
 ---------------

@@ -135,16 +135,27 @@ before (``build11/frames/final_hold_fast.txt``)          18.3 ps      9.1 ps
 after (``build/corr/after/final_hold_fast.txt``)         10.3 ps      9.1 ps
 =======================================================  ===========  ==========
 
+Release 1.2
+-----------
+
+The make rules ran end to end on the 1.2 layout, with the layout tool's aim
+share back at 1.0. ``make check-views`` against its sign-off run read::
+
+    PASS extraction against sign-off: slow SPEF 68.370 pF on 121021 nets, sign-off's SS.spef 68.370 pF on 121021 nets, +0.0% (limit 3%)
+    PASS clk setup at SS against sign-off: slow view session 16.1 ps, sign-off 16.4 ps, difference -0.3 ps (limit 5)
+
+and ``make compare-slack`` a mean of -0.3 ps over sign-off's 100 worst setup
+ends. The other figures are in ``runs/release_1_2.rst``.
+
 What remains
 ------------
 
-* The clk setup check of ``make check-views`` fails on the 1.1 layout by 10.5 ps, from the layout
-  tool's delay calculation above. We did not change the view session's timing.
-* Late data take a share of 0.99 in the layout tool's sign-off aim, set to offset the old 18%. On
-  the sign-off SPEF the flow's setup now reads 5.2 ps high on average at sign-off's 100 worst
-  endpoints, so the share should go back to 1.
-* Repair on extracted wires in ``flow/eco.tcl`` still uses the layout tool's extractor.
-* The ECO of 1.1 (``eco/frames.mk``) has no rule for the new extraction, so its views would copy
-  the ``final.spef`` that ``eco/frames_32.tcl`` writes.
-* The make rules were not run end to end. The scripts were run by hand on the 1.1 layout, and
-  only the new case of ``scripts/selftest.sh`` was run, not the whole script.
+* The layout tool's delay calculation differs from OpenSTA's on some cells
+  (``FAx1`` above). On 1.2 the view session's worst ``clk`` path lies 0.3 ps
+  from sign-off's, but a layout whose worst path runs through such cells can
+  read up to about 10 ps apart again.
+* Repair on extracted wires in ``flow/eco.tcl`` still uses the layout tool's
+  extractor, which reads more capacitance than sign-off's, so that repair is
+  slightly pessimistic.
+* The scripts of the 1.1 comparison were run by hand on the 1.1 layout, as
+  listed above.

@@ -82,3 +82,12 @@ renormalization, which no input can reach, two directions of the field
 rotation's quadrant select, and one wait state of the register port that
 needs a core access while the previous status acknowledge is still high.
 Coverage was not measured again with ``buffer_sweep``.
+
+Release 1.2
+-----------
+
+The whole sign-off runs of the 1.2 layout caught 29 of 30 and 19 of 20 with
+the same draw. The survivors are number 9, the valid flag of group 28 above,
+and number 102, the derotator's saturation value 511 inverted in lane 2,
+both of the equivalent kinds described above. One more mutant was proved
+equivalent and replaced.
