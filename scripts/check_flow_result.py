@@ -47,9 +47,13 @@ def main():
         if eco.exists():
             text = eco.read_text()
             results.append(("router", last_value(text, r"^final_violations\s+(\S+)", eco), "router DRC markers after the ECO", 0))
+            # The final figures come from the final timing of each corner on the final SPEF, since
+            # eco.rpt ends with the timing from before the ECO's repair.
             for corner in ("slow", "fast"):
-                results.append(("setup", last_value(text, rf"^setup_wns_ps {corner}\s+(\S+)", eco), f"final setup WNS at {corner} (ps)", None))
-                results.append(("hold", last_value(text, rf"^hold_wns_ps {corner}\s+(\S+)", eco), f"final hold WNS at {corner} (ps)", None))
+                final = build / f"final_timing_{corner}.rpt"
+                text = final.read_text()
+                results.append(("setup", last_value(text, rf"^setup_wns_ps {corner}\s+(\S+)", final), f"final setup WNS at {corner} (ps)", None))
+                results.append(("hold", last_value(text, rf"^hold_wns_ps {corner}\s+(\S+)", final), f"final hold WNS at {corner} (ps)", None))
             stage = "eco"
         if route.exists() or eco.exists():
             if not eco.exists():
