@@ -28,21 +28,36 @@ step() {
     record "$name" $?
 }
 
+# A step in the background leaves its exit status in a file, which collect records.
+background=""
+background_step() {
+    local name=$1
+    shift
+    ( "$@" > "$ci_dir/$name.log" 2>&1; echo $? > "$ci_dir/$name.status" ) &
+    background="$background $name:$!"
+}
+
+collect() {
+    local entry
+    for entry in $background; do
+        wait "${entry#*:}"
+        record "${entry%%:*}" "$(cat "$ci_dir/${entry%%:*}.status" 2>/dev/null || echo 1)"
+    done
+}
+
 # FUNCTION, IN THE BACKGROUND
 # The bench, its mutants and the design rules run beside the layout, each with its own folder, and
 # so do the counter, random-start and FRAMES wrap runs on the RTL.
-( make -s SIGNOFF_ARGS="--out $ci_dir/function" function-ci > "$ci_dir/function.log" 2>&1; echo $? > "$ci_dir/function.status" ) &
-function_job=$!
-( make -s CHECKS_BUILD=$ci_dir/rtl_tests frames-counter random-start frames-wrap > "$ci_dir/rtl_tests.log" 2>&1; \
-  echo $? > "$ci_dir/rtl_tests.status" ) &
-rtl_tests_job=$!
+background_step function make -s SIGNOFF_ARGS="--out $ci_dir/function" function-ci
+background_step rtl_tests make -s CHECKS_BUILD=$ci_dir/rtl_tests frames-counter random-start frames-wrap
 
 # LAYOUT AT FULL SIZE
-# Through detailed routing and the GDS. The early sign-off judges the placed design, the other
-# checks the routed one.
+# Through detailed routing and the GDS. The early sign-off judges the placed design beside the
+# routing, the other checks the routed one.
 step layout make -s place
 if [ -f build/santolina_svr/placed.def ]; then
-    step early make -s SIGNOFF_ARGS="--out $ci_dir/early" early
+    # -o keeps the background make off the stage stamps, which the routing step rewrites.
+    background_step early make -s -o build/santolina_svr/placed.def SIGNOFF_ARGS="--out $ci_dir/early" early
     step floorplan make -s check-floorplan
     step spares make -s check-spares
     step routing make -s cts route eco gds views
@@ -51,10 +66,8 @@ if [ -f build/santolina_svr/final.v ]; then
     final=build/santolina_svr/final.v
     step flow_result python3 scripts/check_flow_result.py build/santolina_svr signoff/pending
     step vt_mix python3 scripts/check_vt_mix.py "$final"
-    step equivalence make -s equiv LAST_NETLIST="$final"
-    step scan_shift make -s scan-shift LAST_NETLIST="$final"
-    step four_state make -s four-state LAST_NETLIST="$final"
     step views make -s CHECK_VIEWS_ARGS=--without-signoff check-views
+    background_step netlist_checks make -s -o "$final" equiv scan-shift four-state LAST_NETLIST="$final"
 fi
 
 # OWN CHECKS ON THEIR FAILING CASES
@@ -62,10 +75,7 @@ fi
 step selftest make -s selftest
 
 # COLLECT
-wait "$function_job"
-record function "$(cat "$ci_dir/function.status" 2>/dev/null || echo 1)"
-wait "$rtl_tests_job"
-record rtl_tests "$(cat "$ci_dir/rtl_tests.status" 2>/dev/null || echo 1)"
+collect
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"
