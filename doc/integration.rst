@@ -7,17 +7,21 @@ west edge, and the FEC decoder, which takes the output bus on the east edge.
 These notes give what the level above needs to place, feed, connect and time
 it. The ports, the register map and what each reset does are specified in
 *Santolina-SVR interface*, the register map under its own heading there. The
-register map of 1.1 differs from that of 1.0 in FRAMES alone, which is 32 bits
-wide and read whole at 0x10, so software written for 1.0 must read all 32
-bits.
+register map is that of 1.1. It differs from that of 1.0 in FRAMES alone,
+which is 32 bits wide and read whole at 0x10, so software written for 1.0 must
+read all 32 bits.
 
-These notes are for release 1.1, which widens FRAMES to 32 bits as an ECO on
-the routed database of release 1.0 (see `ECOs`_). Its hand-off views come
-from the ECO's final database, which ``make frames-views`` builds in
-``build/frames``. Outline, pins, bumps, grid, resets and the clock trees are
-those of 1.0. Figures marked with a run come from that run. The release run
-is the whole sign-off run named in the README, on the layout that ``make``
-rebuilds from the same commit.
+These notes are for release 1.2, a new base laid out in full from RTL that
+carries the 32-bit FRAMES of 1.1 (see *Santolina-SVR specification*, section
+*Changes in release 1.2*). Outline, pins, pin orders, bumps, grid and resets
+are those of 1.0 and 1.1. The clock trees, the scan order and the views are
+new, and the layout holds spare cells for later metal-only ECOs (see `ECOs`_).
+What an integrator of 1.1 must redo is listed under `Changes from 1.1`_.
+
+The figures come from two runs, and each says which. The 1.2 layout build is
+made by ``make gds views`` in ``build/santolina_svr`` from the flow inputs of
+commit 33df56e. Its sign-off run is the whole sign-off run on that layout
+that recorded the figures of ``runs/signoff.csv`` (``SIGNOFF PASS``).
 
 Outline
 -------
@@ -25,7 +29,7 @@ Outline
 The die is 232.416 by 145.260 um (33,760.7 um2), with the core 2.16 um inside
 it on every side. Signals use M2 to M7 only, and nothing is drawn on M8, M9 or
 their vias. The SRAMs stand in two columns of three at the east end of the
-core, from x = 186.2 to 221.9 um.
+core, from x = 185.3 to 221.1 um in the 1.2 layout build.
 
 Pin orders
 ----------
@@ -67,7 +71,7 @@ Power
 The chip's bump plan must give the slice 24 bumps on a chessboard of 6
 columns by 4 rows, VDD and VSS alternating in both directions, 12 a rail.
 Column ``i`` (0 to 5) stands at x = 19.368 + 38.736 i um and row ``j`` (0 to
-3) at y = 18.158 + 36.315 j um from the die's lower-left corner. A bump is
+3) at y = 18.157 + 36.315 j um from the die's lower-left corner. A bump is
 VDD where ``i + j`` is even and VSS where it is odd, so the south-west bump is
 VDD:
 
@@ -90,17 +94,19 @@ chessboard.
 Figure          Value
 ==============  ====================================================
 workload power  114.4 mW, 163 mA on each rail at 0.7 V
-VDD drop        2.31% (16.2 mV) at (210.4, 8.4) um, beside the SRAMs
-VSS drop        1.92% (13.4 mV) at (4.4, 18.4) um, the west edge
+VDD drop        2.06% (14.4 mV) at (12.1, 140.7) um, near the north-west
+                corner
+VSS drop        1.97% (13.8 mV) at (4.4, 18.4) um, the west edge
 ==============  ====================================================
 
-All three are from the release run.
+All three are from the 1.2 sign-off run. The current is the power divided by
+the 0.7 V supply of its IR drop analysis.
 
 The slice's drop is measured from ideal bumps, with 1.2 mW assumed for each
 SRAM as the specification requires, and its limit is 3% of the supply. The
-slice takes 2.31% at this level. The chip's own drop, from its supply through
+slice takes 2.06% at this level. The chip's own drop, from its supply through
 the package and bumps to the slice's pads, adds to it, so the chip's IR
-budget must hold the slice's 2.31% and its own share together. The power rests
+budget must hold the slice's 2.06% and its own share together. The power rests
 on the workload run of the testbench without cell delays, at TT, with the
 SRAMs' power from their Liberty view, so it is an estimate.
 
@@ -115,25 +121,30 @@ clock pin to the registers' clock pins on the routed layout.
 ===========  ======  ============  ===================  =======  =========
 Clock        Corner  From the pin  With a BUFx4 driver  Skew     Registers
 ===========  ======  ============  ===================  =======  =========
-``clk``      SS      264.1 ps      280.2 ps             37.3 ps  19,759
-``clk``      FF      165.5 ps      172.7 ps             33.7 ps  19,759
-``reg_clk``  SS      58.5 ps       72.4 ps              3.0 ps   91
-``reg_clk``  FF      37.3 ps       43.6 ps              3.3 ps   91
+``clk``      SS      248.2 ps      263.3 ps             35.8 ps  19,983
+``clk``      FF      155.9 ps      162.5 ps             32.5 ps  19,983
+``reg_clk``  SS      59.5 ps       73.2 ps              3.7 ps   91
+``reg_clk``  FF      38.0 ps       44.2 ps              2.4 ps   91
 ===========  ======  ============  ===================  =======  =========
 
 The insertion from the pin is the mean arrival that the timing models give
-(``make frames-views``, no driver on the clock pin). The insertion with a driver
-comes from the project's clock report on the final extraction
+(``make views``, no driver on the clock pin). The insertion with a driver
+comes from the project's clock report on the final SPEF
 (``final_clock.rpt``), with the BUFx4 that the constraints put on the pin,
 midway between early and late arrival. Skew is the spread of the registers'
-arrivals in that report. All are from the 1.1 build of the release. The SRAMs' clock
-pins arrive with the registers around them.
+arrivals in that report. All are from the 1.2 layout build, and the 1.2
+sign-off run reads the same means with the driver (263.3 and 162.5 ps for
+``clk``, 73.2 and 44.2 ps for ``reg_clk``). The registers of ``clk`` include
+the 224 spare flops, which are sinks of its tree, so 19,759 of them hold
+logic, as in 1.1. The SRAMs' clock pins arrive with the registers around
+them.
 
 The Stokes bus must arrive within 310 ps of the clock edge (equalizer flops
 plus wire), and the FEC decoder gets the output bus 275 ps before the next
 edge. Both budgets count from the mean clock arrival at the block's
-registers. The port registers lie within 5% of the period (34.5 ps) of that
-mean.
+registers. The port registers must lie within 5% of the period (34.5 ps) of
+that mean. In the 1.2 layout build the farthest lies 14.5 ps from it, a west
+port register at FF.
 
 Latency is exactly 298 cycles from the Stokes input to the output, at every
 input pattern, so the FEC frame alignment can count on it. ``fec_sof`` marks
@@ -169,22 +180,26 @@ Chain    Clock        Flops  Ports
 
 The chains are stitched along the clock tree during layout, so their order
 follows the layout and is written by the flow into ``scan_chains.txt`` of
-the build, one flop a line from ``scan_in``. The ECO of 1.1 adds 32 flops and
-cuts the ``clk`` chains again at equal lengths along the same order, so a
-test program of 1.0 must be generated again from the 1.1 chain file
-(``build/frames/scan_chains.txt``).
+the build, one flop a line from ``scan_in``. The lengths above are those of
+the 1.2 layout build. The spare flops are on no chain.
+
+The flow's final timing reads the hold from each scan input at each corner.
+In the 1.2 layout build the least is 10.1 ps at FF and 19.2 ps at SS, both from
+``scan_in[2]`` into the chain head
+``g_lane[4].u_lane.u_phase.u_fourth.product_high_q[4]``, and the 1.2 sign-off
+run reads its worst hold at SS on the same path (20.2 ps).
 
 Views
 -----
 
-``make frames-views`` writes the hand-off views of 1.1 from the ECO's final
-database into ``build/frames/views/``, and ``make views`` those of 1.0 into
-``build/santolina_svr/views/``. ``make check-views`` (for 1.0) and ``make
-frames-checks`` (for 1.1) hold them to the netlist, the die, the pin files and
-the port budgets, and read each SDC view in OpenSTA. Each timing model is written in a session of
-its own with only its corner loaded, from a copy of the functional SDC
-without its ``set_driving_cell`` lines, because a model otherwise counts the
-driving cell of the clock port into every arc.
+``make views`` writes the hand-off views of 1.2 from the final database into
+``build/santolina_svr/views/``. ``make check-views`` holds them to the
+netlist, the die, the pin files and the port budgets, compares the SPEF and
+the slow model's timing with the sign-off run of the same layout, and reads
+each SDC view in OpenSTA. Each timing model is written in a session of its
+own with only its corner loaded, from a copy of the functional SDC without its
+``set_driving_cell`` lines, because a model otherwise counts the driving cell
+of the clock port into every arc.
 
 ==============================  ============  ======  ===============================================
 File                            Target        Corner  Rests on
@@ -196,12 +211,13 @@ File                            Target        Corner  Rests on
 ``santolina_svr.lef``           ``views``             the seven-layer technology. Pins on M4 (west,
                                                       east) and M5 (north, south), VDD and VSS on
                                                       the M7 straps, obstructions on M1 to M7 only
-``santolina_svr_slow.lib``      ``views``     SS      the flow's extraction, the SS cell libraries
-                                                      and the SRAM's typical view
+``santolina_svr_slow.lib``      ``views``     SS      the final SPEF, the SS cell libraries and the
+                                                      SRAM's typical view
 ``santolina_svr_fast.lib``      ``views``     FF      as the slow model, with the FF libraries
-``santolina_svr_slow.spef``     ``views``     SS      the flow's extraction of the final database
-``santolina_svr_fast.spef``     ``views``     FF      the same extraction, since the rules have one
-                                                      RC corner
+``santolina_svr_slow.spef``     ``views``     SS      the final extraction of ``final.def``, made
+                                                      as sign-off makes it
+``santolina_svr_fast.spef``     ``views``     FF      the same file, since the kit has one set of
+                                                      RC rules
 ``santolina_svr.v``             ``views``             the final database, without fill and taps
 ``santolina_svr_func.sdc``      ``views``     SS      ``constraints/func.sdc``, run in the slow
                                                       session with each clock reference resolved
@@ -211,17 +227,27 @@ File                            Target        Corner  Rests on
 The SRAM has only a typical Liberty view, used at both corners with a 10%
 derate, so every figure that rests on it is an estimate. Each model says so
 in its library comment, names the figures concerned, and gives the mean clock
-arrival at the registers, from which the port budgets count. The model's delay
-arcs carry no derate, while its setup checks include the 5% derates of the
-SDC, so the level above applies its own derates to the arcs.
+arrival at the registers, from which the port budgets count. In 1.2 no port
+arc passes through an SRAM, and the worst path of ``clk`` does not rest on one
+(16.1 ps of slack at SS, against 295.0 ps for the worst through an SRAM). The
+model's delay arcs carry no derate, while its setup checks include the 5%
+derates of the SDC, so the level above applies its own derates to the arcs.
 
-The flow's extraction reads about 18% more wire capacitance than sign-off's
-on the same layout (see the run record *Flow and sign-off timing
-correlation*), and the view sessions time on it with plain tables, without
-the 0.99 on late data that the flow's own stages take. The SPEF files and
-models are therefore slightly pessimistic against sign-off. In the 1.1 build
-the worst path of ``clk`` reads -2.7 ps in the slow model's session, where
-sign-off reads +14.6 ps on the same layout, as in 1.0.
+The SPEF files come from the flow's final extraction, which is made by the
+same extractor with the same rules and settings as sign-off's (see the run
+record *Final extraction against sign-off*). In 1.1 the flow's own extraction
+read about 18% more wire capacitance than sign-off's, and the models were
+slightly pessimistic. The check of 1.2 against its sign-off run reads:
+
+=============================================  ===========  ===========  ==========
+Figure                                         Views        Sign-off     Limit
+=============================================  ===========  ===========  ==========
+wire capacitance of the slow SPEF              68.370 pF    68.370 pF    3%
+worst ``clk`` setup at SS, slow model session  +16.1 ps     +16.4 ps     5 ps
+=============================================  ===========  ===========  ==========
+
+The slow SPEF and sign-off's SS parasitics each cover 121,021 nets, and their
+totals differ by +0.0%.
 
 The SDC views stand alone. They hold plain SDC commands on ports, clocks,
 library cells and leaf pins, and no ``source``, environment variable, Tcl
@@ -232,16 +258,16 @@ comments that give the reason for each exception. The clocks are propagated,
 and each port budget on ``clk`` or ``reg_clk`` counts from a reference pin.
 That pin is the clock pin of the register nearest the clock's mean arrival
 at SS with the BUFx4 driver, which sign-off's constraints pick in the same
-way. In the 1.1 build these registers are
-``g_lane[1].u_lane.u_phase.u_vector.g_stage[1].x_q[4]$_DFF_P_`` for ``clk``
-(mean 280.2 ps) and ``u_regs.armed$_DFFE_PP_`` for ``reg_clk`` (mean
-72.4 ps). On the 1.0 build a one-off run of the reference procedure at FF put the registers
-it had picked at SS within 0.3 ps of the FF mean. The resets count from the
-clock's edge, as in the constraints. As a one-off comparison on the 1.0
-database, each mode's constraints and its
-view were read into slow sessions of the router and written back by its SDC
-writer, and the two outputs were the same line for line (1,208 lines for
-``func``, 1,207 for ``shift``).
+way. In the 1.2 layout build these registers are
+``g_lane[2].u_lane.u_front.product_high_q[0][1][5]$_DFF_P_`` for ``clk``
+(mean 263.3 ps) and ``u_regs.rdata_register[29]$_SDFF_PP0_`` for ``reg_clk``
+(mean 73.2 ps). On the 1.0 build a one-off run of the reference procedure at
+FF put the registers it had picked at SS within 0.3 ps of the FF mean. The
+resets count from the clock's edge, as in the constraints. As a one-off
+comparison on the 1.0 database, each mode's constraints and its view were read
+into slow sessions of the router and written back by its SDC writer, and the
+two outputs were the same line for line (1,208 lines for ``func``, 1,207 for
+``shift``).
 
 ``make check-views`` reads each SDC view in a fresh OpenSTA session
 (``sta``), with the kit's Liberty files of one corner, the view netlist and
@@ -249,20 +275,22 @@ that corner's SPEF, for both modes at SS and FF. It fails on any error or
 warning after the Liberty files are read, on a session that does not run to
 its end, and on any line of a view that is not an SDC constraint command on
 object queries. The kit's Liberty files give 20 warnings of their own, which
-are counted and not held against the views. On the views of 1.1
-(``scripts/check_sdc_views.py``), the sessions read these worst slacks:
+are counted and not held against the views. On the views of 1.2 the sessions
+read these worst slacks, next to those of the 1.2 sign-off run:
 
-======  ======  =================  ================
-Mode    Corner  Worst setup slack  Worst hold slack
-======  ======  =================  ================
-func    SS      7.6 ps             22.6 ps
-func    FF      173.1 ps           10.0 ps
-shift   SS      82.0 ps            22.6 ps
-shift   FF      363.4 ps           10.5 ps
-======  ======  =================  ================
+======  ======  =================  ================  ==================  =================
+Mode    Corner  Worst setup slack  Worst hold slack  Sign-off setup      Sign-off hold
+======  ======  =================  ================  ==================  =================
+func    SS      16.4 ps            19.3 ps           16.4 ps             20.2 ps
+func    FF      198.3 ps           9.1 ps            195.0 ps            5.8 ps
+shift   SS      339.4 ps           23.1 ps           308.3 ps            20.2 ps
+shift   FF      498.6 ps           9.1 ps            486.2 ps            5.8 ps
+======  ======  =================  ================  ==================  =================
 
-They time on the flow's extraction, so they sit between the slow model's
-session and sign-off (-2.7 and +14.6 ps for setup of ``func`` at SS).
+The sessions time on a SPEF whose total equals sign-off's, and setup of
+``func`` at SS agrees. Sign-off's worst hold at FF is an input path, from ``stk_data[106]``
+into ``g_lane[3].u_lane.u_front.lane_q[22]$_DFF_P_``, and the view sessions'
+worst hold at FF is 3.3 ps higher.
 
 Port budgets in the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,41 +301,64 @@ requires 30 ps of slack on each, because sign-off counts the input budget
 from the late arrival of the register nearest the mean and the output budget
 from its early arrival, and drives the ports through buffers. On the try1
 layout that cost 28.1 ps on ``stk_*`` and 7.6 ps on ``fec_*`` at SS. The
-models of 1.1:
+models of 1.2:
 
 ======  =========  ==================  ============  ===================  ============
 Corner  Mean clk   Setup on ``stk_*``  Slack, 310    Clock-to-output      Slack, 275
                                        ps budget     on ``fec_*``         ps budget
 ======  =========  ==================  ============  ===================  ============
-SS      264.1 ps   -28.1 ps            122.6 ps      508.7 ps with the    149.1 ps
+SS      248.2 ps   -5.9 ps             116.3 ps      499.5 ps with the    142.4 ps
                                                      5% derate
-FF      165.5 ps   -44.1 ps            237.3 ps      292.4 ps with the    266.7 ps
+FF      155.9 ps   -38.6 ps            241.3 ps      284.6 ps with the    264.9 ps
                                                      5% derate
 ======  =========  ==================  ============  ===================  ============
+
+The worst input is ``stk_data[29]`` and the worst output ``fec_soft[79]`` at
+both corners.
+
+Changes from 1.1
+----------------
+
+An integrator of 1.1 must take these differences into account:
+
+* The register map and the software view are those of 1.1.
+* The scan chains have the lengths of 1.1, but 1.2 is stitched along its own
+  clock tree, so the order of the flops differs. Against the chain file of a
+  rebuild of 1.1 from its release commit, none of the 16 chain heads and only
+  1,957 of the 19,834 links of 1.2 are the same. A test program of 1.1 must be
+  generated again from the chain file of the 1.2 layout build
+  (``build/santolina_svr/scan_chains.txt``).
+* The clock insertion and skew above replace those of 1.1 (``clk`` at SS with
+  the driver was 280.2 ps with 37.3 ps of skew), and the ``clk`` tree has 224
+  more sinks, the spare flops.
+* 1.2 holds 112 groups of spare cells (see `Spare cells`_), on which later
+  fixes can be made as metal-only ECOs.
+* The hand-off SPEF and the models rest on sign-off's extraction, so they no
+  longer carry the pessimism of 1.1's (-2.7 ps for ``clk`` setup in the slow
+  model's session of 1.1, where sign-off read +14.6 ps).
+* 1.2 needs a full mask set and takes all of its views, the GDS included,
+  from its own build.
 
 ECOs
 ----
 
-Release 1.0 was laid out without spare cells. Release 1.1, which widens
-FRAMES to 32 bits (see *Santolina-SVR specification*, section *Changes in
-release 1.1*), is therefore made as an all-layer ECO on the routed database of
-1.0. The new cells are placed in the free space of 1.0's rows, no cell of 1.0
-is moved, and the wiring of the touched nets is routed again. The outline, the
-pins and the power grid stay as in 1.0, but the base layers change with the
-metal, so 1.1 needs a full mask set and its own hand-off views.
+Release 1.2 is laid out in full with spare cells among the logic, so it needs
+a full mask set and hand-off views of its own. A later fix can then be made as
+a metal-only ECO on 1.2. Such an ECO keeps the base layers of 1.2 and changes
+only the via and metal layers from V1 to M7. The outline, the pins and the
+power grid stay as they are, and the ECO brings new hand-off views and new
+masks for those layers alone.
 
-The ECO adds 179 cells (32 of them flops) and removes, moves or resizes
-none; 333 nets are routed again, and the ``clk`` scan chains are cut again at
-equal lengths, which changes 39 scan links. The figures, the runs and a
-before-and-after table against 1.0 are in the run record *ECO of release
-1.1: FRAMES widened to 32 bits*.
-
-Release 1.2 is a new base. It is laid out in full with spare cells among the
-logic, so it needs a full mask set and hand-off views of its own. A later fix
-can then be made as a metal-only ECO on 1.2. Such an ECO keeps the base layers
-of 1.2 and changes only the via and metal layers from V1 to M7. The outline,
-the pins and the power grid stay as they are, and the ECO brings new hand-off
-views and new masks for those layers alone.
+Release 1.0 was laid out without spare cells, so release 1.1 widened FRAMES as
+an all-layer ECO on the routed database of 1.0. It added 179 cells (32 of them
+flops) in the free space of 1.0's rows, moved none, routed 333 nets again and
+cut the ``clk`` scan chains again at equal lengths (see the run record *ECO of
+release 1.1: FRAMES widened to 32 bits*). 1.2 folds that change into its RTL,
+and the ECO's make rules are not on the main line. 1.1 rebuilds from its
+release commit 11703b8 with ``make eco-frames``. From an empty build folder
+that gave final DEFs identical by checksum to those of the 1.1 release build,
+in 262 s and 380 s on two tries (see the run record *Release 1.2 against 1.1*,
+section *Releases 1.0 and 1.1*).
 
 Spare cells
 ~~~~~~~~~~~

@@ -221,3 +221,23 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - 17,318
      - eco_frames.rst
+   * - 1.2 layout build
+     - 33df56e
+     - final
+     - +16.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 17,499
+     - release_1_2.rst
+   * - 1.2 with the sign-off aim share at 0.99
+     - 1.2 with the aim share at 0.99, not committed
+     - final
+     - +14.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - \-
+     - release_1_2.rst

@@ -160,3 +160,52 @@ SLVT share                         20.7%                   20.7%
 equivalence (eqcheck)              92 s                    104 s
 scan chains, clk flops             1,315 to 1,316          1,317 to 1,318
 =================================  ======================  ======================
+
+Release 1.2
+-----------
+
+Release 1.2 was signed off in two whole runs on the 1.2 layout build (``make
+gds views`` on the flow inputs of 33df56e). The first, without ``--record``,
+passed every check but ``record``, whose figures were still those of 1.0
+(``excepted_endpoints`` 780 against 712). The second, ``signoff run
+signoff/santolina_svr.toml -j 8 --record``, took 47 minutes beside other
+runs and wrote ``runs/signoff.csv``:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 73 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 111 s
+    PASS  design       14 of 14 items passed, 122 s
+    PASS  placement    4 of 4 items passed, 150 s
+    PASS  bench        16 of 16 items passed, 194 s
+    PASS  coverage     3 of 3 items passed, 300 s
+    PASS  equiv        6 of 6 items passed, 432 s
+    PASS  grid         7 of 7 items passed, 463 s
+    PASS  macros       7 of 7 items passed, 542 s
+    PASS  crossings    5 of 5 items passed, 603 s
+    PASS  lvs          7 of 7 items passed, 692 s
+    PASS  electrical   13 of 13 items passed, 1168 s
+    PASS  parasitics   3 of 3 items passed, 1171 s
+    PASS  corners      11 of 11 items passed, 1180 s
+    PASS  slack        36 of 36 items passed, 1180 s
+    PASS  power        4 of 4 items passed, 1449 s
+    PASS  routing      6 of 6 items passed, 2033 s
+    PASS  rtl          7 of 7 items passed, 2234 s
+    PASS  gatesim      24 of 24 items passed, 2235 s
+    PASS  ir           2 of 2 items passed, 2484 s
+    PASS  drc          3 of 3 items passed, 2650 s
+    PASS  mutants      2 of 2 items passed, 2740 s
+    PASS  exceptions   3 of 3 items passed, 2799 s
+    PASS  constrained  19 of 19 items passed, 2800 s
+    PASS  clocks       16 of 16 items passed, 2800 s
+    PASS  sdc          21 of 21 items passed, 2800 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS santolina_svr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+

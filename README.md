@@ -11,12 +11,20 @@ decoder. It is one flat block on ASAP7 cut to seven metal layers, at 1.45 GHz.
 
 ![routed block, drawn by flow/picture.tcl](doc/layout.png)
 
-**Release 1.1 is commit 11703b8.** It widens FRAMES to 32 bits, as an
-all-layer ECO on the routed database of release 1.0 (`eco/`,
-`runs/eco_frames.rst`). A plain `make signoff` of that commit, from a clean
-checkout with `build/` empty, rebuilds 1.0 and the ECO and gives
-`SIGNOFF PASS` for both `santolina_svr` and `santolina_svr-frames`, and the
-project's own checks pass on both (`runs/signoff_release.rst`).
+**Release 1.2** is a new base. Its RTL carries 1.1's FRAMES of 32 bits and
+gates the frame tracker's event counters, its layout holds 112 spare-cell
+groups for metal-only ECOs (`doc/spares.png`, `runs/spares.rst`), and its
+hand-off SPEF is extracted as sign-off extracts it. Its whole sign-off run
+gives `SIGNOFF PASS` and every own check passes (`runs/release_1_2.rst`).
+The release is the commit that records these figures in `runs/signoff.csv`.
+
+Release 1.1 is commit 11703b8, an all-layer ECO on the routed database of
+release 1.0 that widens FRAMES to 32 bits (`runs/eco_frames.rst`). A plain
+`make signoff` of that commit, from a clean checkout with `build/` empty,
+rebuilds 1.0 and the ECO and signs off both. `make eco-frames` in a clean
+clone of 11703b8 rebuilt both final databases identical by checksum to the
+release build's, in 262 and 380 s (`runs/release_1_2.rst`). Its ECO files
+are not on main.
 
 Release 1.0 is reproduced at commit b9e5312, which holds the recorded
 figures of its release run. Its release run was made on commit 520bac2, whose
@@ -26,58 +34,64 @@ signoff` there fails on `record` alone.
 ## Targets and results
 
 Each column names its run, unless a row names another: 1.0 is the release
-run of commit 520bac2 and 1.1 the plain `make signoff` of commit 11703b8
-(`runs/signoff_release.rst`), whose figures lie within the record check of
-`runs/signoff.csv`.
+run of commit 520bac2, 1.1 the plain `make signoff` of commit 11703b8
+(`runs/signoff_release.rst`), and 1.2 the whole sign-off run with
+`--record` of the 1.2 layout build, made from the flow inputs of commit
+33df56e, with the own checks on the same build (`runs/release_1_2.rst`).
 
-| Target | Limit | 1.0 (520bac2) | 1.1 (11703b8) | Run |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.655 ps) | setup +14.6 ps (`func`), +229.5 ps (`shift`); hold +9.4 ps at FF | setup +14.6 ps (`func`), +106.5 ps (`shift`); hold +9.1 ps at FF | sign-off |
-| Register-port clock | 100 MHz, asynchronous | met in both modes | met in both modes | sign-off |
-| Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | port registers within 17.0 ps of the mean arrival (limit 34.5) | within 16.9 ps | sign-off |
-| Clock tree | | skew 36.7 ps, insertion 280 ps at SS, slew 36 ps | skew 36.9 ps, insertion 280 ps, slew 37 ps | sign-off |
-| Flow against sign-off | within 10 ps | WNS 2.2 ps apart; 100 worst endpoints at most 6.4 ps apart | WNS 2.2 ps apart; at most 6.5 ps (setup), 9.2 ps (hold) | `make compare-slack` |
-| SLVT share | at most 28% of instances | 20.7% | 20.7% | `make vt-mix` on `final.v` |
-| Outline | 33,760 to 33,761 um2, frozen at RTL freeze | 232.416 x 145.260 um, 60.8% utilization | the same, 60.9% | sign-off |
-| Latency | constant, at most 300 cycles | 298 cycles | 298 cycles | bench |
-| Rotation loop | at most 24 cycles | 20 cycles, by assertion | 20 cycles | bench |
-| Throughput | at least 6 symbols per cycle | 6 (8.7 GBd) | 6 (8.7 GBd) | bench |
-| Static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.31% VDD, 1.92% VSS | 2.31% VDD, 1.92% VSS | sign-off |
-| Power on the workload | | 114.3 mW, of which 16.4 mW clock tree, 24.2 mW SRAMs | 114.4 mW, 16.5 mW clock tree | sign-off, `runs/power.rst` |
-| Clock gating | throughout | 10,623 of 19,818 registers (53.6%), 312 gates | 10,639 of 19,850 (53.6%), 312 gates | `make clock-gating` |
-| GDS layers | nothing on M8, M9 or their vias | none | none | `make gds`, `make frames-gds` |
-| DRC, LVS | clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | sign-off |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 97.9%, 96.7%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | sign-off |
-| Size | at most 164,000 cells; about 82,000 and 12 SRAMs planned | 97,501 synthesized, 109,396 routed, 6 SRAMs | 98,198 synthesized (patched RTL), 109,575 routed | sign-off |
-| ECO | no 1.0 cell moved; cells added and removed within the change's bounds | | 179 added (176 to 208), 0 removed, 0 moved, 0 resized, 333 nets routed again | sign-off, `frozen` and `goals` |
-| FRAMES | 32 bits, stops at 0xFFFFFFFF, read whole | 16 bits | past 0xFFFF in 16.8 million cycles; stop at the top, clear and a carry in the snapshot cycle | `make frames-wrap`, `make frames-counter` |
-| Slips at the threshold SNR (16.0 dB) | at most 1 frame in 100 | 0.07 (nominal), 0.15 (fast phase) | unchanged | `runs/model_runs.rst` |
-| Scan | 16 chains, 100 MHz shift | 1,315 to 1,316 flops and 91 in chain 15 | 1,317 to 1,318 and 91 | `make scan-shift` |
+| Target | Limit | 1.0 (520bac2) | 1.1 (11703b8) | 1.2 | Run |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.655 ps) | setup +14.6 ps (`func`), +229.5 ps (`shift`); hold +9.4 ps at FF | setup +14.6 ps (`func`), +106.5 ps (`shift`); hold +9.1 ps at FF | setup +16.4 ps (`func`), +308.3 ps (`shift`); hold +5.8 ps at FF | sign-off |
+| Register-port clock | 100 MHz, asynchronous | met in both modes | met in both modes | met in both modes | sign-off |
+| Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | port registers within 17.0 ps of the mean arrival (limit 34.5) | within 16.9 ps | within 14.6 ps | sign-off |
+| Clock tree | | skew 36.7 ps, insertion 280 ps at SS, slew 36 ps | skew 36.9 ps, insertion 280 ps, slew 37 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | sign-off |
+| Flow against sign-off | within 10 ps | WNS 2.2 ps apart; 100 worst endpoints at most 6.4 ps apart | WNS 2.2 ps apart; at most 6.5 ps (setup), 9.2 ps (hold) | WNS 0.2 ps apart (setup), 1.1 ps (hold); at most 4.9 ps (setup), 1.1 ps (hold) | `make compare-slack` |
+| Hand-off parasitics | SPEF within 3% of sign-off's; view session's worst `clk` setup at SS within 5 ps | | +17.6%; -2.7 ps against +14.6 ps | +0.0%; +16.1 ps against +16.4 ps | `make check-views` |
+| SLVT share | at most 28% of instances | 20.7% | 20.7% | 19.2% | `make vt-mix` on `final.v` |
+| Outline | 33,760 to 33,761 um2, frozen at RTL freeze | 232.416 x 145.260 um, 60.8% utilization | the same, 60.9% | the same, 61.4% with the spares | sign-off |
+| Latency | constant, at most 300 cycles | 298 cycles | 298 cycles | 298 cycles | bench |
+| Rotation loop | at most 24 cycles | 20 cycles, by assertion | 20 cycles | 20 cycles | bench |
+| Throughput | at least 6 symbols per cycle | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | bench |
+| Static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.31% VDD, 1.92% VSS | 2.31% VDD, 1.92% VSS | 2.06% VDD, 1.97% VSS | sign-off |
+| Power on the workload | | 114.3 mW, of which 16.4 mW clock tree, 24.2 mW SRAMs | 114.4 mW, 16.5 mW clock tree | 114.4 mW, 16.6 mW clock tree | sign-off, `runs/power.rst` |
+| Clock gating | throughout | 10,623 of 19,818 registers (53.6%), 312 gates | 10,639 of 19,850 (53.6%), 312 gates | 10,774 of 19,850 (54.3%), 313 gates; the 224 spare flops ungated | `make clock-gating` |
+| GDS layers | nothing on M8, M9 or their vias | none | none | none | `make gds` |
+| DRC, LVS | clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | sign-off |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 97.9%, 96.7%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | sign-off |
+| Size | at most 164,000 cells; about 82,000 and 12 SRAMs planned | 97,501 synthesized, 109,396 routed, 6 SRAMs | 98,198 synthesized (patched RTL), 109,575 routed | 98,251 synthesized, 112,380 routed, of which 2,016 spare | sign-off |
+| ECO | no 1.0 cell moved; cells added and removed within the change's bounds | | 179 added (176 to 208), 0 removed, 0 moved, 0 resized, 333 nets routed again | a new base, no ECO | sign-off, `frozen` and `goals` |
+| Spare cells | a group of each type within the radius of every row position, groups in every region, fixed before placement | none | none | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um), 8 to 16 groups a region | `make check-spares` |
+| FRAMES | 32 bits, stops at 0xFFFFFFFF, read whole | 16 bits | past 0xFFFF in 16.8 million cycles; stop at the top, clear and a carry in the snapshot cycle | the same, in the RTL | `make frames-wrap`, `make frames-counter` |
+| Random start | the RTL runs from random flop values | | stops at time 0 on a tracker assertion | 8 of 8 seeds pass | `make random-start` |
+| Slips at the threshold SNR (16.0 dB) | at most 1 frame in 100 | 0.07 (nominal), 0.15 (fast phase) | unchanged | unchanged | `runs/model_runs.rst` |
+| Scan | 16 chains, 100 MHz shift | 1,315 to 1,316 flops and 91 in chain 15 | 1,317 to 1,318 and 91 | 1,317 to 1,318 and 91; spare flops on no chain | `make scan-shift` |
 
 ## Status
 
-Closed:
+Closed in 1.2:
 
-* specification, interface, design review (R1 to R10, S1 to S5, and P1 to P7
-  for the power plan change), bit-exact reference model and its runs;
-* RTL of every unit at six lanes, with the twelve runs of the testbench on the
-  RTL and on the synthesized and routed netlists;
-* constraints of both modes, floorplan, grid and bump map, scan in 16 chains
-  stitched along the clock tree, clock trees, routing on M2 to M7, the ECO
-  stage on the routed database and the merged GDS;
-* sign-off of 1.0 and of the 1.1 ECO: timing at SS and FF in both modes, DRC,
-  LVS, equivalence, coverage, mutants, power and static IR drop, and for the
-  ECO the frozen layout and its goals, all passing;
-* release 1.1: FRAMES is 32 bits and read whole at 0x10, as an ECO script on
-  1.0's final database with the RTL and testbench change as a patch in `eco/`;
-  1.0's sources are unchanged and `make` still rebuilds and signs off 1.0;
-* the flow's final timing agrees with sign-off's within 10 ps at the 100
-  worst endpoints, on both layouts (`make compare-slack`, `make
-  frames-checks`);
-* hand-off views of 1.1 (GDS, LEF, Liberty at SS and FF, netlist, SPEF, and
-  SDC that stands alone) with their check, which reads each SDC view in a
-  fresh timing session, pin order files and the integration notes
-  (`doc/integration.rst`).
+* 1.1's FRAMES of 32 bits folded into `rtl/` and `tb/`; where the RTL differs
+  from 1.1's patch is in the specification's section *Changes in release
+  1.2*;
+* a clock gate on the frame tracker's event counters, their stop flags and
+  the high half of FRAMES (`runs/power.rst`);
+* the random-start RTL run, mended at the tracker's reset-seen flag and kept
+  as `make random-start`;
+* the spare plan (specification, *Spare cells*; integration notes), its
+  review (design review, SP1 to SP13), 112 fixed groups in every region,
+  their check and its failing cases, and the picture `doc/spares.png`;
+* the layers a metal-only ECO may change, in the integration notes;
+* hand-off SPEF from the same extraction as sign-off's, and the scan input
+  budgets timed one corner a session (`runs/extraction.rst`);
+* sign-off of 1.2 at every target, and the own checks on its build.
+
+Closed before: the specification, interface and design review (R1 to R10, S1
+to S5, P1 to P7), the reference model and its runs, the RTL of every unit at
+six lanes with the twelve runs of the testbench on the RTL and both
+netlists, constraints of both modes, floorplan, grid and bump map, scan in
+16 chains, clock trees, routing on M2 to M7, the ECO stage on the routed
+database, the merged GDS, the hand-off views and their check, and releases
+1.0 and 1.1.
 
 Open:
 
@@ -85,31 +99,28 @@ Open:
   (paths through it, its power and its share of the drop) is an estimate;
 * the power leaves out glitches, because the workload's activity comes from a
   run without cell delays;
-* the flow's extraction reads about 18% more wire capacitance than
-  sign-off's, so the hand-off SPEF and timing models are slightly
-  pessimistic: the slow model's session reads the worst path of `clk` at
-  -2.7 ps where sign-off reads +14.6 ps (`doc/integration.rst`);
+* the layout tool's delay calculation differs from OpenSTA's on some cells
+  (10.5 ps on 1.1's worst view path, 0.3 ps on 1.2's); the open timer
+  matches sign-off but its model writer drops derates and early arcs, so the
+  hand-off models stay with the layout tool (`runs/release_1_2.rst`);
+* repair on extracted wires still uses the layout tool's extractor;
 * no tool of a level above has read the abstract (LEF) and the timing models
-  yet; `make check-views` holds them to the netlist and the die only;
-* one mutant in the frame buffer's flags survives; it is equivalent while
-  `scan_en` is low, which sign-off holds (`runs/mutants.rst`);
+  yet; `make check-views` holds them to the netlist, the die and sign-off's
+  parasitics only;
+* no ECO has used a spare yet; the rules for a used spare flop's clock, scan
+  link and `reg_clk` fixes are written but untried, and free access points
+  next to a spare's inputs and the antennas of an ECO's wires are not
+  checked; every group is the only one in reach of some row positions;
+* two mutants survive, each of a kind shown equivalent (`runs/mutants.rst`);
 * mutants that show only once FRAMES passes 0xFFFF cannot be caught by the
   twelve sign-off runs, which end long before; such logic is covered by
   `make frames-wrap` and `make frames-counter` outside the mutant count, and
   the stop at 0xFFFFFFFF rests on the unit testbench, not on a proof;
-* a new scan chain head of 1.1 (`scan_in[11]` into a lane's coefficient
-  register) reads hold 9.2 ps higher in the flow than in sign-off, close to
-  the 10 ps limit of the comparison, because the two count the scan input
-  budget from different reference registers at FF;
-* the release commit states the ECO's `cells_added` goal as 177 to 209, one
-  off the derivation; the derived 176 to 208 came after it, and the release
-  build's 179 cells lie within both (`runs/eco_frames.rst`);
-* an RTL simulation from random flop values (not the sign-off bench, which
-  starts the RTL from zero) stops at time 0 on the tracker's broadcast
-  assertion in `rtl/svr_tracker.sv`, whose reset-seen flag can start at one;
-  the netlists from random starts pass;
-* the frame tracker's event counters (128 bits in 1.1) load on events and
-  could be gated, which was not done.
+* the reset term of the counters' clock gate is shown only by the random-start
+  run, not by the unit test of the counter;
+* for 1.1: its release commit states the ECO's `cells_added` goal as 177 to
+  209, one off the derivation; the derived 176 to 208 came after it, and the
+  release build's 179 cells lie within both (`runs/eco_frames.rst`).
 
 Checks that this repository writes itself are seen to fail on their cases in
 `tests/cases/` (`make selftest`). Flat timing across a hierarchy does not
@@ -123,10 +134,9 @@ apply, because the block is one level.
 | `model/` | bit-exact reference model and the channel generator |
 | `tb/` | self-checking top-level testbench (twelve runs) |
 | `constraints/` | SDC of the `func` and `shift` modes, and the west and east pin orders |
-| `flow/` | seven-layer platform, floorplan, grid and bumps, placement, scan, clock tree, routing, ECO, GDS and views scripts |
+| `flow/` | seven-layer platform, floorplan, grid and bumps, spare groups (`flow/spares.txt` is the plan), placement, scan, clock tree, routing, ECO stage, extraction, GDS and views scripts |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configurations of 1.0 and of the ECO, their shared part, locked limits and the pending list |
-| `eco/` | the ECO of release 1.1: RTL and testbench patch, ECO script and its make rules |
+| `signoff/` | sign-off configuration, its shared part, locked limits and the pending list |
 | `doc/` | specification, interface, constraints, design review, integration notes |
 | `runs/` | run table and run records |
 | `tests/` | testbenches of the own checks and their failing cases |
@@ -146,10 +156,10 @@ project's sign-off.
 | `make cts route eco gds views` | clock trees, routing, the ECO stage, the merged GDS and the hand-off views |
 | `make bench`, `make mutants` | the testbench, and its mutants, on the RTL through `signoff` |
 | `make early` | `signoff --early` on the placed design |
-| `make check-floorplan`, `make vt-mix`, `make clock-gating`, `make equiv`, `make scan-shift`, `make four-state`, `make check-views`, `make compare-slack` | the project's own checks |
-| `make frames-src`, `make frames-synth`, `make eco-frames`, `make frames-gds frames-views` | the ECO of 1.1: patched sources, their synthesis, the ECO on 1.0's final database, its GDS, pictures and views |
-| `make frames-equiv`, `make frames-counter`, `make frames-wrap`, `make frames-checks` | the ECO's own checks |
-| `make signoff` | both flows, the whole sign-off run of 1.0 and of the ECO, and the own checks on both |
+| `make check-floorplan`, `make check-spares`, `make vt-mix`, `make clock-gating`, `make equiv`, `make scan-shift`, `make four-state`, `make check-views`, `make compare-slack` | the project's own checks; `SPARES_USED=FILE` gives the spare check an ECO's list of used spares, and `CHECK_VIEWS_ARGS=--without-signoff` leaves out the comparison with sign-off where none has run |
+| `make frames-counter`, `make frames-wrap`, `make random-start` | the RTL tests outside sign-off: the FRAMES counter's unit test, the FRAMES wrap run, and the testbench from random flop values |
+| `make signoff` | the flow to GDS and views, the whole sign-off run and every own check |
+| `make doc-pictures` | `doc/layout.png` and `doc/spares.png` from the flow's pictures of the routed block |
 | `make model-runs` | the reference-model runs of `runs/model_runs.rst` |
 
 `build/` is a link to a folder under `/var/cache` made by hand; without it,
