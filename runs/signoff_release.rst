@@ -209,3 +209,13 @@ runs and wrote ``runs/signoff.csv``:
     N/A   record       24 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS santolina_svr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The release commit, 8698e66, holds these figures. ``make signoff`` of that
+commit in a clean clone, with ``build/`` a link to an empty folder, rebuilt
+the block from synthesis, gave ``SIGNOFF PASS santolina_svr: 29 passed`` (the
+``record`` check among them, 26 of 26 items) and passed every own check
+(slack comparison, views against sign-off, floorplan, threshold mix, clock
+gating, equivalence, scan shift, four-state reset, spares, the FRAMES tests,
+random start and the selftest's 24 cases) in 57 minutes. Its final DEF was
+identical by checksum to that of the recorded build
+(``041f679aef02248398ae9dd6dd78e3bd``). ``.ci/run`` in a clean clone of the
+same commit with an empty HOME passed its 12 steps in 25 minutes 31 seconds.
