@@ -153,13 +153,19 @@ expect_failure clock_gating "^FAIL clock_gating: the clock of u_out.q_reg\\[2\\]
     "$python" scripts/clock_gating.py tests/cases/clock_gating_clock_undriven.v
 
 # FRAMES COUNTER
-# Copies of the RTL whose FRAMES counter wraps at 0xFFFFFFFF, and whose FRAMES stops at 0xFFFF as
-# in release 1.0, under the counter test and the wrap run.
+# Copies of the RTL whose FRAMES counter wraps at 0xFFFFFFFF, whose counters' clock gate misses
+# the core reset, and whose FRAMES stops at 0xFFFF as in release 1.0, under the counter test and
+# the wrap run.
 make_case frames_counter mkdir -p "$cases/frames_counter" \
     && make_case frames_counter cp -r rtl "$cases/frames_counter/" \
     && make_case frames_counter patch -s -p1 -d "$cases/frames_counter" -i "$PWD/tests/cases/frames_counter_wraps.patch" \
     && expect_failure frames_counter "^ERROR.*FRAMES left its top ffffffff" \
         make -s frames-counter FRAMES_COUNTER_RTL="$cases/frames_counter/rtl" CHECKS_BUILD="$cases"
+make_case frames_gate mkdir -p "$cases/frames_gate" \
+    && make_case frames_gate cp -r rtl "$cases/frames_gate/" \
+    && make_case frames_gate patch -s -p1 -d "$cases/frames_gate" -i "$PWD/tests/cases/frames_count_gate_without_reset.patch" \
+    && expect_failure frames_gate "^ERROR.*after a core reset" \
+        make -s frames-counter FRAMES_COUNTER_RTL="$cases/frames_gate/rtl" CHECKS_BUILD="$cases/frames_gate"
 make_case frames_wrap mkdir -p "$cases/frames_wrap" \
     && make_case frames_wrap cp -r rtl "$cases/frames_wrap/" \
     && make_case frames_wrap patch -s -p1 -d "$cases/frames_wrap" -i "$PWD/tests/cases/frames_counter_stops_at_16_bits.patch" \

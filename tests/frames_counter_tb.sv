@@ -395,6 +395,26 @@ module frames_counter_tb;
       fail($sformatf("FRAMES at %h after a clear in the cycle of a slot", count_now(0)));
   endtask
 
+  // CORE RESET
+  // Every counter holds a value away from any event, and a core reset of a few cycles with no
+  // event in it must still clear them all, so the reset has to open the counters' clock gate.
+
+  task automatic run_reset();
+    next_slot();
+    load(32'h5a5a_a5a5, 16'ha5a5);
+    wait_cycles(20);
+    watch_on = 1'b0;
+    @(negedge clk);
+    rst = 1'b1;
+    wait_cycles(3);
+    if (u_frame.events !== '0)
+      fail($sformatf("events %b during the core reset", u_frame.events));
+    rst = 1'b0;
+    wait_cycles(2);
+    if (count_now(0) !== 32'h0 || counts !== '0)
+      fail($sformatf("FRAMES %h, counts %h after a core reset", count_now(0), counts));
+  endtask
+
   // MAIN
 
   initial begin : main
@@ -422,6 +442,7 @@ module frames_counter_tb;
     run_stops();
     run_clear();
     run_carry();
+    run_reset();
     finish_run();
   end
 
