@@ -82,7 +82,8 @@ Closed in 1.2:
 * a clock gate on the frame tracker's event counters, their stop flags and
   the high half of FRAMES (`runs/power.rst`);
 * the random-start RTL run, mended at the tracker's reset-seen flag and kept
-  as `make random-start`;
+  as `make random-start`; the counters' clock gate opens on the core reset,
+  which `make frames-counter` checks and a copy without that term fails;
 * the spare plan (specification, *Spare cells*; integration notes), its
   review (design review, SP1 to SP13), 112 fixed groups in every region,
   their check and its failing cases, and the picture `doc/spares.png`;
@@ -122,8 +123,6 @@ Open:
   twelve sign-off runs, which end long before; such logic is covered by
   `make frames-wrap` and `make frames-counter` outside the mutant count, and
   the stop at 0xFFFFFFFF rests on the unit testbench, not on a proof;
-* the reset term of the counters' clock gate is shown only by the random-start
-  run, not by the unit test of the counter;
 * for 1.1: its release commit states the ECO's `cells_added` goal as 177 to
   209, one off the derivation; the derived 176 to 208 came after it, and the
   release build's 179 cells lie within both (`runs/eco_frames.rst`).
