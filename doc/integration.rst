@@ -316,6 +316,14 @@ FF      155.9 ps   -38.6 ps            241.3 ps      284.6 ps with the    264.9 
 The worst input is ``stk_data[29]`` and the worst output ``fec_soft[79]`` at
 both corners.
 
+``make check-views`` also holds every clock-to-output arc of the FF model
+below the same arc of the SS model, early and late, since a model written
+with both corners loaded takes the slow clock-to-output and would hide hold
+misses at the level above. On the views of the plain ``make signoff`` of
+release commit 8698e66, the earliest clock-to-output on ``fec_*`` is 203.9 ps
+at FF and 338.7 ps at SS, and no FF arc reaches more than 0.61 of its SS arc.
+Setup and hold arcs stand on all 170 ``stk_*`` pins of both models.
+
 Changes from 1.1
 ----------------
 

@@ -27,6 +27,14 @@ SIZE_TOLERANCE = 0.0005                 # um, half a database unit
 # for sign-off's to hold.
 BUDGET_MARGIN = 30.0                    # ps
 
+# CORNER ORDER
+# Each corner's view is written in a session of its own, because with both corners loaded the fast
+# view takes the slow corner's clock-to-output, which hides hold misses at the level above. Every
+# clock-to-output arc of the fast view must therefore lie below the same arc of the slow view, early
+# and late, at the same table point. Setup and hold on stk_* need not: they count the clock's
+# insertion delay against the data path, and on 1.2 the slow view's setup stands further below zero.
+# Those only have to be there, in both views.
+
 # SIGN-OFF CORRELATION
 # The hand-off SPEF is held to sign-off's own extraction of the same layout, and the worst setup of
 # clk that the slow view session reads to sign-off's setup WNS of the functional mode at SS.
@@ -561,6 +569,7 @@ def check_liberty(checks, corner, path, library, netlist_ports, budgets):
     if faults:
         checks.result(f"{corner} port budgets", False, "; ".join(faults[:10]))
         return
+    summary = port_arcs(library, pins, point)
     # The model's delay arcs carry no derate, which the level above applies to them as sign-off
     # does, while its setup checks already hold it.
     period, uncertainty = budgets["period"], budgets["uncertainty"]
@@ -575,6 +584,54 @@ def check_liberty(checks, corner, path, library, netlist_ports, budgets):
                   f"input budget; clock-to-output {output:.1f} ps with the late derate ({output_pin}), slack "
                   f"{output_slack:.1f} ps on the {budgets['output']:.0f} ps output budget; period {period} ps, "
                   f"uncertainty {uncertainty:.0f} ps, mean arrival {mean:.1f} ps, margin {BUDGET_MARGIN:.0f} ps")
+    return summary
+
+
+# Early and late value of each port arc at one table point: clock-to-output on fec_*, setup and
+# hold on stk_*. A pin without its early or late arc is a fault of the model.
+PORT_ARCS = (("fec_", "clock-to-output", "rising_edge", ("cell_rise", "cell_fall")),
+             ("stk_", "setup", "setup_rising", ("rise_constraint", "fall_constraint")),
+             ("stk_", "hold", "hold_rising", ("rise_constraint", "fall_constraint")))
+
+
+def port_arcs(library, pins, point):
+    summary = {}
+    for prefix, label, timing_type, tables in PORT_ARCS:
+        for name in sorted(name for name in pins if name.startswith(prefix)):
+            values = [table_value(library, table, point) for timing in arcs(pins[name], timing_type)
+                      for kind in tables for table in children(timing, kind)]
+            summary[(label, name)] = (min(values), max(values)) if values else None
+    return summary
+
+
+def check_corner_order(checks, summaries):
+    if any(summaries.get(corner) is None for corner in CORNERS):
+        checks.result("corner order", False, "a corner's view could not be read, so the corners were not compared")
+        return
+    slow, fast = summaries["slow"], summaries["fast"]
+    faults = []
+    for key in sorted(set(slow) | set(fast)):
+        label, name = key
+        if slow.get(key) is None or fast.get(key) is None:
+            faults.append(f"{name} has no {label} arc in the {'slow' if slow.get(key) is None else 'fast'} view")
+            continue
+        for edge, index in (("early", 0), ("late", 1)):
+            if label != "clock-to-output":
+                continue
+            if not fast[key][index] < slow[key][index]:
+                faults.append(f"{name} {edge} {label} {fast[key][index]:.1f} ps in the fast view, "
+                              f"{slow[key][index]:.1f} ps in the slow")
+    if faults:
+        checks.result("corner order", False, f"{len(faults)} port arcs not below the slow view's: " + "; ".join(faults[:5]))
+        return
+    outputs = [key for key in slow if key[0] == "clock-to-output"]
+    inputs = [key for key in slow if key[0] == "setup"]
+    ratio = max(fast[key][index] / slow[key][index] for key in outputs for index in (0, 1))
+    checks.result("corner order", True,
+                  f"every clock-to-output arc of the fast view below the slow view's, early and late, on "
+                  f"{len(outputs)} fec_ pins (fast over slow at most {ratio:.2f}; earliest "
+                  f"{min(fast[key][0] for key in outputs):.1f} ps fast, {min(slow[key][0] for key in outputs):.1f} ps "
+                  f"slow); setup and hold arcs on all {len(inputs)} stk_ pins of both views")
 
 
 def main():
@@ -644,14 +701,16 @@ def main():
         check_correlation(checks, files, build, args.signoff)
 
     # TIMING MODELS
+    summaries = {}
     for corner in CORNERS:
         try:
             library = read_liberty(files[f"{corner} lib"])
-            check_liberty(checks, corner, files[f"{corner} lib"], library, netlist_ports, budgets)
+            summaries[corner] = check_liberty(checks, corner, files[f"{corner} lib"], library, netlist_ports, budgets)
         except Unparsed as fault:
             checks.result(f"{corner} Liberty", False, f"unparsed: {fault}")
         except (KeyError, IndexError, ValueError, ZeroDivisionError) as fault:
             checks.result(f"{corner} Liberty", False, f"unparsed: {type(fault).__name__} {fault}")
+    check_corner_order(checks, summaries)
 
     if checks.failed:
         print(f"views check failed: {', '.join(checks.failed)}")

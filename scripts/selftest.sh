@@ -132,6 +132,11 @@ make_case views "$python" tests/cases/views_liberty_pin_removed.py "$build" "$ca
     && expect_failure views "^FAIL slow Liberty ports.*stk_data as bits 1 to 167" \
         "$python" scripts/check_views.py "$cases/views"
 
+# The fast Liberty written from the slow one, as a session with both corners loaded gives it.
+make_case views_corners "$python" tests/cases/views_fast_from_slow.py "$build" "$cases/views_corners" \
+    && expect_failure views_corners "^FAIL corner order: [0-9]+ port arcs not below the slow view's: fec_" \
+        "$python" scripts/check_views.py "$cases/views_corners"
+
 # A sign-off folder whose SPEF holds one net of 1 pF and whose setup WNS at SS is 200 ps.
 expect_failure views_signoff "^FAIL extraction against sign-off: .* [+-][0-9.]+% \\(limit 3%\\)" \
     "$python" scripts/check_views.py "$build" --signoff tests/cases/views_signoff_far
