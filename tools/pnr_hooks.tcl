@@ -21,3 +21,9 @@ proc hook_repair_routed {} {
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 }
+
+# Exact shapes within 1 um of the edge and the interior closed, for a small abstract whose pins the
+# level above can reach.
+proc hook_write_abstract {} {
+  write_abstract_lef -bloat_factor 0 -edge_detail 1 $::abstract_path
+}
