@@ -123,7 +123,37 @@ close $channel
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
 # The abstract writer also blocks the threshold implants, which the level above neither routes
-# nor reads, so obstructions are kept on the routing layers alone.
+# nor reads, so obstructions are kept on the routing layers alone. It grows and merges the shapes
+# it blocks, the pins' own wires among them, so that 375 of the 393 signal pins of the first 1.2
+# views lay under an obstruction of their layer and the router at the level above found no access
+# point. The shapes are therefore written as they are within 1 um of the edge, where the pins are
+# (a hook, as the plain command has no such option), and the pin's own wire, which overlaps or touches the pin on its layer, is cut back to the pin's
+# end-of-line keep-out. Other nets' wires stay as drawn. The supply straps on M7, where the chip's
+# redistribution layer lands, are cut out of the closed interior as they are.
+proc cut_rect {rect window} {
+  lassign $rect x0 y0 x1 y1
+  lassign $window wx0 wy0 wx1 wy1
+  if {$wx0 >= $x1 || $wx1 <= $x0 || $wy0 >= $y1 || $wy1 <= $y0} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$wy0 > $y0} {
+    lappend pieces [list $x0 $y0 $x1 $wy0]
+  }
+  if {$wy1 < $y1} {
+    lappend pieces [list $x0 $wy1 $x1 $y1]
+  }
+  set low [expr {max($y0, $wy0)}]
+  set high [expr {min($y1, $wy1)}]
+  if {$wx0 > $x0} {
+    lappend pieces [list $x0 $low $wx0 $high]
+  }
+  if {$wx1 < $x1} {
+    lappend pieces [list $wx1 $low $x1 $high]
+  }
+  return $pieces
+}
+
 if {$corner eq "slow"} {
   set routing_layers {}
   foreach layer [[[ord::get_db] getTech] getLayers] {
@@ -132,13 +162,45 @@ if {$corner eq "slow"} {
     }
   }
   set lef_path $views_dir/santolina_svr.lef
-  write_abstract_lef $lef_path
+  set ::abstract_path $lef_path
+  if {![run_hook write_abstract]} {
+    write_abstract_lef $lef_path
+  }
   set channel [open $lef_path r]
   set lines [split [read $channel] "\n"]
   close $channel
+
+  set pin_keepout 0.05
+  set windows {}
+  set signal 0
+  set supply_shapes 0
+  foreach line $lines {
+    set word ""
+    set name ""
+    regexp {^\s*([^\s;]+)\s*([^\s;]*)} $line -> word name
+    if {$word eq "PIN"} {
+      set signal 1
+    } elseif {$word eq "USE"} {
+      set signal [expr {$name ni {POWER GROUND}}]
+    } elseif {$word eq "OBS"} {
+      break
+    } elseif {$word eq "LAYER"} {
+      set pin_layer $name
+    } elseif {$word eq "RECT" && $signal} {
+      lassign [lrange [regexp -all -inline {[-\d.]+} $line] 0 3] x0 y0 x1 y1
+      dict lappend windows $pin_layer [list [list $x0 $y0 $x1 $y1] [list [expr {$x0 - $pin_keepout}] \
+        [expr {$y0 - $pin_keepout}] [expr {$x1 + $pin_keepout}] [expr {$y1 + $pin_keepout}]]]
+    } elseif {$word eq "RECT"} {
+      set shape [lrange [regexp -all -inline {[-\d.]+} $line] 0 3]
+      dict lappend windows $pin_layer [list $shape $shape]
+      incr supply_shapes
+    }
+  }
+
   set kept {}
   set obstruction 0
   set keep 1
+  set cut 0
   foreach line $lines {
     set word ""
     set name ""
@@ -150,11 +212,32 @@ if {$corner eq "slow"} {
       set keep 1
     } elseif {$obstruction && $word eq "LAYER"} {
       set keep [expr {$name in $routing_layers}]
+      set layer $name
+    } elseif {$obstruction && $keep && $word eq "RECT" && [dict exists $windows $layer]} {
+      set rect [lrange [regexp -all -inline {[-\d.]+} $line] 0 3]
+      lassign $rect x0 y0 x1 y1
+      set pieces [list $rect]
+      foreach pair [dict get $windows $layer] {
+        lassign $pair pin window
+        lassign $pin px0 py0 px1 py1
+        if {$px0 <= $x1 && $px1 >= $x0 && $py0 <= $y1 && $py1 >= $y0} {
+          set pieces [concat {*}[lmap piece $pieces {cut_rect $piece $window}]]
+        }
+      }
+      if {[llength $pieces] != 1 || [lindex $pieces 0] ne $rect} {
+        incr cut
+      }
+      foreach piece $pieces {
+        lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
+      }
+      continue
     }
     if {$keep} {
       lappend kept $line
     }
   }
+  puts "abstract: $cut obstructions cut round [expr {[llength [concat {*}[dict values $windows]]] - $supply_shapes}]\
+    signal pin shapes and $supply_shapes supply pin shapes"
   set channel [open $lef_path w]
   puts -nonewline $channel [join $kept "\n"]
   close $channel
