@@ -21,7 +21,7 @@ endef
 include flow/flow.mk
 
 .DEFAULT_GOAL := place
-.PHONY: bench mutants function-ci early check-floorplan check-views compare-slack vt-mix equiv scan-shift four-state selftest ci signoff \
+.PHONY: bench mutants function-ci early check-floorplan check-views check-top-read compare-slack vt-mix equiv scan-shift four-state selftest ci signoff \
   model-runs
 
 # FUNCTION
@@ -92,6 +92,26 @@ four-state: $(if $(filter netlist,$(FOUR_STATE_DESIGNS)),$(LAST_NETLIST))
 	  $(if $(filter netlist,$(FOUR_STATE_DESIGNS)),--netlist $(LAST_NETLIST) $(addprefix --lib ,$(CELL_LIBS))) \
 	  --out $(CHECKS_BUILD)/four_state
 
+# TOP READ
+# OpenROAD reads the views as the level above: the abstract placed and routed to in a small top, and
+# each timing model in a session of its own with the port budgets at the top ports. A session that
+# stops leaves its report missing or cut short, which the judge refuses. On a build made from another
+# checkout, run make -o views check-top-read FLOW_BUILD=DIR, so that the layout is not remade.
+TOP_READ_VIEWS ?= $(FLOW_BUILD)/views
+TOP_READ_OUT ?= $(CHECKS_BUILD)/top_read
+TOP_READ_TOOL ?= timeout 600 openroad -exit -no_init -threads 4
+check-top-read: views
+	@rm -rf $(TOP_READ_OUT)
+	@mkdir -p $(TOP_READ_OUT)
+	$(PYTHON) scripts/top_read_netlist.py $(TOP_READ_VIEWS)/santolina_svr.v $(TOP_READ_OUT)/santolina_svr_top.v
+	-TOP_READ_VIEWS=$(TOP_READ_VIEWS) TOP_READ_OUT=$(TOP_READ_OUT) \
+	  $(TOP_READ_TOOL) scripts/top_read_physical.tcl > $(TOP_READ_OUT)/physical.log 2>&1
+	-for corner in slow fast; do TOP_READ_VIEWS=$(TOP_READ_VIEWS) TOP_READ_OUT=$(TOP_READ_OUT) TOP_READ_CORNER=$$corner \
+	  $(TOP_READ_TOOL) scripts/top_read_timing.tcl > $(TOP_READ_OUT)/timing_$$corner.log 2>&1; done
+	-$(PYTHON) scripts/check_views.py $(FLOW_BUILD) --views $(TOP_READ_VIEWS) --without-signoff \
+	  > $(TOP_READ_OUT)/check_views.txt 2>&1
+	$(PYTHON) scripts/check_top_read.py $(TOP_READ_OUT) --views $(TOP_READ_VIEWS)
+
 selftest:
 	bash scripts/selftest.sh
 
@@ -153,7 +173,7 @@ random-start:
 # project's own checks.
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-	$(MAKE) compare-slack check-views
+	$(MAKE) compare-slack check-views check-top-read
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/final.v
 	$(MAKE) clock-gating LAST_NETLIST=$(FLOW_BUILD)/final.v

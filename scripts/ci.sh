@@ -67,6 +67,7 @@ if [ -f build/santolina_svr/final.v ]; then
     step flow_result python3 scripts/check_flow_result.py build/santolina_svr signoff/pending
     step vt_mix python3 scripts/check_vt_mix.py "$final"
     step views make -s CHECK_VIEWS_ARGS=--without-signoff check-views
+    step top_read make -s check-top-read
     background_step netlist_checks make -s -o "$final" equiv scan-shift four-state LAST_NETLIST="$final"
 fi
 

@@ -137,6 +137,17 @@ make_case views_corners "$python" tests/cases/views_fast_from_slow.py "$build" "
     && expect_failure views_corners "^FAIL corner order: [0-9]+ port arcs not below the slow view's: fec_" \
         "$python" scripts/check_views.py "$cases/views_corners"
 
+# The level above reads a copy of the views whose slow Liberty lost the setup and hold arcs of
+# stk_data[5], and one whose abstract covers every signal pin with an obstruction on its layer.
+make_case top_read "$python" tests/cases/top_read_stk_arcs_removed.py "$build" "$cases/top_read" \
+    && expect_failure top_read "^FAIL slow ports constrained: .*without a setup or hold check: stk_data\\[5\\]" \
+        make -s -o views check-top-read FLOW_BUILD="$build" TOP_READ_VIEWS="$cases/top_read/views" \
+        TOP_READ_OUT="$cases/top_read/out"
+make_case top_read_pins "$python" tests/cases/top_read_pins_covered.py "$build" "$cases/top_read_pins" \
+    && expect_failure top_read_pins "^FAIL pin access: .*DRT-0073" \
+        make -s -o views check-top-read FLOW_BUILD="$build" TOP_READ_VIEWS="$cases/top_read_pins/views" \
+        TOP_READ_OUT="$cases/top_read_pins/out"
+
 # A sign-off folder whose SPEF holds one net of 1 pF and whose setup WNS at SS is 200 ps.
 expect_failure views_signoff "^FAIL extraction against sign-off: .* [+-][0-9.]+% \\(limit 3%\\)" \
     "$python" scripts/check_views.py "$build" --signoff tests/cases/views_signoff_far
