@@ -210,7 +210,9 @@ File                            Target        Corner  Rests on
                                                       their vias
 ``santolina_svr.lef``           ``views``             the seven-layer technology. Pins on M4 (west,
                                                       east) and M5 (north, south), VDD and VSS on
-                                                      the M7 straps, obstructions on M1 to M7 only
+                                                      the M7 straps. Obstructions on M1 to M7 only,
+                                                      as drawn within 1 um of the edge and closed
+                                                      inside, clear of every pin
 ``santolina_svr_slow.lib``      ``views``     SS      the final SPEF, the SS cell libraries and the
                                                       SRAM's typical view
 ``santolina_svr_fast.lib``      ``views``     FF      as the slow model, with the FF libraries
@@ -323,6 +325,53 @@ misses at the level above. On the views of the plain ``make signoff`` of
 release commit 8698e66, the earliest clock-to-output on ``fec_*`` is 203.9 ps
 at FF and 338.7 ps at SS, and no FF arc reaches more than 0.61 of its SS arc.
 Setup and hold arcs stand on all 170 ``stk_*`` pins of both models.
+
+Read by the level above
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-top-read`` reads the views in OpenROAD, as an integrator's tool
+would. A generated top holds one block with every signal port wired to a top
+port of the same name. The abstract is placed as a fixed macro on the
+placement grid in a die 10.4 um wider and 10.8 um taller on each side, each
+top pin is put on the facing die edge on its macro pin's layer, and the 393
+signal nets are routed. Each model is then read with one corner's cell
+libraries, and the port budgets of *Santolina-SVR constraints* are applied at
+the top ports from the mean that the model notes, first without port drivers
+and then with the drivers and loads of ``constraints/func.sdc``.
+
+The first abstract of 1.2 failed this read. The abstract writer had grown and
+merged every shape, so 375 of the 393 signal pins lay under an obstruction on
+their own layer and the router found no access point. The abstract is now
+written with the shapes as drawn within 1 um of the edge and the interior
+closed. Each signal pin's own wire is cut back to 0.05 um round the pin, the
+end-of-line keep-out of M4 and M5, and the M7 supply straps are cut out of the
+closed interior, since the chip's redistribution layer lands on them. Other
+nets' wires keep their drawn shapes.
+
+With that abstract, on the 1.2 layout (run record *Top read of the 1.2
+views*), every pin was reached, the router reported no violation, and all 393
+nets joined their two pins. Every ``stk_`` and ``fec_`` port was constrained
+at both corners:
+
+======  ===========  ================  ================  ===============
+Corner  Ports        With the drivers  No drivers        ``check-views``
+======  ===========  ================  ================  ===============
+SS      ``stk_*``    126.0 ps setup    116.34 ps setup   116.3 ps
+SS      ``fec_*``    124.2 ps setup    141.85 ps setup   142.4 ps
+FF      ``stk_*``    245.4 ps setup    241.34 ps setup   241.3 ps
+FF      ``fec_*``    256.8 ps setup    264.69 ps setup   264.9 ps
+FF      ``stk_*``    11.9 ps hold      17.3 ps hold
+FF      ``fec_*``    36.8 ps hold      30.0 ps hold
+======  ===========  ================  ================  ===============
+
+Without drivers the read agrees with ``make check-views``, except that
+OpenSTA adds the model's output pin capacitance (0.179 fF) to the 4 fF load
+of ``fec_*``, which costs 0.5 ps at SS. With the drivers the BUFx4 on ``clk``
+delays the clock by about 10 ps at SS, and its slew of 26 ps moves every port
+arc to a later row of its table. The budgets still count from the mean that
+the model notes at zero slew, so the integrator should expect setup to read
+up to 18 ps lower on ``fec_*`` at SS than the model's figure at its table point.
+``make check-views`` holds back 30 ps on each budget for this.
 
 Changes from 1.1
 ----------------

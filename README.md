@@ -52,6 +52,7 @@ plain `make signoff` of release commit 8698e66 gave the same figures.
 | Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | port registers within 17.0 ps of the mean arrival (limit 34.5) | within 16.9 ps | within 14.6 ps | sign-off |
 | Clock tree | | skew 36.7 ps, insertion 280 ps at SS, slew 36 ps | skew 36.9 ps, insertion 280 ps, slew 37 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | sign-off |
 | Flow against sign-off | within 10 ps | WNS 2.2 ps apart; 100 worst endpoints at most 6.4 ps apart | WNS 2.2 ps apart; at most 6.5 ps (setup), 9.2 ps (hold) | WNS 0.2 ps apart (setup), 1.1 ps (hold); at most 4.9 ps (setup), 1.1 ps (hold) | `make compare-slack` |
+| Read at the level above | every pin reached and routed to, every `stk_` and `fec_` port constrained | not read | not read | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF | `make check-top-read` |
 | Hand-off parasitics | SPEF within 3% of sign-off's; view session's worst `clk` setup at SS within 5 ps | | +17.6%; -2.7 ps against +14.6 ps | +0.0%; +16.1 ps against +16.4 ps | `make check-views` |
 | SLVT share | at most 28% of instances | 20.7% | 20.7% | 19.2% | `make vt-mix` on `final.v` |
 | Outline | 33,760 to 33,761 um2, frozen at RTL freeze | 232.416 x 145.260 um, 60.8% utilization | the same, 60.9% | the same, 61.4% with the spares | sign-off |
@@ -90,6 +91,14 @@ Closed in 1.2:
 * the layers a metal-only ECO may change, in the integration notes;
 * hand-off SPEF from the same extraction as sign-off's, and the scan input
   budgets timed one corner a session (`runs/extraction.rst`);
+* an abstract whose pins the level above can reach: OpenROAD, reading the
+  views as an integrator's tool, found no access point on the first 1.2
+  abstract, whose obstructions covered 375 of the 393 signal pins. The
+  abstract is now drawn exactly along the edge with the pins cut free, and
+  `make check-top-read` routes all 393 nets to it with no violation and
+  times every `stk_` and `fec_` port through the models (`runs/top_read.rst`);
+* `make check-views` also holds each clock-to-output arc of the FF model below
+  the SS model's, which a model written with both corners loaded would break;
 * sign-off of 1.2 at every target, and the own checks on its build.
 
 Closed before: the specification, interface and design review (R1 to R10, S1
@@ -111,9 +120,10 @@ Open:
   matches sign-off but its model writer drops derates and early arcs, so the
   hand-off models stay with the layout tool (`runs/release_1_2.rst`);
 * repair on extracted wires still uses the layout tool's extractor;
-* no tool of a level above has read the abstract (LEF) and the timing models
-  yet; `make check-views` holds them to the netlist, the die and sign-off's
-  parasitics only;
+* the level above's read of the views (`make check-top-read`) routes to the
+  block's pins against the abstract only: no DRC deck has checked a top's
+  wires against the block's drawn shapes, and the register port, scan pins
+  and resets get no budgets there (`runs/top_read.rst`);
 * no ECO has used a spare yet; the rules for a used spare flop's clock, scan
   link and `reg_clk` fixes are written but untried, and free access points
   next to a spare's inputs and the antennas of an ECO's wires are not
@@ -161,7 +171,7 @@ project's sign-off.
 | `make cts route eco gds views` | clock trees, routing, the ECO stage, the merged GDS and the hand-off views |
 | `make bench`, `make mutants` | the testbench, and its mutants, on the RTL through `signoff` |
 | `make early` | `signoff --early` on the placed design |
-| `make check-floorplan`, `make check-spares`, `make vt-mix`, `make clock-gating`, `make equiv`, `make scan-shift`, `make four-state`, `make check-views`, `make compare-slack` | the project's own checks; `SPARES_USED=FILE` gives the spare check an ECO's list of used spares, and `CHECK_VIEWS_ARGS=--without-signoff` leaves out the comparison with sign-off where none has run |
+| `make check-floorplan`, `make check-spares`, `make vt-mix`, `make clock-gating`, `make equiv`, `make scan-shift`, `make four-state`, `make check-views`, `make check-top-read`, `make compare-slack` | the project's own checks; `SPARES_USED=FILE` gives the spare check an ECO's list of used spares, and `CHECK_VIEWS_ARGS=--without-signoff` leaves out the comparison with sign-off where none has run |
 | `make frames-counter`, `make frames-wrap`, `make random-start` | the RTL tests outside sign-off: the FRAMES counter's unit test, the FRAMES wrap run, and the testbench from random flop values |
 | `make signoff` | the flow to GDS and views, the whole sign-off run and every own check |
 | `make doc-pictures` | `doc/layout.png` and `doc/spares.png` from the flow's pictures of the routed block |
