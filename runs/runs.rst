@@ -241,3 +241,13 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - \-
      - release_1_2.rst
+   * - 1.2 release, abstract written again, plain make signoff
+     - 77f40b9
+     - final
+     - +16.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 17,499
+     - top_read.rst

@@ -219,3 +219,18 @@ random start and the selftest's 24 cases) in 57 minutes. Its final DEF was
 identical by checksum to that of the recorded build
 (``041f679aef02248398ae9dd6dd78e3bd``). ``.ci/run`` in a clean clone of the
 same commit with an empty HOME passed its 12 steps in 25 minutes 31 seconds.
+
+Read by OpenROAD as the level above (``make check-top-read``, run record *Top
+read of the 1.2 views*), the views of 8698e66 failed: the router found no
+access point on the abstract's pins. The abstract was written again
+(commits 6880749 and f6c3bb5) and the read added to ``make signoff``. Release
+1.2 is therefore commit 77f40b9, which holds the same recorded figures and
+layout scripts. On signoff 1.6d, ``make signoff`` of 77f40b9 in a clean clone
+with ``build/`` empty gave ``SIGNOFF PASS santolina_svr: 29 passed`` (record
+26 of 26), the top read passed (393 of 393 nets routed to the abstract, 0
+violations, every ``stk_`` and ``fec_`` port constrained at both corners),
+and every other own check passed, with the selftest's 28 cases caught, in
+46 minutes on a machine shared with another run. Its final DEF was again
+``041f679aef02248398ae9dd6dd78e3bd``. A plain ``make signoff`` of 8698e66 on
+signoff 1.6d, made the same day, had also passed, 29 checks and its own
+checks, in 37 minutes.

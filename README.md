@@ -11,17 +11,18 @@ decoder. It is one flat block on ASAP7 cut to seven metal layers, at 1.45 GHz.
 
 ![routed block, drawn by flow/picture.tcl](doc/layout.png)
 
-**Release 1.2 is commit 8698e66**, a new base. Its RTL carries 1.1's FRAMES of 32 bits and
+**Release 1.2 is commit 77f40b9**, a new base. Its RTL carries 1.1's FRAMES of 32 bits and
 gates the frame tracker's event counters, its layout holds 112 spare-cell
-groups for metal-only ECOs (`doc/spares.png`, `runs/spares.rst`), and its
-hand-off SPEF is extracted as sign-off extracts it. Its whole sign-off run
-gives `SIGNOFF PASS` and every own check passes (`runs/release_1_2.rst`).
-That commit records these figures in `runs/signoff.csv`. A plain `make
-signoff` of it, from a clean clone with `build/` an empty folder, gave
-`SIGNOFF PASS` (29 checks, the record among them) and passed every own check
-in 57 minutes, with a final DEF identical by checksum to that of the recorded
-build. `.ci/run` passed on it in a clean clone with an empty HOME, 12 steps
-in 25.5 minutes (`runs/signoff_release.rst`).
+groups for metal-only ECOs (`doc/spares.png`, `runs/spares.rst`), its
+hand-off SPEF is extracted as sign-off extracts it, and its abstract has been
+read, placed and routed to by OpenROAD as the level above (`runs/top_read.rst`).
+Its whole sign-off run gives `SIGNOFF PASS` and every own check passes
+(`runs/release_1_2.rst`). A plain `make signoff` of 77f40b9, from a clean
+clone with `build/` an empty folder, gave `SIGNOFF PASS` (29 checks, the
+record among them) and passed every own check in 46 minutes, with a final DEF
+identical by checksum to that of the recorded build (`runs/signoff_release.rst`).
+The first release commit, 8698e66, has the same layout and figures, but its
+abstract covered the pins, so the level above could not connect to it.
 
 Release 1.1 is commit 11703b8, an all-layer ECO on the routed database of
 release 1.0 that widens FRAMES to 32 bits (`runs/eco_frames.rst`). A plain
@@ -43,7 +44,7 @@ run of commit 520bac2, 1.1 the plain `make signoff` of commit 11703b8
 (`runs/signoff_release.rst`), and 1.2 the whole sign-off run with
 `--record` of the 1.2 layout build, made from the flow inputs of commit
 33df56e, with the own checks on the same build (`runs/release_1_2.rst`). The
-plain `make signoff` of release commit 8698e66 gave the same figures.
+plain `make signoff` of release commit 77f40b9 gave the same figures.
 
 | Target | Limit | 1.0 (520bac2) | 1.1 (11703b8) | 1.2 | Run |
 |---|---|---|---|---|---|
