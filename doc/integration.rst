@@ -322,7 +322,7 @@ both corners.
 below the same arc of the SS model, early and late, since a model written
 with both corners loaded takes the slow clock-to-output and would hide hold
 misses at the level above. On the views of the plain ``make signoff`` of
-release commit 8698e66, the earliest clock-to-output on ``fec_*`` is 203.9 ps
+the first release commit, 8698e66, the earliest clock-to-output on ``fec_*`` is 203.9 ps
 at FF and 338.7 ps at SS, and no FF arc reaches more than 0.61 of its SS arc.
 Setup and hold arcs stand on all 170 ``stk_*`` pins of both models.
 

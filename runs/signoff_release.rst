@@ -209,7 +209,7 @@ runs and wrote ``runs/signoff.csv``:
     N/A   record       24 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS santolina_svr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The release commit, 8698e66, holds these figures. ``make signoff`` of that
+The first release commit, 8698e66, holds these figures. ``make signoff`` of that
 commit in a clean clone, with ``build/`` a link to an empty folder, rebuilt
 the block from synthesis, gave ``SIGNOFF PASS santolina_svr: 29 passed`` (the
 ``record`` check among them, 26 of 26 items) and passed every own check
