@@ -18,7 +18,10 @@ SCAN_SHIFT_CHECK = bash tools/scan_shift.sh
 FOUR_STATE_CHECK = bash tools/four_state.sh
 RANDOM_START_CHECK = bash tools/random_start.sh
 
-export PNR_HOOKS PYTHON
+# Workload runs of the routed netlist, zero-delay and timed, for make power-glitch
+WORKLOAD_SIM = bash tools/workload_sim.sh
+
+export PNR_HOOKS PYTHON WORKLOAD_SIM
 
 # TOOL CHECK
 .PHONY: tools-check
