@@ -168,6 +168,13 @@ frames-counter:
 random-start:
 	$(RANDOM_START_CHECK) --rtl $(RTL_FILES) --out $(CHECKS_BUILD)/random_start
 
+# GLITCH POWER
+# The workload on the routed netlist without and with the cell delays of the power corner, and the
+# power of each. final.v and final.spef are no prerequisites, so that a finished build is read as it is.
+.PHONY: power-glitch
+power-glitch:
+	bash scripts/power_glitch.sh --build $(FLOW_BUILD) --out $(CHECKS_BUILD)/power_glitch
+
 # SIGN-OFF
 # Rebuilds the block to GDS and views from the committed files, runs the whole sign-off and then the
 # project's own checks.

@@ -168,6 +168,11 @@ expect_failure power_groups "^FAIL power_groups: .*no column total_w" \
 expect_failure clock_gating "^FAIL clock_gating: the clock of u_out.q_reg\\[2\\] leads nowhere" \
     "$python" scripts/clock_gating.py tests/cases/clock_gating_clock_undriven.v
 
+# A simulator's activity that lacks the net of one inverter's output.
+expect_failure saif_pin_activity "^FAIL pin activity: 1 pins on nets without activity.*u2/Y on c" \
+    "$python" scripts/saif_pin_activity.py --saif tests/cases/saif_net_missing.saif --scope tb.dut \
+    --netlist tests/cases/vt_mix_over_limit.v --out "$cases/saif_net_missing_pins.txt"
+
 # FRAMES COUNTER
 # Copies of the RTL whose FRAMES counter wraps at 0xFFFFFFFF, whose counters' clock gate misses
 # the core reset, and whose FRAMES stops at 0xFFFF as in release 1.0, under the counter test and
