@@ -211,6 +211,7 @@ What was not done
   (above).
 * The power rests on the workload run of the testbench without cell delays,
   so glitch power is left out, and the SRAMs' figures come from their
-  Liberty view.
+  Liberty view. A later timed run of the workload on the 1.2 layout put the
+  glitch power at 8.8 mW (run record *Glitch power on the workload*).
 * The hold-buffer classes and the SI hold split were made with one-off
   scripts on the layout of 784d4ec, which are not kept.

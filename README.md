@@ -114,8 +114,12 @@ Open:
 
 * the SRAM has only a typical timing view, so every figure that rests on it
   (paths through it, its power and its share of the drop) is an estimate;
-* the power leaves out glitches, because the workload's activity comes from a
-  run without cell delays;
+* sign-off's power leaves out glitches, because the workload's activity comes
+  from a run without cell delays. A timed run of the workload on the 1.2
+  layout adds 8.8 mW (8.2%) at TT (`make power-glitch`,
+  `runs/power_glitch.rst`), and that timed run fails the bench on
+  `fec_soft[79]`, which meets its SDC budget but arrives after the bench's
+  falling-edge sample;
 * the layout tool's delay calculation differs from OpenSTA's on some cells
   (10.5 ps on 1.1's worst view path, 0.3 ps on 1.2's); the open timer
   matches sign-off but its model writer drops derates and early arcs, so the
@@ -175,6 +179,7 @@ project's sign-off.
 | `make check-floorplan`, `make check-spares`, `make vt-mix`, `make clock-gating`, `make equiv`, `make scan-shift`, `make four-state`, `make check-views`, `make check-top-read`, `make compare-slack` | the project's own checks; `SPARES_USED=FILE` gives the spare check an ECO's list of used spares, and `CHECK_VIEWS_ARGS=--without-signoff` leaves out the comparison with sign-off where none has run |
 | `make frames-counter`, `make frames-wrap`, `make random-start` | the RTL tests outside sign-off: the FRAMES counter's unit test, the FRAMES wrap run, and the testbench from random flop values |
 | `make signoff` | the flow to GDS and views, the whole sign-off run and every own check |
+| `make power-glitch` | the workload on `final.v` without and with the cell delays of the power corner, and the power of each run (`FLOW_BUILD=` a finished build) |
 | `make doc-pictures` | `doc/layout.png` and `doc/spares.png` from the flow's pictures of the routed block |
 | `make model-runs` | the reference-model runs of `runs/model_runs.rst` |
 
