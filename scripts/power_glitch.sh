@@ -49,6 +49,13 @@ register_ns=$(awk '$1 == "reg_clk" { printf "%.4f", $2 / 1000 }' "$out/port_dela
 [ -n "$core_ns" ] && [ -n "$register_ns" ] || fail "no mean clock arrivals in $out/port_delays.txt"
 echo "port timing: inputs on clk held $core_ns ns, on reg_clk $register_ns ns, from the mean clock arrivals at TT"
 
+# The bench's clock period at its 1 ps precision, whose falling edge samples the outputs
+bench_period_ns=0.690
+clock_delay_ns=$(awk -v period="$bench_period_ns" '$1 == "fec_required" { printf "%.4f", 1.5 * period - $2 / 1000 }' \
+    "$out/port_delays.txt")
+[ -n "$clock_delay_ns" ] || fail "no required time of fec_* in $out/port_delays.txt"
+echo "port timing: clk delayed $clock_delay_ns ns, so that the bench samples fec_* at their required time"
+
 # WORKLOAD RUNS
 # Sign-off counts the whole workload run. The second window starts after 1,000 cycles, because the
 # lanes' registers without reset hold unknown values from the timed run's start for up to 250 ns.
@@ -64,7 +71,8 @@ for window in whole steady; do
         [ $run = timed ] && timing=(--sdf "$out/final_tt.sdf")
         $workload_sim --files "$out/files.f" --out "$out/$window/$run" --scope santolina_svr_tb.dut.u_routed \
             --from-ns $from_ns "${timing[@]}" --define CORE_INPUT_NS="$core_ns" \
-            --define REGISTER_INPUT_NS="$register_ns" --define CLOCK_START_NS=1.0 \
+            --define REGISTER_INPUT_NS="$register_ns" --define CORE_CLOCK_DELAY_NS="$clock_delay_ns" \
+            --define CLOCK_START_NS=1.0 \
             +test=workload +period_ns=0.68966
         case $? in
             0) ;;

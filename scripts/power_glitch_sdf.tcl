@@ -30,6 +30,9 @@ set channel [open $out_dir/port_delays.txt w]
 foreach clock {clk reg_clk} {
   puts $channel "$clock [format %.1f [mean_clock_arrival $clock]]"
 }
+set path [lindex [find_timing_paths -to [get_ports fec_*] -path_delay max] 0]
+set arrival [get_property [lindex [get_property $path points] end] arrival]
+puts $channel "fec_required [format %.1f [expr {$arrival + [get_property $path slack]}]]"
 close $channel
 report_checks -path_delay min -through [all_inputs] -group_path_count 3 -format end
 report_checks -path_delay max -to [get_ports {fec_* reg_ack reg_err reg_rdata*}] -group_path_count 3 -format end

@@ -9,6 +9,9 @@
 `ifndef CLOCK_START_NS
 `define CLOCK_START_NS 0.0
 `endif
+`ifndef CORE_CLOCK_DELAY_NS
+`define CORE_CLOCK_DELAY_NS 0.0
+`endif
 
 module santolina_svr (
   input  logic         clk,
@@ -55,18 +58,31 @@ module santolina_svr (
   assign #(`REGISTER_INPUT_NS) reg_addr_late = reg_addr;
   assign #(`REGISTER_INPUT_NS) reg_wdata_late = reg_wdata;
 
+  // OUTPUTS AT THE REQUIRED TIME
+  // The bench samples the outputs on the falling edge of clk, half a period after the edge, while
+  // the SDC lets them settle until the output budget's required time, later in the cycle. The block
+  // therefore runs on clk delayed by CORE_CLOCK_DELAY_NS, 1.5 periods less that required time, and
+  // each of its edges stands for the bench's next edge, so that the bench samples at the required
+  // time and the latency in cycles stays as it is. The delay is longer than a clock pulse, so it is
+  // a transport delay.
+  logic clk_late = 1'b0;
+
+  always @(clk) begin
+    clk_late <= #(`CORE_CLOCK_DELAY_NS) clk;
+  end
+
   // CLOCK START
   // With cell delays every net is unknown from time 0 until its driver's delay has passed, and a
   // register without reset that takes an unknown value keeps it until data reaches it. Both clocks
   // are held low until the first falling edge of clk after CLOCK_START_NS, so that fewer do.
   logic clocks_on = 1'b0;
-  wire  clk_started = clk & clocks_on;
+  wire  clk_started = clk_late & clocks_on;
   wire  reg_clk_started = reg_clk & clocks_on;
 
   initial begin
     if (`CLOCK_START_NS > 0.0) begin
       #(`CLOCK_START_NS);
-      @(negedge clk);
+      @(negedge clk_late);
     end
     clocks_on = 1'b1;
   end
