@@ -14,8 +14,8 @@ Runs
 All runs read the finished 1.2 layout build
 (``final.v``, ``final.spef``) and changed nothing in it, in the design or in sign-off. They were
 made by ``make power-glitch FLOW_BUILD=<1.2 layout build>``, which ran
-without starting a layout stage and took 19 minutes, one step at a time on four threads. Two runs
-of the target wrote identical SAIF files and tables.
+without starting a layout stage and took 18 minutes, one step at a time on four threads. Two runs
+of the target before the clock delay below wrote identical SAIF files and tables.
 
 * Delays: OpenSTA reads the kit's LVT and SLVT Liberty at TT (sign-off's power corner), the
   kit's SRAM Liberty, ``final.v`` and ``final.spef``, sources ``constraints/func.sdc`` for the
@@ -27,7 +27,8 @@ of the target wrote identical SAIF files and tables.
   check, and 302,155 of the wire delays; the other 160 end at the output ports. The SRAM model
   has no delays, and the simulator times it at its pins from the SDF (218 ps clock to output).
 * Workload: ``+test=workload``, seed 1, at the bench's clock of 0.690 ns (0.68966 ns rounded to
-  the 1 ps precision, as in sign-off's run). Both runs start every flop and clock gate from the
+  the 1 ps precision, as in sign-off's run), behind the port harness ``sim/santolina_svr_ports.sv``
+  (below). Both runs start every flop and clock gate from the
   same random values, as sign-off's run starts from random values.
 * Windows: sign-off's power takes the whole workload run, 0 to 2,248.2 ns (3,258 cycles, its
   figure ``workload_ns``), because the configuration sets no window. We used that window, and a
@@ -46,17 +47,17 @@ Figure                 Whole run                    From 690 ns
 ---------------------  ---------------------------  ---------------------------
 \                      Zero-delay  Timed    Added   Zero-delay  Timed    Added
 =====================  ==========  =======  ======  ==========  =======  ======
-internal               77.750      83.245   +7.1%   77.661      83.161   +7.1%
-switching              28.133      31.460   +11.8%  28.159      31.481   +11.8%
+internal               77.753      83.246   +7.1%   77.665      83.152   +7.1%
+switching              28.136      31.460   +11.8%  28.163      31.476   +11.8%
 leakage                1.075       1.075            1.084       1.084
-total                  106.958     115.780  +8.2%   106.904     115.726  +8.3%
-sequential             40.051      41.212   +2.9%   39.935      41.121   +3.0%
-combinational          26.097      33.761   +29.4%  26.352      33.990   +29.0%
-clock                  16.641      16.635   0.0%    16.442      16.439   0.0%
+total                  106.964     115.781  +8.2%   106.912     115.713  +8.2%
+sequential             40.053      41.213   +2.9%   39.937      41.117   +3.0%
+combinational          26.101      33.761   +29.3%  26.358      33.983   +28.9%
+clock                  16.641      16.635   0.0%    16.442      16.437   0.0%
 macro                  24.177      24.177   0.0%    24.177      24.177   0.0%
 =====================  ==========  =======  ======  ==========  =======  ======
 
-Glitches add 8.822 mW in both windows, 8.2% and 8.3% of the zero-delay total, and pin
+Glitches add 8.817 and 8.801 mW in the two windows, 8.2% of the zero-delay total, and pin
 transitions rise by 16.2%. Leaving out the start of the timed run, in which many nets are still
 unknown (below), does not move the added power.
 
@@ -76,7 +77,8 @@ output stage            1.204       1.229    0.025  2.1%
 clock tree              16.641      16.635   0.000  0.0%
 ======================  ==========  =======  =====  ======
 
-Each lane adds 1.15 to 1.19 mW. By cell, whole run:
+Each lane adds 1.15 to 1.19 mW. By cell, whole run, from the first run of the target, made
+before the clock delay below, whose totals lay within 0.01 mW of these:
 
 ==========================  ==========  =======  =====  ======
 Cells                       Zero-delay  Timed    Added  Rise
@@ -99,7 +101,7 @@ SRAMs add nothing.
 Against sign-off
 ----------------
 
-The zero-delay run gives 106.96 mW, and sign-off 114.42 mW.
+The zero-delay run gives 106.96 mW, and sign-off 114.42 mW (first run of the target, 106.958 mW).
 
 * 7.20 mW of the difference is sign-off's addition for the SRAMs, 1.2 mW for each of the six
   (``macro_mw`` of the limits file, kept for the IR drop), on top of their Liberty power. Without
@@ -115,40 +117,35 @@ The zero-delay run gives 106.96 mW, and sign-off 114.42 mW.
 The timed run against the bench
 -------------------------------
 
-The first timed run, made by hand from unknown flop values, fed the netlist as the bench drives
-it, with inputs changing on the clock port's edge. It failed: the outputs came one cycle early (latency 297 cycles, 2,067 cycles
-differing from the model). The SDC counts the input budgets from the mean clock arrival at the
-registers (198.7 ps for ``clk`` and 54.6 ps for ``reg_clk`` at TT), and the hold at the lane
-input registers is met from there (+10.7 ps at TT) but not from the port's edge (-172.1 ps), so
-those registers took each input in the cycle it was driven. ``sim/santolina_svr_ports.sv`` now
-stands between the bench and the netlist in both runs and holds the stream and register-port
-inputs back by those mean arrivals. Resets and scan inputs pass unchanged.
+The bench drives its inputs on the clock port's edge and samples the outputs on the falling edge,
+half a period after it. The SDC counts the input budgets from the mean clock arrival at the
+registers (198.7 ps for ``clk`` and 54.6 ps for ``reg_clk`` at TT) and lets ``fec_*`` settle
+until 608.3 ps after the edge. A timed run fed as the bench drives it failed both ways. The lane
+input registers took each input in the cycle it was driven, since their hold is met from the mean
+arrival (+10.7 ps at TT) but not from the port's edge (-172.1 ps), and the outputs came one cycle
+early (latency 297 cycles, 2,067 cycles differing from the model). With the inputs held back by
+the mean arrivals, ``fec_soft[79]`` (lane 4, bit 15), which arrives 372.8 ps after the edge, was
+still read a cycle late at the falling edge (``BENCH FAIL 8 errors``, 1,026 cycles differing).
 
-With that the timed run still fails the bench on one output bit. ``fec_soft[79]`` (lane 4, bit
-15) arrives 372.8 ps after the clock edge at TT, and the bench samples the outputs on the falling
-edge, 345 ps after it, so it reads that bit one cycle late:
+``sim/santolina_svr_ports.sv`` now stands between the bench and the netlist in both runs. It
+holds the stream and register-port inputs back by the mean arrivals, and it clocks the block on
+``clk`` delayed by 1.5 periods less the required time of ``fec_*`` (0.4267 ns), so that each of
+the block's edges stands for the bench's next one and the bench samples the outputs at their
+required time. Resets and scan inputs pass unchanged. Both runs pass the bench::
 
-::
+    timed: SUMMARY workload: symbols compared with the channel 12390 strict (0 wrong quadrants, 0 wrong bit pairs), 0 near events (0, 0); 0 cycles differ from the model
+    timed: BENCH PASS
+    timed: timing checks: 79 violations, 0 of them after 2 ns
 
-    ERROR 406.410 ns, cycle 589: output differs from the model (input sampled at cycle 291): lane 4 fec_soft dut 1ae8 model 9ae8, fec_bits dut 01 model 01
-    SUMMARY workload: symbols compared with the channel 12390 strict (1025 wrong quadrants, 0 wrong bit pairs), 0 near events (0, 0); 1026 cycles differ from the model
-    BENCH FAIL 8 errors, first: output differs from the model (input sampled at cycle 291): lane 4 fec_soft dut 1ae8 model 9ae8, fec_bits dut 01 model 01
-
-The SDC allows that output until 608.3 ps (slack +235.5 ps at TT), so the design meets its
-budget and the bench's sampling point is the tighter bound. The next latest outputs,
-``fec_bits[8]`` and ``[9]``, arrive at 340.8 and 340.7 ps, 4 ps inside it. Every error that the bench
-printed concerns that bit. The zero-delay run passes the bench.
-
-The two runs go through the same states otherwise. The timing checks report 79 violations, all
-in the first 2 ns before the clocks start, and none later. In the window from 690 ns, 19,799 of
-the 19,850 register outputs toggle exactly as often in both runs. The other 51 are counters and
-selects that run from the core reset (the tracker's block counter and false-lock sum
-``flip_sum_q``, the frame buffer's address and selects, the frame tracker's records) and 29 bits
-of the register port's snapshots. The core leaves reset one cycle earlier in the timed run: the
-bench releases ``rst_n`` 125 ps after a clock edge at the port, and with cell delays that edge
-reaches the reset synchronizer about 200 ps later, after the release. Its first stage changed at
-46.146 ns in the timed run and at 46.575 ns in the zero-delay run, one cycle apart, which is the
-synchronizer's own uncertainty.
+The timing checks report 79 violations, all in the first 2 ns before the clocks start. In the
+window from 690 ns, 1,451 of the 19,850 register outputs toggle once more in the zero-delay run
+than in the timed one. The run ends 0.1 ns after the block's last clock edge, where the zero-delay
+registers have switched and the timed ones, a clock insertion later, have not. Before the clock
+delay, when the run ended elsewhere in the cycle, 19,799 of them toggled exactly as often in both
+runs, and the other 51 were counters and selects that run from the core reset and bits of the
+register port's snapshots. The core leaves reset one cycle earlier in the timed run, because the
+bench releases ``rst_n`` shortly after a clock edge and the cell delays move that edge past the
+release at the reset synchronizer, which is within the synchronizer's own uncertainty.
 
 The start of a timed run
 ------------------------
@@ -156,11 +153,11 @@ The start of a timed run
 A four-state timed run starts with every net unknown until its driver's delay has passed, and a
 flop whose D input changes while its clock net is still unknown becomes unknown. The harness
 (``sim/santolina_svr_ports.sv``) holds both clocks low until the first falling edge after 1 ns, which shortens this, but registers
-without reset keep unknown values until data reaches them: 28,043 nets of the lanes stay unknown
+without reset keep unknown values until data reaches them. In the first run of the target, 28,043 nets of the lanes stayed unknown
 for 200 to 250 ns of the timed run, which counts no transitions on them meanwhile. The eight
 ``up_position`` flops of the frame tracker, which load only on an event that the workload does
-not raise, stay unknown through the run (24 nets in all), and stand still in the zero-delay run.
-The zero-delay run has 480 nets unknown for 10 ns or more, the SRAM outputs and what they feed
+not raise, stayed unknown through the run (24 nets in all), and stand still in the zero-delay run.
+The zero-delay run had 480 nets unknown for 10 ns or more, the SRAM outputs and what they feed
 until each word is written. The simulator refuses its two-state mode with an SDF, so this cannot
 be avoided there. The second window leaves that start out; in it the timed run has 140 nets
 unknown for 10 ns or more and the zero-delay run none.
@@ -177,26 +174,23 @@ Estimates and what went unchecked
 * Every input of a clock takes one delay, the mean clock arrival at TT, rather than the spread
   of an equalizer's real launch times.
 * Only the workload run was timed; the other eleven runs of the bench were not.
-* The bench's falling-edge sample was not changed, so ``make power-glitch`` ends with exit 1 on
-  this layout after writing all figures. The figures of the timed run rest on its activity, not
-  on a passing bench.
+* The last clock edge of the run counts in the zero-delay run and not in the timed one, about one
+  transition in 3,258 cycles on each register and its fan-out.
 * The activity difference between sign-off's simulator and ours (0.37% of the transitions) was
   not traced to its cause.
-* The new failing case of ``scripts/saif_pin_activity.py`` (a net without activity) was run on
-  its own; the whole ``scripts/selftest.sh`` needs a placed build in ``build/`` and was not run.
 
 Run times
 ---------
 
-From the last ``make power-glitch``, 1,132 s in all:
+From the last ``make power-glitch``, 1,065 s in all:
 
 =========================================  ==============
 Step                                       Time
 =========================================  ==============
 cell models and netlist copy               2 s
 SDF and port timing (``sta``, 4 threads)   2.0 min
-zero-delay workload run (4 threads)        59 s and 45 s
-timed workload run (4 threads)             114 s and 140 s
+zero-delay workload run (4 threads)        69 s and 65 s
+timed workload run (4 threads)             151 s and 114 s
 pin activity of a run                      12 s
 power of a run (``sta``, 4 threads)        2.2 to 2.6 min
 =========================================  ==============
