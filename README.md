@@ -61,7 +61,7 @@ plain `make signoff` of release commit 77f40b9 gave the same figures.
 | Rotation loop | at most 24 cycles | 20 cycles, by assertion | 20 cycles | 20 cycles | bench |
 | Throughput | at least 6 symbols per cycle | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | bench |
 | Static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.31% VDD, 1.92% VSS | 2.31% VDD, 1.92% VSS | 2.06% VDD, 1.97% VSS | sign-off |
-| Power on the workload | | 114.3 mW, of which 16.4 mW clock tree, 24.2 mW SRAMs | 114.4 mW, 16.5 mW clock tree | 114.4 mW, 16.6 mW clock tree | sign-off, `runs/power.rst` |
+| Power on the workload | | 114.3 mW, of which 16.4 mW clock tree, 24.2 mW SRAMs | 114.4 mW, 16.5 mW clock tree | 114.4 mW, 16.6 mW clock tree; a timed run adds 8.8 mW of glitches (`runs/power_glitch.rst`) | sign-off, `runs/power.rst` |
 | Clock gating | throughout | 10,623 of 19,818 registers (53.6%), 312 gates | 10,639 of 19,850 (53.6%), 312 gates | 10,774 of 19,850 (54.3%), 313 gates; the 224 spare flops ungated | `make clock-gating` |
 | GDS layers | nothing on M8, M9 or their vias | none | none | none | `make gds` |
 | DRC, LVS | clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | sign-off |
