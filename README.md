@@ -184,3 +184,7 @@ project's sign-off.
 
 `build/` is a link to a folder under `/var/cache` made by hand; without it,
 make creates a plain folder.
+
+`.ci/run` in a clean clone of commit 7adeac0 with an empty HOME built the
+block to GDS and views and passed its 13 steps, the selftest's 29 failing
+cases among them, in 15 minutes.
