@@ -132,7 +132,7 @@ The slack is the flow's, on its own extraction after the ECO. The causes:
 * The RTL answers a status read from ``reg_addr[3:0]`` alone, in the state
   that waits for the snapshot. The first script also decoded bits 7 to 4,
   which differs from the RTL when the address changes during an access.
-  eqcheck and sign-off's equivalence both named the 16 registers.
+  The equivalence checker and sign-off's equivalence both named the 16 registers.
 
 Before and after
 ----------------
@@ -191,7 +191,7 @@ Tests
   at 0xFFFFFFFF and the others at 0xFFFF, CLEAR_COUNTS clears all 32 bits, and
   a snapshot in the very cycle of the carry into bit 16 holds the count before
   it, in both halves.
-* eqcheck proves the ECO's netlist equal to the patched RTL (``make
+* The equivalence checker proves the ECO's netlist equal to the patched RTL (``make
   frames-equiv``, 87 s), scan shift passes through every chain of the ECO's
   netlist, and the four-state reset leaves no control output unknown.
 * The selftest sees ``frames-counter`` fail on a counter that wraps, and

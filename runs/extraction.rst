@@ -88,8 +88,8 @@ with these commands (a wrapper capped the threads at four)::
 
     FLOW_BUILD=build/corr/after FLOW_PLATFORM=$BUILD11/santolina_svr/platform \
       openroad -exit -no_init -threads 4 flow/extraction.tcl
-    VIEW_CORNER=slow FLOW_BUILD=build/corr/after ... laypnr -exit flow/views.tcl
-    VIEW_CORNER=fast FLOW_BUILD=build/corr/after ... laypnr -exit flow/views.tcl
+    VIEW_CORNER=slow FLOW_BUILD=build/corr/after ... $(PNR) flow/views.tcl
+    VIEW_CORNER=fast FLOW_BUILD=build/corr/after ... $(PNR) flow/views.tcl
     python3 scripts/check_views.py build/corr/after --signoff $REL11V/build/signoff/santolina_svr-frames
 
 =============================================  ==============  ==============  ==========

@@ -157,7 +157,7 @@ compare-slack, hold                0.6 ps apart, at most   0.9 ps apart, at most
                                    1.6 ps                  9.2 ps
 clock gating                       10,623 of 19,818        10,639 of 19,850
 SLVT share                         20.7%                   20.7%
-equivalence (eqcheck)              92 s                    104 s
+equivalence (own check)            92 s                    104 s
 scan chains, clk flops             1,315 to 1,316          1,317 to 1,318
 =================================  ======================  ======================
 
