@@ -2,7 +2,7 @@ Santolina-SVR constraints
 =========================
 
 Santolina-SVR has two asynchronous clocks, ``clk`` for the data path and
-``reg_clk`` for the register port. We time it in two modes, the functional
+``reg_clk`` for the register port. It is timed in two modes, the functional
 mode ``func`` and the scan shift mode ``shift``, each with its own SDC file
 (``constraints/func.sdc`` and ``constraints/shift.sdc``). A flow may copy the
 SDC into its own folder before reading it, so each file stands alone and
@@ -123,8 +123,9 @@ Every path between the two clocks is bounded with ``set_max_delay
 down. A held word therefore arrives well before the level that releases it has
 passed two synchronizer stages. Hold is not checked between the clocks
 (``set_false_path -hold``), because the handshake keeps the data stable for
-several cycles of either clock. The bound stays the same in ``shift``. We use
-no clock groups and no full false paths, since either would remove the bound.
+several cycles of either clock. The bound stays the same in ``shift``. No
+clock groups and no full false paths are used, since either would remove
+the bound.
 
 Exceptions
 ----------

@@ -237,7 +237,7 @@ Release 1.2 is a new base that carries spare cells, so that later fixes can
 be made in the metal and via masks alone. Before its first layout the Spare
 cells section of the specification was reviewed by one reviewer, who read
 the plan against the fixes it must serve, as that section lists them. The
-state of each fix is given as we found it in the flow, the spare check and
+state of each fix is given as it was found in the flow, the spare check and
 the specification. The spare check is ``make check-spares``, named below by
 its results, and its figures are from the final DEF of the 1.2 layout build.
 

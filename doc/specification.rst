@@ -692,7 +692,7 @@ Radius
 ~~~~~~
 
 A fix cuts a net at a sink, takes it to a spare and back, so it adds two legs
-of wire of length ``d``. We allow these legs 5% of the period (34.5 ps). The
+of wire of length ``d``. These legs are allowed 5% of the period (34.5 ps). The
 spare and the original driver are each about a ``x1`` drive, 5.1 kohm from the
 slope of ``NAND2x1_ASAP7_75t_L`` at SS (5.76 to 11.52 fF at 20 ps of input
 slew), and an ECO's short wires run on M2 and M3, whose mean in the platform's
@@ -737,7 +737,7 @@ Power
 
 The plan expected 55 to 85 mW at TT, 2 to 3 W/mm2, of which 22 mW at clock
 pins and 14.4 mW in twelve SRAMs. At six lanes the workload of the testbench
-draws about 114 mW at sign-off, 3.4 W/mm2 of die, and we take that as the
+draws about 114 mW at sign-off, 3.4 W/mm2 of die, and that is taken as the
 estimate. By group, from sign-off's power table on the released layout:
 
 ======================  =======  ==========================================

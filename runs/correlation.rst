@@ -10,7 +10,7 @@ extraction, could not be trusted against sign-off.
 Diagnosis
 ---------
 
-We timed the routed database of 784d4ec in the layout tool, at SS with the
+The routed database of 784d4ec was timed in the layout tool, at SS with the
 functional constraints, in four sessions that crossed two settings: the
 tool's sign-off aim as the flow set it, or its preset for a sign-off by
 tables alone, and the flow's own SPEF or sign-off's ``parasitics/SS.spef``.
@@ -26,7 +26,7 @@ tables alone                    +23.0 ps        +25.5 ps
 Sign-off read +25.5 ps on the same layout, so the aim carries almost the
 whole gap. Its defaults foretell a sign-off with crosstalk: late data take
 15% on top of the derates where clock gates stand, and coupling counts
-twice. Our sign-off times NLDM tables on one extraction with no crosstalk.
+twice. Sign-off times NLDM tables on one extraction with no crosstalk.
 The hook that sets the aim is in ``tools/pnr_hooks.tcl``.
 
 The rest is extraction. On the layout of the first new run the flow's

@@ -21,7 +21,7 @@ via resistance              ``setRC.tcl`` (estimates only)               the kit
 reach, context, threshold   tool defaults                                OpenRCX defaults (10 tracks, 5, 0.1 fF)
 ==========================  ===========================================  ==========================================
 
-We timed each difference alone in the layout tool on the 1.1 layout. None moves the total:
+Each difference was timed alone in the layout tool on the 1.1 layout. None moves the total:
 
 ==================================================  ==========  ===============
 Extraction in the layout tool                       Total (pF)  Coupling (pF)
@@ -42,7 +42,7 @@ in the set-up.
 Per layer
 ---------
 
-We fitted each net's capacitance in both SPEF files to its routed length per layer in the DEF, by
+Each net's capacitance in both SPEF files was fitted to its routed length per layer in the DEF, by
 least squares over the 119,955 routed nets without a non-default rule (r2 0.98 for both). The
 routed lengths equal sign-off's ``wire_length_LAYER_um`` figures.
 
@@ -65,7 +65,7 @@ crossing layer below and one above reads higher in the layout tool, by 1.24, 1.8
 1.30 times on M2 to M6. Both tools read the rules' OVER-UNDER tables for it (tripling those
 tables tripled both readings), so the two extractors weigh that case differently. Neighbours on
 the same layer read 7% lower in the layout tool on M6 and M7. No option of the layout tool's
-extractor that we tried (reach, context depth, threshold, exact pricing, engine) changed these
+extractor that was tried (reach, context depth, threshold, exact pricing, engine) changed these
 cases.
 
 Fix

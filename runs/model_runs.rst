@@ -24,8 +24,8 @@ taken as the mean signal power over the noise power of one polarization. Two kin
 once:
 
 * Phase. Because the carrier travels with the signal, the laser phase noise cancels in
-  ``S2 + jS3`` and the residual phase drifts slowly. We take a random walk of 1e-4 rad per cycle
-  (standard deviation) as nominal. The fast case is 1e-2 rad per cycle, the spread that a 23 kHz
+  ``S2 + jS3`` and the residual phase drifts slowly. The nominal drift is a random walk of 1e-4
+  rad per cycle (standard deviation). The fast case is 1e-2 rad per cycle, the spread that a 23 kHz
   linewidth would give over one cycle if it did not cancel.
 * Fiber. The fiber rotates at 1e-5 rad per cycle (14.5 krad/s, a fast rate for aerial fiber)
   about the axis (0.36, 0.48, 0.8), starting from 0.3 rad.
@@ -179,8 +179,8 @@ With the fiber at a half turn about S2 and the identity start (run ``flip``, 6 l
 ``F`` of block 0 is negative, so cycle 263 applies the flip, and in cycle 264 the residual is 0.08
 degrees, with one FLIPS count. Over the last quarter of the 8,192 cycles it peaks at 0.51 degrees.
 
-For the acquisition (run ``sphere``) we placed the image of S1 on 12 points spread evenly over the
-sphere and turned the fiber about an axis in the S2-S3 plane to reach each one, at ``GAIN_SHIFT``
+For the acquisition, run ``sphere`` places the image of S1 on 12 points spread evenly over the
+sphere and turns the fiber about an axis in the S2-S3 plane to reach each one, at ``GAIN_SHIFT``
 6. The loop gain at 6 lanes is half that at 12, so each start runs for 32,768 cycles. Every start
 converged:
 
@@ -251,7 +251,7 @@ because the model no longer computes the angle of ``W``.
 Model checks
 ------------
 
-We compared the model with a separate reading of the specification, written in Python for the
+The model was compared with a separate reading of the specification, written in Python for the
 purpose and updated to the present text, on 9,000 cycles at 6 lanes. The stimulus came from the
 channel at 15 dB, with 600 cycles at 11 dB, and held a core reset, a flip in each half, phase
 steps of +55 and -52 degrees, four slips with records, a large change, missing and off-slot pilots,

@@ -12,7 +12,7 @@ each group behind a clock gate of its own. The next mutant check left four
 survivors in those flags, each on the write of a single flag. The bench had no
 valid gaps, and it wrote slots at only a few buffer entries, because the
 address counter runs freely from the core reset and the pilots kept one phase
-against it. We added the run ``buffer_sweep``. It realigns the frame 256
+against it. The run ``buffer_sweep`` was added. It realigns the frame 256
 times, one cycle later each time, with a pilot pair one cycle apart, so that
 a valid slot is written at every one of the 512 entries: once by the
 realigning pilot and once by the slot without a pilot 256 cycles later, in

@@ -37,7 +37,7 @@ The failing stages held more logic than 689 ps allows at SS in LVT: a full
 chain of carry-save adders and a carry-propagate add in one cycle, the flip
 decision of the tracker driving the accumulator select through a comparison,
 and the lane values running from every lane stripe into an adder of the window
-with no register on the way. We changed the RTL (commit 384e83d), keeping every
+with no register on the way. Commit 384e83d changed the RTL and kept every
 output bit and every cycle of the specification:
 
 * the tracker registers the flip decision a cycle early and takes its 16-bit

@@ -2,11 +2,12 @@ Power, hold buffers and clock gating
 ====================================
 
 The second whole sign-off run (commit 12859ff, layout of 784d4ec) measured
-125.2 mW on the workload, 3.7 W/mm2 of die against the plan's 2.1. We broke
-that figure down by group, looked at where the 29,027 hold buffers of that
-layout went and what set their requirement, changed the order of the scan
-chains and the aim of the flow's timing, and measured how many registers sit
-behind a clock gate. The release run gives the figures after the changes.
+125.2 mW on the workload, 3.7 W/mm2 of die against the plan's 2.1. That
+figure was broken down by group, and the 29,027 hold buffers of that layout
+were traced to where they went and what set their requirement. The order of
+the scan chains and the aim of the flow's timing were changed, and the
+registers behind a clock gate were counted. The release run gives the
+figures after the changes.
 
 Power by group
 --------------
@@ -52,7 +53,7 @@ Hold buffers
 ------------
 
 On the layout of 784d4ec the 29,027 hold buffers took 2,363 um2 and 8.67 mW
-(6.9% of the power). We followed each one forward to the pins it feeds.
+(6.9% of the power). Each one was followed forward to the pins it feeds.
 
 =========================================  =======  =======  =====
 Endpoint                                   Buffers  um2      mW
@@ -66,7 +67,7 @@ output port                                28       2.1      0.019
 scan enable                                11       0.9      0.000
 =========================================  =======  =======  =====
 
-To split the requirement at every SI pin we timed that layout with sign-off's
+To split the requirement at every SI pin, that layout was timed with sign-off's
 FF parasitics and ``constraints/shift.sdc``, which read sign-off's SI slacks
 to within 0.44 ps. The means over the links that had hold buffers, in ps,
 with the buffers' own delay left out:
@@ -181,9 +182,10 @@ register port and synchronizers          121      reg_clk at 100 MHz, synchroniz
 
 Release 1.2 puts the frame tracker's event counters, their stop flags and
 FRAMES[31:16] behind one clock gate of their own (*Santolina-SVR
-specification*, section *Changes in release 1.2*). We synthesized 1.1's
-patched RTL and the 1.2 RTL with the same synthesis script and constraints,
-and ran ``python3 scripts/clock_gating.py NETLIST`` on both netlists.
+specification*, section *Changes in release 1.2*). The patched RTL of 1.1
+and the RTL of 1.2 were synthesized with the same synthesis script and
+constraints, and ``python3 scripts/clock_gating.py NETLIST`` was run on both
+netlists.
 
 ======================  ===============  ===============
 Figure                  1.1, patched     1.2

@@ -3,9 +3,9 @@ Glitch power on the workload
 
 Sign-off gives Santolina-SVR 114.42 mW on the workload of the testbench at TT, on the routed
 release 1.2 layout. Its activity comes from a run of the routed netlist without cell delays, so a
-gate that switches more than once in a cycle counts once at most. We ran the same workload on
-the same netlist twice, without and with the cell and wire delays of the TT corner, and computed
-the power of both runs with OpenSTA at the same corner and on the same parasitics. Glitches add
+gate that switches more than once in a cycle counts once at most. The same workload was run on
+the same netlist twice, without and with the cell and wire delays of the TT corner, and the power
+of both runs was computed with OpenSTA at the same corner and on the same parasitics. Glitches add
 8.8 mW, 8.2% of the zero-delay power, nearly all of it in the combinational logic of the lanes.
 
 Runs
@@ -31,7 +31,7 @@ of the target before the clock delay below wrote identical SAIF files and tables
   (below). Both runs start every flop and clock gate from the
   same random values, as sign-off's run starts from random values.
 * Windows: sign-off's power takes the whole workload run, 0 to 2,248.2 ns (3,258 cycles, its
-  figure ``workload_ns``), because the configuration sets no window. We used that window, and a
+  figure ``workload_ns``), because the configuration sets no window. That window was used, and a
   second one from 690.0 ns to the end (1,558.2 ns, 2,258 cycles), which leaves out the start of
   the timed run (below).
 * Power: OpenSTA with the same Liberty, netlist, SPEF and SDC. Each pin takes the toggle count
@@ -108,9 +108,9 @@ The zero-delay run gives 106.96 mW, and sign-off 114.42 mW (first run of the tar
   it sign-off has 107.22 mW (internal 77.87, switching 28.27, leakage 1.08).
 * The remaining 0.26 mW (0.24%) lies in the activity. Sign-off's run is the same bench on the
   same netlist in another simulator with cell models made from the Liberty functions, in two
-  states from random values. Summed over all pins, our zero-delay run has 0.37% fewer
-  transitions than sign-off's, and 78,616 of the 423,932 pins have the same count in both. We
-  did not trace which simulator semantics part them.
+  states from random values. Summed over all pins, the zero-delay run of ``make power-glitch`` has
+  0.37% fewer transitions than sign-off's, and 78,616 of the 423,932 pins have the same count in
+  both. Which simulator semantics part them was not traced.
 * The parasitics are the same, and the Liberty too, but for the SRAM view, where sign-off's copy
   differs in one ``timing_type`` line and not in power.
 
@@ -176,8 +176,8 @@ Estimates and what went unchecked
 * Only the workload run was timed; the other eleven runs of the bench were not.
 * The last clock edge of the run counts in the zero-delay run and not in the timed one, about one
   transition in 3,258 cycles on each register and its fan-out.
-* The activity difference between sign-off's simulator and ours (0.37% of the transitions) was
-  not traced to its cause.
+* The activity difference between sign-off's simulator and the one that ``make power-glitch`` runs
+  (0.37% of the transitions) was not traced to its cause.
 
 Run times
 ---------

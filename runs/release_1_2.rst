@@ -23,7 +23,7 @@ Runs
 * Sibling: the 1.2 netlist laid out again with the layout tool's sign-off aim
   at a share of 0.99, as in 1.1, and everything else unchanged. It was not
   signed off. Its flow figures show how far such a small change moves the
-  layout, which we take as the run-to-run noise of this flow.
+  layout, which is taken as the run-to-run noise of this flow.
 
 Before and after
 ----------------
@@ -81,8 +81,8 @@ placement, so the regions' densities rise by about one point each where the
 lattice puts its groups. The tracker fence is filled 0.03 below the logic
 instead of 0.05, so that the lanes beside it stay under 60%, and it rose
 most (54.0% to 56.4%). The east region was widened from 6.2 to 7.0 um for its
-column of groups, and the west region narrowed from 181.9 to 181.0 um. We
-could not separate an effect of the 224 spare flops on skew or slack from
+column of groups, and the west region narrowed from 181.9 to 181.0 um. An
+effect of the 224 spare flops on skew or slack could not be separated from
 the noise below. Their clock pins load the tree's leaves, whose power rose
 from 16.5 to 16.6 mW.
 
@@ -132,8 +132,8 @@ The scan input figures are the ``scan_in_hold_ps`` lines of the flow's final
 timing at each corner, against sign-off's ``func`` timing at the same corner.
 On 1.1 ``scan_in[11]`` read 9.2 ps apart.
 
-We also wrote the timing models and the view session's report with the open
-timer (OpenSTA in openroad, reading the final DEF and SPEF) on this layout.
+The timing models and the view session's report were also written with the
+open timer (OpenSTA in openroad, reading the final DEF and SPEF) on this layout.
 Its worst ``clk`` setup at SS was +16.4 ps, equal to sign-off's, against
 +16.1 ps in the layout tool's session, and its five worst ends lay within
 0.01 ps of sign-off's. Its model writer, however, leaves out

@@ -44,7 +44,7 @@ failed checks                           5                1
 The structure, crossing and port-buffer failures of the first run are gone.
 Spreading each bump's current over its pad took the VDD drop under the limit.
 VSS still drops 28 mV (4.0%) at the east edge, where the block extends 40 um
-past the last VSS bump column. Three ways remain that we have not tried:
+past the last VSS bump column. Three ways remain untried:
 wider M6 straps over the SRAM and east regions only, where the buses leave
 room; a grid origin that puts a VSS column on the east region; and a lower
 clock power, which is 17.8 mW of the 125.2.

@@ -15,8 +15,8 @@ cells: the front end 3,858, the angle CORDIC 3,600, the field CORDIC 2,936 and
 the fourth power 2,345. The tracker took 27,730. That is 2.5 times the plan and
 well beyond the 110,000 cells that one sign-off level fits on this machine.
 
-The arithmetic carried more bits than the outputs need. We revised the
-specification's word lengths without changing any algorithm:
+The arithmetic carried more bits than the outputs need. The specification's
+word lengths were revised without changing any algorithm:
 
 * the tracker's products take a 12-bit copy of the quaternion, and only the
   norm uses the 16-bit copy (tracker 27,730 to 20,223 cells in a run of the

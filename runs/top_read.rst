@@ -1,7 +1,7 @@
 Top read of the 1.2 views
 =========================
 
-We had written the hand-off views of 1.2 without any tool of a level above
+The hand-off views of 1.2 had been written without any tool of a level above
 having read them. ``make check-top-read`` now does that in OpenROAD 26Q2, an
 open tool and not the layout tool. The runs below read the views of the 1.2
 layout (the build of the first release commit, 8698e66, whose final DEF has checksum
