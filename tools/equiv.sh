@@ -7,6 +7,7 @@ file_list=""
 out=""
 libs=()
 budget=900
+renames=""
 while [ $# -gt 0 ]; do
     case $1 in
         --netlist) netlist=$2; shift 2 ;;
@@ -15,6 +16,7 @@ while [ $# -gt 0 ]; do
         --lib) libs+=("$(realpath "$2")"); shift 2 ;;
         --out) out=$2; shift 2 ;;
         --budget) budget=$2; shift 2 ;;
+        --rename) renames=$2; shift 2 ;;
         *) echo "FAIL: equivalence: unknown option $1"; exit 2 ;;
     esac
 done
@@ -62,7 +64,14 @@ unexpected=$(grep -Ev '^(wire|memory|module|file|x|case_equality) |^warning the 
 [ -z "$unexpected" ] || { echo "$unexpected" | head -5; fail "unexpected findings in the reference"; }
 
 # NETLIST
-"$python" scripts/netlist_copy.py "$netlist" "$work/in/net.v" --remove-port scan_out \
+# An ECO's spare flops keep their spare names in the layout. The copy takes the names of the
+# registers they hold, so that the checker can pair them; a name changes no function.
+rename_args=()
+if [ -n "$renames" ]; then
+    [ -f "$renames" ] || fail "missing $renames"
+    rename_args=(--rename-instances "$renames")
+fi
+"$python" scripts/netlist_copy.py "$netlist" "$work/in/net.v" --remove-port scan_out "${rename_args[@]}" \
     || fail "no copy of the netlist"
 cp -r "$stages" "$work/in/stages"
 

@@ -5,12 +5,16 @@ file_list=""
 out=""
 seeds=8
 test_name=workload
+testbench=tb/santolina_svr_tb.sv
+model=model
 while [ $# -gt 0 ]; do
     case $1 in
         --rtl) file_list=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --seeds) seeds=$2; shift 2 ;;
         --test) test_name=$2; shift 2 ;;
+        --bench) testbench=$2; shift 2 ;;
+        --model) model=$2; shift 2 ;;
         *) echo "FAIL: random start: unknown option $1"; exit 2 ;;
     esac
 done
@@ -20,11 +24,11 @@ fail() {
     exit 1
 }
 
-[ -n "$file_list" ] && [ -n "$out" ] || fail "usage: tools/random_start.sh --rtl F --out DIR [--seeds N] [--test NAME]"
+[ -n "$file_list" ] && [ -n "$out" ] || fail "usage: tools/random_start.sh --rtl F --out DIR [--seeds N] [--test NAME] [--bench TB] [--model DIR]"
 [[ $seeds =~ ^[1-9][0-9]*$ ]] || fail "--seeds takes a positive count, not $seeds"
 [ -f "$file_list" ] || fail "missing $file_list"
-bench="sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v model/svr_channel_pkg.sv model/santolina_svr_model.sv
-    tb/santolina_svr_tb.sv"
+bench="sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v $model/svr_channel_pkg.sv $model/santolina_svr_model.sv
+    $testbench"
 sources=$(sed -e 's|//.*||' -e 's|#.*||' "$file_list")
 [ -n "$sources" ] || fail "no sources in $file_list"
 for file in $sources $bench; do

@@ -6,6 +6,7 @@ chains=""
 file_list=""
 out=""
 libs=()
+plusargs=""
 while [ $# -gt 0 ]; do
     case $1 in
         --netlist) netlist=$2; shift 2 ;;
@@ -13,6 +14,7 @@ while [ $# -gt 0 ]; do
         --files) file_list=$2; shift 2 ;;
         --lib) libs+=(--liberty "$2"); shift 2 ;;
         --out) out=$2; shift 2 ;;
+        --plusargs) plusargs=$2; shift 2 ;;
         *) echo "FAIL: scan shift: unknown option $1"; exit 2 ;;
     esac
 done
@@ -55,7 +57,7 @@ built=$(date +%s)
 
 # RUN
 # Flops and memories start at random values, as after power-up.
-(cd "$out" && timeout 600 ./obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1) > "$out/run.log" 2>&1
+(cd "$out" && timeout 600 ./obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 $plusargs) > "$out/run.log" 2>&1
 status=$?
 finished=$(date +%s)
 grep -E '^(ERROR|NOTE)' "$out/run.log" | head -30
