@@ -551,7 +551,7 @@ def check_layers(checks, design, tech_lef):
 
 
 # SCAN CHAINS
-def check_scan(checks, design, macros):
+def check_scan(checks, design, macros, spread=1):
     components = design["components"]
     port_direction = {name: pin["direction"] for name, pin in design["pins"].items()}
     pins_of = defaultdict(dict)
@@ -679,7 +679,7 @@ def check_scan(checks, design, macros):
     if left:
         faults.append(f"{len(left)} scan flops in no chain, such as {sorted(left)[0]}")
     core_lengths = [len(flops) for chain, flops in chains.items() if chain != REGISTER_CHAIN]
-    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+    if core_lengths and max(core_lengths) - min(core_lengths) > spread:
         faults.append(f"chains 0 to {SCAN_CHAINS - 1} apart from {REGISTER_CHAIN} hold {min(core_lengths)} "
                       f"to {max(core_lengths)} flops")
     register_flops = {flop for flop in scan_flops if domain[flop] == "reg_clk"}
@@ -703,6 +703,8 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed build to the floorplan and scan targets.")
     parser.add_argument("build", help="build folder with floorplan.def, placed.def, floorplan.rpt and place.rpt")
     parser.add_argument("--def", dest="def_file", help="placed DEF to check; default BUILD/placed.def")
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="most flops by which two clk chains may differ; an ECO's spare flops may widen it")
     parser.add_argument("--platform", help="platform folder with the LEFs; default BUILD/platform")
     parser.add_argument("--pins", action="append", type=Path,
                         help="pin file of the west or east edge, once a file; default constraints/pins_west.txt "
@@ -760,7 +762,7 @@ def main():
         checks.result("pin files", False, "; ".join(faults[:10]))
     else:
         check_pin_files(checks, design, filed)
-    check_scan(checks, design, macros)
+    check_scan(checks, design, macros, args.chain_spread)
     check_layers(checks, design, platform / "tech.lef")
     if checks.failed:
         print(f"floorplan check failed: {', '.join(checks.failed)}")

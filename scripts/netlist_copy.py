@@ -35,15 +35,36 @@ def rename_top(text, name):
     return re.sub(r"^(\s*module\s+)\S+", lambda match: match.group(1) + name, text, count=1, flags=re.M)
 
 
+def rename_instances(text, names):
+    """Renames instances by a map file of 'OLD NEW' lines; each old name must stand once."""
+    for line in open(names):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2:
+            raise ValueError(f"{names}: expected 'OLD NEW': {line.strip()!r}")
+        old, new = fields
+        pattern = re.compile(r"(^\s*\w+\s+)" + re.escape(verilog_name(old)) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda match: match.group(1) + verilog_name(new) + match.group(2), text)
+        if count != 1:
+            raise ValueError(f"instance {old} stands {count} times")
+    return text
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Copies a flat netlist with some output ports turned into inner wires, "
-        "or with its top module renamed."
+        "with instances renamed, or with its top module renamed."
     )
     parser.add_argument("netlist")
     parser.add_argument("copy")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--rename-top")
+    parser.add_argument("--rename-instances", help="file of 'OLD NEW' instance names")
     args = parser.parse_args()
 
     try:
@@ -51,6 +72,8 @@ def main():
             text = handle.read()
         for port in args.remove_port:
             text = remove_port(text, port)
+        if args.rename_instances:
+            text = rename_instances(text, args.rename_instances)
         if args.rename_top:
             text = rename_top(text, args.rename_top)
     except (OSError, ValueError) as error:

@@ -99,6 +99,7 @@ module scan_shift_tb;
   `include "scan_chains.svh"
 
   int errors = 0;
+  int revision = 0;                        // REVISION of ID, 1 from release 1.3
 
   function automatic void fail(string message);
     errors++;
@@ -299,7 +300,8 @@ module scan_shift_tb;
       @(posedge clk);
     rst_n = 1'b1;
 
-    check_read(8'h00, {24'h535600, 8'(LANES)});
+    void'($value$plusargs("revision=%d", revision));
+    check_read(8'h00, {16'h5356, 8'(revision), 8'(LANES)});
     access(1'b1, 8'h02, 32'h0000_2418, answer, refused);
     check_read(8'h02, 32'h0000_2418);
     for (int tries = 0; tries < 40; tries++) begin
