@@ -19,6 +19,7 @@ $(STAMPS)/$(1).md5: $(2) FORCE
 endef
 
 include flow/flow.mk
+include eco/status.mk
 
 .DEFAULT_GOAL := place
 .PHONY: bench mutants function-ci early check-floorplan check-views check-top-read compare-slack vt-mix equiv scan-shift four-state selftest ci signoff \
@@ -66,6 +67,25 @@ vt-mix: $(FLOW_BUILD)/placed.def
 .PHONY: clock-gating
 clock-gating:
 	$(PYTHON) scripts/clock_gating.py $(LAST_NETLIST)
+
+# ECO MASKS
+# The GDS files are read as they are, so this target builds nothing and fails on a missing file.
+# V0 and M1 are base layers of 1.2 and the stack ends at M7, so MASK_FIXED is held with every
+# ECO's own list. The DEF reader writes placement blockages on 26/0 and regions on 27/0, numbers
+# that the kit's layer table lacks. They are not masks.
+.PHONY: mask-list
+PYTHON_EXE ?= /opt/eda/bin/python3
+MASK_BASE ?= $(FLOW_BUILD)/final.gds
+MASK_ECO ?= $(STATUS_BUILD)/final.gds
+MASK_HELD ?= $(STATUS_HELD)
+MASK_FIXED = V0,M1,V7,M8,V8,M9
+MASK_NOT_MASKS = 26/0,27/0
+MASK_OUT ?= $(CHECKS_BUILD)/mask_list
+mask-list:
+	@rm -rf $(MASK_OUT)
+	@mkdir -p $(MASK_OUT)
+	$(PYTHON_EXE) scripts/mask_list.py --kit $(FLOW_KIT) --base $(MASK_BASE) --eco $(MASK_ECO) \
+	  --held $(MASK_FIXED),$(MASK_HELD) --not-masks $(MASK_NOT_MASKS) --out $(MASK_OUT)/report.txt
 
 # NETLIST CHECKS
 # LAST_NETLIST is the newest netlist that CI builds, final.v once it runs the router.
@@ -135,6 +155,7 @@ compare-slack: $(FLOW_BUILD)/final_setup_slow.txt $(FLOW_BUILD)/final_hold_fast.
 FRAMES_WRAP_FILES ?= $(RTL_FILES)
 FRAMES_WRAP_BENCH = model/svr_channel_pkg.sv model/santolina_svr_model.sv tb/santolina_svr_tb.sv
 FRAMES_COUNTER_RTL ?= rtl
+FRAMES_COUNTER_TB ?= tests/frames_counter_tb.sv
 FRAMES_COUNTER_SOURCES = svr_sync2.sv svr_clock_gate.sv svr_frame_track.sv svr_register_core.sv
 CELL_MODELS = sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v
 
@@ -156,7 +177,7 @@ frames-wrap:
 frames-counter:
 	@mkdir -p $(CHECKS_BUILD)/frames_counter
 	@printf '%s\n' $(addprefix $(FRAMES_COUNTER_RTL)/,$(FRAMES_COUNTER_SOURCES)) $(CELL_MODELS) \
-	  tests/frames_counter_tb.sv > $(CHECKS_BUILD)/frames_counter/files.f
+	  $(FRAMES_COUNTER_TB) > $(CHECKS_BUILD)/frames_counter/files.f
 	@start=$$(date +%s); \
 	timeout 600 $(call SIM_RUN,$(CHECKS_BUILD)/frames_counter/files.f,frames_counter_tb,) \
 	  > $(CHECKS_BUILD)/frames_counter/run.log 2>&1; status=$$?; \
@@ -165,8 +186,11 @@ frames-counter:
 	  echo "FAIL: frames counter test, exit $$status (log: $(CHECKS_BUILD)/frames_counter/run.log)"; exit 1; fi; \
 	echo "PASS: frames counter test in $$(( $$(date +%s) - start )) s"
 
+RANDOM_START_BENCH ?= tb/santolina_svr_tb.sv
+RANDOM_START_MODEL ?= model
 random-start:
-	$(RANDOM_START_CHECK) --rtl $(RTL_FILES) --out $(CHECKS_BUILD)/random_start
+	$(RANDOM_START_CHECK) --rtl $(RTL_FILES) --bench $(RANDOM_START_BENCH) --model $(RANDOM_START_MODEL) \
+	  --out $(CHECKS_BUILD)/random_start
 
 # GLITCH POWER
 # The workload on the routed netlist without and with the cell delays of the power corner, and the
@@ -176,8 +200,8 @@ power-glitch:
 	bash scripts/power_glitch.sh --build $(FLOW_BUILD) --out $(CHECKS_BUILD)/power_glitch
 
 # SIGN-OFF
-# Rebuilds the block to GDS and views from the committed files, runs the whole sign-off and then the
-# project's own checks.
+# Rebuilds the 1.2 base to GDS and views from the committed files, runs its whole sign-off and the
+# project's own checks, then makes the 1.3 ECO on it and signs that off with its own checks.
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) compare-slack check-views check-top-read
@@ -186,6 +210,8 @@ signoff: gds views
 	$(MAKE) clock-gating LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) check-spares frames-counter frames-wrap random-start
+	$(MAKE) status-signoff
+	$(PYTHON) scripts/compare_endpoints.py --before $(SIGNOFF_OUT) --after $(STATUS_SIGNOFF_OUT)
 	bash scripts/selftest.sh
 
 # PICTURES

@@ -45,6 +45,25 @@ make_case gds_layers "$python" tests/cases/gds_shape_on_m8.py "$cases/shape_on_m
     && expect_failure gds_layers "M8 \\(80/0\\)" \
         "$python" scripts/check_gds_layers.py --kit "$kit" "$cases/shape_on_m8.gds"
 
+# ECO MASKS
+# A small base GDS and its ECO copies: one more M6 wire fails with M6 held, a wider gate in the
+# cell fails as a base layer, and one more M3 wire alone passes and orders the M3 mask.
+make_case mask_list "${PYTHON_EXE:-/opt/eda/bin/python3}" tests/cases/masks_changed.py "$cases/masks" \
+    && expect_failure mask_list_held "^FAIL held layer M6 \\(60/0\\)" \
+        make -s mask-list MASK_BASE="$cases/masks/base.gds" MASK_ECO="$cases/masks/m6_added.gds" \
+        MASK_HELD=M6,M7,V5,V6 MASK_OUT="$cases/masks/held" \
+    && expect_failure mask_list_base "^FAIL base layer Gate \\(7/0\\)" \
+        make -s mask-list MASK_BASE="$cases/masks/base.gds" MASK_ECO="$cases/masks/gate_widened.gds" \
+        MASK_HELD=M6,M7,V5,V6 MASK_OUT="$cases/masks/base"
+if make -s mask-list MASK_BASE="$cases/masks/base.gds" MASK_ECO="$cases/masks/m3_added.gds" \
+    MASK_HELD=M6,M7,V5,V6 MASK_OUT="$cases/masks/m3" > "$cases/mask_list_m3.log" 2>&1 \
+    && grep -q '^PASS: .*masks changed: M3$' "$cases/mask_list_m3.log"; then
+    echo "passed mask_list on one more M3 wire: $(grep -m1 '^PASS' "$cases/mask_list_m3.log")"
+else
+    echo "FAIL: mask_list did not pass one more M3 wire as the M3 mask alone (log: $cases/mask_list_m3.log)"
+    missed=$((missed + 1))
+fi
+
 # LAYOUT CHECKS
 make_case flow_result mkdir -p "$cases/flow_result" \
     && make_case flow_result cp tests/cases/flow_result_negative_slack.rpt "$cases/flow_result/place.rpt" \
@@ -193,6 +212,23 @@ make_case frames_wrap mkdir -p "$cases/frames_wrap" \
     && make_case frames_wrap sed -i "s|^rtl/|$cases/frames_wrap/rtl/|" "$cases/frames_wrap/rtl/files.f" \
     && expect_failure frames_wrap "^ERROR.*core register 10 reads 0000ffff" \
         make -s frames-wrap FRAMES_WRAP_FILES="$cases/frames_wrap/rtl/files.f" CHECKS_BUILD="$cases"
+
+# STATUS MUTANTS
+# STOPPED written in an equivalent form is a mutant that no run can kill. The mutants run on the
+# 1.3 sources, which the status-src target copies and patches.
+make_case status_mutants make -s status-src \
+    && expect_failure status_mutants "^FAIL: status mutants: 1 of 1 survived: status_mutant_equivalent" \
+        bash scripts/status_mutants.sh --tree build/status/src --out "$cases/status_mutants" \
+        tests/cases/status_mutant_equivalent.patch
+
+# ENDPOINTS BEFORE AND AFTER AN ECO
+# Tables without a slack row are refused.
+make_case endpoints mkdir -p "$cases/endpoints/timing/func/SS" "$cases/endpoints/timing/shift/SS" \
+        "$cases/endpoints/timing/func/FF" "$cases/endpoints/timing/shift/FF" \
+    && make_case endpoints touch "$cases/endpoints/timing/func/SS/sta.tsv" "$cases/endpoints/timing/shift/SS/sta.tsv" \
+        "$cases/endpoints/timing/func/FF/sta.tsv" "$cases/endpoints/timing/shift/FF/sta.tsv" \
+    && expect_failure endpoints "^FAIL setup at SS: .*no slack rows" \
+        "$python" scripts/compare_endpoints.py --before "$cases/endpoints" --after "$cases/endpoints"
 
 echo
 if [ "$missed" -ne 0 ]; then
