@@ -381,3 +381,109 @@ Still open after the release of 1.2:
   antenna ratio of an ECO's new wires;
 * SP6, SP7, SP11 and SP12 are rules for an ECO, so they have no test until an
   ECO uses them.
+
+Spare plan of release 1.3
+-------------------------
+
+Release 1.3 adds REVISION, STOPPED and PILOT_LOST with spare cells alone
+(``eco/status_plan.txt``). Before the ECO was routed for the release, one
+reviewer who had no part in the plan read it against the function of the
+three fields and the spare rules of the specification. The reviewer traced
+each existing net of the plan through the 1.2 netlist, worked the next state
+of each new register over every input (a SAT proof for the read-data bits)
+and measured each leg in the 1.2 DEF. The findings, the fix of each, and the
+run that covers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - ID bit 8 was decoded from ``reg_addr[1:0]`` alone, since the enable
+       of the local answer holds no address term. A read of 0x04 answered
+       with an error and read data 0x100, and a read of 0x10 left 0x100 on
+       ``reg_rdata`` for a cycle.
+     - high
+     - The plan decodes the whole address: ``reg_addr[1:0] = 0`` from the
+       existing NOR, ``reg_addr[4]`` from its input buffer, and bits 7:5
+       and 3:2 from the existing AND of the refusal logic.
+     - The project's equivalence run failed at ``reg_rdata[8]`` on the first
+       plan and passes on the fixed one.
+   * - E2
+     - The ECO output that the review was given came from the plan before
+       E1's fix, so nothing had routed, timed or proved the fixed plan.
+     - medium
+     - The release ECO is built from the fixed plan and every check runs on
+       it.
+     - Run record *ECO of release 1.3*.
+   * - E3
+     - Four legs between groups were longer than twice the radius:
+       ``pilot_n`` (54.9 um), ``stopped_3`` (55.9 um), ``id_answer_n``
+       (46.2 um) and ``frame_status_answer`` (42.7 um).
+     - medium
+     - The inverter of stop flag 3 moved to ``spare_g059``, a ``BUFx2`` of
+       ``spare_g066`` repeats ``pilot_n``, and the address-9 select and the
+       ID term moved into ``spare_g073``. The longest leg between spares is
+       29.7 um.
+     - ``plan_distances.txt`` of the ECO build.
+   * - E4
+     - The core reset was taken from ``net1903``, 21.6 um from its group,
+       and stop flag 6 joined ``spare_g082`` at 16.5 um.
+     - low
+     - The reset comes from ``net5347``, a copy of the same reset whose pins
+       lie 5.1 um from both groups that use it, and flag 6 joins
+       ``spare_g073`` at 8.7 um.
+     - ``plan_distances.txt``; the equivalence run.
+   * - E5
+     - The equivalence run found no partner for the spare flops, and the
+       pilot-loss snapshot held the complement of the RTL register.
+     - medium
+     - The snapshot flop now holds the true value, with an inverter after
+       it. The equivalence run gives the checker a copy of the netlist in
+       which the four spare flops carry the names of the registers they
+       hold (``register_names.txt`` of the ECO build); the layout keeps the
+       spare names. Without the names the checker gave no answer in 900 s.
+     - The project's equivalence run: equivalent.
+   * - E6
+     - The bench of 1.2 expects ID 0x53560006 and no FRAME_STATUS bits 2 and
+       3, so it fails on a correct 1.3, and FRAMES cannot reach its stop
+       value in a bench run.
+     - high
+     - The 1.3 bench models the three fields and adds the ``status`` run,
+       and the counter unit test starts each counter next to its stop value.
+     - The ``status`` run and ``make frames-counter`` on the 1.3 RTL and
+       netlist.
+   * - E7
+     - The table of new paths gave slack and arrival in fs under a heading
+       in ps.
+     - low
+     - Fixed in ``eco/status_paths.tcl``.
+     - ``eco_paths_slow.txt`` and ``eco_paths_fast.txt``.
+   * - E8
+     - All four flops join chain 2, which grows from 1,318 to 1,322 flops,
+       and the scan enable comes from the neighbour in the chain.
+     - low
+     - Kept. Every flop on the two clock leaves lies on chain 2, so the
+       same-leaf rule puts them there, and the neighbour's scan enable is
+       the nearest. The interface's chain table gives the new lengths.
+     - ``make scan-shift`` on the 1.3 netlist.
+   * - E9
+     - The names ``_1109_`` and ``_1106_`` stand at the top of the netlist,
+       not under ``u_regs``.
+     - low
+     - None needed; the plan uses the top-level names.
+     - The ECO's edit stage, which stops on a name that does not exist.
+
+The review did not run timing, routing, DRC or the project's equivalence run
+itself; those come from the ECO's own runs in the run record.
+
+Release 1.3 is the first ECO to use the rules SP6 (flops on the gated leaves
+of existing clock gates), SP7 (flops joined to the nearest chain next to a
+flop of their leaf) and SP11 (legs between groups up to twice the radius).
+SP12, a spare flop in the ``reg_clk`` domain, is still untried, and so is the
+antenna part of SP10, since the kit has no antenna rules.

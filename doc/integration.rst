@@ -170,13 +170,16 @@ for capture, and must settle within half a shift period of either clock's
 edge. In shift mode both clock pins carry the 100 MHz shift clock. The SRAMs
 are outside the chains.
 
-=======  ===========  =====  =================================
-Chain    Clock        Flops  Ports
-=======  ===========  =====  =================================
-0 to 3   ``clk``      1,318  ``scan_in[k]``, ``scan_out[k]``
-4 to 14  ``clk``      1,317  ``scan_in[k]``, ``scan_out[k]``
-15       ``reg_clk``  91     ``scan_in[15]``, ``scan_out[15]``
-=======  ===========  =====  =================================
+=======  ===========  ===========  =================================
+Chain    Clock        Flops (1.2)  Ports
+=======  ===========  ===========  =================================
+0 to 3   ``clk``      1,318        ``scan_in[k]``, ``scan_out[k]``
+4 to 14  ``clk``      1,317        ``scan_in[k]``, ``scan_out[k]``
+15       ``reg_clk``  91           ``scan_in[15]``, ``scan_out[15]``
+=======  ===========  ===========  =================================
+
+In 1.3 chain 2 holds 1,322 flops, four of them the spare flops of the ECO, so
+the ``clk`` chains differ by up to five flops.
 
 The chains are stitched along the clock tree during layout, so their order
 follows the layout and is written by the flow into ``scan_chains.txt`` of
@@ -396,6 +399,33 @@ An integrator of 1.1 must take these differences into account:
 * 1.2 needs a full mask set and takes all of its views, the GDS included,
   from its own build.
 
+Changes from 1.2 to 1.3
+-----------------------
+
+Release 1.3 is a metal-only ECO on the silicon of 1.2. It adds REVISION to ID
+and STOPPED and PILOT_LOST to FRAME_STATUS (see the interface's register map),
+made from 38 spare cells of 1.2 and nothing else. An integrator of 1.2 must
+take these differences into account:
+
+* Masks. The base layers, V5, M6, V6 and M7 are those of 1.2. Eight masks
+  change: V1, M2, V2, M3, V3, M4, V4 and M5 (``make mask-list`` on the 1.2 and
+  1.3 layout builds). M1 does not change, because the pad of every new V1
+  via lies within the spare's own pin.
+* Register map. ID reads 0x53560106 and FRAME_STATUS gains bits 2 and 3. Every
+  other bit, and every other register, reads as in 1.2.
+* Software. REVISION is 0x00 on 1.0, 1.1 and 1.2 and 0x01 on 1.3, and each
+  later metal-only change raises it. Software must read REVISION before it
+  uses STOPPED or PILOT_LOST, since both bits read 0 where they do not exist.
+* Scan. The four spare flops that hold the new registers join chain 2, the
+  only chain on their clock leaves, which grows from 1,318 to 1,322 flops.
+  The other chains keep their lengths and their order. A test program of 1.2
+  must be generated again from the chain file of the 1.3 build
+  (``build/status/scan_chains.txt``), and its read of ID expects 0x53560106.
+* Views. The abstract of 1.3 has the same pins, obstructions and size as 1.2's.
+  The netlist, SPEF and timing models are those of the 1.3 build, and its
+  ports meet the same budgets (``make check-views`` and ``make
+  check-top-read`` on the 1.3 views).
+
 ECOs
 ----
 
@@ -507,6 +537,15 @@ and must stay empty after an ECO. The pin shapes (datatype 251) and labels
 ECO moves no pin. The GDS also carries the DEF's placement blockages on 26/0
 and its regions on 27/0, two layers that the kit's map does not name. They
 are not masks.
+
+``make mask-list`` compares the GDS of an ECO with that of its base, every
+layer and datatype as merged geometry, and lists the metal and via masks
+whose drawing shapes differ. It fails where a base layer differs, where a
+held layer differs, or where a layer outside the kit's table holds shapes.
+V0, M1, V7, M8, V8 and M9 are held for every ECO, and the ECO's plan names
+the others (``MASK_HELD``). The kit's layer properties mark only datatype 0
+as drawing, so pin shapes and labels are compared and reported but order no
+mask.
 
 M1 holds only the cells' own shapes and the followpin rails. The router's
 lowest layer is M2, and in the GDS of the 1.2 layout build the M1 pad of every

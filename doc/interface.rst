@@ -80,7 +80,7 @@ Register map
 =======  ===============  ======  ========  ===========  ==============================================
 Address  Name             Access  Domain    Reset        Fields
 =======  ===============  ======  ========  ===========  ==============================================
-0x00     ID               R       reg_clk   0x53560006   [31:8] 0x535600, [7:0] LANES
+0x00     ID               R       reg_clk   0x53560106   [31:16] 0x5356, [15:8] REVISION, [7:0] LANES
 0x01     CONTROL          RW      reg_clk   0x00000603   [0] TRACK_EN, [1] FLIP_EN, [11:8] GAIN_SHIFT
 0x02     RING             RW      reg_clk   0x00002619   [6:0] RING_LOW, [14:8] RING_HIGH
 0x03     PORT_STATUS      R       reg_clk   0x00000000   [0] CORE_READY, [1] SETTINGS_BUSY
@@ -93,12 +93,46 @@ Address  Name             Access  Domain    Reset        Fields
 0x16     FLIPS            R       core      0            [15:0] false-lock half turns applied
 0x17     QUAT_WX          R       core      0x40000000   [31:16] w, [15:0] x of the tracker's quaternion
 0x18     QUAT_YZ          R       core      0            [31:16] y, [15:0] z
-0x19     FRAME_STATUS     R       core      0            [0] aligned, [9:8] offset handed on by the last frame
+0x19     FRAME_STATUS     R       core      0            [0] aligned, [2] STOPPED, [3] PILOT_LOST,
+                                                         [9:8] offset handed on by the last frame
 0x1F     CLEAR_COUNTS     W       core                   any write clears 0x10 to 0x16, FRAMES in full
 =======  ===============  ======  ========  ===========  ==============================================
 
 Bits not listed read as zero and are ignored on write. The quaternion is the
 working copy ``q16`` (1.0 = 0x4000).
+
+The map is that of release 1.3. REVISION and the two status bits were added in
+1.3 by a metal-only change, and the earlier releases read zero in their place:
+
+=============  ==========  ========  ============================================
+Release        ID          REVISION  FRAME_STATUS
+=============  ==========  ========  ============================================
+1.0, 1.1, 1.2  0x53560006  0x00      [0] aligned, [9:8] offset
+1.3            0x53560106  0x01      [0] aligned, [2] STOPPED, [3] PILOT_LOST,
+                                     [9:8] offset
+=============  ==========  ========  ============================================
+
+Software must read REVISION before it uses STOPPED or PILOT_LOST. With
+REVISION 0 both bits read 0 and do not exist, so a 0 there tells nothing about
+the counters or the pilots. Later metal-only changes raise REVISION.
+
+STOPPED is 1 while at least one of the seven counters stands at its stop value.
+A ratio of two counters, such as SLIPS over FRAMES, is exact only while it
+reads 0. It clears with the counters.
+
+PILOT_LOST is sticky. It is set by a slot without a pilot, one that counts in
+MISSING_PILOTS, when the slot before it had no pilot either. A slot with a pilot
+breaks the run, and so do the first alignment and a realignment, which are slots
+with a pilot, and a core reset. PILOT_LOST then holds until a core reset or a
+write of CLEAR_COUNTS clears it:
+
+* a clear in the same cycle as the slot that sets it wins, as for the counters;
+* a clear does not break a run, so the first slot after a clear sets PILOT_LOST
+  again if it and the slot before the clear had no pilot;
+* a register-port reset leaves it, as it leaves the counters.
+
+While the block is aligned and idle every slot lacks a pilot, so PILOT_LOST is
+set at the second slot after the traffic stops.
 
 PORT_STATUS is read in the ``reg_clk`` domain: CORE_READY is 1 when the core
 is out of reset and holds the current settings, and SETTINGS_BUSY is 1 while a
@@ -233,7 +267,10 @@ Scan
 ----
 
 Scan is full scan in 16 chains. Chains 0 to 14 hold the ``clk`` domain and are
-balanced to within one flop. Chain 15 holds the ``reg_clk`` domain alone. The
+balanced to within one flop in release 1.2. A metal-only ECO adds its used
+spare flops to the nearest chain, so in release 1.3 chain 2 holds four flops
+more and the ``clk`` chains differ by up to five. Chain 15 holds the
+``reg_clk`` domain alone. The
 SRAMs are outside the chains. In shift mode both clock ports carry the 100 MHz
 shift clock and ``scan_en`` is high. The flops of ASAP7 used for scan have only
 an inverted output, so the data on a chain is inverted at every flop. The chain

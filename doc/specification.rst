@@ -1020,3 +1020,81 @@ a failing test, as the RTL freeze requires.
 The software view is that of 1.1 (*Santolina-SVR interface*, section
 *Register map*). The addresses, widths, stop values and the clear are
 unchanged.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds three register fields to the silicon of release 1.2. It is
+made as a metal-only ECO from the spare cells (see `Spare cells`_), and its RTL
+is the reference that the ECO netlist is proved equivalent to, register by
+register. ``rtl/`` and ``tb/`` stay those of 1.2, from which the 1.2 base is
+rebuilt, and the change is kept as a patch of the RTL, the model and the
+testbenches, as 1.1's was.
+
+* REVISION (ID[15:8]) reads 0x01, so ID reads 0x53560106 at six lanes. The
+  bits were zero in every earlier release, and later metal-only changes raise
+  the value.
+* STOPPED (FRAME_STATUS[2]) is 1 while at least one of the seven counters stands
+  at its stop value. It is the OR of the counters' stop flags and clears with
+  them.
+* PILOT_LOST (FRAME_STATUS[3]) is sticky. A slot that counts in MISSING_PILOTS
+  sets it when the slot before it had no pilot either. A slot with a pilot
+  breaks the run, the first alignment and a realignment included, and a core
+  reset breaks it and clears the record of the last slot. A core reset or
+  CLEAR_COUNTS clears PILOT_LOST, and a clear in the same cycle as a setting
+  slot wins, as for the counters. CLEAR_COUNTS leaves the record of the last
+  slot.
+
+The other bits and all timing at the ports are unchanged. The software view is
+in *Santolina-SVR interface*, section *Register map*.
+
+The four new registers and their next states, which the ECO must match:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Clock
+     - Next state
+   * - ``last_slot_missing``
+     - svr_frame_track
+     - ``count_clk``
+     - 0 on ``rst``, else 1 on ``events[4]`` (a slot without a pilot), else 0
+       on ``pilot`` (a slot with a pilot), else held
+   * - ``pilot_lost``
+     - svr_frame_track
+     - ``count_clk``
+     - 0 on ``rst`` or ``clear_counts``, else 1 on ``events[4]`` with
+       ``last_slot_missing``, else held
+   * - ``stopped_snapshot``
+     - svr_register_core
+     - ``snapshot_clk``
+     - ``stopped``, which is ``|saturated``
+   * - ``pilot_lost_snapshot``
+     - svr_register_core
+     - ``snapshot_clk``
+     - ``pilot_lost``
+
+``count_clk`` is the counters' gated clock (``u_frame.u_count_gate``) and
+``snapshot_clk`` the snapshot clock (``u_regs.u_core.u_snapshot_gate``). The
+counter gate needs no new enable term, because it opens on a core reset, on
+CLEAR_COUNTS and on every slot, which is an event of FRAMES. The flags are
+outputs of the frame tracker, ``stopped`` and ``pilot_lost``, and reach the core
+side of the register port beside the counters. The vectors ``snapshot`` and
+``frames_high_snapshot`` keep their widths. The register port reads
+FRAME_STATUS as ``{22'd0, snapshot[178:177], 4'd0, pilot_lost_snapshot,
+stopped_snapshot, 1'b0, snapshot[176]}`` and ID as ``{16'h5356, REVISION,
+8'(LANES)}``.
+
+The reset of ``last_slot_missing`` cannot be seen at the ports. After a core
+reset the block is unaligned, and its first slot is the first alignment, which
+has a pilot. The counter unit test checks that register directly.
+
+The testbench checks the fields in a run of its own (``+test=status``) and
+against the model in every run, and ``frames_wrap`` reads STOPPED once
+MISSING_PILOTS stops. STOPPED at the stop value of each counter is reached only
+in the counter unit test (``make frames-counter``), which also drives PILOT_LOST
+slot by slot. Hand-made mutants of the new logic are in
+``tests/status_mutants``, and ``scripts/status_mutants.sh`` runs the status run
+and the unit test on each.

@@ -251,3 +251,23 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - 17,499
      - top_read.rst
+   * - 1.3 ECO, first plan, ID bit 8 from two address bits
+     - not committed
+     - ECO
+     - +16.1
+     - 0
+     - +7.3
+     - \-
+     - 0
+     - 17,499
+     - eco_status.rst
+   * - 1.3 ECO, reviewed plan
+     - e4653f0
+     - ECO
+     - +16.0
+     - 0
+     - +6.6
+     - 2
+     - 0
+     - 17,499
+     - eco_status.rst

@@ -75,7 +75,7 @@ if [ -f build/santolina_svr/final.v ]; then
     # The metal-only ECO on this build, its GDS and views, and its masks against this build's.
     step status_eco make -s eco-status status-gds status-views
     if [ -f build/status/final.gds ]; then
-        step mask_list make -s mask-list
+        background_step mask_list make -s mask-list
     fi
 fi
 
