@@ -1091,7 +1091,8 @@ The reset of ``last_slot_missing`` cannot be seen at the ports. After a core
 reset the block is unaligned, and its first slot is the first alignment, which
 has a pilot. The counter unit test checks that register directly.
 
-The testbench checks the fields in a run of its own (``+test=status``) and
+The testbench checks the fields at the end of its refused run, which keeps
+the bench at twelve runs (the same checks run alone as ``+test=status``), and
 against the model in every run, and ``frames_wrap`` reads STOPPED once
 MISSING_PILOTS stops. STOPPED at the stop value of each counter is reached only
 in the counter unit test (``make frames-counter``), which also drives PILOT_LOST
