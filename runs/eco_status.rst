@@ -210,6 +210,15 @@ files had been removed, gave the final DEF and netlist identical by checksum
 checksum. The GDS files of the two runs differ only in the time stamps of
 their records.
 
+A plain ``make signoff`` of release commit 75918d2 in a clean clone, with
+``build/`` an empty folder, rebuilt the 1.2 base (final DEF 041f679a, as the
+1.2 release build) and the ECO (final DEF c3239c61 and the same netlist as the
+recorded build), gave ``SIGNOFF PASS`` for 1.2 (28 checks) and for 1.3 (29
+checks, the record among them), and passed every own check of both and the
+selftest's 33 failing cases, in 86 minutes. ``lock`` was not applicable
+there, since the clone lies outside the project's folder; it passed in the
+recorded run. The ECO stage there took 8 s of detailed routing.
+
 Not checked
 -----------
 

@@ -19,8 +19,16 @@ layers, V5, M6, V6 and M7 stay as 1.2 drew them (`runs/eco_status.rst`,
 `build/status/src`. Its sign-off, `signoff run
 signoff/santolina_svr-status.toml`, gives `SIGNOFF PASS` (29 checks), and
 every own check of 1.3 passes, the mask list among them: eight masks change
-(V1, M2, V2, M3, V3, M4, V4, M5). The release commit of 1.3 is the one that
-records these figures in `runs/signoff.csv`.
+(V1, M2, V2, M3, V3, M4, V4, M5).
+
+**Release 1.3 is commit 75918d2**, which records these figures in
+`runs/signoff.csv`. A plain `make signoff` of 75918d2, from a clean clone with
+`build/` an empty folder, rebuilt the 1.2 base with a final DEF identical by
+checksum to that of the 1.2 release build, made the 1.3 ECO on it with a final
+DEF and netlist identical to those of the recorded ECO build, gave `SIGNOFF
+PASS` for both (28 and 29 checks; `lock` is not applicable in a clone that
+lies outside the project's folder) and passed every own check of both
+releases and the selftest's 33 failing cases, in 86 minutes.
 
 **Release 1.2 is commit 77f40b9**, a new base. Its RTL carries 1.1's FRAMES of 32 bits and
 gates the frame tracker's event counters, its layout holds 112 spare-cell
