@@ -246,6 +246,10 @@ project's sign-off.
 `build/` is a link to a folder under `/var/cache` made by hand; without it,
 make creates a plain folder.
 
-`.ci/run` in a clean clone of commit 7adeac0 with an empty HOME built the
-block to GDS and views and passed its 13 steps, the selftest's 29 failing
-cases among them, in 15 minutes.
+`.ci/run` in a clean clone of commit d956d51 with an empty HOME built the
+block to GDS and views, made the 1.3 ECO on it with its GDS and views, listed
+its masks against the base and passed its 16 steps, the selftest's 33 failing
+cases and the 1.3 bench among them, in 19 minutes. One earlier run of the
+same steps, made while a whole `make signoff` ran beside it, failed once in
+sign-off's own bench build (an invalid precompiled header) and passed when
+that step was run again.
