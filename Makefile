@@ -19,7 +19,6 @@ $(STAMPS)/$(1).md5: $(2) FORCE
 endef
 
 include flow/flow.mk
-include eco/status.mk
 
 .DEFAULT_GOAL := place
 .PHONY: bench mutants function-ci early check-floorplan check-views check-top-read compare-slack vt-mix equiv scan-shift four-state selftest ci signoff \
@@ -76,8 +75,8 @@ clock-gating:
 .PHONY: mask-list
 PYTHON_EXE ?= /opt/eda/bin/python3
 MASK_BASE ?= $(FLOW_BUILD)/final.gds
-MASK_ECO ?= $(STATUS_BUILD)/final.gds
-MASK_HELD ?= $(STATUS_HELD)
+MASK_ECO ?=
+MASK_HELD ?=
 MASK_FIXED = V0,M1,V7,M8,V8,M9
 MASK_NOT_MASKS = 26/0,27/0
 MASK_OUT ?= $(CHECKS_BUILD)/mask_list
@@ -104,7 +103,7 @@ equiv: $(LAST_NETLIST)
 
 scan-shift: $(LAST_NETLIST)
 	$(SCAN_SHIFT_CHECK) --netlist $(LAST_NETLIST) --chains $(SCAN_CHAINS) --files $(RTL_FILES) \
-	  $(addprefix --lib ,$(CELL_LIBS)) --out $(CHECKS_BUILD)/scan_shift
+	  $(addprefix --lib ,$(CELL_LIBS)) --plusargs +revision=1 --out $(CHECKS_BUILD)/scan_shift
 
 # The netlist is a prerequisite only when it is simulated, so an RTL-only run starts no layout.
 four-state: $(if $(filter netlist,$(FOUR_STATE_DESIGNS)),$(LAST_NETLIST))
@@ -200,8 +199,8 @@ power-glitch:
 	bash scripts/power_glitch.sh --build $(FLOW_BUILD) --out $(CHECKS_BUILD)/power_glitch
 
 # SIGN-OFF
-# Rebuilds the 1.2 base to GDS and views from the committed files, runs its whole sign-off and the
-# project's own checks, then makes the 1.3 ECO on it and signs that off with its own checks.
+# Rebuilds the block to GDS and views from the committed files, runs its whole sign-off and the
+# project's own checks.
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) compare-slack check-views check-top-read
@@ -209,10 +208,15 @@ signoff: gds views
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/final.v
 	$(MAKE) clock-gating LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
-	$(MAKE) check-spares frames-counter frames-wrap random-start
-	$(MAKE) status-signoff
-	$(PYTHON) scripts/compare_endpoints.py --before $(SIGNOFF_OUT) --after $(STATUS_SIGNOFF_OUT)
+	$(MAKE) check-spares frames-counter frames-wrap random-start status-mutants
 	bash scripts/selftest.sh
+
+# STATUS MUTANTS
+# Hand-made mutants of the REVISION, STOPPED and PILOT_LOST logic, against the status checks of the
+# refused run and the counter unit test.
+.PHONY: status-mutants
+status-mutants:
+	bash scripts/status_mutants.sh --out $(CHECKS_BUILD)/status_mutants tests/status_mutants/*.patch
 
 # PICTURES
 # The layout pictures in doc/ are the flow's pictures of the routed block, scaled down and cut to

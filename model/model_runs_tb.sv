@@ -40,6 +40,8 @@ module model_runs_tb #(
   logic [63:0] quaternion;
   logic aligned;
   logic [1:0] offset;
+  logic stopped;
+  logic pilot_lost;
 
   always #1 clk = !clk;
 

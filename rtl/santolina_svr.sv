@@ -193,6 +193,8 @@ module santolina_svr #(
   logic [1:0]       handed_offset;
   logic [111:0]     counts;
   logic [15:0]      frames_high;
+  logic             stopped;
+  logic             pilot_lost;
   logic             clear_counts;
 
   svr_frame_track u_frame (
@@ -211,7 +213,9 @@ module santolina_svr #(
     .aligned       (aligned),
     .handed_offset (handed_offset),
     .counts        (counts),
-    .frames_high   (frames_high)
+    .frames_high   (frames_high),
+    .stopped       (stopped),
+    .pilot_lost    (pilot_lost)
   );
 
   // FRAME BUFFER AND OUTPUT
@@ -273,6 +277,8 @@ module santolina_svr #(
     .quaternion    (quaternion),
     .aligned       (aligned),
     .handed_offset (handed_offset),
+    .stopped       (stopped),
+    .pilot_lost    (pilot_lost),
     .clear_counts  (clear_counts),
     .track_en      (track_en),
     .flip_en       (flip_en),

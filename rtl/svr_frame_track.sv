@@ -16,7 +16,9 @@ module svr_frame_track (
   output logic          aligned,
   output logic [1:0]    handed_offset,
   output logic [111:0]  counts,          // FRAMES[15:0] to FLIPS, 16 bits each
-  output logic [15:0]   frames_high      // FRAMES[31:16]
+  output logic [15:0]   frames_high,     // FRAMES[31:16]
+  output logic          stopped,         // a counter at its stop value
+  output logic          pilot_lost       // two slots in a row without a pilot, sticky
 );
 
   // FRAME POSITION
@@ -271,6 +273,26 @@ module svr_frame_track (
         saturated[i] <= counts[16*i +: 16] == 16'hfffe;
       end
     end
+  end
+
+  assign stopped = |saturated;
+
+  // PILOT LOSS
+  // A slot with a pilot is an event of FRAMES, so the counters' clock gate already opens for
+  // every change of these two flags. CLEAR_COUNTS leaves the record of the last slot alone.
+  logic last_slot_missing;
+
+  always_ff @(posedge count_clk) begin
+    if (rst)
+      last_slot_missing <= 1'b0;
+    else if (events[4])
+      last_slot_missing <= 1'b1;
+    else if (pilot)
+      last_slot_missing <= 1'b0;
+    if (rst || clear_counts)
+      pilot_lost <= 1'b0;
+    else if (events[4] && last_slot_missing)
+      pilot_lost <= 1'b1;
   end
 
 endmodule

@@ -13,11 +13,15 @@ module svr_register_core (
   input  logic [63:0]     quaternion,
   input  logic            aligned,
   input  logic [1:0]      handed_offset,
+  input  logic            stopped,
+  input  logic            pilot_lost,
   output logic            settings_acknowledge,
   output logic            need_settings,
   output logic            status_acknowledge,
   output logic [178:0]    snapshot,           // stable while status_acknowledge is high
   output logic [15:0]     frames_high_snapshot,
+  output logic            stopped_snapshot,
+  output logic            pilot_lost_snapshot,
   output logic            clear_counts,
   output logic            track_en,
   output logic            flip_en,
@@ -102,6 +106,8 @@ module svr_register_core (
   always_ff @(posedge snapshot_clk) begin
     snapshot <= {handed_offset, aligned, quaternion, counts};
     frames_high_snapshot <= frames_high;
+    stopped_snapshot <= stopped;
+    pilot_lost_snapshot <= pilot_lost;
   end
 
 endmodule

@@ -23,6 +23,8 @@ module svr_register_port #(
   input  logic [63:0]     quaternion,
   input  logic            aligned,
   input  logic [1:0]      handed_offset,
+  input  logic            stopped,
+  input  logic            pilot_lost,
   output logic            clear_counts,
   output logic            track_en,
   output logic            flip_en,
@@ -42,6 +44,8 @@ module svr_register_port #(
   logic         status_acknowledge;
   logic [178:0] snapshot;
   logic [15:0]  frames_high_snapshot;
+  logic         stopped_snapshot;
+  logic         pilot_lost_snapshot;
 
   svr_register_core u_core (
     .clk                  (clk),
@@ -56,11 +60,15 @@ module svr_register_port #(
     .quaternion           (quaternion),
     .aligned              (aligned),
     .handed_offset        (handed_offset),
+    .stopped              (stopped),
+    .pilot_lost           (pilot_lost),
     .settings_acknowledge (settings_acknowledge),
     .need_settings        (need_settings),
     .status_acknowledge   (status_acknowledge),
     .snapshot             (snapshot),
     .frames_high_snapshot (frames_high_snapshot),
+    .stopped_snapshot     (stopped_snapshot),
+    .pilot_lost_snapshot  (pilot_lost_snapshot),
     .clear_counts         (clear_counts),
     .track_en             (track_en),
     .flip_en              (flip_en),
@@ -103,6 +111,7 @@ module svr_register_port #(
   localparam logic [7:0] RING_ADDRESS = 8'h02;
   localparam logic [7:0] PORT_STATUS_ADDRESS = 8'h03;
   localparam logic [7:0] CLEAR_ADDRESS = 8'h1f;
+  localparam logic [7:0] REVISION = 8'h01;           // raised by every metal-only change
 
   logic id_access;
   logic control_access;
@@ -239,7 +248,7 @@ module svr_register_port #(
 
   always_comb begin
     case (reg_addr[1:0])
-      2'd0: local_data = {24'h535600, 8'(LANES)};
+      2'd0: local_data = {16'h5356, REVISION, 8'(LANES)};
       2'd1: local_data = {20'd0, gain_setting, 6'd0, flip_setting, track_setting};
       2'd2: local_data = {17'd0, ring_high_setting, 1'b0, ring_low_setting};
       default: local_data = {30'd0, settings_busy, core_ready};
@@ -251,7 +260,7 @@ module svr_register_port #(
       4'h0: status_data = {frames_high_snapshot, snapshot[15:0]};
       4'h7: status_data = {snapshot[127:112], snapshot[143:128]};
       4'h8: status_data = {snapshot[159:144], snapshot[175:160]};
-      4'h9: status_data = {22'd0, snapshot[178:177], 7'd0, snapshot[176]};
+      4'h9: status_data = {22'd0, snapshot[178:177], 4'd0, pilot_lost_snapshot, stopped_snapshot, 1'b0, snapshot[176]};
       default: status_data = {16'd0, snapshot[16*reg_addr[2:0] +: 16]};
     endcase
   end

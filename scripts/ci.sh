@@ -50,7 +50,7 @@ collect() {
 # so do the counter, random-start and FRAMES wrap runs on the RTL.
 background_step function make -s SIGNOFF_ARGS="--out $ci_dir/function" function-ci
 background_step rtl_tests make -s CHECKS_BUILD=$ci_dir/rtl_tests frames-counter random-start frames-wrap
-background_step status_function make -s STATUS_SIGNOFF_OUT=$ci_dir/status status-function
+background_step status_mutants make -s CHECKS_BUILD=$ci_dir/rtl_tests status-mutants
 
 # LAYOUT AT FULL SIZE
 # Through detailed routing and the GDS. The early sign-off judges the placed design beside the
@@ -70,13 +70,6 @@ if [ -f build/santolina_svr/final.v ]; then
     step views make -s CHECK_VIEWS_ARGS=--without-signoff check-views
     step top_read make -s check-top-read
     background_step netlist_checks make -s -o "$final" equiv scan-shift four-state LAST_NETLIST="$final"
-
-    # RELEASE 1.3
-    # The metal-only ECO on this build, its GDS and views, and its masks against this build's.
-    step status_eco make -s eco-status status-gds status-views
-    if [ -f build/status/final.gds ]; then
-        background_step mask_list make -s mask-list
-    fi
 fi
 
 # OWN CHECKS ON THEIR FAILING CASES

@@ -214,12 +214,9 @@ make_case frames_wrap mkdir -p "$cases/frames_wrap" \
         make -s frames-wrap FRAMES_WRAP_FILES="$cases/frames_wrap/rtl/files.f" CHECKS_BUILD="$cases"
 
 # STATUS MUTANTS
-# STOPPED written in an equivalent form is a mutant that no run can kill. The mutants run on the
-# 1.3 sources, which the status-src target copies and patches.
-make_case status_mutants make -s status-src \
-    && expect_failure status_mutants "^FAIL: status mutants: 1 of 1 survived: status_mutant_equivalent" \
-        bash scripts/status_mutants.sh --tree build/status/src --out "$cases/status_mutants" \
-        tests/cases/status_mutant_equivalent.patch
+# STOPPED written in an equivalent form is a mutant that no run can kill.
+expect_failure status_mutants "^FAIL: status mutants: 1 of 1 survived: status_mutant_equivalent" \
+    bash scripts/status_mutants.sh --out "$cases/status_mutants" tests/cases/status_mutant_equivalent.patch
 
 # ENDPOINTS BEFORE AND AFTER AN ECO
 # Tables without a slack row are refused.

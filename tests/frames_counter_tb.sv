@@ -23,12 +23,16 @@ module frames_counter_tb;
   logic [1:0]   handed_offset;
   logic [111:0] counts;
   logic [15:0]  frames_high;
+  logic         stopped;
+  logic         pilot_lost;
   logic         clear_counts;
   logic         settings_acknowledge;
   logic         need_settings;
   logic         status_acknowledge;
   logic [178:0] snapshot;
   logic [15:0]  frames_high_snapshot;
+  logic         stopped_snapshot;
+  logic         pilot_lost_snapshot;
   logic         track_en;
   logic         flip_en;
   logic [3:0]   gain_shift;
@@ -51,7 +55,9 @@ module frames_counter_tb;
     .aligned       (aligned),
     .handed_offset (handed_offset),
     .counts        (counts),
-    .frames_high   (frames_high)
+    .frames_high   (frames_high),
+    .stopped       (stopped),
+    .pilot_lost    (pilot_lost)
   );
 
   svr_register_core u_core (
@@ -67,11 +73,15 @@ module frames_counter_tb;
     .quaternion           (64'h0),
     .aligned              (aligned),
     .handed_offset        (handed_offset),
+    .stopped              (stopped),
+    .pilot_lost           (pilot_lost),
     .settings_acknowledge (settings_acknowledge),
     .need_settings        (need_settings),
     .status_acknowledge   (status_acknowledge),
     .snapshot             (snapshot),
     .frames_high_snapshot (frames_high_snapshot),
+    .stopped_snapshot     (stopped_snapshot),
+    .pilot_lost_snapshot  (pilot_lost_snapshot),
     .clear_counts         (clear_counts),
     .track_en             (track_en),
     .flip_en              (flip_en),
@@ -219,6 +229,24 @@ module frames_counter_tb;
     watch_on = 1'b1;
   endtask
 
+  // Loads one counter, and the others with zero.
+  task automatic load_one(int i, logic [31:0] value);
+    @(negedge clk);
+    watch_on = 1'b0;
+    load_counts = '0;
+    load_counts[16*i +: 16] = value[15:0];
+    load_high = (i == 0) ? value[31:16] : 16'h0;
+    force u_frame.counts = load_counts;
+    force u_frame.frames_high = load_high;
+    @(negedge clk);
+    release u_frame.counts;
+    release u_frame.frames_high;
+    @(negedge clk);
+    if (count_now(i) !== value)
+      fail($sformatf("load of %h gave %s %h", value, count_name(i), count_now(i)));
+    watch_on = 1'b1;
+  endtask
+
   // One status access as the register port makes it. Returns the cycle whose edge took the
   // snapshot, -1 if none did.
   task automatic status_access(bit clear, output int taken);
@@ -257,16 +285,16 @@ module frames_counter_tb;
   // quadrant steps by one and two turns in turn, so the realignments count as slips and as large
   // changes alternately.
 
-  task automatic run_stops();
+  // Stops early once counter until_top, if not negative, is at its top.
+  task automatic event_pulses(int pulses, int until_top);
     int pilot_at;
     int quadrant;
 
-    load(FRAMES_TOP - 32'd3, 16'hfffd);
-    for (int i = 0; i < 7; i++)
-      held[i] = 0;
     pilot_at = slot_cycle + 50;
     quadrant = 0;
-    for (int pulse = 0; pulse < 32; pulse++) begin
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      if (until_top >= 0 && count_now(until_top) === count_top(until_top))
+        return;
       if (pulse % 2 == 1)
         quadrant = (quadrant + ((pulse % 4 == 1) ? 1 : 2)) % 4;
       until_cycle(pilot_at);
@@ -282,6 +310,13 @@ module frames_counter_tb;
         flip_event = 1'b0;
       end
     end
+  endtask
+
+  task automatic run_stops();
+    load(FRAMES_TOP - 32'd3, 16'hfffd);
+    for (int i = 0; i < 7; i++)
+      held[i] = 0;
+    event_pulses(32, -1);
     wait_cycles(FRAME + 4);
 
     for (int i = 0; i < 7; i++) begin
@@ -395,6 +430,157 @@ module frames_counter_tb;
       fail($sformatf("FRAMES at %h after a clear in the cycle of a slot", count_now(0)));
   endtask
 
+  // STOPPED
+  // Each counter in turn is loaded one below its top after a clear, with the others at zero, and
+  // the event pulses run until it stops. STOPPED must read 0 before and 1 after, and 0 after a
+  // clear.
+
+  task automatic expect_stopped(bit expected, string when);
+    int taken;
+    status_access(1'b0, taken);
+    if (stopped_snapshot !== expected || stopped !== expected)
+      fail($sformatf("STOPPED reads %b (flag %b) %s, expected %b", stopped_snapshot, stopped, when, expected));
+  endtask
+
+  task automatic run_stopped();
+    int taken;
+
+    for (int i = 0; i < 7; i++) begin
+      status_access(1'b1, taken);
+      next_slot();
+      load_one(i, count_top(i) - 32'd1);
+      expect_stopped(1'b0, $sformatf("with %s one below its top", count_name(i)));
+      event_pulses(32, i);
+      wait_cycles(2);
+      if (count_now(i) !== count_top(i))
+        fail($sformatf("%s at %h after the event pulses, expected its top", count_name(i), count_now(i)));
+      for (int j = 0; j < 7; j++)
+        if (j != i && count_now(j) === count_top(j))
+          fail($sformatf("%s at its top while %s was brought there", count_name(j), count_name(i)));
+      expect_stopped(1'b1, $sformatf("with %s at its top", count_name(i)));
+      if (count_read(i) !== count_top(i))
+        fail($sformatf("%s reads %h with STOPPED, expected its top", count_name(i), count_read(i)));
+    end
+    status_access(1'b1, taken);
+    expect_stopped(1'b0, "after CLEAR_COUNTS");
+  endtask
+
+  // PILOT LOSS
+  // Slots are driven one at a time, with or without a pilot, and PILOT_LOST is read through the
+  // snapshot. The record of the last slot is internal and is looked at directly.
+
+  task automatic drive_slot(bit with_pilot);
+    int slot_at;
+    slot_at = slot_cycle + FRAME;
+    until_cycle(slot_at);
+    out_sof = with_pilot;
+    @(negedge clk);
+    out_sof = 1'b0;
+    if (slot_cycle != slot_at)
+      fail($sformatf("no slot at cycle %0d", slot_at));
+  endtask
+
+  task automatic expect_lost(bit expected, string when);
+    int taken;
+    status_access(1'b0, taken);
+    if (pilot_lost_snapshot !== expected || pilot_lost !== expected)
+      fail($sformatf("PILOT_LOST reads %b (flag %b) %s, expected %b", pilot_lost_snapshot, pilot_lost, when,
+                     expected));
+  endtask
+
+  task automatic expect_record(bit expected, string when);
+    if (u_frame.last_slot_missing !== expected)
+      fail($sformatf("record of the last slot %b %s, expected %b", u_frame.last_slot_missing, when, expected));
+  endtask
+
+  task automatic run_pilot_loss();
+    int taken;
+    int slot_at;
+    int realigned;
+    logic [15:0] realigns;
+
+    // idle slots have no pilot, and a clear keeps the record of the last one
+    next_slot();
+    next_slot();
+    expect_lost(1'b1, "after idle slots");
+    status_access(1'b1, taken);
+    expect_lost(1'b0, "after CLEAR_COUNTS");
+    expect_record(1'b1, "after CLEAR_COUNTS");
+    drive_slot(1'b0);
+    expect_lost(1'b1, "after a clear between two slots without pilots");
+
+    // a pilot between two slots without one
+    status_access(1'b1, taken);
+    drive_slot(1'b1);
+    expect_record(1'b0, "after a pilot");
+    drive_slot(1'b0);
+    drive_slot(1'b1);
+    drive_slot(1'b0);
+    expect_lost(1'b0, "with pilots between slots without one");
+    drive_slot(1'b0);
+    expect_lost(1'b1, "after two slots in a row without pilots");
+
+    // a realignment between two slots without pilots
+    status_access(1'b1, taken);
+    drive_slot(1'b1);
+    realigns = counts[95:80];
+    until_cycle(slot_cycle + 50);
+    out_sof = 1'b1;
+    @(negedge clk);
+    out_sof = 1'b0;
+    drive_slot(1'b0);
+    realigned = slot_cycle + 50;
+    until_cycle(realigned);
+    out_sof = 1'b1;
+    @(negedge clk);
+    out_sof = 1'b0;
+    if (slot_cycle != realigned || counts[95:80] !== realigns + 16'd1)
+      fail($sformatf("no realignment at cycle %0d", realigned));
+    expect_record(1'b0, "after a realignment");
+    drive_slot(1'b0);
+    expect_lost(1'b0, "after a realignment between slots without pilots");
+
+    // CLEAR_COUNTS one cycle before, in and one cycle after the slot that sets PILOT_LOST
+    for (int shift = -1; shift <= 1; shift++) begin
+      status_access(1'b1, taken);
+      expect_record(1'b1, "before the slot");
+      slot_at = slot_cycle + FRAME;
+      until_cycle(slot_at - latency + shift - 1);
+      status_access(1'b1, taken);
+      if (taken != slot_at + shift)
+        fail($sformatf("clear at cycle %0d, slot at %0d", taken, slot_at));
+      expect_lost(shift < 0, $sformatf("after a clear %0d cycles from the slot", shift));
+      expect_record(1'b1, "after the slot");
+    end
+
+    // a core reset clears PILOT_LOST and the record, and the first pilot after it aligns
+    drive_slot(1'b0);
+    if (pilot_lost !== 1'b1)
+      fail("PILOT_LOST not set before the core reset");
+    watch_on = 1'b0;
+    @(negedge clk);
+    rst = 1'b1;
+    wait_cycles(3);
+    rst = 1'b0;
+    wait_cycles(2);
+    if (pilot_lost !== 1'b0 || stopped !== 1'b0)
+      fail($sformatf("PILOT_LOST %b, STOPPED %b after a core reset", pilot_lost, stopped));
+    expect_record(1'b0, "after a core reset");
+    watch_on = 1'b1;
+    out_sof = 1'b1;
+    @(negedge clk);
+    out_sof = 1'b0;
+    wait_cycles(2);
+    if (!aligned)
+      fail("not aligned by the first pilot after the core reset");
+    drive_slot(1'b0);
+    if (pilot_lost !== 1'b0)
+      fail("PILOT_LOST set by the first slot without a pilot after a core reset");
+    drive_slot(1'b0);
+    if (pilot_lost !== 1'b1)
+      fail("PILOT_LOST not set by the second slot without a pilot after a core reset");
+  endtask
+
   // CORE RESET
   // Every counter holds a value away from any event, and a core reset of a few cycles with no
   // event in it must still clear them all, so the reset has to open the counters' clock gate.
@@ -442,6 +628,8 @@ module frames_counter_tb;
     run_stops();
     run_clear();
     run_carry();
+    run_stopped();
+    run_pilot_loss();
     run_reset();
     finish_run();
   end
