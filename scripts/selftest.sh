@@ -186,6 +186,13 @@ expect_failure power_groups "^FAIL power_groups: .*no column total_w" \
     --netlist tests/cases/clock_gating_clock_undriven.v --lef "$kit/lef/asap7sc7p5t_28_L_1x_220121a.lef"
 expect_failure clock_gating "^FAIL clock_gating: the clock of u_out.q_reg\\[2\\] leads nowhere" \
     "$python" scripts/clock_gating.py tests/cases/clock_gating_clock_undriven.v
+# A workload activity of the clock-gating case netlist without the ENA line of its gate. Gates are
+# read before registers, so the undriven register clock of that netlist is not reached.
+expect_failure gate_efficiency "^FAIL gate_efficiency: clock gate u_gate\\.u_cell .*no activity line for ENA" \
+    "$python" scripts/gate_efficiency.py tests/cases/clock_gating_clock_undriven.v \
+    tests/cases/gate_efficiency_enable_missing.tcl
+expect_failure clock_tree "^FAIL clock_tree: the clock of u_out.q_reg\\[2\\] leads nowhere" \
+    "$python" scripts/clock_tree.py tests/cases/clock_gating_clock_undriven.v
 
 # A simulator's activity that lacks the net of one inverter's output.
 expect_failure saif_pin_activity "^FAIL pin activity: 1 pins on nets without activity.*u2/Y on c" \
