@@ -191,6 +191,82 @@ random-start:
 	$(RANDOM_START_CHECK) --rtl $(RTL_FILES) --bench $(RANDOM_START_BENCH) --model $(RANDOM_START_MODEL) \
 	  --out $(CHECKS_BUILD)/random_start
 
+# RING, FRAME BUFFER AND LANE FRONT
+# Unit tests of the delay ring against a plain shift register, of the frame buffer's latency, flags
+# and SRAM clock gates, and of the lane front against that of release 1.3, and hand-made mutants
+# of the three against the three tests. Each test passes only on its PASS line.
+DELAY_RING_RTL ?= rtl
+DELAY_RING_TB ?= tests/delay_ring_tb.sv
+DELAY_RING_SOURCES = svr_clock_gate.sv svr_delay_ring.sv
+FRAME_BUFFER_RTL ?= rtl
+FRAME_BUFFER_TB ?= tests/frame_buffer_tb.sv
+FRAME_BUFFER_SOURCES = svr_clock_gate.sv svr_sram_256x32.sv svr_frame_buffer.sv
+LANE_FRONT_RTL ?= rtl
+LANE_FRONT_TB ?= tests/lane_front_tb.sv
+LANE_FRONT_SOURCES = svr_clock_gate.sv svr_lane_front.sv
+LANE_FRONT_BASE ?= $(RELEASE_BASE)
+
+.PHONY: delay-ring frame-buffer-unit lane-front ring-mutants
+
+delay-ring:
+	@mkdir -p $(CHECKS_BUILD)/delay_ring
+	@printf '%s\n' $(addprefix $(DELAY_RING_RTL)/,$(DELAY_RING_SOURCES)) $(CELL_MODELS) \
+	  $(DELAY_RING_TB) > $(CHECKS_BUILD)/delay_ring/files.f
+	@start=$$(date +%s); \
+	timeout 600 $(call SIM_RUN,$(CHECKS_BUILD)/delay_ring/files.f,delay_ring_tb,) \
+	  > $(CHECKS_BUILD)/delay_ring/run.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|NOTE|DELAY RING)' $(CHECKS_BUILD)/delay_ring/run.log | head -24; \
+	if [ $$status -ne 0 ] || ! grep -q '^DELAY RING PASS' $(CHECKS_BUILD)/delay_ring/run.log; then \
+	  echo "FAIL: delay ring test, exit $$status (log: $(CHECKS_BUILD)/delay_ring/run.log)"; exit 1; fi; \
+	echo "PASS: delay ring test in $$(( $$(date +%s) - start )) s"
+
+frame-buffer-unit:
+	@mkdir -p $(CHECKS_BUILD)/frame_buffer
+	@printf '%s\n' $(addprefix $(FRAME_BUFFER_RTL)/,$(FRAME_BUFFER_SOURCES)) $(CELL_MODELS) \
+	  $(FRAME_BUFFER_TB) > $(CHECKS_BUILD)/frame_buffer/files.f
+	@start=$$(date +%s); \
+	timeout 600 $(call SIM_RUN,$(CHECKS_BUILD)/frame_buffer/files.f,frame_buffer_tb,) \
+	  > $(CHECKS_BUILD)/frame_buffer/run.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|NOTE|FRAME BUFFER)' $(CHECKS_BUILD)/frame_buffer/run.log | head -24; \
+	if [ $$status -ne 0 ] || ! grep -q '^FRAME BUFFER PASS' $(CHECKS_BUILD)/frame_buffer/run.log; then \
+	  echo "FAIL: frame buffer test, exit $$status (log: $(CHECKS_BUILD)/frame_buffer/run.log)"; exit 1; fi; \
+	echo "PASS: frame buffer test in $$(( $$(date +%s) - start )) s"
+
+# The lane front of release 1.3 is taken from its commit at run time, with the module renamed, so
+# that no second copy of it stands in rtl/. A clone without that commit cannot run the test.
+lane-front:
+	@mkdir -p $(CHECKS_BUILD)/lane_front
+	@command -v git > /dev/null || { echo "FAIL: lane front test: git not found, and the release 1.3 lane front comes from commit $(LANE_FRONT_BASE)"; exit 1; }
+	@git cat-file -e $(LANE_FRONT_BASE):rtl/svr_lane_front.sv 2> /dev/null || { \
+	  echo "FAIL: lane front test: commit $(LANE_FRONT_BASE) or its rtl/svr_lane_front.sv is missing from this clone"; exit 1; }
+	@git show $(LANE_FRONT_BASE):rtl/svr_lane_front.sv | sed 's/^module svr_lane_front (/module svr_lane_front_1_3 (/' \
+	  > $(CHECKS_BUILD)/lane_front/svr_lane_front_1_3.sv
+	@grep -q '^module svr_lane_front_1_3 (' $(CHECKS_BUILD)/lane_front/svr_lane_front_1_3.sv || { \
+	  echo "FAIL: lane front test: no module svr_lane_front in commit $(LANE_FRONT_BASE)"; exit 1; }
+	@printf '%s\n' $(addprefix $(LANE_FRONT_RTL)/,$(LANE_FRONT_SOURCES)) $(CELL_MODELS) \
+	  $(CHECKS_BUILD)/lane_front/svr_lane_front_1_3.sv $(LANE_FRONT_TB) > $(CHECKS_BUILD)/lane_front/files.f
+	@start=$$(date +%s); \
+	timeout 600 $(call SIM_RUN,$(CHECKS_BUILD)/lane_front/files.f,lane_front_tb,) \
+	  > $(CHECKS_BUILD)/lane_front/run.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|NOTE|LANE FRONT)' $(CHECKS_BUILD)/lane_front/run.log | head -30; \
+	if [ $$status -ne 0 ] || ! grep -q '^LANE FRONT PASS' $(CHECKS_BUILD)/lane_front/run.log; then \
+	  echo "FAIL: lane front test, exit $$status (log: $(CHECKS_BUILD)/lane_front/run.log)"; exit 1; fi; \
+	echo "PASS: lane front test in $$(( $$(date +%s) - start )) s"
+
+ring-mutants:
+	bash scripts/ring_mutants.sh --out $(CHECKS_BUILD)/ring_mutants --base $(LANE_FRONT_BASE) tests/ring_mutants/*.patch
+
+# RELEASE EQUIVALENCE
+# Release 1.3's RTL, from the commit that folded its function in, is synthesized unit by unit and
+# proved equal to the RTL of the tree wherever a unit keeps its registers.
+RELEASE_BASE ?= 1865eef
+RELEASE_RTL ?= rtl
+RELEASE_UNITS ?=
+.PHONY: equiv-release
+equiv-release:
+	$(EQUIV_RELEASE_CHECK) --base $(RELEASE_BASE) --rtl $(RELEASE_RTL) $(if $(RELEASE_UNITS),--only $(RELEASE_UNITS)) \
+	  $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --out $(CHECKS_BUILD)/equiv_release
+
 # GLITCH POWER
 # The workload on the routed netlist without and with the cell delays of the power corner, and the
 # power of each. final.v and final.spef are no prerequisites, so that a finished build is read as it is.
@@ -209,6 +285,7 @@ signoff: gds views
 	$(MAKE) clock-gating LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) check-spares frames-counter frames-wrap random-start status-mutants
+	$(MAKE) delay-ring frame-buffer-unit lane-front ring-mutants equiv-release
 	bash scripts/selftest.sh
 
 # STATUS MUTANTS

@@ -15,9 +15,20 @@ set report [open $build_dir/cts.rpt w]
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own that arrives well before the registers,
-# which costs hold buffers at every SRAM input. The SRAM clock pins are taken off before the
-# tree and hung on the register tree afterwards.
+# which costs hold buffers at every SRAM input. An SRAM clock pin on the bare clock is taken off
+# before the tree and hung on the register tree afterwards. A pin behind its own clock gate stays
+# on it, since the gate is a sink of the register tree already.
+proc clock_gate_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match {ICG*} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set sram_clocks {}
+set sram_gated 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -25,11 +36,16 @@ foreach inst [$block getInsts] {
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     if {[sta::is_clock $pin]} {
       set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      if {[clock_gate_output [$iterm getNet]]} {
+        incr sram_gated
+        continue
+      }
       lappend sram_clocks $iterm [$iterm getNet]
       $iterm disconnect
     }
   }
 }
+puts $report "sram clock pins behind a clock gate: $sram_gated"
 puts $report "sram clock pins taken off: [expr {[llength $sram_clocks] / 2}]"
 
 # CLOCK TRUNK

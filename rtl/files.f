@@ -1,6 +1,7 @@
 rtl/svr_reset_sync.sv
 rtl/svr_sync2.sv
 rtl/svr_clock_gate.sv
+rtl/svr_delay_ring.sv
 rtl/svr_sram_256x32.sv
 rtl/svr_lane_front.sv
 rtl/svr_fourth_power.sv

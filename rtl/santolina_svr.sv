@@ -114,6 +114,7 @@ module santolina_svr #(
       .rst        (rst),
       .scan_en    (scan_en),
       .lane_data  (stk_data[28*k +: 28]),
+      .data_valid (stk_valid),
       .in_valid   (in_valid),
       .coef       (coef[108*k +: 108]),
       .ring_low   (ring_low),

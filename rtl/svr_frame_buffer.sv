@@ -82,13 +82,32 @@ module svr_frame_buffer #(
   end
 
   // SRAM BANKS
-
+  // The macro draws its clock energy at every edge, enabled or not, so each one is clocked only for
+  // an access that counts: a write of a valid cycle, or a read of an entry whose flag is set.
+  // Skipped words are never read, because their flags stay clear.
   logic [32*RAMS-1:0] bank_data [2];
+  logic [31:0]        valid_groups;
+  logic [31:0]        read_high;
+  logic [1:0]         bank_access;
+  logic               read_next;
+
+  assign read_next = |(valid_groups & read_high);
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
+    assign bank_access[b] = ram_write[b] ? write_valid : read_next;
+
     for (genvar j = 0; j < RAMS; j++) begin : g_ram
+      logic ram_clk;
+
+      svr_clock_gate u_ram_gate (
+        .clk       (clk),
+        .enable    (bank_access[b]),
+        .scan_en   (scan_en),
+        .gated_clk (ram_clk)
+      );
+
       svr_sram_256x32 u_ram (
-        .clk        (clk),
+        .clk        (ram_clk),
         .enable     (1'b1),
         .write      (ram_write[b]),
         .address    (ram_address[b]),
@@ -106,9 +125,7 @@ module svr_frame_buffer #(
   logic [511:0] valid_flags;
   logic [511:0] slot_flags;
   logic [15:0]  next_low;
-  logic [31:0]  valid_groups;
   logic [31:0]  slot_groups;
-  logic [31:0]  read_high;
   logic         flag_valid;              // n+M+287
   logic         read_bank;
 
@@ -157,7 +174,7 @@ module svr_frame_buffer #(
         valid_groups[group] <= |(valid_flags[16*group +: 16] & next_low);
         slot_groups[group] <= |(slot_flags[16*group +: 16] & next_low);
       end
-      flag_valid <= |(valid_groups & read_high);
+      flag_valid <= read_next;
       flag_slot <= |(slot_groups & read_high);
     end
   end

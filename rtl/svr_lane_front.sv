@@ -2,11 +2,9 @@
 module svr_lane_front (
   input  logic         clk,
   input  logic         rst,
-  // No clock gates here, because every register belongs to the rotation loop.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [27:0]  lane_data,
+  input  logic         data_valid,   // lane_data holds a symbol in this cycle
   input  logic         in_valid,
   input  logic [107:0] coef,
   input  logic [6:0]   ring_low,
@@ -34,10 +32,15 @@ module svr_lane_front (
   localparam logic [1:0] RING_OUTER = 2'd2;
 
   // INPUT AND COEFFICIENT REGISTERS
+  // The input register loads only a valid symbol, so that the derotator and everything after it
+  // hold still while the equalizer sends no data. Outputs for invalid cycles are cleared later on.
   logic [27:0]  lane_q;
   logic [107:0] coef_q;
+  logic         input_clock;
 
-  always_ff @(posedge clk) begin
+  svr_clock_gate u_input_gate (.clk(clk), .enable(data_valid), .scan_en(scan_en), .gated_clk(input_clock));
+
+  always_ff @(posedge input_clock) begin
     lane_q <= lane_data;
   end
 
@@ -82,7 +85,14 @@ module svr_lane_front (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each derotator stage loads only for a valid symbol.
+  logic [2:0] derotator_clock;
+
+  svr_clock_gate u_product_gate (.clk(clk), .enable(in_valid), .scan_en(scan_en), .gated_clk(derotator_clock[0]));
+  svr_clock_gate u_row_gate (.clk(clk), .enable(valid_q[1]), .scan_en(scan_en), .gated_clk(derotator_clock[1]));
+  svr_clock_gate u_rotated_gate (.clk(clk), .enable(valid_q[2]), .scan_en(scan_en), .gated_clk(derotator_clock[2]));
+
+  always_ff @(posedge derotator_clock[0]) begin
     for (int i = 0; i < 3; i++) begin
       for (int j = 0; j < 3; j++) begin
         product_high_q[i][j] <= 16'($signed(coef_q[36*i+12*j +: 12])) * 16'($signed(stokes[j][6:3]));
@@ -100,7 +110,7 @@ module svr_lane_front (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clock[1]) begin
     for (int i = 0; i < 3; i++) begin
       {row_carry_q[i], row_sum_q[i]} <= compress_six(row_part[i]);
     end
@@ -113,7 +123,7 @@ module svr_lane_front (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge derotator_clock[2]) begin
     for (int i = 0; i < 3; i++) begin
       if (rounded[i] > 12'sd511) begin
         rotated_q[i] <= 10'sd511;

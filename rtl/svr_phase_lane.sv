@@ -65,25 +65,32 @@ module svr_phase_lane #(
   );
 
   // FIELD DELAY
-  // Stage j holds the field of cycle n in cycle n+3+j. Odd stages hold the complement, so
-  // that the flops of the kit, which only have an inverted output, chain without inverters.
-  logic [19:0] field_word [FIELD_DELAY+1];
+  // The field of cycle n is stored in cycle n+3 and handed on in cycle n+M+21. Six banks of four
+  // stages take turns, so each word is clocked once in six cycles, and only for a valid symbol.
+  localparam int FIELD_BANKS = 6;
+  localparam int FIELD_STAGES = FIELD_DELAY / FIELD_BANKS;
 
-  assign field_word[0] = rot[29:10];
+  logic [FIELD_STAGES-1:0] field_load;
+  logic [19:0]             field_delayed;
 
-  for (genvar j = 1; j <= FIELD_DELAY; j++) begin : g_field
-    localparam logic [19:0] POLARITY = (j % 2 == 1) ? '1 : '0;
-    logic stage_clock;
-    logic [19:0] field_q;
-
-    svr_clock_gate u_gate (.clk(clk), .enable(valid_at[j+2]), .scan_en(scan_en), .gated_clk(stage_clock));
-
-    always_ff @(posedge stage_clock) begin
-      field_q <= field_word[j-1] ^ POLARITY;
-    end
-
-    assign field_word[j] = field_q ^ POLARITY;
+  for (genvar s = 0; s < FIELD_STAGES; s++) begin : g_field_load
+    assign field_load[s] = valid_at[3+FIELD_BANKS*s];
   end
+
+  svr_delay_ring #(
+    .WIDTH(20),
+    .BANKS(FIELD_BANKS),
+    .STAGES(FIELD_STAGES)
+  ) u_field_delay (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .stage_load(field_load),
+    .take(valid_at[FIELD_DELAY+2]),
+    .clear(1'b0),
+    .in_word(rot[29:10]),
+    .out_word(field_delayed)
+  );
 
   // FIELD ROTATION
   svr_cordic_rotate u_rotate (
@@ -91,7 +98,7 @@ module svr_phase_lane #(
     .scan_en(scan_en),
     .enable(valid_at[WINDOW_HALF+27:WINDOW_HALF+21]),
     .valid(valid_at[WINDOW_HALF+28]),
-    .field(field_word[FIELD_DELAY]),
+    .field(field_delayed),
     .angle(unwrapped),
     .soft_field(soft_field)
   );

@@ -24,6 +24,7 @@ module svr_window #(
   localparam int PREFIX_BITS = 11 + $clog2(LANES + 1);
   localparam int CHAIN_BITS = PREFIX_BITS + 1;
   localparam int CHAIN = PAST - 2;    // C(c) in cycle c+12 .. c+PAST+9
+  localparam int CHAIN_BANKS = 3;
 
   // WINDOW ACTIVITY
   // active_at[i] is the active flag of window n in cycle n+M+i.
@@ -111,53 +112,58 @@ module svr_window #(
     end
 
     // PAST TERMS
-    // Stage j holds C(c,k) = T(c-1) + P(c,k-1) in cycle c+11+j, which window c+M reads.
-    // Lane 0 carries T(c-1) alone for the sliding sum and runs ungated, the other lanes load
-    // only when that window can be known active. Odd stages hold the complement, so that the
-    // flops of the kit, which only have an inverted output, chain without inverters.
-    logic [CHAIN_BITS*LANES-1:0] chain_word [CHAIN+1];
+    // C(c,k) = T(c-1) + P(c,k-1) is stored in cycle c+12 and handed on in cycle c+PAST+10, which
+    // window c+M reads. Lane 0 carries T(c-1) alone for the sliding sum and hands on every cycle,
+    // the other lanes only when that window can be known active. The delay lines are three banks
+    // that shift in turn, so each word is clocked once in three cycles. The output takes zero until
+    // the sliding sum holds every total it would remove, because the banks may hold values from
+    // before the reset.
+    logic [CHAIN_BITS*LANES-1:0] chain_first;
+    logic [CHAIN_BITS*LANES-1:0] chain_last;
+    logic                        chain_clear;
 
     for (genvar l = 0; l < LANES; l++) begin : g_chain_first
       if (l == 0) begin : g_total
-        assign chain_word[0][0 +: CHAIN_BITS] = CHAIN_BITS'(total_late_q);
+        assign chain_first[0 +: CHAIN_BITS] = CHAIN_BITS'(total_late_q);
       end else begin : g_past
-        assign chain_word[0][CHAIN_BITS*l +: CHAIN_BITS] =
+        assign chain_first[CHAIN_BITS*l +: CHAIN_BITS] =
           CHAIN_BITS'(total_late_q) + CHAIN_BITS'(prefix_q[l-1]);
       end
     end
 
-    for (genvar j = 1; j <= CHAIN; j++) begin : g_chain
-      localparam logic [CHAIN_BITS*LANES-1:0] POLARITY = (j % 2 == 1) ? '1 : '0;
-      localparam int ACTIVE = 10 + j - PAST;
-      logic stage_clock_past;
-      logic [CHAIN_BITS-1:0] past_total_q;
-      logic [CHAIN_BITS*(LANES-1)-1:0] past_q;
-      logic [CHAIN_BITS*LANES-1:0] load;
+    assign chain_clear = !started_q[PAST-1] || rst;
 
-      // The last stage takes zero until the sliding sum holds every total it would remove,
-      // because the chain may hold values from before the reset.
-      if (j == CHAIN) begin : g_clear
-        assign load = (started_q[PAST-1] && !rst) ? chain_word[j-1] : '0;
-      end else begin : g_pass
-        assign load = chain_word[j-1];
-      end
+    svr_delay_ring #(
+      .WIDTH(CHAIN_BITS),
+      .BANKS(CHAIN_BANKS),
+      .STAGES((CHAIN - 1) / CHAIN_BANKS),
+      .AHEAD(1'b0)
+    ) u_total_delay (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .stage_load('1),
+      .take(1'b1),
+      .clear(chain_clear),
+      .in_word(chain_first[CHAIN_BITS-1:0]),
+      .out_word(chain_last[CHAIN_BITS-1:0])
+    );
 
-      if (ACTIVE >= 0) begin : g_gated
-        svr_clock_gate u_gate (.clk(clk), .enable(active_at[ACTIVE]), .scan_en(scan_en), .gated_clk(stage_clock_past));
-      end else begin : g_free
-        assign stage_clock_past = clk;
-      end
-
-      always_ff @(posedge clk) begin
-        past_total_q <= load[CHAIN_BITS-1:0] ^ POLARITY[CHAIN_BITS-1:0];
-      end
-
-      always_ff @(posedge stage_clock_past) begin
-        past_q <= load[CHAIN_BITS*LANES-1:CHAIN_BITS] ^ POLARITY[CHAIN_BITS*LANES-1:CHAIN_BITS];
-      end
-
-      assign chain_word[j] = {past_q, past_total_q} ^ POLARITY;
-    end
+    svr_delay_ring #(
+      .WIDTH(CHAIN_BITS*(LANES-1)),
+      .BANKS(CHAIN_BANKS),
+      .STAGES((CHAIN - 1) / CHAIN_BANKS),
+      .AHEAD(1'b0)
+    ) u_past_delay (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .stage_load('1),
+      .take(active_at[10+CHAIN-PAST]),
+      .clear(chain_clear),
+      .in_word(chain_first[CHAIN_BITS*LANES-1:CHAIN_BITS]),
+      .out_word(chain_last[CHAIN_BITS*LANES-1:CHAIN_BITS])
+    );
 
     // NEWEST TOTAL LESS PAST TERM
     // In cycle n+M+10, change_q[k] holds T(n+M-1) - C(n-M,k).
@@ -239,7 +245,7 @@ module svr_window #(
     endfunction
 
     function automatic logic signed [17:0] change(input int lane);
-      return 18'(total_q) - 18'($signed(chain_word[CHAIN][CHAIN_BITS*lane +: CHAIN_BITS]));
+      return 18'(total_q) - 18'($signed(chain_last[CHAIN_BITS*lane +: CHAIN_BITS]));
     endfunction
   end
 

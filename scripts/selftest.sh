@@ -225,6 +225,31 @@ make_case frames_wrap mkdir -p "$cases/frames_wrap" \
 expect_failure status_mutants "^FAIL: status mutants: 1 of 1 survived: status_mutant_equivalent" \
     bash scripts/status_mutants.sh --out "$cases/status_mutants" tests/cases/status_mutant_equivalent.patch
 
+# RING MUTANTS
+# The turn of the delay ring written with shifts is a mutant that no run can kill.
+expect_failure ring_mutants "^FAIL: ring mutants: 1 of 1 survived: ring_mutant_equivalent" \
+    bash scripts/ring_mutants.sh --out "$cases/ring_mutants" tests/cases/ring_mutant_equivalent.patch
+
+# LANE FRONT
+# A copy of the RTL whose rotated gate opens a cycle late, and a release 1.3 commit that the clone
+# does not hold.
+make_case lane_front mkdir -p "$cases/lane_front" \
+    && make_case lane_front cp -r rtl "$cases/lane_front/" \
+    && make_case lane_front patch -s -p1 -d "$cases/lane_front" -i "$PWD/tests/ring_mutants/lane_front_rotated_gate_late.patch" \
+    && expect_failure lane_front "^ERROR cycle [0-9]+: rot .* with valid3, release 1.3 gives" \
+        make -s lane-front LANE_FRONT_RTL="$cases/lane_front/rtl" CHECKS_BUILD="$cases"
+expect_failure lane_front_base "^FAIL: lane front test: commit 0000000 or its rtl/svr_lane_front.sv is missing" \
+    make -s lane-front LANE_FRONT_BASE=0000000 CHECKS_BUILD="$cases/lane_front_base"
+
+# RELEASE EQUIVALENCE
+# A copy of the RTL whose register core clears the counts through an OR in place of the AND.
+make_case equiv_release mkdir -p "$cases/equiv_release" \
+    && make_case equiv_release cp -r rtl "$cases/equiv_release/" \
+    && make_case equiv_release patch -s -p1 -d "$cases/equiv_release" -i "$PWD/tests/cases/register_core_clear_counts_or.patch" \
+    && expect_failure equiv_release "^FAIL svr_register_core: not equal" \
+        make -s equiv-release RELEASE_RTL="$cases/equiv_release/rtl" RELEASE_UNITS=svr_register_core \
+        CHECKS_BUILD="$cases/equiv_release"
+
 # ENDPOINTS BEFORE AND AFTER AN ECO
 # Tables without a slack row are refused.
 make_case endpoints mkdir -p "$cases/endpoints/timing/func/SS" "$cases/endpoints/timing/shift/SS" \

@@ -14,11 +14,11 @@ sdc = ["constraints/shift.sdc"]
 # LEFs of every threshold flavour stand here too.
 [platform]
 lef = [
-    "build/santolina_svr/platform/tech.lef",
-    "build/santolina_svr/platform/asap7sc7p5t_28_R_1x_220121a.lef",
-    "build/santolina_svr/platform/asap7sc7p5t_28_L_1x_220121a.lef",
-    "build/santolina_svr/platform/asap7sc7p5t_28_SL_1x_220121a.lef",
-    "build/santolina_svr/platform/fakeram7_256x32.lef",
+    "$flow_build/platform/tech.lef",
+    "$flow_build/platform/asap7sc7p5t_28_R_1x_220121a.lef",
+    "$flow_build/platform/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$flow_build/platform/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "$flow_build/platform/fakeram7_256x32.lef",
 ]
 
 [[macro]]

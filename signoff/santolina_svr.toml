@@ -1,7 +1,18 @@
 include = ["signoff/santolina_svr.limits.toml", "signoff/santolina_svr.common.toml"]
 design = "design.json"
 
+# The layout build that is judged: signoff run ... -D flow_build=DIR judges another.
+[vars]
+flow_build = "build/santolina_svr"
+
 [files]
-synth = "build/santolina_svr/synth.v"
-def = "build/santolina_svr/final.def"
-gds = "build/santolina_svr/final.gds"
+synth = "$flow_build/synth.v"
+def = "$flow_build/final.def"
+gds = "$flow_build/final.gds"
+
+# GOALS OF RELEASE 1.4
+# Power on the workload at sign-off's power corner, 10% under the 114.42 mW of release 1.2, with the
+# SRAM adder of 1.2 mW a macro.
+[[goal]]
+figure = "power_mw"
+max = 103.0
