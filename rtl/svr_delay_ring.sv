@@ -37,31 +37,32 @@ module svr_delay_ring #(
   // BANKS
   // Odd stages hold the complement, so that the flops of the kit, which only have an inverted
   // output, chain without inverters.
+  localparam logic [WIDTH-1:0] LAST_POLARITY = (STAGES % 2 == 0) ? '1 : '0;
   logic [WIDTH-1:0] last_word [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [WIDTH-1:0] stage_q [STAGES];
+    logic [WIDTH-1:0] stage_word [STAGES];
 
     for (genvar s = 0; s < STAGES; s++) begin : g_stage
-      localparam logic [WIDTH-1:0] POLARITY = (s % 2 == 1) ? '1 : '0;
-      logic stage_clock;
+      logic             stage_clock;
+      logic [WIDTH-1:0] stage_q;
 
       svr_clock_gate u_gate (.clk(clk), .enable(turn[b] && stage_load[s]), .scan_en(scan_en), .gated_clk(stage_clock));
 
       if (s == 0) begin : g_first
         always_ff @(posedge stage_clock) begin
-          stage_q[s] <= in_word;
+          stage_q <= in_word;
         end
       end else begin : g_next
         always_ff @(posedge stage_clock) begin
-          stage_q[s] <= ~stage_q[s-1];
+          stage_q <= ~stage_word[s-1];
         end
       end
 
-      if (s == STAGES - 1) begin : g_last
-        assign last_word[b] = stage_q[s] ^ POLARITY;
-      end
+      assign stage_word[s] = stage_q;
     end
+
+    assign last_word[b] = stage_word[STAGES-1] ^ LAST_POLARITY;
   end
 
   // READ
