@@ -27,11 +27,11 @@ fail() {
 }
 
 # These units differ from the base release in their registers or their clocks, and are covered
-# by the bench, their unit tests and mutants. The delay lines of the phase lane, window and unwrap
+# by the bench, their unit tests and mutants. The delay lines of the phase lane and the window
 # became banks (svr_delay_ring is new), the lane front's input and derotator registers load only
 # for valid symbols, which gives svr_lane and the top a port, and each SRAM clock pin of the frame
 # buffer stands behind a clock gate, which the checker compares at the macro's pins.
-changed_units="svr_delay_ring svr_phase_lane svr_window svr_unwrap svr_lane_front svr_lane svr_frame_buffer santolina_svr"
+changed_units="svr_delay_ring svr_phase_lane svr_window svr_lane_front svr_lane svr_frame_buffer santolina_svr"
 
 # Parameters as the top sets them at its default of six lanes
 declare -A unit_parameters=(
