@@ -487,3 +487,84 @@ of existing clock gates), SP7 (flops joined to the nearest chain next to a
 flop of their leaf) and SP11 (legs between groups up to twice the radius).
 SP12, a spare flop in the ``reg_clk`` domain, is still untried, and so is the
 antenna part of SP10, since the kit has no antenna rules.
+
+Power plan of release 1.4
+-------------------------
+
+Release 1.4 lowers the power of the block with the function of 1.3 (see
+*Santolina-SVR power plan of release 1.4*). A reviewer who had no part in the
+plan read it and its first implementation against the function, the timing
+margins and the targets. The reviewer worked the frame buffer's gates, the
+lane front's gates and the rings cycle by cycle, compared the phase lane and
+the window with those of 1.3 under random traffic at 6 to 12 lanes, built and
+timed a layout of the implementation, and ran the bench, random start,
+four-state, scan shift, the project's equivalence run and a power-only
+sign-off run on it. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PW1
+     - The floorplan check gave 57.08% utilization against 56.0 +/- 1.0.
+       The rings and gates add about 240 um2 at the floorplan, and synthesis
+       of unchanged units moves by about 100 um2 from one RTL to the next.
+       The worst region stood at 59.9% after global placement against 60%.
+     - high
+     - The outline is frozen, so the band now reaches from 55% to 58% for a
+       later base in it, and the region densities bound routability on
+       their own. The lane stripes are sized for equal free area (the
+       channel of the lane under the tracker lies beside it), and the east
+       region is filled to 28% in place of 30%.
+     - ``make check-floorplan`` on the 1.4 release build (run record *Power
+       recovery of release 1.4*).
+   * - PW2
+     - The bank counts were fixed at six and three, so the delays of the
+       field and of the window's past terms came out wrong at every lane
+       count but six (1,965 to 1,993 of 2,919 cycles of the soft field
+       differed at M = 3 to 5, and every active cycle of the window at 8
+       and 10 lanes).
+     - medium
+     - Each user takes the largest bank count up to six (field) or three
+       (window) that divides its delay, or the delay itself.
+     - ``make lane-counts`` against 1.3 at 6 to 14 lanes; the delay ring
+       unit test at the delays of 6 to 12 lanes.
+   * - PW3
+     - Three ring output gates had their enables tied high (the unwrap ring
+       and both window total rings), against the rule that registers which
+       load every cycle stand on the bare clock. The unwrap ring saved
+       0.19 mW for 16 um2 and eight gates.
+     - low
+     - A ring whose output loads every cycle has its output register on the
+       bare clock (``TAKE_GATED``), and the unwrapper keeps the shift
+       register of 1.3.
+     - ``make clock-gating`` now fails on a gate whose enable is tied to a
+       constant (its case is in the selftest).
+   * - PW4
+     - The window's past ring loaded every stage at every turn, where 1.3's
+       chain loaded 9 of 10 stages only while the window could be active.
+     - low
+     - Stage s of a bank loads under the window-active flag of the shift
+       register stage that it stands for (``past_load``).
+     - ``make lane-counts`` with sparse traffic; the power-only sign-off run
+       of the release build.
+   * - PW5
+     - The sections *Clocks*, *Hierarchy* and *Timing plan* of the
+       specification still described 1.3's clocking.
+     - low
+     - Updated with the figures of the release build.
+     - Review of the documents against ``make clock-gating``.
+
+The reviewer also recomputed the savings from its own power-only sign-off run
+(90.75 mW on the first implementation): 8.64 mW for the SRAM gates, 4.86 mW
+for the field delay, 1.35 mW for the window, 0.19 mW for the unwrapper, 5.37
+mW for the lane fronts and 0.87 mW downstream of them, 1.15 mW of hold
+buffers that the SRAM write data no longer needs, and 0.66 mW in the clock
+tree. Two figures of the plan were wrong and are corrected there: a flop that
+holds its value draws about 1.8 uW, not 1.3, so clock pins take about two
+thirds of the flop power, not half.

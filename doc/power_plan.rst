@@ -53,9 +53,10 @@ Three facts decide the plan.
 * Each SRAM draws 2.69 pJ of clock energy at every cycle, enabled or not, which
   is 3.9 mW a macro at 1.45 GHz. The six macros are clocked in every cycle,
   although only 63.4% of the workload's cycles carry valid data.
-* A flop that is clocked but holds its value draws about 1.3 uW. Registers on
-  the bare clock average 2.47 uW and registers behind a gate 1.59 uW. Half of
-  the flop power is clock pins that load every cycle or every valid cycle.
+* A flop that is clocked but holds its value draws about 1.8 uW (the spare
+  flops, 0.41 mW for 224). Registers on the bare clock average 2.47 uW and
+  registers behind a gate 1.59 uW. About two thirds of the flop power is
+  clock pins that load every cycle or every valid cycle.
 * The lane fronts take 21.3 mW, of which 8.2 mW is logic. They run on the bare
   clock, and ``stk_data`` changes in every cycle, valid or not, so the
   derotator multiplies data that is thrown away in 36.6% of the cycles.
@@ -119,9 +120,10 @@ at sign-off's power corner on the workload.
      - layout run with items 1 and 2, power-only sign-off run; the frame
        buffer unit test counts SRAM clock edges
    * - 2. Delay lines as banks that shift in turn: field delay of each phase
-       lane (6 banks of 4), window past chain (3 banks of 3), unwrap end-lane
-       delay (7 words)
-     - 6.5 mW (field 4.5, window 1.8, unwrap 0.2)
+       lane (6 banks of 4 at six lanes), window past chain (3 banks of 3).
+       The unwrap end-lane delay (0.2 mW) stays a shift register after the
+       review (PW3)
+     - 6.3 mW (field 4.5, window 1.8)
      - a read multiplexer of 3 to 7 inputs a bit between the banks and the
        output register, a turn register a line, 20 flops more in each field
        delay; a full cycle for the multiplexer; region density of the lanes

@@ -507,7 +507,9 @@ so the stages in the RTL are the stages in the layout.
 
 The Stokes inputs spend 310 ps outside the block and the outputs 275 ps, which
 leaves one register right behind each input pin and one right in front of each
-output pin, with no logic between. The register port gets half of its 10 ns
+output pin, with no logic between. Since release 1.4 ``stk_valid`` also enables
+the clock gates of the six lane input registers, each a gate's enable check
+behind the pin. The register port gets half of its 10 ns
 period in each direction. The data buses between the clock domains are held
 stable by the handshakes and are bounded by a maximum delay of one core
 period, with their hold checks removed (see *Santolina-SVR constraints*).
@@ -519,20 +521,25 @@ Clocks
 ------
 
 ``clk`` enters at the middle of the south edge. Its tree runs a trunk to the
-centre of the core and fans out as a balanced tree. The SRAM clock pins hang
-on the register tree next to their input and output registers, not on a tree
-of their own, so that the SRAMs and their registers share a late branch. The
+centre of the core and fans out as a balanced tree. Each SRAM clock pin hangs
+on its own clock gate (since release 1.4), a sink of the register tree like
+the other gates, and not on a tree of its own, so that the SRAMs and their
+registers share a late branch. The
 port registers on both data edges must lie within 5% of the period (34 ps) of
 the mean arrival, so the tree is built with a bound on skew, and skew and
 insertion delay are measured by the project's own script at each corner.
 Clock gates sit at lane and pipeline-group level and have ``scan_en`` as test
 enable. A register that loads on an enable sits behind a gate. Registers that
 load every cycle do not, because a gate would be open every cycle: the
-rotation loop (the lane fronts and the tracker), the valid pipelines, the
-address and frame-position counters, the window's sliding sum and the port
-registers. 10,623 of the 19,818 registers (53.6%) sit behind one of 312
-gates (``make clock-gating``). ``reg_clk`` enters at the middle of the north
-edge and has its own small tree.
+tracker and the lane fronts' coefficient registers (the rotation loop), the
+valid pipelines, the address and frame-position counters, the window's sliding
+sum and the port registers. Since release 1.4 the lane input registers and the
+derotator stages load only for a valid symbol, each SRAM is clocked through a
+gate of its own, and the delay lines of the field and the window are rings
+whose banks each have a gate. The figures of the release build are in
+*Santolina-SVR power plan of release 1.4* and its run record (``make
+clock-gating``). ``reg_clk`` enters at the middle of the north edge and has its
+own small tree.
 
 After the clock tree is built, each scan chain is stitched again in the
 order of the tree, so that neighbours in a chain share a leaf buffer and
@@ -823,6 +830,8 @@ Instance                                Module              Work
 ``u_frame``                             svr_frame_track     frame position, pilots, slip records, counters
 ``u_fbuf``                              svr_frame_buffer    SRAM banks, address counter, flags
 ``u_fbuf.g_bank[b].g_ram[j].u_ram``     svr_sram_256x32     wrapper of ``fakeram7_256x32`` (instance ``u_macro``)
+``...u_phase.u_field_delay``            svr_delay_ring      field delay of the phase lane, in banks
+``u_window.g_part[c].u_*_delay``        svr_delay_ring      past terms of the window, in banks
 ``u_out``                               svr_slip_corrector  correction, differential decoding, output registers
 ``u_regs``                              svr_register_port   register port, settings and status crossings
 ======================================  ==================  ===================================================
@@ -1099,3 +1108,62 @@ in the counter unit test (``make frames-counter``), which also drives PILOT_LOST
 slot by slot. Hand-made mutants of the new logic are in
 ``tests/status_mutants``, and ``scripts/status_mutants.sh`` runs the status run
 and the unit test on each.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a new all-layer base with the function of release 1.3 and less
+power. The ports, the register map, the latency of 298 cycles, the rotation
+loop of 20 cycles and the timing at every port stay as above, and so does the
+outline. The plan and its figures are in *Santolina-SVR power plan of release
+1.4*.
+
+ID keeps REVISION 0x01 and reads 0x53560106. REVISION tells software which
+register fields exist, and 1.4 has exactly the fields of 1.3, so software must
+treat both alike. A new value would make software that checks it refuse or
+mistake a part whose registers it already knows. How a test program tells the
+two apart is in *Santolina-SVR integration notes*.
+
+Three changes of the RTL stop clocks and logic that did no work. None changes
+a value at a port in any cycle.
+
+* Each SRAM is clocked through a clock gate of its own
+  (``u_fbuf.g_bank[b].g_ram[j].u_ram_gate``). The write bank's gates open in a
+  cycle whose write register holds a valid cycle (``write_valid``), and the read
+  bank's gates when the entry about to be read has its valid flag set
+  (``read_next``, the next value of ``flag_valid``). A word that is not written
+  keeps an older one, but its flag is clear and it is never read. The macro
+  draws its clock energy at every edge, enabled or not, so this is the only
+  way to save it.
+* The delay lines of the field in each phase lane (``M + 18`` cycles, 24 at six
+  lanes) and of the window's past terms (``2M - 2`` cycles, 10 at six lanes)
+  are ``svr_delay_ring`` instances. A ring holds the words of a line in banks
+  that shift in turn, one bank an edge, so that each word is clocked once in
+  as many cycles as there are banks, and an output register takes the last
+  stage of the bank whose word is due. Each user takes the largest bank count
+  up to six (field) or three (window) that divides its delay, so the delay is
+  exact at every lane count: six banks of four stages for the field and three
+  banks of three for the window at six lanes. The field delay loads a stage
+  only for a valid symbol and the window's past terms only while their window
+  can be active, each stage under the flag of the shift register stage that it
+  stands for. The output register of the window's sliding-sum ring loads every
+  cycle and stands on the bare clock. The delay of every line and the word it
+  hands on for every valid symbol or active window are those of release 1.3.
+  After a reset the first words out of a ring may come from before it, as they
+  did from the shift registers, and the same masks cover them (the window's
+  start-up clear and the valid pipeline of the phase lane). The unwrapper's
+  eight-stage delay of the end lanes stays a shift register, since a ring saved
+  0.2 mW there for eight clock gates and 16 um2.
+* The input register of each lane (``lane_q``) loads only when ``stk_valid`` is
+  high in that cycle, and the three derotator stages load only for a valid
+  symbol (``in_valid``, ``valid_q[1]``, ``valid_q[2]``), each behind a clock
+  gate. The equalizer's data in cycles without a valid symbol no longer moves
+  the derotator, the error and correlation logic or the ring decision. Their
+  outputs for invalid symbols were cleared before and still are. The
+  coefficient register keeps loading every cycle, since it belongs to the
+  rotation loop.
+
+The bench holds these changes to the function. Each has a unit test and
+hand-made mutants (``make delay-ring frame-buffer-unit lane-front
+ring-mutants``), the lane front's against the lane front of 1.3, and ``make
+equiv-release`` proves every other unit equal to that of 1.3.

@@ -153,6 +153,7 @@ set logic_area [expr {$cell_area - $group_area(sram)}]
 set logic_fill [expr {$logic_area / ($logic_width * $core_height)}]
 # The east region also takes the output buffers and the ends of the read path, so it is filled
 # to east_fill only. The first placement filled it to 81% at the west region's fill, and 35% still gave 61%.
+# At 30% the east region of the 1.4 layouts reached 59.7 to 59.9% after global placement.
 # The east region is narrower than a spare group's reach, so it holds a column of groups, one
 # for each step of the spare lattice (0.9 of the radius, flow/spares.tcl) along its height.
 lassign [read_spare_plan] spare_roles spare_radius
@@ -276,12 +277,16 @@ set tracker_width [expr {ceil($tracker_width / $site_width) * $site_width}]
 set tracker_lx [expr {$core_lx + floor($tracker_offset * $west_width / $site_width) * $site_width}]
 set tracker_ux [expr {$tracker_lx + $tracker_width}]
 
-set stripe [expr {($core_height - $tracker_width * $tracker_height / $west_width) / $lanes}]
+# Every lane gets the same free area. The tracker stands half in each of the two middle stripes,
+# and the channel of the lower one lies beside it, so that stripe loses less to its channel.
+set stripe [expr {($core_height - $tracker_width * ($tracker_height - $channel_height) / $west_width) / $lanes}]
 set stripe_bounds [list $core_ly]
 set y $core_ly
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set height $stripe
-  if {$lane == $lanes / 2 - 1 || $lane == $lanes / 2} {
+  if {$lane == $lanes / 2 - 1} {
+    set height [expr {$stripe + $tracker_width * ($tracker_height / 2 - $channel_height) / $west_width}]
+  } elseif {$lane == $lanes / 2} {
     set height [expr {$stripe + $tracker_width * $tracker_height / $west_width / 2}]
   }
   set y [expr {$y + $height}]

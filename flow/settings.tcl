@@ -53,7 +53,7 @@ set min_tapped_band 14.0                ;# rows of a shorter band beside macros 
 set hold_buffers_per_input 5
 set hold_buffer BUFx2_ASAP7_75t_L
 set channel_fill 0.5
-set east_fill 0.3
+set east_fill 0.28
 set mouth_depth 6.0
 set tracker_offset 0.3                  ;# share of the west region west of the tracker
 set tracker_rows 2                      ;# lane stripes that the tracker region spans

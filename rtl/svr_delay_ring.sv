@@ -3,13 +3,16 @@ module svr_delay_ring #(
   parameter int WIDTH = 20,
   parameter int BANKS = 4,         // at least 2
   parameter int STAGES = 2,
-  parameter bit AHEAD = 1'b1       // the delay is BANKS * STAGES cycles, one more without AHEAD
+  parameter bit AHEAD = 1'b1,      // the delay is BANKS * STAGES cycles, one more without AHEAD
+  parameter bit TAKE_GATED = 1'b1  // without it the output register loads every cycle
 ) (
   input  logic              clk,
   input  logic              rst,
   input  logic              scan_en,
   input  logic [STAGES-1:0] stage_load,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              take,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              clear,
   input  logic [WIDTH-1:0]  in_word,
   output logic [WIDTH-1:0]  out_word
@@ -76,12 +79,19 @@ module svr_delay_ring #(
   end
 
   // OUTPUT REGISTER
-  logic out_clock;
+  // A register that loads every cycle stands on the bare clock, as the block's other ones do.
+  if (TAKE_GATED) begin : g_out_gated
+    logic out_clock;
 
-  svr_clock_gate u_out_gate (.clk(clk), .enable(take), .scan_en(scan_en), .gated_clk(out_clock));
+    svr_clock_gate u_out_gate (.clk(clk), .enable(take), .scan_en(scan_en), .gated_clk(out_clock));
 
-  always_ff @(posedge out_clock) begin
-    out_word <= clear ? '0 : selected;
+    always_ff @(posedge out_clock) begin
+      out_word <= clear ? '0 : selected;
+    end
+  end else begin : g_out_free
+    always_ff @(posedge clk) begin
+      out_word <= clear ? '0 : selected;
+    end
   end
 
 endmodule

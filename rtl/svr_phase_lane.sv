@@ -65,10 +65,21 @@ module svr_phase_lane #(
   );
 
   // FIELD DELAY
-  // The field of cycle n is stored in cycle n+3 and handed on in cycle n+M+21. Six banks of four
-  // stages take turns, so each word is clocked once in six cycles, and only for a valid symbol.
-  localparam int FIELD_BANKS = 6;
+  // The field of cycle n is stored in cycle n+3 and handed on in cycle n+M+21. Banks of stages take
+  // turns, so each word is clocked once in FIELD_BANKS cycles, and only for a valid symbol. The bank
+  // count divides the delay, six banks of four at six lanes.
+  localparam int FIELD_BANKS = bank_count(FIELD_DELAY, 6);
   localparam int FIELD_STAGES = FIELD_DELAY / FIELD_BANKS;
+
+  // Largest count up to most that divides depth, or depth itself.
+  function automatic int bank_count(input int depth, input int most);
+    for (int banks = most; banks >= 2; banks--) begin
+      if (depth % banks == 0) begin
+        return banks;
+      end
+    end
+    return depth;
+  endfunction
 
   logic [FIELD_STAGES-1:0] field_load;
   logic [19:0]             field_delayed;

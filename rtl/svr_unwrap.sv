@@ -69,26 +69,24 @@ module svr_unwrap #(
   assign unwrapped = {reference_q, estimate_q};
 
   // FIRST AND LAST LANE DELAY
-  // Delayed from n+M+21 to n+M+29 for the frame tracker, in seven words that load in turn.
-  logic [21:0] end_lanes;
+  // Delayed from n+M+21 to n+M+29 for the frame tracker. Odd stages hold the complement,
+  // so that the inverting flops chain without inverters.
+  logic [21:0] end_lanes_word [9];
 
-  svr_delay_ring #(
-    .WIDTH(22),
-    .BANKS(7),
-    .STAGES(1),
-    .AHEAD(1'b0)
-  ) u_end_lanes_delay (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .stage_load('1),
-    .take(1'b1),
-    .clear(1'b0),
-    .in_word({reference_q, estimate_q[10:0]}),
-    .out_word(end_lanes)
-  );
+  assign end_lanes_word[0] = {reference_q, estimate_q[10:0]};
 
-  assign u_first = end_lanes[10:0];
-  assign u_last = end_lanes[21:11];
+  for (genvar i = 1; i <= 8; i++) begin : g_end_lanes
+    localparam logic [21:0] POLARITY = (i % 2 == 1) ? '1 : '0;
+    logic [21:0] end_lanes_q;
+
+    always_ff @(posedge clk) begin
+      end_lanes_q <= end_lanes_word[i-1] ^ POLARITY;
+    end
+
+    assign end_lanes_word[i] = end_lanes_q ^ POLARITY;
+  end
+
+  assign u_first = end_lanes_word[8][10:0];
+  assign u_last = end_lanes_word[8][21:11];
 
 endmodule

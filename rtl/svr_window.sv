@@ -24,7 +24,18 @@ module svr_window #(
   localparam int PREFIX_BITS = 11 + $clog2(LANES + 1);
   localparam int CHAIN_BITS = PREFIX_BITS + 1;
   localparam int CHAIN = PAST - 2;    // C(c) in cycle c+12 .. c+PAST+9
-  localparam int CHAIN_BANKS = 3;
+  localparam int CHAIN_BANKS = bank_count(CHAIN - 1, 3);     // three at six lanes
+  localparam int CHAIN_STAGES = (CHAIN - 1) / CHAIN_BANKS;
+
+  // Largest count up to most that divides depth, or depth itself.
+  function automatic int bank_count(input int depth, input int most);
+    for (int banks = most; banks >= 2; banks--) begin
+      if (depth % banks == 0) begin
+        return banks;
+      end
+    end
+    return depth;
+  endfunction
 
   // WINDOW ACTIVITY
   // active_at[i] is the active flag of window n in cycle n+M+i.
@@ -114,8 +125,8 @@ module svr_window #(
     // PAST TERMS
     // C(c,k) = T(c-1) + P(c,k-1) is stored in cycle c+12 and handed on in cycle c+PAST+10, which
     // window c+M reads. Lane 0 carries T(c-1) alone for the sliding sum and hands on every cycle,
-    // the other lanes only when that window can be known active. The delay lines are three banks
-    // that shift in turn, so each word is clocked once in three cycles. The output takes zero until
+    // the other lanes only when that window can be known active. The delay lines are banks that
+    // shift in turn, so each word is clocked once in CHAIN_BANKS cycles. The output takes zero until
     // the sliding sum holds every total it would remove, because the banks may hold values from
     // before the reset.
     logic [CHAIN_BITS*LANES-1:0] chain_first;
@@ -133,11 +144,26 @@ module svr_window #(
 
     assign chain_clear = !started_q[PAST-1] || rst;
 
+    // Stage s of a bank takes C(c) in the cycle in which the shift register's stage
+    // CHAIN_BANKS*s+1 took it, and loads under the same window-active flag.
+    logic [CHAIN_STAGES-1:0] past_load;
+
+    for (genvar s = 0; s < CHAIN_STAGES; s++) begin : g_past_load
+      localparam int ACTIVE = 11 + CHAIN_BANKS * s - PAST;
+
+      if (ACTIVE >= 0) begin : g_gated
+        assign past_load[s] = active_at[ACTIVE];
+      end else begin : g_free
+        assign past_load[s] = 1'b1;
+      end
+    end
+
     svr_delay_ring #(
       .WIDTH(CHAIN_BITS),
       .BANKS(CHAIN_BANKS),
-      .STAGES((CHAIN - 1) / CHAIN_BANKS),
-      .AHEAD(1'b0)
+      .STAGES(CHAIN_STAGES),
+      .AHEAD(1'b0),
+      .TAKE_GATED(1'b0)
     ) u_total_delay (
       .clk(clk),
       .rst(rst),
@@ -152,13 +178,13 @@ module svr_window #(
     svr_delay_ring #(
       .WIDTH(CHAIN_BITS*(LANES-1)),
       .BANKS(CHAIN_BANKS),
-      .STAGES((CHAIN - 1) / CHAIN_BANKS),
+      .STAGES(CHAIN_STAGES),
       .AHEAD(1'b0)
     ) u_past_delay (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
-      .stage_load('1),
+      .stage_load(past_load),
       .take(active_at[10+CHAIN-PAST]),
       .clear(chain_clear),
       .in_word(chain_first[CHAIN_BITS*LANES-1:CHAIN_BITS]),

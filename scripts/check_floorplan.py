@@ -6,7 +6,11 @@ from collections import defaultdict
 from pathlib import Path
 
 # FLOORPLAN TARGETS
-UTILIZATION_PCT = (56.0, 1.0)           # cells and SRAMs over the core at the floorplan, flops at scan-flop area
+# Cells and SRAMs over the core at the floorplan, flops at scan-flop area. The outline was sized for
+# 56% at RTL freeze and is frozen, so a later base in it rises with its netlist. The band reaches
+# from a point under the freeze to 58%, and the region densities after global placement, which
+# bound routability, are held on their own.
+UTILIZATION_PCT = (55.0, 58.0)
 ASPECT_RATIO = (1.6, 0.01)              # die width over height
 REGION_DENSITY_PCT = 60.0               # each region after global placement
 MACRO_HALO = 2.0                        # um of hard blockage round each SRAM
@@ -262,10 +266,10 @@ def check_utilization(checks, floorplan, macros, report):
             continue
         area += macro["size"][0] * macro["size"][1]
     utilization = 100.0 * area / core_area
-    target, tolerance = UTILIZATION_PCT
+    low, high = UTILIZATION_PCT
     reported = re.search(r"^utilization_pct ([\d.]+)", report, re.M)
-    ok = abs(utilization - target) <= tolerance
-    detail = f"{utilization:.2f}% of the core ({area:.1f} of {core_area:.1f} um2), target {target} +/- {tolerance}"
+    ok = low <= utilization <= high
+    detail = f"{utilization:.2f}% of the core ({area:.1f} of {core_area:.1f} um2), band {low} to {high}"
     if not reported:
         ok = False
         detail += "; floorplan.rpt has no utilization_pct"

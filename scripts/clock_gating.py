@@ -52,6 +52,19 @@ def main():
             units[unit][kind] += 1
             if kind == "port":
                 ports[source] += 1
+        # A register that loads every cycle stands on the bare clock, so no gate may have its
+        # enable tied high, and a gate tied low stops its registers for good.
+        for instance, cell in netlist.cells.items():
+            if not GATE_CELL.match(cell):
+                continue
+            net = netlist.pins[instance].get("ENA")
+            driver = netlist.driver.get(net) if net and not net.startswith("const:") else None
+            tied = net.startswith("const:") if net else False
+            if driver is not None and driver[0] != "port" and netlist.cells[driver[0]].startswith("TIE"):
+                tied = True
+            if net is None or tied:
+                raise InputError(f"clock gate {instance} has its enable "
+                                 f"{'unconnected' if net is None else 'tied to a constant (' + net + ')'}")
     except InputError as error:
         print(f"FAIL clock_gating: {error}")
         return 1

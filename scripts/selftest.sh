@@ -193,6 +193,9 @@ expect_failure gate_efficiency "^FAIL gate_efficiency: clock gate u_gate\\.u_cel
     tests/cases/gate_efficiency_enable_missing.tcl
 expect_failure clock_tree "^FAIL clock_tree: the clock of u_out.q_reg\\[2\\] leads nowhere" \
     "$python" scripts/clock_tree.py tests/cases/clock_gating_clock_undriven.v
+# A gate whose enable a tie cell holds high, in front of an output register that loads every cycle.
+expect_failure clock_gating_tied "^FAIL clock_gating: clock gate u_ring.u_out_gate.u_cell has its enable tied" \
+    "$python" scripts/clock_gating.py tests/cases/clock_gating_enable_tied.v
 
 # A simulator's activity that lacks the net of one inverter's output.
 expect_failure saif_pin_activity "^FAIL pin activity: 1 pins on nets without activity.*u2/Y on c" \

@@ -5,6 +5,7 @@ module delay_ring_case #(
   parameter int BANKS = 4,
   parameter int STAGES = 2,
   parameter bit AHEAD = 1'b1,
+  parameter bit TAKE_GATED = 1'b1,
   parameter int ROUNDS = 5,
   parameter int MINIMUM_COMPARED = 50000
 ) (
@@ -22,6 +23,7 @@ module delay_ring_case #(
   logic              rst = 1'b1;
   logic [STAGES-1:0] stage_load = '0;
   logic              take = 1'b0;
+  logic              take_pin;       // the output register loads every cycle without TAKE_GATED
   logic              clear = 1'b0;
   logic [WIDTH-1:0]  in_word = '0;
   logic [WIDTH-1:0]  out_word;
@@ -30,13 +32,14 @@ module delay_ring_case #(
     .WIDTH  (WIDTH),
     .BANKS  (BANKS),
     .STAGES (STAGES),
-    .AHEAD  (AHEAD)
+    .AHEAD  (AHEAD),
+    .TAKE_GATED (TAKE_GATED)
   ) dut (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (1'b0),
     .stage_load (stage_load),
-    .take       (take),
+    .take       (take_pin),
     .clear      (clear),
     .in_word    (in_word),
     .out_word   (out_word)
@@ -71,8 +74,12 @@ module delay_ring_case #(
     end
   end
 
-  always @(posedge dut.out_clock)
-    out_edges++;
+  assign take_pin = TAKE_GATED ? take : 1'b1;
+
+  if (TAKE_GATED) begin : g_out_watch
+    always @(posedge dut.g_out_gated.out_clock)
+      out_edges++;
+  end
 
   // REFERENCE
   // A plain shift register of DEPTH-1 words, each with a flag that says whether the word is
@@ -92,17 +99,17 @@ module delay_ring_case #(
     compared_now = 1'b0;
 
     if (started) begin
-      if (take && clear) begin
+      if (take_pin && clear) begin
         clear_compared++;
         compared_now = 1'b1;
         if (out_word !== '0)
           fail($sformatf("out_word %h after a clear, expected zero", out_word));
-      end else if (take && line_known[LINE-1]) begin
+      end else if (take_pin && line_known[LINE-1]) begin
         data_compared++;
         compared_now = 1'b1;
         if (out_word !== line[LINE-1])
           fail($sformatf("out_word %h, expected %h", out_word, line[LINE-1]));
-      end else if (!take) begin
+      end else if (!take_pin) begin
         hold_compared++;
         compared_now = 1'b1;
         if (out_word !== out_before)
@@ -113,8 +120,8 @@ module delay_ring_case #(
       for (int s = 0; s < STAGES; s++)
         if (stage_edges[s] != int'(stage_load[s]))
           fail($sformatf("%0d clock edges on stage %0d with stage_load %b", stage_edges[s], s, stage_load));
-      if (out_edges != int'(take))
-        fail($sformatf("%0d output clock edges with take %b", out_edges, take));
+      if (TAKE_GATED && out_edges != int'(take_pin))
+        fail($sformatf("%0d output clock edges with take %b", out_edges, take_pin));
     end
     if (compared_now)
       compared++;
@@ -261,7 +268,7 @@ module delay_ring_case #(
              gate_checked);
     if (compared < MINIMUM_COMPARED)
       fail($sformatf("%0d compared cycles, fewer than %0d", compared, MINIMUM_COMPARED));
-    if (data_compared == 0 || clear_compared == 0 || hold_compared == 0)
+    if (data_compared == 0 || clear_compared == 0 || (TAKE_GATED && hold_compared == 0))
       fail("a kind of comparison was never made");
     done = 1'b1;
   endtask
@@ -273,8 +280,8 @@ endmodule
 
 module delay_ring_tb;
 
-  localparam int CASES = 8;
-  localparam int MINIMUM_COMPARED = 400000;
+  localparam int CASES = 14;
+  localparam int MINIMUM_COMPARED = 700000;
 
   logic clk = 1'b0;
 
@@ -286,17 +293,24 @@ module delay_ring_tb;
   int compared [CASES];
 
   // CASES
-  // The rings of the phase lane (24 cycles), the window (10) and the unwrap (8), then the smallest
-  // ring and a wider one with and without AHEAD.
+  // The rings of the phase lane at 6, 8, 10 and 12 lanes (delays of 24, 23, 22 and 21 cycles), of
+  // the window at the same lane counts, its total ring on the bare clock, then the smallest rings
+  // and wider ones with and without AHEAD.
 
-  delay_ring_case #(.WIDTH(20), .BANKS(6), .STAGES(4), .AHEAD(1'b1)) u_field      (.clk(clk), .done(done[0]), .errors(errors[0]), .compared(compared[0]));
-  delay_ring_case #(.WIDTH(15), .BANKS(3), .STAGES(3), .AHEAD(1'b0)) u_total      (.clk(clk), .done(done[1]), .errors(errors[1]), .compared(compared[1]));
-  delay_ring_case #(.WIDTH(75), .BANKS(3), .STAGES(3), .AHEAD(1'b0)) u_past       (.clk(clk), .done(done[2]), .errors(errors[2]), .compared(compared[2]));
-  delay_ring_case #(.WIDTH(22), .BANKS(7), .STAGES(1), .AHEAD(1'b0)) u_end_lanes  (.clk(clk), .done(done[3]), .errors(errors[3]), .compared(compared[3]));
-  delay_ring_case #(.WIDTH(1),  .BANKS(2), .STAGES(1), .AHEAD(1'b1)) u_small      (.clk(clk), .done(done[4]), .errors(errors[4]), .compared(compared[4]));
-  delay_ring_case #(.WIDTH(1),  .BANKS(2), .STAGES(1), .AHEAD(1'b0)) u_small_late (.clk(clk), .done(done[5]), .errors(errors[5]), .compared(compared[5]));
-  delay_ring_case #(.WIDTH(33), .BANKS(8), .STAGES(3), .AHEAD(1'b1)) u_wide       (.clk(clk), .done(done[6]), .errors(errors[6]), .compared(compared[6]));
-  delay_ring_case #(.WIDTH(33), .BANKS(5), .STAGES(2), .AHEAD(1'b0)) u_wide_late  (.clk(clk), .done(done[7]), .errors(errors[7]), .compared(compared[7]));
+  delay_ring_case #(.WIDTH(20), .BANKS(6),  .STAGES(4),  .AHEAD(1'b1)) u_field        (.clk(clk), .done(done[0]),  .errors(errors[0]),  .compared(compared[0]));
+  delay_ring_case #(.WIDTH(20), .BANKS(23), .STAGES(1),  .AHEAD(1'b1)) u_field_8      (.clk(clk), .done(done[1]),  .errors(errors[1]),  .compared(compared[1]));
+  delay_ring_case #(.WIDTH(20), .BANKS(2),  .STAGES(11), .AHEAD(1'b1)) u_field_10     (.clk(clk), .done(done[2]),  .errors(errors[2]),  .compared(compared[2]));
+  delay_ring_case #(.WIDTH(20), .BANKS(3),  .STAGES(7),  .AHEAD(1'b1)) u_field_12     (.clk(clk), .done(done[3]),  .errors(errors[3]),  .compared(compared[3]));
+  delay_ring_case #(.WIDTH(15), .BANKS(3),  .STAGES(3),  .AHEAD(1'b0), .TAKE_GATED(1'b0)) u_total (.clk(clk), .done(done[4]), .errors(errors[4]), .compared(compared[4]));
+  delay_ring_case #(.WIDTH(75), .BANKS(3),  .STAGES(3),  .AHEAD(1'b0)) u_past         (.clk(clk), .done(done[5]),  .errors(errors[5]),  .compared(compared[5]));
+  delay_ring_case #(.WIDTH(75), .BANKS(7),  .STAGES(1),  .AHEAD(1'b0)) u_past_8       (.clk(clk), .done(done[6]),  .errors(errors[6]),  .compared(compared[6]));
+  delay_ring_case #(.WIDTH(75), .BANKS(5),  .STAGES(1),  .AHEAD(1'b0)) u_past_10      (.clk(clk), .done(done[7]),  .errors(errors[7]),  .compared(compared[7]));
+  delay_ring_case #(.WIDTH(75), .BANKS(3),  .STAGES(1),  .AHEAD(1'b0)) u_past_12      (.clk(clk), .done(done[8]),  .errors(errors[8]),  .compared(compared[8]));
+  delay_ring_case #(.WIDTH(1),  .BANKS(2),  .STAGES(1),  .AHEAD(1'b1)) u_small        (.clk(clk), .done(done[9]),  .errors(errors[9]),  .compared(compared[9]));
+  delay_ring_case #(.WIDTH(1),  .BANKS(2),  .STAGES(1),  .AHEAD(1'b0)) u_small_late   (.clk(clk), .done(done[10]), .errors(errors[10]), .compared(compared[10]));
+  delay_ring_case #(.WIDTH(33), .BANKS(8),  .STAGES(3),  .AHEAD(1'b1)) u_wide         (.clk(clk), .done(done[11]), .errors(errors[11]), .compared(compared[11]));
+  delay_ring_case #(.WIDTH(33), .BANKS(5),  .STAGES(2),  .AHEAD(1'b0)) u_wide_late    (.clk(clk), .done(done[12]), .errors(errors[12]), .compared(compared[12]));
+  delay_ring_case #(.WIDTH(22), .BANKS(7),  .STAGES(1),  .AHEAD(1'b0), .TAKE_GATED(1'b0)) u_free_late (.clk(clk), .done(done[13]), .errors(errors[13]), .compared(compared[13]));
 
   // MAIN
 
