@@ -256,6 +256,40 @@ lane-front:
 ring-mutants:
 	bash scripts/ring_mutants.sh --out $(CHECKS_BUILD)/ring_mutants --base $(LANE_FRONT_BASE) tests/ring_mutants/*.patch
 
+# LANE COUNTS
+# The phase lane and the window against those of release 1.3 at every lane count, taken from the
+# commit with their modules renamed, as for the lane front. The other units they instantiate are
+# unchanged since that commit and come from the tree.
+LANE_COUNTS_RTL ?= rtl
+LANE_COUNTS_TB ?= tests/lane_counts_tb.sv
+LANE_COUNTS_SOURCES = svr_clock_gate.sv svr_delay_ring.sv svr_fourth_power.sv svr_cordic_vector.sv \
+  svr_cordic_rotate.sv svr_phase_lane.sv svr_window.sv
+LANE_COUNTS_UNITS = svr_phase_lane svr_window
+LANE_COUNTS_BASE ?= $(RELEASE_BASE)
+
+.PHONY: lane-counts
+lane-counts:
+	@mkdir -p $(CHECKS_BUILD)/lane_counts
+	@command -v git > /dev/null || { echo "FAIL: lane counts test: git not found, and the release 1.3 units come from commit $(LANE_COUNTS_BASE)"; exit 1; }
+	@for unit in $(LANE_COUNTS_UNITS); do \
+	  git cat-file -e $(LANE_COUNTS_BASE):rtl/$$unit.sv 2> /dev/null || { \
+	    echo "FAIL: lane counts test: commit $(LANE_COUNTS_BASE) or its rtl/$$unit.sv is missing from this clone"; exit 1; }; \
+	  git show $(LANE_COUNTS_BASE):rtl/$$unit.sv | sed "s/^module $$unit #(/module $${unit}_1_3 #(/" \
+	    > $(CHECKS_BUILD)/lane_counts/$${unit}_1_3.sv; \
+	  grep -q "^module $${unit}_1_3 #(" $(CHECKS_BUILD)/lane_counts/$${unit}_1_3.sv || { \
+	    echo "FAIL: lane counts test: no module $$unit in commit $(LANE_COUNTS_BASE)"; exit 1; }; \
+	done
+	@printf '%s\n' $(addprefix $(LANE_COUNTS_RTL)/,$(LANE_COUNTS_SOURCES)) $(CELL_MODELS) \
+	  $(addprefix $(CHECKS_BUILD)/lane_counts/,$(addsuffix _1_3.sv,$(LANE_COUNTS_UNITS))) $(LANE_COUNTS_TB) \
+	  > $(CHECKS_BUILD)/lane_counts/files.f
+	@start=$$(date +%s); \
+	timeout 600 $(call SIM_RUN,$(CHECKS_BUILD)/lane_counts/files.f,lane_counts_tb,) \
+	  > $(CHECKS_BUILD)/lane_counts/run.log 2>&1; status=$$?; \
+	grep -E '^(ERROR|NOTE|LANE COUNTS)' $(CHECKS_BUILD)/lane_counts/run.log | head -40; \
+	if [ $$status -ne 0 ] || ! grep -q '^LANE COUNTS PASS' $(CHECKS_BUILD)/lane_counts/run.log; then \
+	  echo "FAIL: lane counts test, exit $$status (log: $(CHECKS_BUILD)/lane_counts/run.log)"; exit 1; fi; \
+	echo "PASS: lane counts test in $$(( $$(date +%s) - start )) s"
+
 # RELEASE EQUIVALENCE
 # Release 1.3's RTL, from the commit that folded its function in, is synthesized unit by unit and
 # proved equal to the RTL of the tree wherever a unit keeps its registers.
@@ -285,7 +319,7 @@ signoff: gds views
 	$(MAKE) clock-gating LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) check-spares frames-counter frames-wrap random-start status-mutants
-	$(MAKE) delay-ring frame-buffer-unit lane-front ring-mutants equiv-release
+	$(MAKE) delay-ring frame-buffer-unit lane-front lane-counts ring-mutants equiv-release
 	bash scripts/selftest.sh
 
 # STATUS MUTANTS

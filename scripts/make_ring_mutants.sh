@@ -90,4 +90,15 @@ mutant lane_front_rotated_gate_late $L 's/u_rotated_gate (.clk(clk), .enable(val
 mutant lane_front_flip_term_unmasked $L "s/if (rst || !valid_q\\[3\\] || predicted_q == 8'sd0) begin/if (rst || predicted_q == 8'sd0) begin/"
 mutant lane_front_correlation_mask_early $L 's/if (rst || !valid_q\[5\]) begin/if (rst || !valid_q[4]) begin/'
 
+# PHASE LANE AND WINDOW
+P=rtl/svr_phase_lane.sv
+W=rtl/svr_window.sv
+mutant phase_lane_field_load_late $P 's/assign field_load\[s\] = valid_at\[3+FIELD_BANKS\*s\];/assign field_load[s] = valid_at[4+FIELD_BANKS*s];/'
+mutant phase_lane_field_banks_six $P 's/localparam int FIELD_BANKS = bank_count(FIELD_DELAY, 6);/localparam int FIELD_BANKS = 6;/'
+mutant phase_lane_field_take_early $P 's/\.take(valid_at\[FIELD_DELAY+2\]),/.take(valid_at[FIELD_DELAY+1]),/'
+mutant window_past_load_active_late $W 's/localparam int ACTIVE = 11 + CHAIN_BANKS \* s - PAST;/localparam int ACTIVE = 12 + CHAIN_BANKS * s - PAST;/'
+mutant window_past_load_stage_one_open $W "s/assign past_load\\[s\\] = active_at\\[ACTIVE\\];/assign past_load[s] = (s == 1) ? 1'b1 : active_at[ACTIVE];/"
+mutant window_bank_count_one_less $W 's/        return banks;/        return banks - 1;/'
+mutant window_past_take_late $W 's/\.take(active_at\[10+CHAIN-PAST\]),/.take(active_at[11+CHAIN-PAST]),/'
+
 echo "PASS: make_ring_mutants: $(ls "$out"/*.patch | wc -l) patches in $out"

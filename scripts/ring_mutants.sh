@@ -35,6 +35,17 @@ if ! git -C "$tree" show "$base:rtl/svr_lane_front.sv" 2> /dev/null \
     exit 1
 fi
 
+# RELEASE 1.3 PHASE LANE AND WINDOW
+# The lane counts test takes both units of release 1.3 the same way.
+for unit in svr_phase_lane svr_window; do
+    if ! git -C "$tree" show "$base:rtl/$unit.sv" 2> /dev/null \
+            | sed "s/^module $unit #(/module ${unit}_1_3 #(/" > "$out/${unit}_1_3.sv" \
+            || ! grep -q "^module ${unit}_1_3 #(" "$out/${unit}_1_3.sv"; then
+        echo "FAIL: ring mutants: no rtl/$unit.sv with module $unit in commit $base of $tree"
+        exit 1
+    fi
+done
+
 # The simulator command is SIM_RUN of tools/tools.mk, run through make.
 sim_run() {
     local files=$1 top=$2
@@ -82,6 +93,16 @@ front_run() {
     unit_run "$work/front.log" "LANE FRONT PASS" $?
 }
 
+counts_run() {
+    local work=$1
+    printf "$work/rtl/%s\n" svr_clock_gate.sv svr_delay_ring.sv svr_fourth_power.sv svr_cordic_vector.sv \
+        svr_cordic_rotate.sv svr_phase_lane.sv svr_window.sv > "$work/counts_files.f"
+    printf '%s\n' sim/cells/ICGx1_ASAP7_75t_L.sv "$out/svr_phase_lane_1_3.sv" "$out/svr_window_1_3.sv" \
+        "$tree/tests/lane_counts_tb.sv" >> "$work/counts_files.f"
+    sim_run "$work/counts_files.f" lane_counts_tb > "$work/counts.log" 2>&1
+    unit_run "$work/counts.log" "LANE COUNTS PASS" $?
+}
+
 # UNCHANGED DESIGN
 # Every unit test must pass on the design as it is, or no mutant can be judged.
 mkdir -p "$out/unchanged"
@@ -89,9 +110,10 @@ cp -r "$tree/rtl" "$out/unchanged/"
 ring=$(ring_run "$out/unchanged")
 buffer=$(buffer_run "$out/unchanged")
 front=$(front_run "$out/unchanged")
-if [[ $ring != pass || $buffer != pass || $front != pass ]]; then
+counts=$(counts_run "$out/unchanged")
+if [[ $ring != pass || $buffer != pass || $front != pass || $counts != pass ]]; then
     echo "FAIL: ring mutants: the unchanged design gives ring test $ring, frame buffer test $buffer," \
-        "lane front test $front (logs: $out/unchanged)"
+        "lane front test $front, lane counts test $counts (logs: $out/unchanged)"
     exit 1
 fi
 
@@ -99,7 +121,7 @@ fi
 killed=0
 survived=()
 broken=()
-printf '%-34s %-10s %-10s %-10s %s\n' mutant ring buffer front verdict | tee "$out/summary.txt"
+printf '%-34s %-10s %-10s %-10s %-10s %s\n' mutant ring buffer front counts verdict | tee "$out/summary.txt"
 for patch in "${patches[@]}"; do
     name=$(basename "$patch" .patch)
     work=$out/$name
@@ -109,22 +131,24 @@ for patch in "${patches[@]}"; do
         ring="not built"
         buffer="not built"
         front="not built"
+        counts="not built"
     else
         ring=$(ring_run "$work")
         buffer=$(buffer_run "$work")
         front=$(front_run "$work")
+        counts=$(counts_run "$work")
     fi
-    if [[ $ring == "not built" || $buffer == "not built" || $front == "not built" ]]; then
+    if [[ $ring == "not built" || $buffer == "not built" || $front == "not built" || $counts == "not built" ]]; then
         verdict="not built"
         broken+=("$name")
-    elif [[ $ring == fail || $buffer == fail || $front == fail ]]; then
+    elif [[ $ring == fail || $buffer == fail || $front == fail || $counts == fail ]]; then
         verdict=killed
         killed=$((killed + 1))
     else
         verdict=survived
         survived+=("$name")
     fi
-    printf '%-34s %-10s %-10s %-10s %s\n' "$name" "$ring" "$buffer" "$front" "$verdict" | tee -a "$out/summary.txt"
+    printf '%-34s %-10s %-10s %-10s %-10s %s\n' "$name" "$ring" "$buffer" "$front" "$counts" "$verdict" | tee -a "$out/summary.txt"
 done
 
 total=${#patches[@]}

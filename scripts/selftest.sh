@@ -244,6 +244,17 @@ make_case lane_front mkdir -p "$cases/lane_front" \
 expect_failure lane_front_base "^FAIL: lane front test: commit 0000000 or its rtl/svr_lane_front.sv is missing" \
     make -s lane-front LANE_FRONT_BASE=0000000 CHECKS_BUILD="$cases/lane_front_base"
 
+# LANE COUNTS
+# A copy of the RTL whose window reads its past ring a cycle early, and a release 1.3 commit that
+# the clone does not hold.
+make_case lane_counts mkdir -p "$cases/lane_counts" \
+    && make_case lane_counts cp -r rtl "$cases/lane_counts/" \
+    && make_case lane_counts patch -s -p1 -d "$cases/lane_counts" -i "$PWD/tests/cases/window_past_ring_read_ahead.patch" \
+    && expect_failure lane_counts "^ERROR lanes [0-9]+ cycle [0-9]+: window_sum of lane [0-9]+ [0-9a-f]+, release 1.3 gives [0-9a-f]+" \
+        make -s lane-counts LANE_COUNTS_RTL="$cases/lane_counts/rtl" CHECKS_BUILD="$cases"
+expect_failure lane_counts_base "^FAIL: lane counts test: commit 0000000 or its rtl/svr_phase_lane.sv is missing" \
+    make -s lane-counts LANE_COUNTS_BASE=0000000 CHECKS_BUILD="$cases/lane_counts_base"
+
 # RELEASE EQUIVALENCE
 # A copy of the RTL whose register core clears the counts through an OR in place of the AND.
 make_case equiv_release mkdir -p "$cases/equiv_release" \
