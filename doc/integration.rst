@@ -399,6 +399,36 @@ An integrator of 1.1 must take these differences into account:
 * 1.2 needs a full mask set and takes all of its views, the GDS included,
   from its own build.
 
+Changes from 1.3 to 1.4
+-----------------------
+
+Release 1.4 is a new base with all layers new. It carries the function of 1.3
+and draws less power (see *Santolina-SVR specification*, section *Changes in
+release 1.4*). An integrator of 1.3 must take these differences into account:
+
+* Pins. Nothing changes at the pins. The abstract has the same 395 pins as 1.2
+  and 1.3, with the same names, directions, layers and shapes, and the same
+  size, and the pin orders of both data edges are those of 1.2. The port
+  budgets hold as before (``make check-views`` and ``make check-top-read`` on
+  the 1.4 views).
+* Power. Sign-off gives 90.9 mW on the workload at TT, 0.7 V, against 114.4 mW
+  for 1.2 and 1.3, which is about 130 mA on the VDD rail and the same back on
+  VSS. The static drop at the bumps' feed points is 1.64% on VDD and 1.55% on
+  VSS (2.06% and 1.97% for 1.2), with the specification's 1.2 mW for each
+  SRAM. Without valid data the block draws less than before, since the SRAMs,
+  the lane inputs and the delay lines stop their clocks.
+* ID. ID reads 0x53560106 as on 1.3, because the register fields are the same.
+  Software cannot tell 1.4 from 1.3 and need not. A test program can: 1.4 has
+  20,022 registers against 19,854, so its ``clk`` scan chains hold 1,328 to
+  1,329 flops (1,317 to 1,322 on 1.3), and the chain file of the 1.4 build
+  (``scan_chains.txt``) is the one to generate its patterns from. The package
+  marking tells the parts apart in the field.
+* Masks. All masks are new, so a 1.3 ECO cannot be carried over. The spare
+  groups stand as the spare plan sets them, and a metal-only ECO on 1.4
+  follows the same rules as on 1.2.
+* Views. Every view (GDS, abstract, netlist, SPEF and timing models of each
+  corner) comes from the 1.4 build.
+
 Changes from 1.2 to 1.3
 -----------------------
 

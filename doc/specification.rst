@@ -744,25 +744,28 @@ Power
 
 The plan expected 55 to 85 mW at TT, 2 to 3 W/mm2, of which 22 mW at clock
 pins and 14.4 mW in twelve SRAMs. At six lanes the workload of the testbench
-draws about 114 mW at sign-off, 3.4 W/mm2 of die, and that is taken as the
-estimate. By group, from sign-off's power table on the released layout:
+drew about 114 mW at sign-off in releases 1.0 to 1.3, 3.4 W/mm2 of die.
+Release 1.4 draws 90.9 mW, 2.7 W/mm2, against a goal of at most 103.0 mW in
+its sign-off configuration. By group and kind, from sign-off's power table on
+the 1.4 release build:
 
 ======================  =======  ==========================================
 Group                   mW       Note
 ======================  =======  ==========================================
-flops, all groups       40.2     a third of the power, clock pins included
-clock tree              16.4     1,009 buffers and 312 clock gates
-SRAMs                   24.2     six, from their Liberty view
-lanes 0 to 5            44.4     flops included
-window and unwrap       8.2
+flops, all groups       31.0     clock pins included
+clock tree              15.4     1,270 buffers and 369 clock gates
+SRAMs                   15.6     six, from their Liberty view
+lanes 0 to 5            33.7     flops included
+window and unwrap       6.3
 tracker                 5.9
-hold buffers            2.4      6,420 cells
+hold buffers            1.4      5,523 cells
 ======================  =======  ==========================================
 
-The flops' row overlaps the others, which include their own flops. The
-flops and the SRAMs are most of the difference from the plan. The IR
-analysis takes 1.2 mW for each SRAM, as the requirements state, while the
-power figure takes the Liberty view's.
+The flops' row overlaps the others, which include their own flops. The IR
+analysis takes 1.2 mW for each SRAM, as the requirements state, and sign-off
+adds the same 7.2 mW to its power figure. The plan of release 1.4 and the
+changes it made are in *Santolina-SVR power plan of release 1.4* and the run
+record *Power recovery of release 1.4*.
 
 Power grid
 ----------

@@ -151,3 +151,5 @@ $(FLOW_BUILD)/routed.png: $(STAMPS)/routed_picture.md5
 	  || { tail -20 $(FLOW_BUILD)/routed_picture.log; exit 1; }
 	PICTURE_STAGE=spares $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/spares_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/spares_picture.log; exit 1; }
+	PICTURE_STAGE=clock $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/clock_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/clock_picture.log; exit 1; }

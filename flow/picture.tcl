@@ -7,7 +7,7 @@ set stage placed
 if {[info exists ::env(PICTURE_STAGE)]} {
   set stage $::env(PICTURE_STAGE)
 }
-array set stage_def {placed placed.def routed final.def spares final.def}
+array set stage_def {placed placed.def routed final.def spares final.def clock final.def}
 read_def $build_dir/$stage_def($stage)
 
 # Supply straps hide the cells, so only cells, macros and pins are drawn.
@@ -25,6 +25,18 @@ proc draw_placement {} {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {$::stage eq "clock"} {
+    # Clock wires alone, with the tree's buffers and the clock gates highlighted and the SRAMs drawn
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    select -type Inst -name clkbuf* -highlight 0
+    select -type Inst -name clk_trunk* -highlight 0
+    select -type Inst -name *gate*.u_cell -highlight 1
+    save_image -width 2000 $::build_dir/clock.png
+    return
+  }
   if {$::stage ne "spares"} {
     save_image -width 2000 $::build_dir/$::stage.png
     return

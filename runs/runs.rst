@@ -271,3 +271,43 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - 17,499
      - eco_status.rst
+   * - 1.4, SRAM gates and first delay banks
+     - after a70397a
+     - final, power
+     - +17.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 20,381
+     - power_recovery.rst
+   * - 1.4, items 1 to 3
+     - 8d9ee6e
+     - final, power
+     - +19.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 19,856
+     - power_recovery.rst
+   * - 1.4, ring stages as flops
+     - 48a8bb6
+     - sign-off
+     - +19.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 19,856
+     - power_recovery.rst
+   * - 1.4, review fixes (release build)
+     - a8a56a4
+     - sign-off
+     - +24.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 19,916
+     - power_recovery.rst
