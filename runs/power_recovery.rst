@@ -6,7 +6,7 @@ corner. Release 1.4 draws 90.89 mW, 20.6% less, against a goal of 103.0 mW
 and an aim of 97 mW, with the function of 1.3 and every target of the
 specification. The plan is *Santolina-SVR power plan of release 1.4*. Three
 RTL changes made the saving. The flow items of the plan were judged from the
-reports of the release build and none of them was taken.
+reports of the builds and none of them was taken.
 
 Runs
 ----
@@ -27,13 +27,22 @@ F       48a8bb6: ring stages as flops, same netlist    whole, no     90.75
                                                        record
 G       a8a56a4: review fixes; the release build       whole,        90.89
                                                        ``--record``
+H       a8a56a4 with the tree settings of V3 below     whole         87.72
+        (not committed)
 ======  =============================================  ============  =========
 
 The whole sign-off run of G gave ``SIGNOFF PASS santolina_svr: 28 passed`` in
 18 minutes. F's whole run passed every check but the record, whose figures it
-moved. D's whole run stopped at the RTL check, whose reader took the ring's
-array of stage registers for a memory written on several clocks (``$mem_v2``).
-Commit 48a8bb6 gave each stage a register of its own, with the same netlist.
+moved. D's whole run failed the RTL check, whose reader took the ring's array
+of stage registers for a memory written on several clocks (``$mem_v2``), and
+was stopped. Commit 48a8bb6 gave each stage a register of its own, with the
+same netlist.
+
+A plain ``make signoff`` of the release record commit ce22105 in a clean clone,
+with ``build/`` an empty folder, built 1.4 with a final DEF and netlist
+identical by checksum to G's, gave ``SIGNOFF PASS`` (28 checks, the record
+among them), passed every own check and caught the selftest's 42 failing
+cases, in 33 minutes.
 
 Items in the order applied
 --------------------------
@@ -124,12 +133,43 @@ margin changed.
 Flow items
 ----------
 
-Items 4 to 6 of the plan were judged from the release build, after the goal
-and the aim were reached.
+Items 4 to 6 of the plan were judged after the goal and the aim were reached,
+each from copies of the builds above, and none went into the flow.
 
-* Clock tree. Its power is 15.38 mW, of which the leaf buffers and their
-  nets take most. The tree is built with the same buffer list, skew bound and
-  wire layer as 1.2's.
+* Clock tree. In F the register clock pins alone draw 4.13 mW of the tree's
+  15.13 mW, which no tree setting changes. 360 of the 379 clock gates had been
+  sized up to the DC gates (ICGx8DC, ICGx6p67DC), whose CLK pin loads the
+  parent net with 6.2 fF against 2.3 fF, for gated leaves of 12 to 20 fF. Three
+  variants were laid out from F's placement and priced by a script that
+  reproduces sign-off's power of F to 0.001% with sign-off's activity (not
+  kept):
+
+  ===============================  ======  ======  ======  ======
+  Figure                           F       V1      V2      V3
+  ===============================  ======  ======  ======  ======
+  clock buffers, DC gates          1,033,  1,135,  1,033,  1,096,
+                                   360     362     360     0
+  skew at SS (ps)                  48.8    42.8    48.3    42.6
+  setup at SS, hold at FF (ps)     22.3,   18.3,   17.1,   16.7,
+                                   9.6     7.9     9.6     9.1
+  hold buffers                     5,924   5,798   6,057   5,272
+  power, clock tree (mW)           90.75,  90.56,  90.89,  87.92,
+                                   15.13   15.10   15.10   12.29
+  ===============================  ======  ======  ======  ======
+
+  V1 aims the leaves at 48 ps of slew at SS in place of 32.6 ps, V2 gives every
+  clock net the wide rule, and V3 is V1 with the DC gates barred. V1 and V2 gain
+  nothing. V3 was built from the RTL of a8a56a4 as a whole layout (run H), and
+  its whole sign-off run gave ``SIGNOFF PASS`` (28 checks) at 87.72 mW with a
+  clock tree of 11.76 mW, +32.4 ps of setup at SS and +9.4 ps of hold at FF.
+  Its own checks did not all pass. ``make check-views`` failed: the layout
+  tool's session that writes the timing models read the worst ``clk`` setup at
+  SS as 12.9 ps, against sign-off's 32.4 ps (limit 5 ps). In that session the
+  full adders of ``u_vector`` take 37.1 ps where sign-off and the flow's own
+  final timing take 27.4 ps for the same arc (CI to CON of ``_3288_``) at the
+  same input slew and load, and the difference comes and goes with the case
+  analysis of ``scan_en``. The cause in the tool was not found, so V3 was not
+  taken, and the release keeps the tree settings of 1.2.
 * Hold and repair buffers. They fell by their cause as above, and the flow's
   hold margin of 10 ps stays, since it keeps the SRAM inputs' 50 ps at
   sign-off.
@@ -137,8 +177,11 @@ and the aim were reached.
   the layout tool for power recovery at the setup margin of 10 ps, then
   legalized and routed the nets of every changed cell again. The tool's
   recovery changed no cell, with or without its option to spend slack on
-  power; its setup repair reported no violation and stopped. The stage was
-  not kept.
+  power; its setup repair reported no violation and stopped. OpenROAD's
+  recovery on F's final DEF and sign-off's extraction, both corners loaded,
+  changed 188 cells (177 flops from SDFHx4 to SDFHx1) for 0.17 mW, and by its
+  own estimate ended at 1.5 ps of setup at SS and -2.6 ps of hold at FF, under
+  the flow's margin. Neither was taken.
 
 Glitches
 --------

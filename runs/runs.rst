@@ -311,3 +311,13 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - 19,916
      - power_recovery.rst
+   * - 1.4 with V3's clock tree settings, not taken
+     - a8a56a4 and two settings
+     - sign-off
+     - +32.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 19,728
+     - power_recovery.rst

@@ -22,9 +22,13 @@ signoff/santolina_svr.toml --record` on the layout build of commit a8a56a4,
 gives `SIGNOFF PASS` (28 checks), and every own check passes on the same build.
 Its clock tree is drawn in `doc/clock_tree.png`.
 
-**Release 1.4 is the commit that records these figures** in
-`runs/signoff.csv`. `make signoff` builds 1.4 from the committed files, runs
-its whole sign-off and every own check.
+**Release 1.4 is commit ce22105**, which records these figures in
+`runs/signoff.csv`. A plain `make signoff` of ce22105, from a clean clone with
+`build/` an empty folder, built 1.4 with a final DEF and netlist identical by
+checksum to those of the recorded build, gave `SIGNOFF PASS` (28 checks, the
+record among them; `lock` is not applicable in a clone that lies outside the
+project's folder), passed every own check and caught the selftest's 42 failing
+cases, in 33 minutes.
 
 Earlier releases are built from their own commits, each with a plain `make
 signoff` in a clean clone with `build/` an empty folder:
@@ -123,9 +127,15 @@ check, and the read of the views at the level above.
 
 Open:
 
-* the flow items of the power plan were judged and not taken: the layout
-  tool's power recovery after routing changed no cell, and the clock tree
-  keeps 1.2's settings (`runs/power_recovery.rst`, section *Flow items*);
+* the flow items of the power plan were judged and not taken
+  (`runs/power_recovery.rst`, section *Flow items*): the layout tool's power
+  recovery after routing changed no cell, and OpenROAD's saved 0.17 mW below
+  the setup margin; a clock tree without the DC clock gates gave 87.7 mW and
+  `SIGNOFF PASS`, but the layout tool's session that writes the timing models
+  read its worst `clk` setup 19.5 ps under sign-off's, which `make
+  check-views` refuses, and the cause in the tool (a full adder's arc under the
+  case analysis of `scan_en`) was not found, so the release keeps 1.2's tree
+  settings;
 * the SRAM has only a typical timing view, so every figure that rests on it
   (paths through it, its power and its share of the drop) is an estimate;
 * sign-off's power leaves out glitches, because the workload's activity comes
@@ -202,3 +212,7 @@ project's sign-off.
 `build/` is a link to a folder under `/var/cache` made by hand; without it,
 make creates a plain folder.
 
+`.ci/run` in a clean clone of commit ce22105 with an empty HOME built the
+block to GDS and views and passed its 16 steps, the unit tests, the release
+equivalence and the selftest's 42 failing cases among them, in 15 minutes,
+while a whole sign-off run went on beside it.
