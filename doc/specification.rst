@@ -1167,6 +1167,7 @@ a value at a port in any cycle.
   rotation loop.
 
 The bench holds these changes to the function. Each has a unit test and
-hand-made mutants (``make delay-ring frame-buffer-unit lane-front
-ring-mutants``), the lane front's against the lane front of 1.3, and ``make
+hand-made mutants (``make delay-ring frame-buffer-unit lane-front lane-counts
+ring-mutants``), the lane front's against the lane front of 1.3 and the phase
+lane's and window's against those of 1.3 at 6 to 14 lanes, and ``make
 equiv-release`` proves every other unit equal to that of 1.3.
