@@ -1,6 +1,14 @@
 # CLOCKS
 
-create_clock -name clk -period 689.655 [get_ports clk]
+# The core period of the speed grade: 689.655 ps (1.45 GHz) unless CORE_PERIOD_PS gives another, 625 ps for the
+# 1.6 GHz grade. Bounds of one core period below take its whole picoseconds.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 689.655
+}
+set core_period_bound [expr {floor($core_period)}]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 21 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
@@ -57,7 +65,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set core_half [expr {0.5 * 689.655}]
+set core_half [expr {0.5 * $core_period}]
 set_input_delay {*}$core_clock -max $core_half [get_ports $core_scan_inputs]
 set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_clock -max $core_half [get_ports $core_scan_outputs]
@@ -79,7 +87,7 @@ set_input_delay -clock reg_clk -min 0 [get_ports reg_rst_n]
 # rst_n and reg_rst_n are asynchronous and reach only their synchronizers, u_core_reset and u_reg_reset. Each is
 # bounded to one period of its synchronizer's clock, input budget included, without clock latency.
 # Core reset, one clk period
-set_max_delay -ignore_clock_latency 689 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period_bound -from [get_ports rst_n]
 # Register-port reset, one reg_clk period
 set_max_delay -ignore_clock_latency 10000 -from [get_ports reg_rst_n]
 # No hold check, because each synchronizer samples its reset at any time
@@ -91,9 +99,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # takes data held stable under a synchronized request level, so each is bounded to one core period without clock
 # latency, and hold is not checked across.
 # Holding register and the levels req and status_req into clk
-set_max_delay -ignore_clock_latency 689 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period_bound -from [get_clocks reg_clk] -to [get_clocks clk]
 # Status snapshots and the levels ack, status_ack and need_settings into reg_clk
-set_max_delay -ignore_clock_latency 689 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period_bound -from [get_clocks clk] -to [get_clocks reg_clk]
 # No hold across, because the handshake holds the data for several cycles of either clock
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # The same for the way back

@@ -1,5 +1,13 @@
 # CLOCKS
 
+# The functional core period of the speed grade, for the bounds of the crossings below: 689.655 ps (1.45 GHz)
+# unless CORE_PERIOD_PS gives another, 625 ps for the 1.6 GHz grade.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 689.655
+}
+set core_period_bound [expr {floor($core_period)}]
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 21 [get_clocks {clk reg_clk}]
@@ -85,11 +93,11 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # clk and reg_clk stay asynchronous in shift. Every path between them ends in an svr_sync2 first stage or in a
 # register that takes data held stable under a synchronized request level. Each keeps the functional bound of one
-# core period (689 ps) without clock latency, and hold is not checked across.
+# core period (689 ps at 1.45 GHz, 625 ps at 1.6 GHz) without clock latency, and hold is not checked across.
 # Holding register and the levels req and status_req into clk
-set_max_delay -ignore_clock_latency 689 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period_bound -from [get_clocks reg_clk] -to [get_clocks clk]
 # Status snapshots and the levels ack, status_ack and need_settings into reg_clk
-set_max_delay -ignore_clock_latency 689 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period_bound -from [get_clocks clk] -to [get_clocks reg_clk]
 # No hold across, because the handshake holds the data for several cycles of either clock
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # The same for the way back

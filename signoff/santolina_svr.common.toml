@@ -1,12 +1,5 @@
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Shared by both speed grades, santolina_svr (1.45 GHz) and santolina_svr_1600 (1.6 GHz). Each grade's own
+# configuration names its modes, with the core period that its SDC takes.
 
 # PLATFORM
 

@@ -5,6 +5,15 @@ design = "design.json"
 [vars]
 flow_build = "build/santolina_svr"
 
+# MODES: the SDC's core period is 689.655 ps, its default.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "$flow_build/synth.v"
 def = "$flow_build/final.def"
