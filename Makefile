@@ -206,7 +206,7 @@ LANE_FRONT_TB ?= tests/lane_front_tb.sv
 LANE_FRONT_SOURCES = svr_clock_gate.sv svr_lane_front.sv
 LANE_FRONT_BASE ?= $(RELEASE_BASE)
 
-.PHONY: delay-ring frame-buffer-unit lane-front ring-mutants
+.PHONY: delay-ring frame-buffer-unit frame-buffer-mutants lane-front ring-mutants
 
 delay-ring:
 	@mkdir -p $(CHECKS_BUILD)/delay_ring
@@ -231,6 +231,11 @@ frame-buffer-unit:
 	if [ $$status -ne 0 ] || ! grep -q '^FRAME BUFFER PASS' $(CHECKS_BUILD)/frame_buffer/run.log; then \
 	  echo "FAIL: frame buffer test, exit $$status (log: $(CHECKS_BUILD)/frame_buffer/run.log)"; exit 1; fi; \
 	echo "PASS: frame buffer test in $$(( $$(date +%s) - start )) s"
+
+# Mutants of the SRAM clock gating that change no port, only the clock edges, each of which the
+# unit test must fail on, with the unchanged design passing first.
+frame-buffer-mutants:
+	bash scripts/frame_buffer_mutants.sh --out $(CHECKS_BUILD)/frame_buffer_mutants tests/frame_buffer_mutants/*.patch
 
 # The lane front of release 1.3 is taken from its commit at run time, with the module renamed, so
 # that no second copy of it stands in rtl/. A clone without that commit cannot run the test.
@@ -319,7 +324,7 @@ signoff: gds views
 	$(MAKE) clock-gating LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) equiv scan-shift four-state LAST_NETLIST=$(FLOW_BUILD)/final.v
 	$(MAKE) check-spares frames-counter frames-wrap random-start status-mutants
-	$(MAKE) delay-ring frame-buffer-unit lane-front lane-counts ring-mutants equiv-release
+	$(MAKE) delay-ring frame-buffer-unit frame-buffer-mutants lane-front lane-counts ring-mutants equiv-release
 	bash scripts/selftest.sh
 
 # STATUS MUTANTS

@@ -53,7 +53,7 @@ background_step function make -s SIGNOFF_ARGS="--out $ci_dir/function" function-
 background_step rtl_tests make -s CHECKS_BUILD=$ci_dir/rtl_tests frames-counter random-start frames-wrap
 background_step unit_tests make -s CHECKS_BUILD=$ci_dir/unit_tests delay-ring frame-buffer-unit lane-front lane-counts
 background_step release_equivalence make -s CHECKS_BUILD=$ci_dir/release_equivalence equiv-release
-background_step status_mutants make -s CHECKS_BUILD=$ci_dir/rtl_tests status-mutants ring-mutants
+background_step status_mutants make -s CHECKS_BUILD=$ci_dir/rtl_tests status-mutants ring-mutants frame-buffer-mutants
 
 # LAYOUT AT FULL SIZE
 # Through detailed routing and the GDS. The early sign-off judges the placed design beside the
