@@ -233,6 +233,11 @@ expect_failure status_mutants "^FAIL: status mutants: 1 of 1 survived: status_mu
 expect_failure ring_mutants "^FAIL: ring mutants: 1 of 1 survived: ring_mutant_equivalent" \
     bash scripts/ring_mutants.sh --out "$cases/ring_mutants" tests/cases/ring_mutant_equivalent.patch
 
+# FRAME BUFFER MUTANTS
+# The SRAM gate's enable written in an equivalent form is a mutant that no run can kill.
+expect_failure frame_buffer_mutants "^FAIL: frame buffer mutants: 1 of 1 survived: frame_buffer_mutant_equivalent" \
+    bash scripts/frame_buffer_mutants.sh --out "$cases/frame_buffer_mutants" tests/cases/frame_buffer_mutant_equivalent.patch
+
 # LANE FRONT
 # A copy of the RTL whose rotated gate opens a cycle late, and a release 1.3 commit that the clone
 # does not hold.
