@@ -7,7 +7,9 @@ FLOW_PLATFORM ?= $(FLOW_BUILD)/platform
 FLOW_KIT ?= /opt/orfs/flow/platforms/asap7
 RTL_FILES ?= rtl/files.f
 FLOW_SDC ?= constraints/func.sdc
-export FLOW_BUILD FLOW_PLATFORM FLOW_KIT FLOW_SDC
+# The layout closes at the 1.6 GHz grade, and the same layout is signed off at 1.45 GHz too.
+CORE_PERIOD_PS ?= 625
+export FLOW_BUILD FLOW_PLATFORM FLOW_KIT FLOW_SDC CORE_PERIOD_PS
 
 RTL_SOURCES := $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_FILES) 2>/dev/null)
 LAYOUT_SCRIPTS = flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDC)
