@@ -337,10 +337,12 @@ status-mutants:
 	bash scripts/status_mutants.sh --out $(CHECKS_BUILD)/status_mutants tests/status_mutants/*.patch
 
 # PICTURES
-# The layout pictures in doc/ are the flow's pictures of the routed block, its spare groups and its
-# clock wires, scaled down and cut to 128 colours so that the repository stays small.
+# The layout pictures in doc/ are the flow's pictures of the routed block, its spare groups, its
+# clock wires and its worst setup paths, scaled down and cut to 128 colours so that the repository
+# stays small.
 .PHONY: doc-pictures
-doc-pictures: $(FLOW_BUILD)/routed.png
+doc-pictures: $(FLOW_BUILD)/routed.png $(FLOW_BUILD)/paths.png
 	convert $(FLOW_BUILD)/routed.png -resize 1000x -colors 128 PNG8:doc/layout.png
 	convert $(FLOW_BUILD)/spares.png -resize 1000x -colors 128 PNG8:doc/spares.png
 	convert $(FLOW_BUILD)/clock.png -resize 1000x -colors 128 PNG8:doc/clock_tree.png
+	convert $(FLOW_BUILD)/paths.png -resize 1000x -colors 128 PNG8:doc/worst_paths.png

@@ -24,7 +24,7 @@ cts: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts_clock.rpt
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_clock.rpt $(FLOW_BUILD)/final_setup_slow.txt \
   $(FLOW_BUILD)/final_hold_fast.txt
-gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/routed.png $(FLOW_BUILD)/final_clock.rpt
+gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/routed.png $(FLOW_BUILD)/paths.png $(FLOW_BUILD)/final_clock.rpt
 
 # PLATFORM AND SYNTHESIS
 $(eval $(call content_stamp,platform,flow/make_platform.py scripts/check_layers.py))
@@ -155,3 +155,13 @@ $(FLOW_BUILD)/routed.png: $(STAMPS)/routed_picture.md5
 	  || { tail -20 $(FLOW_BUILD)/spares_picture.log; exit 1; }
 	PICTURE_STAGE=clock $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/clock_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/clock_picture.log; exit 1; }
+
+# PICTURE OF THE WORST SETUP PATHS
+# The slow corner timed on the final extraction, with the 20 worst paths listed in paths.txt.
+$(eval $(call content_stamp,paths_picture,$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.spef $(FLOW_SDC) \
+  flow/picture.tcl))
+$(FLOW_BUILD)/paths.png: $(STAMPS)/paths_picture.md5
+	PICTURE_STAGE=paths $(VIEWER) flow/picture.tcl > $(FLOW_BUILD)/paths_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/paths_picture.log; exit 1; }
+
+$(FLOW_BUILD)/paths.txt: $(FLOW_BUILD)/paths.png ;
