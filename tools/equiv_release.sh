@@ -2,6 +2,7 @@
 set -u
 
 base=""
+changed_units=""
 rtl_dir=""
 out=""
 libs=()
@@ -14,6 +15,7 @@ while [ $# -gt 0 ]; do
         --lib) libs+=("$(realpath "$2")"); shift 2 ;;
         --out) out=$2; shift 2 ;;
         --only) only=$2; shift 2 ;;
+        --changed) changed_units=$2; shift 2 ;;
         --budget) budget=$2; shift 2 ;;
         *) echo "FAIL: equiv-release: unknown option $1"; exit 2 ;;
     esac
@@ -26,16 +28,12 @@ fail() {
     exit 1
 }
 
-# These units differ from the base release in their registers or their clocks, and are covered
-# by the bench, their unit tests and mutants. The delay lines of the phase lane and the window
-# became banks (svr_delay_ring is new), the lane front's input and derotator registers load only
-# for valid symbols, which gives svr_lane and the top a port, and each SRAM clock pin of the frame
-# buffer stands behind a clock gate, which the checker compares at the macro's pins.
-changed_units="svr_delay_ring svr_phase_lane svr_window svr_lane_front svr_lane svr_frame_buffer santolina_svr"
-
 # Parameters as the top sets them at its default of six lanes
 declare -A unit_parameters=(
     [svr_lane]="WINDOW_HALF=6"
+    [svr_phase_lane]="WINDOW_HALF=6"
+    [svr_window]="LANES=6 WINDOW_HALF=6"
+    [svr_unwrap]="LANES=6 WINDOW_HALF=6"
     [svr_tracker]="LANES=6"
     [svr_frame_buffer]="LANES=6"
     [svr_slip_corrector]="LANES=6"
@@ -44,7 +42,7 @@ declare -A unit_parameters=(
 
 # INPUTS
 [ -n "$base" ] && [ -n "$rtl_dir" ] && [ -n "$out" ] && [ ${#libs[@]} -gt 0 ] \
-    || fail "usage: tools/equiv_release.sh --base REV --rtl DIR --lib L.. --out DIR [--only UNIT,..] [--budget S]"
+    || fail "usage: tools/equiv_release.sh --base REV --rtl DIR --lib L.. --out DIR [--changed 'UNIT ..'] [--only UNIT,..] [--budget S]"
 for file in "$rtl_dir/files.f" constraints/func.sdc tools/synth.tcl "${libs[@]}"; do
     [ -f "$file" ] || fail "missing $file"
 done
@@ -171,7 +169,7 @@ for unit in $units; do
         constraints="$root/constraints/func.sdc"
     else
         constraints="$unit_dir/clocks.sdc"
-        : > "$constraints"
+        echo "set core_period ${CORE_PERIOD_PS:-689.655}" > "$constraints"
         for port in "${clocks[@]}"; do
             grep -E "^create_clock .*\[get_ports $port\]$" constraints/func.sdc >> "$constraints"
         done
