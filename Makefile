@@ -206,7 +206,7 @@ FRAME_BUFFER_SOURCES = svr_clock_gate.sv svr_sram_256x32.sv svr_frame_buffer.sv
 LANE_FRONT_RTL ?= rtl
 LANE_FRONT_TB ?= tests/lane_front_tb.sv
 LANE_FRONT_SOURCES = svr_clock_gate.sv svr_lane_front.sv
-LANE_FRONT_BASE ?= $(RELEASE_BASE)
+LANE_FRONT_BASE ?= $(BASE_1_3)
 
 .PHONY: delay-ring frame-buffer-unit frame-buffer-mutants lane-front ring-mutants
 
@@ -272,7 +272,7 @@ LANE_COUNTS_TB ?= tests/lane_counts_tb.sv
 LANE_COUNTS_SOURCES = svr_clock_gate.sv svr_delay_ring.sv svr_fourth_power.sv svr_cordic_vector.sv \
   svr_cordic_rotate.sv svr_phase_lane.sv svr_window.sv
 LANE_COUNTS_UNITS = svr_phase_lane svr_window
-LANE_COUNTS_BASE ?= $(RELEASE_BASE)
+LANE_COUNTS_BASE ?= $(BASE_1_3)
 
 .PHONY: lane-counts
 lane-counts:
@@ -298,22 +298,51 @@ lane-counts:
 	echo "PASS: lane counts test in $$(( $$(date +%s) - start )) s"
 
 # RELEASE EQUIVALENCE
-# Release 1.3's RTL, from the commit that folded its function in, is synthesized unit by unit and
-# proved equal to the RTL of the tree wherever a unit keeps its registers.
-RELEASE_BASE ?= 1865eef
+# The RTL of the last release is synthesized unit by unit and proved equal to the RTL of the tree
+# wherever a unit keeps its registers. Release 1.5 keeps every register of release 1.4 (ce22105),
+# so no unit is listed as changed. The units of release 1.3 that the unit tests above compare with
+# come from the commit that folded its function in.
+BASE_1_3 ?= 1865eef
+RELEASE_BASE ?= ce22105
+RELEASE_CHANGED ?=
 RELEASE_RTL ?= rtl
 RELEASE_UNITS ?=
 .PHONY: equiv-release
 equiv-release:
 	$(EQUIV_RELEASE_CHECK) --base $(RELEASE_BASE) --rtl $(RELEASE_RTL) $(if $(RELEASE_UNITS),--only $(RELEASE_UNITS)) \
+	  --changed "$(RELEASE_CHANGED)" \
 	  $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --out $(CHECKS_BUILD)/equiv_release
 
 # GLITCH POWER
 # The workload on the routed netlist without and with the cell delays of the power corner, and the
 # power of each. final.v and final.spef are no prerequisites, so that a finished build is read as it is.
+# The runs take the layout's period (1.6 GHz); CORE_PERIOD_PS=689.655 gives the 1.45 GHz grade.
 .PHONY: power-glitch
 power-glitch:
 	bash scripts/power_glitch.sh --build $(FLOW_BUILD) --out $(CHECKS_BUILD)/power_glitch
+
+# RELEASE TABLE
+# Figures of two releases side by side, each from its layout build, its sign-off runs at 1.45 and at
+# 1.6 GHz and its glitch runs. A speed grade may take several runs that each made some checks (such
+# as --only timing and --only power), and a figure that none of them made reads "not run".
+RELEASE_BEFORE ?= 1.4
+RELEASE_BEFORE_BUILD ?=
+RELEASE_BEFORE_SIGNOFF ?=
+RELEASE_BEFORE_SIGNOFF_1600 ?=
+RELEASE_BEFORE_GLITCH ?=
+RELEASE_AFTER ?= 1.5
+RELEASE_AFTER_BUILD ?= $(FLOW_BUILD)
+RELEASE_AFTER_SIGNOFF ?= build/signoff/santolina_svr
+RELEASE_AFTER_SIGNOFF_1600 ?= build/signoff/santolina_svr_1600
+RELEASE_AFTER_GLITCH ?=
+.PHONY: release-table
+release-table:
+	$(PYTHON) scripts/release_table.py --out $(CHECKS_BUILD)/release_table.rst \
+	  --column $(RELEASE_BEFORE) --build "$(RELEASE_BEFORE_BUILD)" --signoff $(RELEASE_BEFORE_SIGNOFF) \
+	  --signoff-1600 $(RELEASE_BEFORE_SIGNOFF_1600) --glitch $(RELEASE_BEFORE_GLITCH) \
+	  --column $(RELEASE_AFTER) --build "$(RELEASE_AFTER_BUILD)" --signoff $(RELEASE_AFTER_SIGNOFF) \
+	  --signoff-1600 $(RELEASE_AFTER_SIGNOFF_1600) --glitch $(RELEASE_AFTER_GLITCH)
+	@echo "release table: $(CHECKS_BUILD)/release_table.rst"
 
 # SIGN-OFF
 # Rebuilds the block to GDS and views from the committed files, runs its whole sign-off and the

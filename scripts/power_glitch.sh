@@ -15,6 +15,7 @@ python=${PYTHON:-python3}
 kit=${FLOW_KIT:-/opt/orfs/flow/platforms/asap7}
 sdc=${FLOW_SDC:-constraints/func.sdc}
 workload_sim=${WORKLOAD_SIM:-}
+core_period_ps=${CORE_PERIOD_PS:-689.655}
 
 fail() {
     echo "FAIL: power glitch: $*"
@@ -23,13 +24,25 @@ fail() {
 
 [ -n "$build" ] && [ -n "$out" ] || fail "usage: scripts/power_glitch.sh --build DIR --out DIR"
 [ -n "$workload_sim" ] || fail "WORKLOAD_SIM names no simulation hook (tools/tools.mk)"
+[[ $core_period_ps =~ ^[0-9]+(\.[0-9]+)?$ ]] && awk -v ps="$core_period_ps" 'BEGIN { exit !(ps > 0) }' \
+    || fail "CORE_PERIOD_PS takes a period in ps, not $core_period_ps"
 command -v sta > /dev/null || fail "missing tool: sta"
 for file in "$build/final.v" "$build/final.spef" "$sdc" sim/fakeram7_256x32.v sim/santolina_svr_ports.sv \
     model/svr_channel_pkg.sv model/santolina_svr_model.sv tb/santolina_svr_tb.sv; do
     [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$out"
+rm -f "$out/verdict.txt"
 start=$(date +%s)
+
+# CLOCK
+# The bench toggles its clock every half period rounded to its 1 ps precision, so 625 ps runs at
+# 626 ps and 689.655 ps at 690 ps. The SDC takes the period itself from CORE_PERIOD_PS.
+period_ns=$(awk -v ps="$core_period_ps" 'BEGIN { printf "%.5f", ps / 1000 }' | sed -e 's/0*$//' -e 's/\.$//')
+bench_period_ns=$(awk -v ps="$core_period_ps" 'BEGIN { printf "%.3f", 2 * int(ps / 2 + 0.5) / 1000 }')
+export CORE_PERIOD_PS=$core_period_ps
+printf 'core_period_ps %s\nbench_period_ns %s\n' "$core_period_ps" "$bench_period_ns" > "$out/clock.txt"
+echo "clock: core period $core_period_ps ps in the SDC, +period_ns=$period_ns, bench clock $bench_period_ns ns"
 
 # CELL MODELS AND NETLIST
 "$python" scripts/kit_cell_models.py --kit-verilog "$kit/verilog/stdcell" --netlist "$build/final.v" \
@@ -49,8 +62,7 @@ register_ns=$(awk '$1 == "reg_clk" { printf "%.4f", $2 / 1000 }' "$out/port_dela
 [ -n "$core_ns" ] && [ -n "$register_ns" ] || fail "no mean clock arrivals in $out/port_delays.txt"
 echo "port timing: inputs on clk held $core_ns ns, on reg_clk $register_ns ns, from the mean clock arrivals at TT"
 
-# The bench's clock period at its 1 ps precision, whose falling edge samples the outputs
-bench_period_ns=0.690
+# The bench samples the outputs on the falling edge of its clock
 clock_delay_ns=$(awk -v period="$bench_period_ns" '$1 == "fec_required" { printf "%.4f", 1.5 * period - $2 / 1000 }' \
     "$out/port_delays.txt")
 [ -n "$clock_delay_ns" ] || fail "no required time of fec_* in $out/port_delays.txt"
@@ -59,9 +71,9 @@ echo "port timing: clk delayed $clock_delay_ns ns, so that the bench samples fec
 # WORKLOAD RUNS
 # Sign-off counts the whole workload run. The second window starts after 1,000 cycles, because the
 # lanes' registers without reset hold unknown values from the timed run's start for up to 250 ns.
-# It starts on a falling edge of clk (the bench's period is 0.690 ns at its 1 ps precision), so that
-# a register's change falls on the same side of it in both runs, and keeps 1,558.2 ns.
-steady_ns=690.0
+# It starts on a falling edge of clk, so that a register's change falls on the same side of it in
+# both runs, and keeps 1,558.2 ns of the run at 1.45 GHz.
+steady_ns=$(awk -v period="$bench_period_ns" 'BEGIN { printf "%.1f", 1000 * period }')
 failed_benches=0
 for window in whole steady; do
     from_ns=0
@@ -73,7 +85,7 @@ for window in whole steady; do
             --from-ns $from_ns "${timing[@]}" --define CORE_INPUT_NS="$core_ns" \
             --define REGISTER_INPUT_NS="$register_ns" --define CORE_CLOCK_DELAY_NS="$clock_delay_ns" \
             --define CLOCK_START_NS=1.0 \
-            +test=workload +period_ns=0.68966
+            +test=workload +period_ns=$period_ns
         case $? in
             0) ;;
             1) failed_benches=$((failed_benches + 1)) ;;
@@ -110,7 +122,8 @@ done
 echo
 seconds=$(( $(date +%s) - start ))
 if [ $failed_benches -ne 0 ]; then
-    echo "FAIL: power glitch: figures written in $seconds s, but $failed_benches workload runs failed the bench (above)"
+    echo "FAIL: power glitch: figures written in $seconds s, but $failed_benches workload runs failed the bench (above)" \
+        | tee "$out/verdict.txt"
     exit 1
 fi
-echo "PASS: power glitch: figures written in $seconds s, every workload run passed the bench"
+echo "PASS: power glitch: figures written in $seconds s, every workload run passed the bench" | tee "$out/verdict.txt"

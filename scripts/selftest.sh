@@ -233,6 +233,19 @@ expect_failure status_mutants "^FAIL: status mutants: 1 of 1 survived: status_mu
 expect_failure ring_mutants "^FAIL: ring mutants: 1 of 1 survived: ring_mutant_equivalent" \
     bash scripts/ring_mutants.sh --out "$cases/ring_mutants" tests/cases/ring_mutant_equivalent.patch
 
+# RELEASE TABLE
+# A timing-only sign-off folder whose endpoint table holds a slack line cut short, and one whose
+# report names the slack check but that holds no endpoint table.
+make_case release_table mkdir -p "$cases/release_table/unparsed/timing/func/SS" "$cases/release_table/missing" \
+    && make_case release_table cp tests/cases/release_table_unparsed_slack.tsv \
+        "$cases/release_table/unparsed/timing/func/SS/sta.tsv" \
+    && make_case release_table cp tests/cases/release_table_timing_report.json "$cases/release_table/unparsed/report.json" \
+    && make_case release_table cp tests/cases/release_table_timing_report.json "$cases/release_table/missing/report.json" \
+    && expect_failure release_table_unparsed "^FAIL release_table: .*/timing/func/SS/sta.tsv:6: cannot parse the slack line" \
+        "$python" scripts/release_table.py --column case --build "$build" --signoff "$cases/release_table/unparsed" \
+    && expect_failure release_table_missing "^FAIL release_table: .*/timing/func/SS/sta.tsv: missing, though the run made its slack check" \
+        "$python" scripts/release_table.py --column case --build "$build" --signoff "$cases/release_table/missing"
+
 # FRAME BUFFER MUTANTS
 # The SRAM gate's enable written in an equivalent form is a mutant that no run can kill.
 expect_failure frame_buffer_mutants "^FAIL: frame buffer mutants: 1 of 1 survived: frame_buffer_mutant_equivalent" \
