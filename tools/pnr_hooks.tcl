@@ -10,6 +10,20 @@ proc hook_after_tracks {} {
   align_tracks
 }
 
+# With scan_en held at 0, the tool times inputs of a gate that trace back to the same registers as
+# switching together, which sign-off's tables do not. On the adder chains of u_vector that added
+# about 10 ps to each FAx1 carry arc and took 19.5 ps off the worst setup of clk in the view
+# session, so the timing model takes the inputs one by one.
+proc hook_view_timing {} {
+  set_joint_inputs 0
+}
+
+# The leaves keep the libraries' pace as their aim, and their slew is capped at 4/5 of the clock
+# pin limit where rows lack room for buffers.
+proc hook_clock_tree {} {
+  clock_tree_synthesis -buf_list $::clock_buffers -max_skew $::clock_max_skew -max_sink_slew $::clock_sink_slew
+}
+
 # scan_en may be held by case analysis in the constraints; -case_ports still gives it a tree.
 proc hook_repair_design {} {
   repair_design -case_ports
