@@ -69,8 +69,11 @@ for {set stage $trunk_stages} {$stage >= 1} {incr stage -1} {
 }
 
 # TREES
-# -max_skew bounds the tree, which else spends skew on timing.
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+# -max_skew bounds the tree, which else spends skew on timing. The hook also caps the leaves'
+# slew below sign-off's limit at the clock pins.
+if {![run_hook clock_tree]} {
+  clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+}
 report_cts -out_file $build_dir/cts_tree.rpt
 
 # A clock of a few registers can be left without a tree, which sign-off refuses.

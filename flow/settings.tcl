@@ -31,9 +31,10 @@ proc corner_lib_files {process} {
   return $files
 }
 set lib_files [corner_lib_files SS]
-# Flops and clock gates stay LVT, and repair keeps to flops that have a scan twin.
+# Flops and clock gates stay LVT, and repair keeps to flops that have a scan twin. The DC clock
+# gates load their parent clock net with 6.2 fF against 2.3 fF and gain the gated leaves nothing.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL ICGx*DC_ASAP7*}
 set thread_count 8
 
 # FLOORPLAN
@@ -131,6 +132,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30                   ;# ps, under the 34 ps (5%) allowed off the mean
+set clock_sink_slew 60                  ;# ps, sign-off's limit at the clock pins at TT
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 40.0                     ;# um between trunk buffers
 set clock_spread_pct 5                  ;# port registers around the mean arrival, share of the period

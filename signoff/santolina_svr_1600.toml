@@ -19,6 +19,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_PS = "625" }
 
+# The workload run at the grade's period, so that power counts 1.6 GHz.
+[power]
+workload = "test=workload +period_ns=0.625"
+
 [files]
 synth = "$flow_build/synth.v"
 def = "$flow_build/final.def"
