@@ -11,12 +11,12 @@ STAMPS = $(FLOW_BUILD)/stamps
 .PHONY: FORCE
 FORCE:
 
-# The core period that the layout closes at goes into every stamp, as the SDC reads it from the
-# environment.
+# The core periods that synthesis and the layout aim at go into every stamp, as the SDC reads them
+# from the environment.
 define content_stamp
 $(STAMPS)/$(1).md5: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ md5sum $(2); echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; } > $$@.new
+	@{ md5sum $(2); echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

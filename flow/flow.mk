@@ -8,7 +8,11 @@ FLOW_KIT ?= /opt/orfs/flow/platforms/asap7
 RTL_FILES ?= rtl/files.f
 FLOW_SDC ?= constraints/func.sdc
 # The layout closes at the 1.6 GHz grade, and the same layout is signed off at 1.45 GHz too.
+# Synthesis aims at the 1.45 GHz period, because its delay estimate runs about 90 ps long against
+# the routed layout's: aimed at 625 ps it added 3.1% of cell area that repair did not need, and
+# the floorplan rose to 59.0% and its worst region to 61.9% (runs/speed_grade.rst).
 CORE_PERIOD_PS ?= 625
+SYNTH_PERIOD_PS ?= 689.655
 export FLOW_BUILD FLOW_PLATFORM FLOW_KIT FLOW_SDC CORE_PERIOD_PS
 
 RTL_SOURCES := $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_FILES) 2>/dev/null)
@@ -35,7 +39,7 @@ $(FLOW_PLATFORM)/tech.lef: $(STAMPS)/platform.md5
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(RTL_SOURCES) $(FLOW_SDC) $(SYNTH_SCRIPTS)))
 $(FLOW_BUILD)/synth.v: $(STAMPS)/synth.md5
 	mkdir -p $(FLOW_BUILD)
-	$(SYNTH) $(FLOW_BUILD) $(RTL_FILES) $(FLOW_SDC) > $(FLOW_BUILD)/synth.log 2>&1 \
+	CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH) $(FLOW_BUILD) $(RTL_FILES) $(FLOW_SDC) > $(FLOW_BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
 	@cat $(FLOW_BUILD)/synth_area.rpt
 
