@@ -54,12 +54,18 @@ SPARES_USED ?=
 check-spares: $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_spares.py $(FLOW_BUILD)$(if $(SPARES_USED), --used $(SPARES_USED))
 
-# Without a sign-off run of the layout (CI), CHECK_VIEWS_ARGS=--without-signoff reports the flow's
-# SPEF total and clk setup and leaves the two comparisons with sign-off marked as not made.
+# Each grade's views are held to sign-off of the same layout at that grade, views/ to SIGNOFF_OUT
+# (1.6 GHz) and views_1450/ to SIGNOFF_OUT_1450. Without a sign-off run of the layout (CI),
+# CHECK_VIEWS_ARGS=--without-signoff reports the flow's period, SPEF total and clk setup of both
+# grades and leaves the comparisons with sign-off marked as not made.
+SIGNOFF_OUT_1450 ?= build/signoff/santolina_svr
 CHECK_VIEWS_ARGS ?= --signoff $(SIGNOFF_OUT)
+CHECK_VIEWS_ARGS_1450 ?= $(if $(filter --without-signoff,$(CHECK_VIEWS_ARGS)),--without-signoff,--signoff $(SIGNOFF_OUT_1450))
 check-views: views
 	$(PYTHON) scripts/check_views.py $(FLOW_BUILD) $(CHECK_VIEWS_ARGS)
 	$(PYTHON) scripts/check_sdc_views.py $(FLOW_BUILD)
+	$(PYTHON) scripts/check_views.py $(FLOW_BUILD) --views $(FLOW_BUILD)/views_1450 $(CHECK_VIEWS_ARGS_1450)
+	$(PYTHON) scripts/check_sdc_views.py $(FLOW_BUILD) --views $(FLOW_BUILD)/views_1450
 
 vt-mix: $(FLOW_BUILD)/placed.def
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/placed.v
@@ -118,20 +124,28 @@ four-state: $(if $(filter netlist,$(FOUR_STATE_DESIGNS)),$(LAST_NETLIST))
 # each timing model in a session of its own with the port budgets at the top ports. A session that
 # stops leaves its report missing or cut short, which the judge refuses. On a build made from another
 # checkout, run make -o views check-top-read FLOW_BUILD=DIR, so that the layout is not remade.
-TOP_READ_VIEWS ?= $(FLOW_BUILD)/views
+# Each views folder of TOP_READ_VIEWS is read into the folder of its own name under TOP_READ_OUT.
+TOP_READ_VIEWS ?= $(FLOW_BUILD)/views $(FLOW_BUILD)/views_1450
 TOP_READ_OUT ?= $(CHECKS_BUILD)/top_read
 TOP_READ_TOOL ?= timeout 600 openroad -exit -no_init -threads 4
+
+# $(call top_read,VIEWS,OUT)
+define top_read
+@mkdir -p $(2)
+$(PYTHON) scripts/top_read_netlist.py $(1)/santolina_svr.v $(2)/santolina_svr_top.v
+-TOP_READ_VIEWS=$(1) TOP_READ_OUT=$(2) \
+  $(TOP_READ_TOOL) scripts/top_read_physical.tcl > $(2)/physical.log 2>&1
+-for corner in slow fast; do TOP_READ_VIEWS=$(1) TOP_READ_OUT=$(2) TOP_READ_CORNER=$$corner \
+  $(TOP_READ_TOOL) scripts/top_read_timing.tcl > $(2)/timing_$$corner.log 2>&1; done
+-$(PYTHON) scripts/check_views.py $(FLOW_BUILD) --views $(1) --without-signoff \
+  > $(2)/check_views.txt 2>&1
+$(PYTHON) scripts/check_top_read.py $(2) --views $(1)
+
+endef
+
 check-top-read: views
 	@rm -rf $(TOP_READ_OUT)
-	@mkdir -p $(TOP_READ_OUT)
-	$(PYTHON) scripts/top_read_netlist.py $(TOP_READ_VIEWS)/santolina_svr.v $(TOP_READ_OUT)/santolina_svr_top.v
-	-TOP_READ_VIEWS=$(TOP_READ_VIEWS) TOP_READ_OUT=$(TOP_READ_OUT) \
-	  $(TOP_READ_TOOL) scripts/top_read_physical.tcl > $(TOP_READ_OUT)/physical.log 2>&1
-	-for corner in slow fast; do TOP_READ_VIEWS=$(TOP_READ_VIEWS) TOP_READ_OUT=$(TOP_READ_OUT) TOP_READ_CORNER=$$corner \
-	  $(TOP_READ_TOOL) scripts/top_read_timing.tcl > $(TOP_READ_OUT)/timing_$$corner.log 2>&1; done
-	-$(PYTHON) scripts/check_views.py $(FLOW_BUILD) --views $(TOP_READ_VIEWS) --without-signoff \
-	  > $(TOP_READ_OUT)/check_views.txt 2>&1
-	$(PYTHON) scripts/check_top_read.py $(TOP_READ_OUT) --views $(TOP_READ_VIEWS)
+	$(foreach views,$(TOP_READ_VIEWS),$(call top_read,$(views),$(TOP_READ_OUT)/$(notdir $(views))))
 
 selftest:
 	bash scripts/selftest.sh
@@ -141,8 +155,9 @@ ci:
 	bash scripts/ci.sh
 
 # SLACK CORRELATION
-# The flow's final endpoints against sign-off's, setup at SS and hold at FF, in both modes.
-SIGNOFF_OUT ?= build/signoff/santolina_svr
+# The flow's final endpoints against sign-off's, setup at SS and hold at FF, in both modes. The flow
+# times the layout at its own period, the 1.6 GHz grade.
+SIGNOFF_OUT ?= build/signoff/santolina_svr_1600
 compare-slack: $(FLOW_BUILD)/final_setup_slow.txt $(FLOW_BUILD)/final_hold_fast.txt
 	$(PYTHON) scripts/compare_slack.py --setup $(FLOW_BUILD)/final_setup_slow.txt \
 	  --signoff-setup $(SIGNOFF_OUT)/timing/func/SS/sta.tsv $(SIGNOFF_OUT)/timing/shift/SS/sta.tsv \

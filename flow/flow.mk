@@ -135,20 +135,37 @@ $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.md5
 # HAND-OFF VIEWS
 # GDS, abstract, timing model of each corner, netlist, parasitics and constraints, all from the
 # final database. The slow session also writes the abstract, the netlist and the constraints.
+# views/ is timed and constrained at the layout's period and views_1450/ at 1.45 GHz.
 VIEWS = $(FLOW_BUILD)/views
+VIEWS_1450 = $(FLOW_BUILD)/views_1450
+VIEWS_1450_PERIOD_PS = 689.655
+VIEW_INPUTS = $(sort $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(LAYOUT_SCRIPTS) flow/views.tcl \
+  constraints/func.sdc constraints/shift.sdc)
 .PHONY: views
-views: $(FLOW_BUILD)/final.gds $(VIEWS)/santolina_svr_slow.lib $(VIEWS)/santolina_svr_fast.lib
+views: $(FLOW_BUILD)/final.gds $(VIEWS)/santolina_svr_slow.lib $(VIEWS)/santolina_svr_fast.lib \
+  $(VIEWS_1450)/santolina_svr_slow.lib $(VIEWS_1450)/santolina_svr_fast.lib
 
-$(eval $(call content_stamp,views,$(sort $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(LAYOUT_SCRIPTS) \
-  flow/views.tcl constraints/func.sdc constraints/shift.sdc)))
+$(eval $(call content_stamp,views,$(VIEW_INPUTS)))
 $(VIEWS)/santolina_svr_slow.lib $(VIEWS)/santolina_svr_fast.lib: $(VIEWS)/santolina_svr_%.lib: $(STAMPS)/views.md5
-	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_BUILD)/views_$*.log 2>&1 \
+	VIEWS_NAME=views VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_BUILD)/views_$*.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/views_$*.log; rm -f $@; exit 1; }
+
+# content_stamp writes the period it sees when it is called, so the 1.45 GHz stamp is called with
+# its own period in place of the layout's.
+$(let CORE_PERIOD_PS,$(VIEWS_1450_PERIOD_PS),$(eval $(call content_stamp,views_1450,$(VIEW_INPUTS))))
+$(VIEWS_1450)/santolina_svr_slow.lib $(VIEWS_1450)/santolina_svr_fast.lib: $(VIEWS_1450)/santolina_svr_%.lib: \
+  $(STAMPS)/views_1450.md5
+	CORE_PERIOD_PS=$(VIEWS_1450_PERIOD_PS) VIEWS_NAME=views_1450 VIEW_CORNER=$* $(PNR) flow/views.tcl \
+	  > $(FLOW_BUILD)/views_1450_$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/views_1450_$*.log; rm -f $@; exit 1; }
 
 $(VIEWS)/santolina_svr_slow.spef $(VIEWS)/santolina_svr_fast.spef: $(VIEWS)/santolina_svr_%.spef: \
   $(VIEWS)/santolina_svr_%.lib ;
 $(VIEWS)/santolina_svr.lef $(VIEWS)/santolina_svr.v $(VIEWS)/santolina_svr_func.sdc \
   $(VIEWS)/santolina_svr_shift.sdc: $(VIEWS)/santolina_svr_slow.lib ;
+$(VIEWS_1450)/santolina_svr_slow.spef $(VIEWS_1450)/santolina_svr_fast.spef: $(VIEWS_1450)/santolina_svr_%.spef: \
+  $(VIEWS_1450)/santolina_svr_%.lib ;
+$(VIEWS_1450)/santolina_svr.lef $(VIEWS_1450)/santolina_svr.v $(VIEWS_1450)/santolina_svr_func.sdc \
+  $(VIEWS_1450)/santolina_svr_shift.sdc: $(VIEWS_1450)/santolina_svr_slow.lib ;
 
 # PICTURE OF THE ROUTED BLOCK
 $(eval $(call content_stamp,routed_picture,$(FLOW_BUILD)/final.def flow/picture.tcl))

@@ -4,7 +4,11 @@ set_thread_count $thread_count
 # One corner a session, because with several loaded the fast view takes the slow corner's
 # clock-to-output and hides hold misses at the level above.
 set corner $::env(VIEW_CORNER)
-set views_dir $build_dir/views
+set views_name views
+if {[info exists ::env(VIEWS_NAME)]} {
+  set views_name $::env(VIEWS_NAME)
+}
+set views_dir $build_dir/$views_name
 file mkdir $views_dir
 
 foreach lef $lef_files {
@@ -39,8 +43,14 @@ set ::clock_tree_built 1
 read_sdc $views_dir/view_$corner.sdc
 set_propagated_clock [all_clocks]
 
+# This is the one session of the flow that holds scan_en at 0, and the layout tool's own timing
+# terms that only show there are turned off in a hook, so that the model is timed as sign-off
+# times the functional mode.
+run_hook view_timing
+
 # PORT TIMING
-set report [open $build_dir/views_$corner.rpt w]
+set report [open $build_dir/${views_name}_$corner.rpt w]
+puts $report [format "period_ps clk %.3f" [get_property [get_clocks clk] period]]
 set means {}
 foreach clock {clk reg_clk} {
   set mean [mean_clock_arrival $clock]
@@ -247,10 +257,11 @@ if {$corner eq "slow"} {
 
 # SDC VIEWS
 # The mode files source the sign-off helper and read the environment, and the level above has
-# neither. Each file is therefore run in a safe interpreter without env, whose SDC commands
-# write themselves out as plain lines, with every object query checked against this design and
-# each reference pin picked by the helper in this session. Port drivers and case analysis are
-# applied here as well, because the driver on clk moves the pick.
+# neither. Each file is therefore run in a safe interpreter, whose SDC commands write themselves
+# out as plain lines, with every object query checked against this design and each reference pin
+# picked by the helper in this session. Port drivers and case analysis are applied here as well,
+# because the driver on clk moves the pick. The interpreter's env holds CORE_PERIOD_PS alone, so
+# that the written period and bounds are this session's speed grade and not the SDC's default.
 proc sdc_word {word} {
   if {[dict exists $::sdc_objects $word]} {
     return [dict get $::sdc_objects $word text]
@@ -402,6 +413,9 @@ if {$corner eq "slow"} {
     close $channel
 
     set reader [interp create -safe]
+    if {[info exists ::env(CORE_PERIOD_PS)]} {
+      $reader eval [list set ::env(CORE_PERIOD_PS) $::env(CORE_PERIOD_PS)]
+    }
     foreach command $sdc_commands {
       interp alias $reader $command {} sdc_command $command
     }

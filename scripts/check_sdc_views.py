@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -139,6 +140,29 @@ def plain_faults(path):
     return faults
 
 
+# SPEED GRADE
+# A views folder is of one grade, whose clk period the functional view gives. The clock crossings of
+# both modes are bounded to its whole picoseconds.
+def grade_faults(views):
+    text = (views / f"{DESIGN}_func.sdc").read_text()
+    found = re.search(r"^create_clock\s+-name\s+clk\s+-period\s+([\d.]+)\s", text, re.M)
+    if not found:
+        return None, ["func: no create_clock -name clk -period line with a number"]
+    period = float(found.group(1))
+    faults = []
+    for mode in MODES:
+        text = (views / f"{DESIGN}_{mode}.sdc").read_text()
+        bounds = {(source, target): float(value) for value, source, target in re.findall(
+            r"^set_max_delay\s+-ignore_clock_latency\s+([\d.]+)\s+-from\s+\[get_clocks\s+(\w+)\]\s+"
+            r"-to\s+\[get_clocks\s+(\w+)\]", text, re.M)}
+        for crossing in (("reg_clk", "clk"), ("clk", "reg_clk")):
+            if crossing not in bounds:
+                faults.append(f"{mode}: no bound from {crossing[0]} to {crossing[1]}")
+            elif bounds[crossing] != math.floor(period):
+                faults.append(f"{mode}: {crossing[0]} to {crossing[1]} bounded to {bounds[crossing]:g} ps")
+    return period, faults
+
+
 # TIMING SESSION
 def liberty_files(kit, process):
     folder = kit / "lib" / "NLDM"
@@ -201,7 +225,8 @@ def main():
                                      "with the kit's Liberty files and the view netlist and SPEF, and refuses any "
                                      "error or warning, and any line that is not a plain SDC constraint.")
     parser.add_argument("build", help="build folder with views/")
-    parser.add_argument("--views", type=Path, help="folder of the views; default BUILD/views")
+    parser.add_argument("--views", type=Path, help="folder of the views; default BUILD/views, whose sessions "
+                        "run in BUILD/sdc_views (BUILD/sdc_NAME for a folder NAME)")
     parser.add_argument("--kit", type=Path, default=Path(os.environ.get("FLOW_KIT", "/opt/orfs/flow/platforms/asap7")))
     args = parser.parse_args()
 
@@ -216,6 +241,11 @@ def main():
         return 1
 
     failed = []
+    period, faults = grade_faults(views)
+    print(f"{'FAIL' if faults else 'PASS'} speed grade: " + ("; ".join(faults) if faults else
+          f"clk period {period:g} ps, the clock crossings of both modes bounded to {math.floor(period)} ps"))
+    if faults:
+        failed.append("speed grade")
     for mode in MODES:
         faults = plain_faults(views / f"{DESIGN}_{mode}.sdc")
         print(f"{'FAIL' if faults else 'PASS'} {mode} plain SDC: "
@@ -223,8 +253,8 @@ def main():
         if faults:
             failed.append(f"{mode} plain SDC")
 
-    # The four sessions run at once, on one thread each.
-    folder = Path(args.build) / "sdc_views"
+    # The four sessions run at once, on one thread each, in a folder of each views folder's own.
+    folder = Path(args.build) / f"sdc_{Path(os.path.abspath(views)).name}"
     folder.mkdir(parents=True, exist_ok=True)
     sessions = {}
     for mode in MODES:

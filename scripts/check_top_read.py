@@ -264,9 +264,10 @@ def read_check_views(path):
     return figures
 
 
-def check_timing(checks, out, sdc):
+def check_timing(checks, out, sdc, views):
+    view_sdc = views / f"{DESIGN}_func.sdc"
     try:
-        budgets = read_budgets(sdc)
+        budgets = read_budgets(sdc, view_sdc)
     except (Unparsed, OSError) as fault:
         checks.result("budgets", False, f"unparsed: {fault}")
         budgets = None
@@ -286,13 +287,13 @@ def check_timing(checks, out, sdc):
             expected = {"period": budgets["period"], "input": budgets["input"], "output": budgets["output"],
                         "uncertainty": budgets["uncertainty"], "late_derate": budgets["late derate"],
                         "fec_load": budgets["load"]}
-            faults = [f"{key} {used.get(key)} against {value} in {sdc.name}" for key, value in expected.items()
-                      if used.get(key) is None or abs(used[key] - value) > 1e-6]
+            faults = [f"{key} {used.get(key)} against {value} in {view_sdc.name if key == 'period' else sdc.name}"
+                      for key, value in expected.items() if used.get(key) is None or abs(used[key] - value) > 1e-6]
             checks.result(f"{corner} budgets", not faults,
-                          f"period {used['period']} ps, {used['input']:.0f} ps in, {used['output']:.0f} ps out, "
-                          f"uncertainty {used['uncertainty']:.0f} ps, derates {used['early_derate']} and "
-                          f"{used['late_derate']}, from the noted mean of {report['mean']} ps, as {sdc.name}"
-                          if not faults else "; ".join(faults))
+                          f"period {used['period']:g} ps as {view_sdc.name}, {used['input']:.0f} ps in, "
+                          f"{used['output']:.0f} ps out, uncertainty {used['uncertainty']:.0f} ps, derates "
+                          f"{used['early_derate']} and {used['late_derate']}, from the noted mean of {report['mean']} "
+                          f"ps, as {sdc.name}" if not faults else "; ".join(faults))
 
         # Every port constrained
         stk = {name: value for name, value in report["ports"].items() if name.startswith("stk_")}
@@ -357,7 +358,7 @@ def main():
     args = parser.parse_args()
     checks = Checks()
     check_physical(checks, args.out, args.views)
-    check_timing(checks, args.out, args.sdc)
+    check_timing(checks, args.out, args.sdc, args.views)
     if checks.failed:
         print(f"top read failed: {', '.join(checks.failed)}")
         return 1

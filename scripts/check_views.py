@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -37,10 +38,12 @@ BUDGET_MARGIN = 30.0                    # ps
 
 # SIGN-OFF CORRELATION
 # The hand-off SPEF is held to sign-off's own extraction of the same layout, and the worst setup of
-# clk that the slow view session reads to sign-off's setup WNS of the functional mode at SS.
+# clk that the slow view session reads to sign-off's setup WNS of the functional mode at SS. Each
+# views folder is of one speed grade, so its clk period must also be the one sign-off ran at.
 SPEF_TOLERANCE_PCT = 3.0
 CLOCK_SETUP_LIMIT = 5.0                 # ps
-SIGNOFF_DEFAULT = ROOT / "build" / "signoff" / DESIGN
+PERIOD_TOLERANCE = 0.001                # ps
+SIGNOFF_DEFAULT = ROOT / "build" / "signoff" / f"{DESIGN}_1600"
 
 
 # FILES
@@ -308,10 +311,18 @@ def arcs(pin, timing_type, related="clk"):
 
 
 # SDC BUDGETS
-def read_budgets(path):
+# The source SDC takes its period from the environment, so the period is read from the view's
+# SDC, where it is written out as a number.
+def clock_period(path):
+    found = re.search(r"^create_clock\s+-name\s+clk\s+-period\s+([\d.]+)\s", path.read_text(), re.M)
+    if not found:
+        raise Unparsed(f"{path}: no create_clock -name clk -period line with a number")
+    return float(found.group(1))
+
+
+def read_budgets(path, view_sdc):
     text = path.read_text()
     patterns = {
-        "period": r"^create_clock\s+-name\s+clk\s+-period\s+([\d.]+)",
         "uncertainty": r"^set_clock_uncertainty\s+-setup\s+([\d.]+)\s+\[get_clocks\s+\{[^}]*\bclk\b",
         "input": r"^set_input_delay\s+\{\*\}\$core_clock\s+-max\s+([\d.]+)\s+\[get_ports\s+stk_\*\]",
         "output": r"^set_output_delay\s+\{\*\}\$core_clock\s+-max\s+([\d.]+)\s+\[get_ports\s+fec_\*\]",
@@ -326,6 +337,7 @@ def read_budgets(path):
             raise Unparsed(f"{path}: no {name} line of the form /{pattern}/")
         if found.group(1):
             budgets[name] = float(found.group(1))
+    budgets["period"] = clock_period(view_sdc)
     return budgets
 
 
@@ -361,6 +373,33 @@ def views_clock_setup(path):
     return float(found.group(1))
 
 
+def views_session_period(path):
+    found = re.search(r"^period_ps clk ([\d.]+)$", path.read_text(), re.M)
+    if not found:
+        raise Unparsed(f"{path}: no period_ps clk line")
+    return float(found.group(1))
+
+
+def signoff_period(path):
+    try:
+        return float(json.loads(path.read_text())["figures"]["period_clk_ns"]) * 1000.0
+    except (ValueError, KeyError, TypeError) as fault:
+        raise Unparsed(f"{path}: no figure period_clk_ns ({type(fault).__name__} {fault})") from None
+
+
+# The written SDC must carry the period that the view session timed the block at.
+def check_session_period(checks, files, report):
+    try:
+        written = clock_period(files["func view sdc"])
+        session = views_session_period(report)
+    except (Unparsed, OSError) as fault:
+        checks.result("view period", False, f"unparsed or missing: {fault}")
+        return
+    checks.result("view period", abs(written - session) <= PERIOD_TOLERANCE,
+                  f"clk period {written:g} ps in {files['func view sdc'].name}, {session:g} ps in the view session "
+                  f"({report.name})")
+
+
 def signoff_setup(path):
     try:
         value = json.loads(path.read_text())["figures"]["setup_slack_func_SS_ns"]
@@ -369,16 +408,24 @@ def signoff_setup(path):
         raise Unparsed(f"{path}: no figure setup_slack_func_SS_ns ({type(fault).__name__} {fault})") from None
 
 
-# Missing files fail these two checks alone, so that the other checks still report.
-def check_correlation(checks, files, build, signoff):
-    files = dict(files, **{"slow views report": build / "views_slow.rpt",
+# Missing files fail these three checks alone, so that the other checks still report.
+def check_correlation(checks, files, report, signoff):
+    files = dict(files, **{"slow views report": report,
                            "sign-off spef": signoff / "parasitics" / "SS.spef",
                            "sign-off report": signoff / "report.json"})
     missing = [str(path) for path in files.values() if not path.is_file() or path.stat().st_size == 0]
     if missing:
-        for name in ("extraction against sign-off", "clk setup at SS against sign-off"):
+        for name in ("period against sign-off", "extraction against sign-off", "clk setup at SS against sign-off"):
             checks.result(name, False, "missing or empty " + ", ".join(missing))
         return
+    try:
+        flow = clock_period(files["func view sdc"])
+        signoff_value = signoff_period(files["sign-off report"])
+    except Unparsed as fault:
+        checks.result("period against sign-off", False, f"unparsed: {fault}")
+    else:
+        checks.result("period against sign-off", abs(flow - signoff_value) <= PERIOD_TOLERANCE,
+                      f"clk period {flow:g} ps in the views, {signoff_value:g} ps in {signoff}")
     try:
         flow, flow_nets = spef_total_capacitance(files["slow spef"])
         signoff, signoff_nets = spef_total_capacitance(files["sign-off spef"])
@@ -400,11 +447,13 @@ def check_correlation(checks, files, build, signoff):
                       f"{flow - signoff:+.1f} ps (limit {CLOCK_SETUP_LIMIT:g})")
 
 
-# Where no sign-off run exists (CI), the two comparisons are written down as not made, and the
+# Where no sign-off run exists (CI), the three comparisons are written down as not made, and the
 # flow's side of each is still read, so that a missing or unparsed file fails.
-def report_without_signoff(files, build):
+def report_without_signoff(files, report):
+    period = clock_period(files["func view sdc"])
     flow, nets = spef_total_capacitance(files["slow spef"])
-    setup = views_clock_setup(build / "views_slow.rpt")
+    setup = views_clock_setup(report)
+    print(f"NOT CHECKED period against sign-off: no sign-off run given; clk period {period:g} ps in the views")
     print(f"NOT CHECKED extraction against sign-off: no sign-off run given; slow SPEF {flow:.3f} pF on {nets} nets")
     print(f"NOT CHECKED clk setup at SS against sign-off: no sign-off run given; slow view session {setup:.1f} ps")
 
@@ -638,18 +687,22 @@ def main():
     parser = argparse.ArgumentParser(description="Holds the hand-off views of a routed build to its netlist, die, "
                                      "layers, pin files and port budgets, and its SPEF and clk setup to sign-off's.")
     parser.add_argument("build", help="build folder with final.v, final.def, final.gds, platform/ and views/")
-    parser.add_argument("--views", type=Path, help="folder of the views; default BUILD/views")
+    parser.add_argument("--views", type=Path, help="folder of the views; default BUILD/views, whose view session "
+                        "report is BUILD/views_slow.rpt (BUILD/NAME_slow.rpt for a folder NAME)")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints" / "func.sdc",
                         help="SDC with the port budgets; default constraints/func.sdc")
     reference = parser.add_mutually_exclusive_group()
     reference.add_argument("--signoff", type=Path, default=SIGNOFF_DEFAULT,
-                           help="sign-off's output folder of the same layout; default build/signoff/santolina_svr")
+                           help="sign-off's output folder of the same layout and speed grade; default "
+                           "build/signoff/santolina_svr_1600")
     reference.add_argument("--without-signoff", action="store_true",
                            help="no sign-off run of this layout: report the flow's figures, compare nothing")
     args = parser.parse_args()
 
     build = Path(args.build)
-    files = view_files(build, args.views or build / "views")
+    views = args.views or build / "views"
+    report = build / f"{Path(os.path.abspath(views)).name}_slow.rpt"
+    files = view_files(build, views)
     files["func sdc"] = args.sdc
     missing = [str(path) for path in list(files.values()) + list(PIN_FILES)
                if not path.is_file() or path.stat().st_size == 0]
@@ -660,7 +713,7 @@ def main():
     checks = Checks()
     try:
         netlist_ports = read_verilog_ports(files["netlist"])
-        budgets = read_budgets(files["func sdc"])
+        budgets = read_budgets(files["func sdc"], files["func view sdc"])
         die = die_size(files["def"])
         layers = routing_layers(files["tech"])
         filed, faults = read_pin_files(PIN_FILES)
@@ -692,13 +745,14 @@ def main():
     else:
         check_lef(checks, lef, netlist_ports, die, layers, {entry["name"]: entry for entry in filed})
 
+    check_session_period(checks, files, report)
     if args.without_signoff:
         try:
-            report_without_signoff(files, build)
+            report_without_signoff(files, report)
         except (Unparsed, OSError) as fault:
             checks.result("flow figures for sign-off", False, f"unparsed or missing: {fault}")
     else:
-        check_correlation(checks, files, build, args.signoff)
+        check_correlation(checks, files, report, args.signoff)
 
     # TIMING MODELS
     summaries = {}

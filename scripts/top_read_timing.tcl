@@ -44,8 +44,16 @@ puts $report "mean_arrival_ps clk $mean"
 # Clocks, uncertainty and derates as constraints/func.sdc sets them. The input budget of 310 ps and
 # the output budget of 275 ps count from the mean arrival, so the Stokes data reaches the top port
 # mean + 310 ps after the edge, and the FEC decoder, clocked at the same mean, takes the outputs
-# 275 ps before its edge. Minimum budgets are 0, from the same mean.
-set period 689.655
+# 275 ps before its edge. Minimum budgets are 0, from the same mean. The period of clk is the speed
+# grade's, as the functional view in the same folder gives it.
+set channel [open $views_dir/${design}_func.sdc r]
+set sdc_text [read $channel]
+close $channel
+if {![regexp -line {^create_clock\s+-name\s+clk\s+-period\s+([\d.]+)\s} $sdc_text -> period]} {
+  puts $report "period unparsed"
+  close $report
+  error "$views_dir/${design}_func.sdc: no create_clock -name clk -period line with a number"
+}
 set input_budget 310
 set output_budget 275
 set setup_uncertainty 21
