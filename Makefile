@@ -1,7 +1,8 @@
 # Santolina-SVR: synthesis, layout, checks and sign-off
 include tools/tools.mk
 
-SIGNOFF_CONFIG = signoff/santolina_svr.toml
+SIGNOFF_CONFIG = signoff/santolina_svr_1600.toml
+SIGNOFF_CONFIG_1450 = signoff/santolina_svr.toml
 FLOW_BUILD ?= build/santolina_svr
 
 # CONTENT STAMPS
@@ -360,10 +361,21 @@ release-table:
 	@echo "release table: $(CHECKS_BUILD)/release_table.rst"
 
 # SIGN-OFF
-# Rebuilds the block to GDS and views from the committed files, runs its whole sign-off and the
+# Rebuilds the block to GDS and views from the committed files, signs the one layout off at both
+# grades, 1.6 GHz and 1.45 GHz, in two runs side by side on half the cores each, and runs the
 # project's own checks.
-signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+SIGNOFF_JOBS ?= 7
+.PHONY: signoff-runs signoff-1600 signoff-1450
+signoff-runs: gds views
+	$(MAKE) -j2 signoff-1600 signoff-1450
+
+signoff-1600:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-1450:
+	signoff run $(SIGNOFF_CONFIG_1450) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff: signoff-runs
 	$(MAKE) compare-slack check-views check-top-read
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)
 	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/final.v

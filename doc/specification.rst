@@ -517,6 +517,16 @@ period, with their hold checks removed (see *Santolina-SVR constraints*).
 Synthesis maps to LVT and uses SLVT only on critical paths, up to 28% of the
 instances.
 
+Since release 1.5 the block has a second speed grade, ``santolina_svr_1600``,
+with ``clk`` at 1.6 GHz (625 ps) in the functional mode and every other limit
+as above: the same uncertainty, derates and port budgets in picoseconds, the
+same scan shift and the same bounds of one core period on the crossings, now
+625 ps. One layout is closed at 625 ps and signed off at both periods. At
+625 ps a stage has about 470 ps for logic, and the same RTL meets it because
+synthesis and repair aim at 625 ps (*Santolina-SVR speed plan of release
+1.5*). The SDCs take the core period from ``CORE_PERIOD_PS`` (689.655 ps when
+it is not set).
+
 Clocks
 ------
 
@@ -714,6 +724,16 @@ farthest cell of a placed group lies 2.0 um beyond its centre (its longer row
 is 4.0 um), so a leg reaches 17.0 um to it, and the rest, 9%, is left for the
 router's detours round the base's wiring. Every row position of the core, outside the SRAMs and their
 halos, lies within the radius of a group.
+
+At the 1.6 GHz grade the legs are allowed 5% of 625 ps, 31.25 ps, which the
+same wires reach at ``d = 16.96`` um. A radius of 15 um and the 2.0 um to the
+farthest cell of a group give legs of 17.0 um, 31.3 ps, so 15 um still holds
+at 625 ps only to within 0.1 ps and without the 9% for the router's detours
+that it kept at 689.655 ps. With those detours a leg costs 34.4 ps, 5.5% of
+625 ps, and the radius that keeps them would be 13.6 um. The 112 groups of
+release 1.2 stay where they are, so a fix on the 1.6 GHz grade counts its legs
+at 34.4 ps when it checks its path, and a logic fix needs about 70 ps of
+setup slack at SS.
 
 A fix with one gate adds that gate and the legs, 48 to 70 ps at SS, so a logic
 fix needs about 70 ps of setup slack at SS on the path it cuts. A path with
@@ -1171,3 +1191,27 @@ hand-made mutants (``make delay-ring frame-buffer-unit lane-front lane-counts
 ring-mutants``), the lane front's against the lane front of 1.3 and the phase
 lane's and window's against those of 1.3 at 6 to 14 lanes, and ``make
 equiv-release`` proves every other unit equal to that of 1.3.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is a 1.6 GHz speed grade of the block, a new all-layer base with
+the RTL of release 1.4 unchanged. Six symbols a cycle give 9.6 GBd per
+wavelength at 1.6 GHz. The ports, the register map, the latency of 298
+cycles, the rotation loop of 20 cycles, the outline, the pins and the pin
+orders stay as above, and so does every limit but the period (see `Timing
+plan`_). The one layout is signed off as ``santolina_svr_1600`` at 625 ps and
+as ``santolina_svr`` at 689.655 ps, and the same part serves either clock.
+
+The speed comes from the flow (*Santolina-SVR speed plan of release 1.5*).
+Synthesis and repair aim at 625 ps, and repair no longer sizes clock gates up
+to the ``ICGx*DC`` cells, whose clock pin loads the tree 2.7 times as much as
+that of the plain gates. ``make equiv-release`` proves all 20 units, the top
+among them, equal to those of release 1.4.
+
+ID keeps REVISION 0x01 and reads 0x53560106. The register fields and their
+behaviour are exactly those of 1.4, so software must treat both alike, and the
+speed grade is a property of the part that the test program and the package
+marking carry, not a register field. The locked testbench reads that value as
+well. How a test program tells the two apart is in *Santolina-SVR integration
+notes*.
