@@ -63,13 +63,16 @@ SIGNOFF_OUT_1450 ?= build/signoff/santolina_svr
 CHECK_VIEWS_ARGS ?= --signoff $(SIGNOFF_OUT)
 CHECK_VIEWS_ARGS_1450 ?= $(if $(filter --without-signoff,$(CHECK_VIEWS_ARGS)),--without-signoff,--signoff $(SIGNOFF_OUT_1450))
 check-views: views
-	$(PYTHON) scripts/check_views.py $(FLOW_BUILD) $(CHECK_VIEWS_ARGS)
+	$(PYTHON) scripts/check_views.py $(FLOW_BUILD) --period $(CORE_PERIOD_PS) $(CHECK_VIEWS_ARGS)
 	$(PYTHON) scripts/check_sdc_views.py $(FLOW_BUILD)
-	$(PYTHON) scripts/check_views.py $(FLOW_BUILD) --views $(FLOW_BUILD)/views_1450 $(CHECK_VIEWS_ARGS_1450)
+	$(PYTHON) scripts/check_views.py $(FLOW_BUILD) --views $(FLOW_BUILD)/views_1450 --period $(VIEWS_1450_PERIOD_PS) \
+	  $(CHECK_VIEWS_ARGS_1450)
 	$(PYTHON) scripts/check_sdc_views.py $(FLOW_BUILD) --views $(FLOW_BUILD)/views_1450
 
-vt-mix: $(FLOW_BUILD)/placed.def
-	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/placed.v
+# The routed netlist, since repair after placement swaps cells to SLVT too. It is no prerequisite, so
+# that the check starts no layout stage.
+vt-mix:
+	$(PYTHON) scripts/check_vt_mix.py $(FLOW_BUILD)/final.v
 
 # The netlist is no prerequisite, so that a report on final.v starts no layout stage.
 .PHONY: clock-gating
@@ -362,12 +365,12 @@ release-table:
 
 # SIGN-OFF
 # Rebuilds the block to GDS and views from the committed files, signs the one layout off at both
-# grades, 1.6 GHz and 1.45 GHz, in two runs side by side on half the cores each, and runs the
-# project's own checks.
-SIGNOFF_JOBS ?= 7
+# grades, 1.6 GHz and 1.45 GHz, one run after the other, since two side by side ran out of memory
+# beside other work, and runs the project's own checks. Each run writes its default folder.
+SIGNOFF_JOBS ?= 8
 .PHONY: signoff-runs signoff-1600 signoff-1450
 signoff-runs: gds views
-	$(MAKE) -j2 signoff-1600 signoff-1450
+	$(MAKE) -k signoff-1600 signoff-1450
 
 signoff-1600:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -1,12 +1,11 @@
 # CLOCKS
 
-# The core period of the speed grade: 689.655 ps (1.45 GHz) unless CORE_PERIOD_PS gives another, 625 ps for the
-# 1.6 GHz grade. Bounds of one core period below take its whole picoseconds.
-if {[info exists ::env(CORE_PERIOD_PS)]} {
-    set core_period $::env(CORE_PERIOD_PS)
-} else {
-    set core_period 689.655
+# The core period of the speed grade comes from CORE_PERIOD_PS, 689.655 ps at 1.45 GHz and 625 ps at 1.6 GHz,
+# which each sign-off configuration and the flow set. Bounds of one core period below take its whole picoseconds.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: 689.655 for the 1.45 GHz grade, 625 for the 1.6 GHz grade"
 }
+set core_period $::env(CORE_PERIOD_PS)
 set core_period_bound [expr {floor($core_period)}]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]

@@ -1,12 +1,11 @@
 # CLOCKS
 
-# The functional core period of the speed grade, for the bounds of the crossings below: 689.655 ps (1.45 GHz)
-# unless CORE_PERIOD_PS gives another, 625 ps for the 1.6 GHz grade.
-if {[info exists ::env(CORE_PERIOD_PS)]} {
-    set core_period $::env(CORE_PERIOD_PS)
-} else {
-    set core_period 689.655
+# The functional core period of the speed grade, for the bounds of the crossings below, comes from
+# CORE_PERIOD_PS: 689.655 ps at 1.45 GHz and 625 ps at 1.6 GHz.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: 689.655 for the 1.45 GHz grade, 625 for the 1.6 GHz grade"
 }
+set core_period $::env(CORE_PERIOD_PS)
 set core_period_bound [expr {floor($core_period)}]
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]

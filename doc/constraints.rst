@@ -9,6 +9,16 @@ SDC into its own folder before reading it, so each file stands alone and
 sources no shared file. Both files have the same sections in the same order.
 Times are in ps and capacitances in fF, the units of the ASAP7 Liberty files.
 
+The block has two speed grades in the same files. The core period of ``func``
+comes from the environment variable ``CORE_PERIOD_PS``: 689.655 ps (1.45 GHz)
+when it is not set, and 625 ps (1.6 GHz) for the grade ``santolina_svr_1600``,
+whose sign-off configuration sets it as a mode variable. Every bound of one
+core period below takes that period's whole picoseconds, 689 or 625 ps.
+Nothing else differs between the grades. The layout flow closes at 625 ps, and
+the hand-off carries a resolved copy of each file for each grade (``views/``
+and ``views_1450/`` of the build), with plain numbers in place of the
+variable.
+
 Clocks
 ------
 
@@ -16,6 +26,7 @@ Clocks
 Clock        Port         ``func``               ``shift``  Uncertainty
 ===========  ===========  =====================  =========  ====================
 ``clk``      ``clk``      689.655 ps (1.45 GHz)  10 ns      21 ps setup, 8 hold
+                          or 625 ps (1.6 GHz)
 ``reg_clk``  ``reg_clk``  10 ns                  10 ns      21 ps setup, 8 hold
 ===========  ===========  =====================  =========  ====================
 
@@ -105,7 +116,8 @@ would add the latency of the tree back into the path.
 
 The path from each reset port is bounded with ``set_max_delay
 -ignore_clock_latency`` to one period of the synchronizer's clock, input delay
-included. That is 689 ps for ``rst_n`` in ``func`` and 10 ns otherwise. Hold
+included. That is 689 ps (625 ps at 1.6 GHz) for ``rst_n`` in ``func`` and 10 ns
+otherwise. Hold
 from the reset ports is not checked, because each synchronizer samples its
 reset at any time.
 
@@ -119,8 +131,8 @@ handshakes (see *Santolina-SVR interface*). Every level (``req``, ``ack``,
 other side only while a synchronized level says that they are stable.
 
 Every path between the two clocks is bounded with ``set_max_delay
--ignore_clock_latency`` of 689 ps in each direction, one core period rounded
-down. A held word therefore arrives well before the level that releases it has
+-ignore_clock_latency`` of 689 ps (625 ps at 1.6 GHz) in each direction, one
+core period rounded down. A held word therefore arrives well before the level that releases it has
 passed two synchronizer stages. Hold is not checked between the clocks
 (``set_false_path -hold``), because the handshake keeps the data stable for
 several cycles of either clock. The bound stays the same in ``shift``. No

@@ -568,3 +568,136 @@ buffers that the SRAM write data no longer needs, and 0.66 mW in the clock
 tree. Two figures of the plan were wrong and are corrected there: a flop that
 holds its value draws about 1.8 uW, not 1.3, so clock pins take about two
 thirds of the flop power, not half.
+
+Speed plan of release 1.5
+-------------------------
+
+Release 1.5 closes the RTL of 1.4 at 625 ps (see *Santolina-SVR speed plan of
+release 1.5*). A reviewer who had no part in the plan read it, the survey, the
+draft run record, the specification's changes and every change to the
+constraints, sign-off configurations, flow and checks since 1.4, and timed the
+release build at both periods in its own OpenSTA and layout-tool sessions. It
+ran no sign-off and no SPICE. The findings, with what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SG1
+     - The flow's makefile exports ``CORE_PERIOD_PS=625``, and the modes of
+       ``santolina_svr.toml`` set no period, so ``make signoff`` would have
+       timed the 1.45 GHz configuration at 625 ps. Sign-off's period check
+       only bounds the period from above, so it would have passed and been
+       recorded under the 1.45 GHz name.
+     - high
+     - Both configurations set ``CORE_PERIOD_PS`` in their modes, and the
+       SDCs stop when it is not set instead of taking a default.
+     - The 1.45 GHz sign-off run records ``period_ns`` 0.68966; the selftest
+       case ``sdc_period`` sources the SDC without the variable and must see
+       it stop.
+   * - SG2
+     - The release candidate's ``final.v`` held 28.4% SLVT against the limit
+       of 28%. Repair after the tree and after routing swaps cells to SLVT,
+       and ``make vt-mix`` read ``placed.v``, where the share was 22.7%.
+     - high
+     - SLVT cells with 60 ps of setup slack or more go back to LVT on the
+       routed database, in timed batches, each batch allowed 0.5 ps off the
+       worst slack, until 27.5% remain. ``make vt-mix`` reads ``final.v``.
+     - SG2RUN
+   * - SG3
+     - The layout tool's term for inputs that switch together appears only
+       with ``scan_en`` held at 0, and the view session turns it off. With it
+       on, one vectoring CORDIC path read -7.0 ps at 625 ps in the reviewer's
+       session. Nothing shows whether the term is physical.
+     - high
+     - Not settled. Sign-off's timer, which has no such term, is the
+       project's sign-off, and the kit's Liberty tables are characterized one
+       input at a time. The kit on this machine has no transistor models, so
+       the SPICE run that would settle it could not be made. Listed as open.
+     - Open: a SPICE run of the ``FAx1`` carry arcs with the inputs switched
+       together and one at a time.
+   * - SG4
+     - ``check-views`` failed on ``views_1450/``: the view session's worst
+       ``clk`` setup was a ``scan_out`` port path (67.5 ps) whose budget
+       counts from a reference register picked without port drivers, while
+       sign-off's figure (77.3 ps) is a register path.
+     - high
+     - The view session reports the worst ``clk`` path into a register, and
+       the check compares it with sign-off's worst register endpoint from its
+       endpoint table. Port paths stay with ``make check-top-read``.
+     - SG4RUN
+   * - SG5
+     - Two whole sign-off runs side by side ran out of memory beside other
+       work (run A's 1.6 GHz run was killed).
+     - medium
+     - ``make signoff`` runs the two grades one after the other, each in its
+       own default folder.
+     - The plain ``make signoff`` of the release in a clean clone.
+   * - SG6
+     - The margin at 625 ps is the thinnest of any release, and five classes
+       lie within 2.4 ps. 3,285 endpoints have less than 70 ps, against
+       1,878 for 1.4 at 689.655 ps, which leaves less room for a logic ECO.
+     - medium
+     - The reserve items stay in reserve: the release meets the plan's rule
+       of 10 ps at sign-off (SG6RUN). The share of endpoints with room for a
+       spare-gate fix is in the specification's section *Radius*.
+     - The release's sign-off runs.
+   * - SG7
+     - The record gave no stage figures of run C, and part of the final
+       margin comes from the change of extractor after the ECO stage.
+     - medium
+     - The record gives the stage table of the release build.
+     - ``runs/speed_grade.rst``.
+   * - SG8
+     - The specification said 15 um still holds at 625 ps within 0.1 ps, but
+       31.32 ps is over 31.25 ps even without detours.
+     - medium
+     - The section *Radius* says 15 um no longer holds at 625 ps, gives the
+       13.6 um that would, and states the rule that release 1.5 keeps
+       (legs of 34.4 ps, 5.5% of the period) with its reason.
+     - Read-through.
+   * - SG9
+     - The east region reads 60.5% after detailed placement against the
+       flow's printed 60%, while the floorplan check reads global placement.
+     - low
+     - Kept: the check's limit is on global placement, which bounds
+       routability as the plan set it, and detailed placement adds the repair
+       cells (1.4 read 60.4% there).
+     - ``make check-floorplan``.
+   * - SG10
+     - Comments of the tree hook and of the skew bound named the 1.45 GHz
+       figures.
+     - low
+     - Reworded for 625 ps.
+     - Read-through.
+   * - SG11
+     - The specification said that synthesis aims at 625 ps.
+     - low
+     - Reworded: synthesis aims at 689.655 ps and repair at 625 ps.
+     - Read-through.
+   * - SG12
+     - Gaps in the record (power of the survey, the release section, folders
+       of the runs, counts of endpoints).
+     - low
+     - Filled from the runs, with their folders named.
+     - ``runs/speed_grade.rst``.
+   * - SG13
+     - Nothing in CI held a views folder to its grade.
+     - low
+     - ``check_views.py --period`` holds ``views/`` to 625 ps and
+       ``views_1450/`` to 689.655 ps, and the raw copies of the SDC that the
+       view sessions read stay outside the hand-off folders.
+     - A ``views/`` built at 689.655 ps fails ``make check-views``.
+   * - SG14
+     - The recovery of placement timed every cell once and then swapped, so
+       several swaps on one path added up: an untimed recovery after routing
+       took the final setup from +12.0 to +3.2 ps.
+     - medium
+     - The recovery after routing times each batch and undoes one that costs
+       more than 0.5 ps (SG2).
+     - SG14RUN

@@ -195,14 +195,15 @@ run reads its worst hold at SS on the same path (20.2 ps).
 Views
 -----
 
-``make views`` writes the hand-off views of 1.2 from the final database into
-``build/santolina_svr/views/``. ``make check-views`` holds them to the
-netlist, the die, the pin files and the port budgets, compares the SPEF and
-the slow model's timing with the sign-off run of the same layout, and reads
-each SDC view in OpenSTA. Each timing model is written in a session of its
-own with only its corner loaded, from a copy of the functional SDC without its
-``set_driving_cell`` lines, because a model otherwise counts the driving cell
-of the clock port into every arc.
+``make views`` writes the hand-off views from the final database into
+``build/santolina_svr/views/``, timed and constrained at 1.6 GHz, and, since
+1.5, the same set at 1.45 GHz into ``build/santolina_svr/views_1450/``. ``make
+check-views`` holds them to the netlist, the die, the pin files and the port
+budgets, compares the SPEF and the slow model's timing with the sign-off run
+of the same layout, and reads each SDC view in OpenSTA. Each timing model is
+written in a session of its own with only its corner loaded, from a copy of
+the functional SDC without its ``set_driving_cell`` lines, because a model
+otherwise counts the driving cell of the clock port into every arc.
 
 ==============================  ============  ======  ===============================================
 File                            Target        Corner  Rests on
@@ -398,6 +399,39 @@ An integrator of 1.1 must take these differences into account:
   model's session of 1.1, where sign-off read +14.6 ps).
 * 1.2 needs a full mask set and takes all of its views, the GDS included,
   from its own build.
+
+Changes from 1.4 to 1.5
+-----------------------
+
+Release 1.5 is a new base with all layers new and the RTL of 1.4 unchanged,
+laid out to run at 1.6 GHz (see *Santolina-SVR specification*, section
+*Changes in release 1.5*). The same part serves a 1.45 GHz slot as well. An
+integrator of 1.4 must take these differences into account:
+
+* Pins. Nothing changes at the pins. The abstract has the same 395 pins as
+  1.2 to 1.4, with the same names, directions, layers and shapes, and the
+  same size, and the pin orders of both data edges are unchanged. The port
+  budgets in ps are those of 1.4 at both clocks.
+* Constraints. Each grade has its own SDC views, ``views/`` at 1.6 GHz (625
+  ps) and ``views_1450/`` at 1.45 GHz (689.655 ps), each with the timing models
+  and parasitics of both corners. The two SDCs differ only in the period of
+  ``clk`` in ``func`` and in the bounds of one core period on the reset and
+  the clock crossings (625 or 689 ps). A level above that runs the slice at
+  1.6 GHz must take the 1.6 GHz files, and ``make check-views`` and ``make
+  check-top-read`` pass on both folders.
+* Power. POWER_TABLE
+* ID. ID reads 0x53560106 as on 1.4, because the register fields and their
+  behaviour are the same, so software cannot tell 1.5 from 1.4 and need not.
+  A test program can. The chains hold the same flops as on 1.4 (1,328 to
+  1,329 on each ``clk`` chain and 91 on chain 15), but in another order, since
+  they are stitched along the 1.5 layout's clock tree, so the unload of any
+  pattern generated from 1.4's chain file differs. Its patterns must come from
+  the chain file of the 1.5 build (``scan_chains.txt``). An at-speed test at
+  1.6 GHz passes on 1.5 only, because 1.4 misses 625 ps by 39.9 ps at SS. The
+  package marking carries the grade.
+* Masks. All masks are new. The spare groups stand as on 1.4, and a
+  metal-only ECO on 1.5 follows the same rules, with the legs of a fix
+  counted as the specification's section *Radius* gives for 625 ps.
 
 Changes from 1.3 to 1.4
 -----------------------

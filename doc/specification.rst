@@ -522,10 +522,11 @@ with ``clk`` at 1.6 GHz (625 ps) in the functional mode and every other limit
 as above: the same uncertainty, derates and port budgets in picoseconds, the
 same scan shift and the same bounds of one core period on the crossings, now
 625 ps. One layout is closed at 625 ps and signed off at both periods. At
-625 ps a stage has about 470 ps for logic, and the same RTL meets it because
-synthesis and repair aim at 625 ps (*Santolina-SVR speed plan of release
-1.5*). The SDCs take the core period from ``CORE_PERIOD_PS`` (689.655 ps when
-it is not set).
+625 ps a stage has about 470 ps for logic. The same RTL meets it because the
+layout's repair aims at 625 ps, while synthesis still aims at 689.655 ps,
+since its own delay estimate runs about 90 ps long (*Santolina-SVR speed plan
+of release 1.5* and its run record). The SDCs take the core period from
+``CORE_PERIOD_PS`` and stop when it is not set.
 
 Clocks
 ------
@@ -727,13 +728,14 @@ halos, lies within the radius of a group.
 
 At the 1.6 GHz grade the legs are allowed 5% of 625 ps, 31.25 ps, which the
 same wires reach at ``d = 16.96`` um. A radius of 15 um and the 2.0 um to the
-farthest cell of a group give legs of 17.0 um, 31.3 ps, so 15 um still holds
-at 625 ps only to within 0.1 ps and without the 9% for the router's detours
-that it kept at 689.655 ps. With those detours a leg costs 34.4 ps, 5.5% of
-625 ps, and the radius that keeps them would be 13.6 um. The 112 groups of
-release 1.2 stay where they are, so a fix on the 1.6 GHz grade counts its legs
-at 34.4 ps when it checks its path, and a logic fix needs about 70 ps of
-setup slack at SS.
+farthest cell of a group give legs of 17.0 um, 31.3 ps, so 15 um no longer
+holds at 625 ps: it is 0.1 ps over even without the 9% for the router's
+detours that it kept at 689.655 ps, and with them a leg costs 34.4 ps, 5.5% of
+625 ps. The radius that keeps the detours would be 13.6 um, about 26 more
+groups. Release 1.5 keeps the 112 groups and the 15 um of release 1.2, so that
+its spare plan, check and floorplan stay those of 1.4, and its rule for a fix
+at 1.6 GHz is legs of 34.4 ps, 5.5% of the period. A logic fix there needs
+about 70 ps of setup slack at SS, as at 1.45 GHz.
 
 A fix with one gate adds that gate and the legs, 48 to 70 ps at SS, so a logic
 fix needs about 70 ps of setup slack at SS on the path it cuts. A path with
@@ -1204,9 +1206,11 @@ plan`_). The one layout is signed off as ``santolina_svr_1600`` at 625 ps and
 as ``santolina_svr`` at 689.655 ps, and the same part serves either clock.
 
 The speed comes from the flow (*Santolina-SVR speed plan of release 1.5*).
-Synthesis and repair aim at 625 ps, and repair no longer sizes clock gates up
-to the ``ICGx*DC`` cells, whose clock pin loads the tree 2.7 times as much as
-that of the plain gates. ``make equiv-release`` proves all 20 units, the top
+Synthesis gives the netlist of 1.4, every layout stage repairs at 625 ps, SLVT
+cells with 60 ps of slack or more go back to LVT after routing so that the
+share stays under 28%, and repair no longer sizes clock gates up to the
+``ICGx*DC`` cells, whose clock pin loads the tree 2.7 times as much as that of
+the plain gates. ``make equiv-release`` proves all 20 units, the top
 among them, equal to those of release 1.4.
 
 ID keeps REVISION 0x01 and reads 0x53560106. The register fields and their

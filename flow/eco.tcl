@@ -26,6 +26,17 @@ if {[run_hook repair_routed]} {
   puts $report "no repair on extracted wires: no hook for it"
 }
 
+# THRESHOLD MIX
+# Repair after routing swaps cells to SLVT, which took a layout closed at 625 ps from 22.7% at
+# placement to 28.4% against the limit of 28%. Cells with 60 ps of setup slack or more go back to
+# LVT in timed batches until 27.5% remain, each batch allowed 0.5 ps off the worst slack. A twin
+# keeps the footprint, pins and wires.
+lassign [recover_threshold_timed 27.5 60.0 200 0.5] cells slvt swapped undone floor
+puts $report [format "slvt_recovery %d of %d SLVT cells back to LVT, %d swapped back, %d cells, floor %.1f ps" \
+  $swapped $slvt $undone $cells $floor]
+puts $report [format "slvt_share_pct %.1f" [expr {100.0 * ($slvt - $swapped) / $cells}]]
+report_corner_slack $report
+
 # FILL
 filler_placement $fill_cells
 global_connect

@@ -131,7 +131,7 @@ set reg_chain 15
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_max_skew 30                   ;# ps, under the 34 ps (5%) allowed off the mean
+set clock_max_skew 30                   ;# ps, under the 31 ps (5% of 625 ps) allowed off the mean
 set clock_sink_slew 60                  ;# ps, sign-off's limit at the clock pins at TT
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 40.0                     ;# um between trunk buffers
@@ -263,6 +263,68 @@ proc master_area {master} {
 # Setup repair takes SLVT wherever it helps, with no regard to the limit of 28% of instances.
 # This swaps SLVT cells back to their LVT twins, most slack first, until the share is under
 # target_pct, touching only cells whose outputs keep at least margin_ps of setup slack.
+# SLVT cells that the timer gives at least margin_ps of setup slack go back to their LVT twins, the
+# most slack first, in batches that are timed again before the next. A batch that takes the worst
+# setup slack more than loss_ps under the lesser of the slack before and the setup margin is swapped
+# back and the batch halved, since a twin's slower edges also reach the other paths of its nets.
+proc recover_threshold_timed {target_pct margin_ps batch_size loss_ps} {
+  set db [ord::get_db]
+  set floor [expr {min([sta::worst_slack -max], $::setup_margin) - $loss_ps}]
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set excess [expr {$slvt - int($target_pct / 100.0 * $cells)}]
+  set swapped 0
+  set undone 0
+  while {$swapped < $excess && $batch_size >= 8} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_SL $name]} {
+        continue
+      }
+      set twin [$db findMaster [regsub {_SL$} $name {_L}]]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set slack 1e9
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+      }
+      if {$slack > $margin_ps} {
+        lappend candidates [list $slack $inst $twin [$inst getMaster]]
+      }
+    }
+    set batch [lrange [lsort -real -decreasing -index 0 $candidates] 0 \
+      [expr {min($batch_size, $excess - $swapped) - 1}]]
+    if {![llength $batch]} {
+      break
+    }
+    foreach candidate $batch {
+      [lindex $candidate 1] swapMaster [lindex $candidate 2]
+    }
+    if {[sta::worst_slack -max] < $floor} {
+      foreach candidate $batch {
+        [lindex $candidate 1] swapMaster [lindex $candidate 3]
+      }
+      incr undone [llength $batch]
+      set batch_size [expr {$batch_size / 2}]
+      continue
+    }
+    incr swapped [llength $batch]
+  }
+  return [list $cells $slvt $swapped $undone $floor]
+}
+
 proc recover_threshold {target_pct margin_ps} {
   set db [ord::get_db]
   set candidates {}

@@ -31,7 +31,7 @@ read_spef $views_dir/santolina_svr_$corner.spef
 # A timing model counts the clock port's driving cell into every arc, so the views are written
 # from a copy of the functional SDC without its set_driving_cell lines.
 set source [open $sdc_file r]
-set view_sdc [open $views_dir/view_$corner.sdc w]
+set view_sdc [open $build_dir/${views_name}_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
     puts $view_sdc $line
@@ -40,7 +40,7 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $view_sdc
 set ::clock_tree_built 1
-read_sdc $views_dir/view_$corner.sdc
+read_sdc $build_dir/${views_name}_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # This is the one session of the flow that holds scan_en at 0, and the layout tool's own timing
@@ -87,8 +87,12 @@ foreach path [find_timing_paths -through $sram_outputs -to [all_outputs] -path_d
   lappend resting [get_full_name [get_property $path endpoint]]
 }
 set resting [lsort -unique $resting]
+# The worst clk path into a register, as sign-off's register endpoints give it. Port paths count
+# from a reference register that this session picks without port drivers, so they are left to the
+# read at the level above.
 set worst 1e9
-foreach path [find_timing_paths -from [get_clocks clk] -to [get_clocks clk] -path_delay max -group_path_count 1] {
+foreach path [find_timing_paths -from [get_clocks clk] -to [all_registers -data_pins -clock clk] -path_delay max \
+                -group_path_count 1] {
   set worst [expr {min($worst, [get_property $path slack])}]
 }
 set sram_worst 1e9

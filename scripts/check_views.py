@@ -400,19 +400,30 @@ def check_session_period(checks, files, report):
                   f"({report.name})")
 
 
+# Sign-off's worst setup at a register endpoint of func at SS, from its endpoint table, where output
+# ports have lines of their own ("output setup"). The view session times register endpoints alone.
 def signoff_setup(path):
-    try:
-        value = json.loads(path.read_text())["figures"]["setup_slack_func_SS_ns"]
-        return float(value) * 1000.0
-    except (ValueError, KeyError, TypeError) as fault:
-        raise Unparsed(f"{path}: no figure setup_slack_func_SS_ns ({type(fault).__name__} {fault})") from None
+    worst = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[:3] != ["slack", "max", "setup"]:
+            continue
+        try:
+            slack = float(fields[4]) * 1000.0
+        except (IndexError, ValueError):
+            raise Unparsed(f"{path}:{number}: cannot parse the slack line {line!r}") from None
+        worst = slack if worst is None else min(worst, slack)
+    if worst is None:
+        raise Unparsed(f"{path}: no setup slack line")
+    return worst
 
 
 # Missing files fail these three checks alone, so that the other checks still report.
 def check_correlation(checks, files, report, signoff):
     files = dict(files, **{"slow views report": report,
                            "sign-off spef": signoff / "parasitics" / "SS.spef",
-                           "sign-off report": signoff / "report.json"})
+                           "sign-off report": signoff / "report.json",
+                           "sign-off endpoints": signoff / "timing" / "func" / "SS" / "sta.tsv"})
     missing = [str(path) for path in files.values() if not path.is_file() or path.stat().st_size == 0]
     if missing:
         for name in ("period against sign-off", "extraction against sign-off", "clk setup at SS against sign-off"):
@@ -438,7 +449,7 @@ def check_correlation(checks, files, report, signoff):
                       f"{signoff_nets} nets, {difference:+.1f}% (limit {SPEF_TOLERANCE_PCT:g}%)")
     try:
         flow = views_clock_setup(files["slow views report"])
-        signoff = signoff_setup(files["sign-off report"])
+        signoff = signoff_setup(files["sign-off endpoints"])
     except Unparsed as fault:
         checks.result("clk setup at SS against sign-off", False, f"unparsed: {fault}")
     else:
@@ -691,6 +702,8 @@ def main():
                         "report is BUILD/views_slow.rpt (BUILD/NAME_slow.rpt for a folder NAME)")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints" / "func.sdc",
                         help="SDC with the port budgets; default constraints/func.sdc")
+    parser.add_argument("--period", type=float,
+                        help="clk period in ps of the grade that this folder must carry (625 or 689.655)")
     reference = parser.add_mutually_exclusive_group()
     reference.add_argument("--signoff", type=Path, default=SIGNOFF_DEFAULT,
                            help="sign-off's output folder of the same layout and speed grade; default "
@@ -746,6 +759,15 @@ def main():
         check_lef(checks, lef, netlist_ports, die, layers, {entry["name"]: entry for entry in filed})
 
     check_session_period(checks, files, report)
+    if args.period is not None:
+        try:
+            written = clock_period(files["func view sdc"])
+        except Unparsed as fault:
+            checks.result("grade", False, f"unparsed: {fault}")
+        else:
+            checks.result("grade", abs(written - args.period) <= PERIOD_TOLERANCE,
+                          f"clk period {written:g} ps in {files['func view sdc'].name}, {args.period:g} ps expected "
+                          f"of {Path(os.path.abspath(views)).name}")
     if args.without_signoff:
         try:
             report_without_signoff(files, report)

@@ -48,7 +48,7 @@ collect() {
 # FUNCTION, IN THE BACKGROUND
 # The bench, its mutants and the design rules run beside the layout, each with its own folder, and
 # so do the counter, random-start and FRAMES wrap runs on the RTL, the unit tests of the delay ring,
-# frame buffer, lane front and lane counts, and the proof of the units that release 1.3 shares.
+# frame buffer, lane front and lane counts, the frame buffer mutants, and the proof of the units that release 1.4 shares.
 background_step function make -s SIGNOFF_ARGS="--out $ci_dir/function" function-ci
 background_step rtl_tests make -s CHECKS_BUILD=$ci_dir/rtl_tests frames-counter random-start frames-wrap
 background_step unit_tests make -s CHECKS_BUILD=$ci_dir/unit_tests delay-ring frame-buffer-unit lane-front lane-counts

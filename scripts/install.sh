@@ -2,7 +2,7 @@
 set -euo pipefail
 
 # Debian packages the project's scripts use
-packages="make patch python3 rsync"
+packages="make patch python3 rsync tcl"
 missing=""
 for package in $packages; do
     dpkg -s "$package" >/dev/null 2>&1 || missing="$missing $package"

@@ -246,6 +246,11 @@ make_case release_table mkdir -p "$cases/release_table/unparsed/timing/func/SS" 
     && expect_failure release_table_missing "^FAIL release_table: .*/timing/func/SS/sta.tsv: missing, though the run made its slack check" \
         "$python" scripts/release_table.py --column case --build "$build" --signoff "$cases/release_table/missing"
 
+# SDC PERIOD
+# The functional SDC read without the speed grade's period, which it must refuse rather than take
+# one of its own.
+expect_failure sdc_period "CORE_PERIOD_PS is not set" env -u CORE_PERIOD_PS tclsh constraints/func.sdc
+
 # FRAME BUFFER MUTANTS
 # The SRAM gate's enable written in an equivalent form is a mutant that no run can kill.
 expect_failure frame_buffer_mutants "^FAIL: frame buffer mutants: 1 of 1 survived: frame_buffer_mutant_equivalent" \

@@ -5,14 +5,16 @@ design = "design.json"
 [vars]
 flow_build = "build/santolina_svr"
 
-# MODES: the SDC's core period is 689.655 ps, its default.
+# MODES: the SDC takes the core period from CORE_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "689.655" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "689.655" }
 
 [files]
 synth = "$flow_build/synth.v"
