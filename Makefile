@@ -101,7 +101,7 @@ mask-list:
 # NETLIST CHECKS
 # LAST_NETLIST is the newest netlist that CI builds, final.v once it runs the router.
 LAST_NETLIST ?= $(FLOW_BUILD)/placed.v
-SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_BUILD)/final_scan_chains.txt
 SYNTH_STAGES ?= $(FLOW_BUILD)/stages
 CHECKS_BUILD ?= build/checks
 FOUR_STATE_DESIGNS ?= rtl netlist

@@ -95,7 +95,7 @@ $(FLOW_BUILD)/final.odb: $(STAMPS)/eco.md5
 	  || { tail -20 $(FLOW_BUILD)/eco.log; exit 1; }
 	@grep -v -E '^(Startpoint|Endpoint)' $(FLOW_BUILD)/eco.rpt | sed -n '1,/^Design area/p'
 
-$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final_scan_chains.txt: $(FLOW_BUILD)/final.odb ;
 
 # FINAL PARASITICS AND TIMING
 # The final SPEF is extracted as sign-off extracts it, in the open extractor (flow/extraction.tcl),
