@@ -608,7 +608,7 @@ ran no sign-off and no SPICE. The findings, with what was done:
      - SLVT cells with 60 ps of setup slack or more go back to LVT on the
        routed database, in timed batches, each batch allowed 0.5 ps off the
        worst slack, until 27.5% remain. ``make vt-mix`` reads ``final.v``.
-     - SG2RUN
+     - ``make vt-mix`` on the release build reads 27.5%, and its setup at the final extraction stays +12.0 ps (``runs/speed_grade.rst``, run D).
    * - SG3
      - The layout tool's term for inputs that switch together appears only
        with ``scan_en`` held at 0, and the view session turns it off. With it
@@ -630,7 +630,7 @@ ran no sign-off and no SPICE. The findings, with what was done:
      - The view session reports the worst ``clk`` path into a register, and
        the check compares it with sign-off's worst register endpoint from its
        endpoint table. Port paths stay with ``make check-top-read``.
-     - SG4RUN
+     - ``make check-views`` on the release build: 12.5 against 12.6 ps at 1.6 GHz and 77.1 against 77.3 ps at 1.45 GHz.
    * - SG5
      - Two whole sign-off runs side by side ran out of memory beside other
        work (run A's 1.6 GHz run was killed).
@@ -644,7 +644,7 @@ ran no sign-off and no SPICE. The findings, with what was done:
        1,878 for 1.4 at 689.655 ps, which leaves less room for a logic ECO.
      - medium
      - The reserve items stay in reserve: the release meets the plan's rule
-       of 10 ps at sign-off (SG6RUN). The share of endpoints with room for a
+       of 10 ps at sign-off (+12.6 ps at 625 ps). The share of endpoints with room for a
        spare-gate fix is in the specification's section *Radius*.
      - The release's sign-off runs.
    * - SG7
@@ -700,4 +700,4 @@ ran no sign-off and no SPICE. The findings, with what was done:
      - medium
      - The recovery after routing times each batch and undoes one that costs
        more than 0.5 ps (SG2).
-     - SG14RUN
+     - Run D: 1,012 cells back to LVT, no batch undone, final setup +12.0 ps.

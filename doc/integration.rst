@@ -183,8 +183,11 @@ the ``clk`` chains differ by up to five flops.
 
 The chains are stitched along the clock tree during layout, so their order
 follows the layout and is written by the flow into ``scan_chains.txt`` of
-the build, one flop a line from ``scan_in``. The lengths above are those of
-the 1.2 layout build. The spare flops are on no chain.
+the build, one flop a line from ``scan_in``. Since 1.5 the ECO stage moves the
+end of a chain off a register that has an enable and no reset, and writes the
+final order into ``final_scan_chains.txt``, which is the file for test
+programs. The lengths above are those of the 1.2 layout build (1,328 to 1,329
+on each ``clk`` chain of 1.4 and 1.5). The spare flops are on no chain.
 
 The flow's final timing reads the hold from each scan input at each corner.
 In the 1.2 layout build the least is 10.1 ps at FF and 19.2 ps at SS, both from
@@ -419,14 +422,20 @@ integrator of 1.4 must take these differences into account:
   the clock crossings (625 or 689 ps). A level above that runs the slice at
   1.6 GHz must take the 1.6 GHz files, and ``make check-views`` and ``make
   check-top-read`` pass on both folders.
-* Power. POWER_TABLE
+* Power. Sign-off gives 97.5 mW on the workload at 1.6 GHz and 91.0 mW at
+  1.45 GHz, at TT, 0.7 V, which is about 139 mA and 130 mA on the VDD rail and
+  the same back on VSS. The static drop at the bumps' feed points is 1.73% on
+  VDD and 1.68% on VSS at 1.6 GHz, and 1.63% and 1.53% at 1.45 GHz, with the
+  specification's 1.2 mW for each SRAM. At 1.45 GHz the part draws 0.1 mW more
+  than 1.4, since repair at 625 ps added cells.
 * ID. ID reads 0x53560106 as on 1.4, because the register fields and their
   behaviour are the same, so software cannot tell 1.5 from 1.4 and need not.
   A test program can. The chains hold the same flops as on 1.4 (1,328 to
   1,329 on each ``clk`` chain and 91 on chain 15), but in another order, since
   they are stitched along the 1.5 layout's clock tree, so the unload of any
   pattern generated from 1.4's chain file differs. Its patterns must come from
-  the chain file of the 1.5 build (``scan_chains.txt``). An at-speed test at
+  the chain file of the 1.5 build's final database (``final_scan_chains.txt``),
+  since its ECO stage moved the end of chain 6. An at-speed test at
   1.6 GHz passes on 1.5 only, because 1.4 misses 625 ps by 39.9 ps at SS. The
   package marking carries the grade.
 * Masks. All masks are new. The spare groups stand as on 1.4, and a

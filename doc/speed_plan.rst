@@ -113,4 +113,14 @@ lanes, with hand-made mutants, all killed. Each item's gain is read at
 placement and after routing against the run before it, and the whole layout
 is then signed off under both grades.
 
-Measured results are in ``runs/speed_grade.rst``.
+Outcome
+-------
+
+Measured results are in ``runs/speed_grade.rst``. Item 1 gained 56 ps and met
+625 ps with 16 ps at sign-off, but its synthesis at 625 ps put the floorplan at
+59.0% against the floorplan check's band of 55 to 58%. Synthesis therefore
+stays at 689.655 ps, which gives 1.4's netlist, and only the layout aims at
+625 ps. Its repair then left 28.4% SLVT, so the ECO stage gives cells with 60
+ps of slack back to LVT until 27.5% remain. Item 2 was taken without the
+slower leaves of release 1.4's run H, which cost 21 ps at 625 ps. The reserve
+items were not needed: the release meets 625 ps with 12.6 ps at sign-off.

@@ -321,3 +321,79 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - 19,728
      - power_recovery.rst
+   * - 1.4's layout timed at 625 ps (survey)
+     - ce22105
+     - sign-off
+     - -39.9
+     - -27,874
+     - +9.7
+     - 0
+     - 0
+     - 19,916
+     - speed_survey.rst
+
+   * - A, synthesis and repair at 625 ps
+     - e05c15e
+     - sign-off
+     - +16.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 20,563
+     - speed_grade.rst
+
+   * - B, A without DC clock gates
+     - 0e42e00
+     - final timing
+     - +15.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 20,427
+     - speed_grade.rst
+
+   * - B2, B with the leaves aimed at 48 ps
+     - 0e42e00 and one setting
+     - clock tree
+     - -17.4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - speed_grade.rst
+
+   * - C, B with synthesis at 689.655 ps
+     - ec3672a
+     - final timing
+     - +12.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 20,228
+     - speed_grade.rst
+
+   * - E, C with SLVT recovery and chain 6's end moved before routing, not taken
+     - 7fe57af and one change
+     - final timing
+     - +1.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - \-
+     - speed_grade.rst
+
+   * - D, 1.5 release build
+     - e85bac9
+     - sign-off
+     - +12.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 20,228
+     - speed_grade.rst

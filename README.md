@@ -11,28 +11,29 @@ decoder. It is one flat block on ASAP7 cut to seven metal layers, at 1.45 GHz.
 
 ![routed block, drawn by flow/picture.tcl](doc/layout.png)
 
-Release 1.4 is a new all-layer base with the function of release 1.3, the
-same pins, outline, latency and targets, and 20.6% less power: 90.9 mW on the
-workload at sign-off's power corner against 114.4 mW, under the goal of
-103.0 mW. Each SRAM is clocked only for an access that counts, the delay lines
-of the field and of the window are banks that shift in turn, and the lane
-inputs and the derotator load only valid symbols (`doc/power_plan.rst`,
-`runs/power_recovery.rst`). Its whole sign-off run, `signoff run
-signoff/santolina_svr.toml --record` on the layout build of commit a8a56a4,
-gives `SIGNOFF PASS` (28 checks), and every own check passes on the same build.
-Its clock tree is drawn in `doc/clock_tree.png`.
+Release 1.5 is a 1.6 GHz speed grade: the RTL of release 1.4 unchanged, a new
+all-layer base in the same outline with the same pins, latency and targets,
+closed at 625 ps and signed off at 625 ps and at 689.655 ps. Six symbols a
+cycle give 9.6 GBd at 1.6 GHz. The flow repairs at 625 ps on the netlist that
+synthesis gives for 689.655 ps, keeps the DC clock gates out of the tree,
+returns SLVT cells with slack to LVT after routing, and moves a scan chain's
+end off a register without reset on the routed database (`doc/speed_plan.rst`,
+`runs/speed_survey.rst`, `runs/speed_grade.rst`). The whole sign-off runs
+`signoff run signoff/santolina_svr_1600.toml --record` and `signoff run
+signoff/santolina_svr.toml --record` on the layout build of commit e85bac9
+give `SIGNOFF PASS` (28 checks each), and every own check passes on the same
+build. Its layout, clock tree and 20 worst setup paths at 625 ps are drawn in
+`doc/layout.png`, `doc/clock_tree.png` and `doc/worst_paths.png`.
 
-**Release 1.4 is commit ce22105**, which records these figures in
-`runs/signoff.csv`. A plain `make signoff` of ce22105, from a clean clone with
-`build/` an empty folder, built 1.4 with a final DEF and netlist identical by
-checksum to those of the recorded build, gave `SIGNOFF PASS` (28 checks, the
-record among them; `lock` is not applicable in a clone that lies outside the
-project's folder), passed every own check and caught the selftest's 42 failing
-cases, in 33 minutes.
+**Release 1.5 is the commit that records these figures for both grades in
+`runs/signoff.csv`**, whose commit message names it the release 1.5 record.
 
 Earlier releases are built from their own commits, each with a plain `make
 signoff` in a clean clone with `build/` an empty folder:
 
+* **1.4 is commit ce22105**, which gave `SIGNOFF PASS` (28 checks) at
+  1.45 GHz and a final DEF identical by checksum to that of its release build,
+  in 33 minutes. It cannot run at 1.6 GHz: its layout misses 625 ps by 39.9 ps.
 * **1.3 is commit 75918d2**. Its `make signoff` rebuilds the 1.2 base, makes
   the metal-only ECO of 1.3 on it and signs off both (86 minutes, final DEFs
   identical by checksum to those of the release builds). 1.3 is the silicon of
@@ -55,102 +56,103 @@ plain `make signoff` of release commit 77f40b9 gave the same figures. 1.3 is the
 the ECO build on the 1.2 release build of 77f40b9, with the own checks on the
 same build (`runs/eco_status.rst`). 1.4 is the whole sign-off run with
 `--record` of the layout build made from the flow inputs of commit a8a56a4,
-with the own checks on the same build (`runs/power_recovery.rst`).
+with the own checks on the same build (`runs/power_recovery.rst`). The two 1.5
+columns are the whole sign-off runs with `--record` of one layout build, made
+from the flow inputs of commit e85bac9, under `signoff/santolina_svr_1600.toml`
+and `signoff/santolina_svr.toml`, with the own checks on the same build
+(`runs/speed_grade.rst`).
 
-| Target | Limit | 1.0 (520bac2) | 1.1 (11703b8) | 1.2 | 1.3 | 1.4 | Run |
-|---|---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.655 ps) | setup +14.6 ps (`func`), +229.5 ps (`shift`); hold +9.4 ps at FF | setup +14.6 ps (`func`), +106.5 ps (`shift`); hold +9.1 ps at FF | setup +16.4 ps (`func`), +308.3 ps (`shift`); hold +5.8 ps at FF | setup +16.3 ps (`func`), +285.7 ps (`shift`); hold +6.8 ps at FF | setup +24.8 ps (`func`), +268.1 ps (`shift`); hold +9.7 ps at FF | sign-off |
-| Register-port clock | 100 MHz, asynchronous | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off |
-| Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | port registers within 17.0 ps of the mean arrival (limit 34.5) | within 16.9 ps | within 14.6 ps | within 14.5 ps | within 10.8 ps | sign-off |
-| Clock tree |  | skew 36.7 ps, insertion 280 ps at SS, slew 36 ps | skew 36.9 ps, insertion 280 ps, slew 37 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 34.0 ps, insertion 273 ps, slew 32 ps | sign-off |
-| Flow against sign-off | within 10 ps | WNS 2.2 ps apart; 100 worst endpoints at most 6.4 ps apart | WNS 2.2 ps apart; at most 6.5 ps (setup), 9.2 ps (hold) | WNS 0.2 ps apart (setup), 1.1 ps (hold); at most 4.9 ps (setup), 1.1 ps (hold) | WNS 0.3 ps apart (setup), 0.2 ps (hold); at most 4.9 ps (setup), 0.2 ps (hold) | WNS 0.2 ps apart (setup), 0.0 ps (hold); at most 4.7 ps (setup), 0.0 ps (hold) | `make compare-slack` |
-| Read at the level above | every pin reached and routed to, every `stk_` and `fec_` port constrained | not read | not read | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF | 393 of 393 nets routed, 0 violations; same pins as 1.2 | 393 of 393 nets routed, 0 violations; same pins as 1.2 | `make check-top-read` |
-| Hand-off parasitics | SPEF within 3% of sign-off's; view session's worst `clk` setup at SS within 5 ps |  | +17.6%; -2.7 ps against +14.6 ps | +0.0%; +16.1 ps against +16.4 ps | +0.0%; +16.0 ps against +16.3 ps | +0.0%; +24.6 ps against +24.8 ps | `make check-views` |
-| SLVT share | at most 28% of instances | 20.7% | 20.7% | 19.2% | 19.2% | 20.0% | `make vt-mix` on `final.v` |
-| Outline | 33,760 to 33,761 um2, frozen at RTL freeze | 232.416 x 145.260 um, 60.8% utilization | the same, 60.9% | the same, 61.4% with the spares | the same, 61.4% | the same, 62.0% | sign-off |
-| Latency | constant, at most 300 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | bench |
-| Rotation loop | at most 24 cycles | 20 cycles, by assertion | 20 cycles | 20 cycles | 20 cycles | 20 cycles | bench |
-| Throughput | at least 6 symbols per cycle | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | bench |
-| Static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.31% VDD, 1.92% VSS | 2.31% VDD, 1.92% VSS | 2.06% VDD, 1.97% VSS | 2.06% VDD, 1.97% VSS | 1.64% VDD, 1.55% VSS | sign-off |
-| Power on the workload |  | 114.3 mW, of which 16.4 mW clock tree, 24.2 mW SRAMs | 114.4 mW, 16.5 mW clock tree | 114.4 mW, 16.6 mW clock tree; a timed run adds 8.8 mW of glitches (`runs/power_glitch.rst`) | 114.4 mW, 16.6 mW clock tree | 90.9 mW (goal at most 103.0 mW), 15.4 mW clock tree; a timed run adds 7.9 mW of glitches | sign-off, `runs/power.rst`, `runs/power_recovery.rst` |
-| Clock gating | throughout | 10,623 of 19,818 registers (53.6%), 312 gates | 10,639 of 19,850 (53.6%), 312 gates | 10,774 of 19,850 (54.3%), 313 gates; the 224 spare flops ungated | 10,778 of 19,854 (54.3%); the 220 unused spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | `make clock-gating` |
-| GDS layers | nothing on M8, M9 or their vias | none | none | none | none | none | `make gds` |
-| DRC, LVS | clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | sign-off |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 97.9%, 96.7%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.9%; 29 of 30, 19 of 20; 18 of 18 status mutants | 98.0%, 96.9%; 27 of 30, 19 of 20; 37 of 37 ring, buffer and lane mutants | sign-off |
-| Size | at most 164,000 cells; about 82,000 and 12 SRAMs planned | 97,501 synthesized, 109,396 routed, 6 SRAMs | 98,198 synthesized (patched RTL), 109,575 routed | 98,251 synthesized, 112,380 routed, of which 2,016 spare | 98,267 synthesized (1.3 RTL), 112,380 routed, 38 spares used | 100,024 synthesized, 112,895 routed, of which 2,016 spare | sign-off |
-| ECO | no 1.0 cell moved; cells added and removed within the change's bounds |  | 179 added (176 to 208), 0 removed, 0 moved, 0 resized, 333 nets routed again | a new base, no ECO | 0 added, 0 removed, 0 moved, 0 resized, 80 nets routed again (bounds 76 to 80) | a new base, no ECO | sign-off, `frozen` and `goals` |
-| Spare cells | a group of each type within the radius of every row position, groups in every region, fixed before placement | none | none | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um), 8 to 16 groups a region | 38 used in 8 groups; every row position within twice the radius of an unused cell of each used type | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um) | `make check-spares` |
-| FRAMES | 32 bits, stops at 0xFFFFFFFF, read whole | 16 bits | past 0xFFFF in 16.8 million cycles; stop at the top, clear and a carry in the snapshot cycle | the same, in the RTL | the same | the same | `make frames-wrap`, `make frames-counter` |
-| Random start | the RTL runs from random flop values |  | stops at time 0 on a tracker assertion | 8 of 8 seeds pass | 8 of 8 seeds pass on the 1.3 RTL | 8 of 8 seeds pass | `make random-start` |
-| Slips at the threshold SNR (16.0 dB) | at most 1 frame in 100 | 0.07 (nominal), 0.15 (fast phase) | unchanged | unchanged | unchanged | unchanged | `runs/model_runs.rst` |
-| Scan | 16 chains, 100 MHz shift | 1,315 to 1,316 flops and 91 in chain 15 | 1,317 to 1,318 and 91 | 1,317 to 1,318 and 91; spare flops on no chain | 1,317 to 1,322 and 91; the four used spare flops in chain 2 | 1,328 to 1,329 and 91 | `make scan-shift` |
+| Target | Limit | 1.0 (520bac2) | 1.1 (11703b8) | 1.2 | 1.3 | 1.4 | 1.5 at 1.6 GHz | 1.5 at 1.45 GHz | Run |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.655 ps); 1.6 GHz (625 ps) for the 1.6 GHz grade | setup +14.6 ps (`func`), +229.5 ps (`shift`); hold +9.4 ps at FF | setup +14.6 ps (`func`), +106.5 ps (`shift`); hold +9.1 ps at FF | setup +16.4 ps (`func`), +308.3 ps (`shift`); hold +5.8 ps at FF | setup +16.3 ps (`func`), +285.7 ps (`shift`); hold +6.8 ps at FF | setup +24.8 ps (`func`), +268.1 ps (`shift`); hold +9.7 ps at FF | setup +12.6 ps (`func`), +169.2 ps (`shift`); hold +9.2 ps at FF | setup +77.3 ps (`func`), +233.2 ps (`shift`); hold +9.2 ps at FF | sign-off |
+| Register-port clock | 100 MHz, asynchronous | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off |
+| Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | port registers within 17.0 ps of the mean arrival (limit 34.5) | within 16.9 ps | within 14.6 ps | within 14.5 ps | within 10.8 ps | within 15.6 ps (limit 31.3) | within 15.6 ps | sign-off |
+| Clock tree |  | skew 36.7 ps, insertion 280 ps at SS, slew 36 ps | skew 36.9 ps, insertion 280 ps, slew 37 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 34.0 ps, insertion 273 ps, slew 32 ps | skew 38.8 ps, insertion 253 ps at SS, slew 31 ps | the same | sign-off |
+| Flow against sign-off | within 10 ps | WNS 2.2 ps apart; 100 worst endpoints at most 6.4 ps apart | WNS 2.2 ps apart; at most 6.5 ps (setup), 9.2 ps (hold) | WNS 0.2 ps apart (setup), 1.1 ps (hold); at most 4.9 ps (setup), 1.1 ps (hold) | WNS 0.3 ps apart (setup), 0.2 ps (hold); at most 4.9 ps (setup), 0.2 ps (hold) | WNS 0.2 ps apart (setup), 0.0 ps (hold); at most 4.7 ps (setup), 0.0 ps (hold) | WNS 0.6 ps apart (setup), 0.0 ps (hold); at most 4.2 ps (setup), 0.1 ps (hold) | not compared: the flow times the 1.6 GHz grade | `make compare-slack` |
+| Read at the level above | every pin reached and routed to, every `stk_` and `fec_` port constrained | not read | not read | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF | 393 of 393 nets routed, 0 violations; same pins as 1.2 | 393 of 393 nets routed, 0 violations; same pins as 1.2 | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF with the 625 ps views | the same with the 689.655 ps views | `make check-top-read` |
+| Hand-off parasitics | SPEF within 3% of sign-off's; view session's worst `clk` setup at SS within 5 ps |  | +17.6%; -2.7 ps against +14.6 ps | +0.0%; +16.1 ps against +16.4 ps | +0.0%; +16.0 ps against +16.3 ps | +0.0%; +24.6 ps against +24.8 ps | +0.0%; +12.5 ps against +12.6 ps | +0.0%; +77.1 ps against +77.3 ps | `make check-views` |
+| SLVT share | at most 28% of instances | 20.7% | 20.7% | 19.2% | 19.2% | 20.0% | 27.5% | 27.5% | `make vt-mix` on `final.v` |
+| Outline | 33,760 to 33,761 um2, frozen at RTL freeze | 232.416 x 145.260 um, 60.8% utilization | the same, 60.9% | the same, 61.4% with the spares | the same, 61.4% | the same, 62.0% | the same, 62.9% | the same, 62.9% | sign-off |
+| Latency | constant, at most 300 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | bench |
+| Rotation loop | at most 24 cycles | 20 cycles, by assertion | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | bench |
+| Throughput | at least 6 symbols per cycle | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (9.6 GBd) | 6 (8.7 GBd) | bench |
+| Static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.31% VDD, 1.92% VSS | 2.31% VDD, 1.92% VSS | 2.06% VDD, 1.97% VSS | 2.06% VDD, 1.97% VSS | 1.64% VDD, 1.55% VSS | 1.73% VDD, 1.68% VSS | 1.63% VDD, 1.53% VSS | sign-off |
+| Power on the workload |  | 114.3 mW, of which 16.4 mW clock tree, 24.2 mW SRAMs | 114.4 mW, 16.5 mW clock tree | 114.4 mW, 16.6 mW clock tree; a timed run adds 8.8 mW of glitches (`runs/power_glitch.rst`) | 114.4 mW, 16.6 mW clock tree | 90.9 mW (goal at most 103.0 mW), 15.4 mW clock tree; a timed run adds 7.9 mW of glitches | 97.5 mW (goal at most 110.0 mW), 15.1 mW clock tree; a timed run adds 8.6 mW of glitches | 91.0 mW (goal at most 103.0 mW), 13.9 mW clock tree | sign-off, `runs/power.rst`, `runs/power_recovery.rst` |
+| Clock gating | throughout | 10,623 of 19,818 registers (53.6%), 312 gates | 10,639 of 19,850 (53.6%), 312 gates | 10,774 of 19,850 (54.3%), 313 gates; the 224 spare flops ungated | 10,778 of 19,854 (54.3%); the 220 unused spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | the same | `make clock-gating` |
+| GDS layers | nothing on M8, M9 or their vias | none | none | none | none | none | none | none | `make gds` |
+| DRC, LVS | clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | sign-off |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 97.9%, 96.7%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.9%; 29 of 30, 19 of 20; 18 of 18 status mutants | 98.0%, 96.9%; 27 of 30, 19 of 20; 37 of 37 ring, buffer and lane mutants | 98.0%, 96.9%; 27 of 30, 19 of 20; 4 of 4 frame buffer mutants | the same | sign-off |
+| Size | at most 164,000 cells; about 82,000 and 12 SRAMs planned | 97,501 synthesized, 109,396 routed, 6 SRAMs | 98,198 synthesized (patched RTL), 109,575 routed | 98,251 synthesized, 112,380 routed, of which 2,016 spare | 98,267 synthesized (1.3 RTL), 112,380 routed, 38 spares used | 100,024 synthesized, 112,895 routed, of which 2,016 spare | 100,024 synthesized (the netlist of 1.4), 117,160 routed, of which 2,016 spare | the same | sign-off |
+| ECO | no 1.0 cell moved; cells added and removed within the change's bounds |  | 179 added (176 to 208), 0 removed, 0 moved, 0 resized, 333 nets routed again | a new base, no ECO | 0 added, 0 removed, 0 moved, 0 resized, 80 nets routed again (bounds 76 to 80) | a new base, no ECO | a new base; chain 6's end moved by the ECO stage | a new base | sign-off, `frozen` and `goals` |
+| Spare cells | a group of each type within the radius of every row position, groups in every region, fixed before placement | none | none | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um), 8 to 16 groups a region | 38 used in 8 groups; every row position within twice the radius of an unused cell of each used type | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um) | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um); the radius is 13.6 um at 625 ps | the same | `make check-spares` |
+| FRAMES | 32 bits, stops at 0xFFFFFFFF, read whole | 16 bits | past 0xFFFF in 16.8 million cycles; stop at the top, clear and a carry in the snapshot cycle | the same, in the RTL | the same | the same | the same | the same | `make frames-wrap`, `make frames-counter` |
+| Random start | the RTL runs from random flop values |  | stops at time 0 on a tracker assertion | 8 of 8 seeds pass | 8 of 8 seeds pass on the 1.3 RTL | 8 of 8 seeds pass | 8 of 8 seeds pass | 8 of 8 seeds pass | `make random-start` |
+| Slips at the threshold SNR (16.0 dB) | at most 1 frame in 100 | 0.07 (nominal), 0.15 (fast phase) | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged | `runs/model_runs.rst` |
+| Scan | 16 chains, 100 MHz shift | 1,315 to 1,316 flops and 91 in chain 15 | 1,317 to 1,318 and 91 | 1,317 to 1,318 and 91; spare flops on no chain | 1,317 to 1,322 and 91; the four used spare flops in chain 2 | 1,328 to 1,329 and 91 | 1,328 to 1,329 and 91, in another order than 1.4 | the same | `make scan-shift` |
 
 ## Status
 
-Closed in 1.4:
+Closed in 1.5:
 
-* the function of 1.3 folded into `rtl/`, `model/`, `tb/` and the counter unit
-  test, so that `signoff lock` passes against the locked bench of 1.3; 1.3's
-  ECO leaves the main line and is built from its release commit;
-* a power plan from the reports of 1.2, with each clock gate's share of
-  workload cycles with its enable low (`scripts/gate_efficiency.py`), and its
-  review (design review, PW1 to PW5);
-* SRAM clocks behind access gates, the field delay and the window's past terms
-  as banks that shift in turn (`rtl/svr_delay_ring.sv`), and the lane inputs and
-  derotator stages loading only valid symbols: 114.4 to 90.9 mW, each item's
-  saving measured by its own run (`runs/power_recovery.rst`);
-* unit tests of the ring, the frame buffer's SRAM gates, the lane front against
-  1.3's lane front, and the phase lane and window against 1.3's at 6 to 14
-  lanes, with 37 hand-made mutants, all killed (`make delay-ring
-  frame-buffer-unit lane-front lane-counts ring-mutants`);
-* `make equiv-release`, which proves the 13 units that keep their registers
-  equal to those of 1.3 with the equivalence checker and lists the 7 that
-  changed;
-* `make clock-gating` fails on a gate whose enable is tied to a constant;
-* the floorplan gives every lane stripe the same free area, and the utilization
-  band of the floorplan check reaches 58% for a later base in the frozen
-  outline (review PW1);
-* sign-off of 1.4 at every target with the 103 mW power goal, the own checks
-  on its build, hand-off views with the same abstract pins as 1.2, the
-  integration notes on 1.3 to 1.4, the layout picture and a picture of the
-  clock tree;
-* the five rows of the table above that had no 1.3 figure.
+* the locked limits of the 1.6 GHz grade and its sign-off configuration, with
+  the 110 mW power goal at 1.6 GHz; both configurations set the core period
+  of the SDCs, which stop without one;
+* the survey of 1.4 at 625 ps and the speed plan from it, with its review
+  (design review, SG1 to SG14);
+* the layout closed at 625 ps and signed off at both grades, with every own
+  check on the same build, both grades' views, and `make check-views` and
+  `make check-top-read` on each;
+* SLVT held under 28% on the final netlist by a timed recovery after routing,
+  and `make vt-mix` on `final.v`;
+* the view session's clk setup of a tree without DC clock gates, which was
+  19.5 ps under sign-off's in 1.4: the layout tool's term for inputs that
+  switch together, now off in that session only;
+* chain ends moved off registers without reset by the ECO stage, so that
+  `scan_out` is known in the functional mode;
+* `make equiv-release` proves all 20 units equal to release 1.4's;
+* the surviving sign-off mutant of an SRAM gate's test enable, killed by the
+  frame buffer unit test with three more mutants of the SRAM gating (`make
+  frame-buffer-mutants`);
+* `make release-table`, the generator of the release comparison, and `make
+  power-glitch` at either grade's period;
+* the spare radius derived again at 625 ps (the specification, *Radius*);
+* the picture of the 20 worst setup paths at 625 ps.
 
-Closed before: releases 1.0 to 1.3 with their ECOs, spare cells and views
-(see their release commits), the specification, interface and design review
-(R1 to R10, S1 to S5, P1 to P7, SP1 to SP13, E1 to E9), the reference model and
-its runs, the RTL of every unit at six lanes with the twelve runs of the
-testbench on the RTL and both netlists, constraints of both modes, floorplan,
-grid and bump map, scan in 16 chains, clock trees, routing on M2 to M7, the ECO
-stage on the routed database, the merged GDS, the hand-off views and their
-check, and the read of the views at the level above.
+Closed before: releases 1.0 to 1.4 with their ECOs, power recovery, spare
+cells and views (see their release commits), the specification, interface and
+design review (R1 to R10, S1 to S5, P1 to P7, SP1 to SP13, E1 to E9, PW1 to
+PW5), the reference model and its runs, the RTL of every unit at six lanes
+with the twelve runs of the testbench on the RTL and both netlists,
+constraints of both modes, floorplan, grid and bump map, scan in 16 chains,
+clock trees, routing on M2 to M7, the ECO stage on the routed database, the
+merged GDS, the hand-off views and their check, and the read of the views at
+the level above.
 
 Open:
 
-* the flow items of the power plan were judged and not taken
-  (`runs/power_recovery.rst`, section *Flow items*): the layout tool's power
-  recovery after routing changed no cell, and OpenROAD's saved 0.17 mW below
-  the setup margin; a clock tree without the DC clock gates gave 87.7 mW and
-  `SIGNOFF PASS`, but the layout tool's session that writes the timing models
-  read its worst `clk` setup 19.5 ps under sign-off's, which `make
-  check-views` refuses, and the cause in the tool (a full adder's arc under the
-  case analysis of `scan_en`) was not found, so the release keeps 1.2's tree
-  settings;
+* the layout tool's term for inputs that switch together reads one vectoring
+  CORDIC path at -7.0 ps at 625 ps with `scan_en` held at 0 (review SG3).
+  Sign-off's timer has no such term and the kit's tables are characterized one
+  input at a time; a SPICE run of the full adder's carry arcs would settle it,
+  but the kit on this machine has no transistor models;
+* the margin at 625 ps is 12.6 ps, the thinnest of any release, and the
+  layout's slack moves by about 10 ps with small changes ahead of routing
+  (runs E and D of `runs/speed_grade.rst`). The reserve items of the speed plan
+  were not taken;
+* 15 um of spare radius no longer holds at 625 ps; release 1.5 keeps the 112
+  groups and counts a fix's legs at 5.5% of the period (specification,
+  *Radius*);
 * the SRAM has only a typical timing view, so every figure that rests on it
   (paths through it, its power and its share of the drop) is an estimate;
 * sign-off's power leaves out glitches, because the workload's activity comes
   from a run without cell delays; `make power-glitch` gives the timed figure,
-  which rests on inertial delays and full-swing pricing;
-* of the sign-off mutants, 3 of 30 and 1 of 20 survive on 1.4: two of kinds
-  shown equivalent before (a flag of group 28 and the derotator's saturation
-  value, `runs/mutants.rst`), a valid bit of a phase lane set by reset, which
-  `make lane-counts` kills when applied by hand, and a clock gate's test enable
-  held high at an SRAM, which changes only the power and which no bench can
-  see (the frame buffer unit test counts SRAM clock edges, but this mutant was
-  not run through it);
-* the layout tool's delay calculation differs from OpenSTA's on some cells
-  (0.3 ps on 1.2's worst view path); the hand-off models stay with the layout
-  tool (`runs/release_1_2.rst`);
+  which rests on inertial delays and full-swing pricing, and its bench clock at
+  1.6 GHz is 626 ps at the bench's 1 ps precision;
+* of the sign-off mutants, 3 of 30 and 1 of 20 survive on 1.5, the same as on 1.4
+  (`runs/mutants.rst`), and the SRAM gate's test enable is killed by `make
+  frame-buffer-mutants` outside sign-off;
+* the layout tool's delay calculation differs from OpenSTA's on some cells;
+  the hand-off models stay with the layout tool;
 * repair on extracted wires still uses the layout tool's extractor;
 * the level above's read of the views routes to the block's pins against the
   abstract only, and the register port, scan pins and resets get no budgets
@@ -162,8 +164,8 @@ Open:
   frames-counter`, and the stop at 0xFFFFFFFF rests on the unit testbench, not
   on a proof;
 * `make lane-front`, `make lane-counts`, `make ring-mutants` and `make
-  equiv-release` take the units of 1.3 from commit 1865eef, so they need a
-  clone with that history.
+  equiv-release` take units of releases 1.3 and 1.4 from commits 1865eef and
+  ce22105, so they need a clone with that history.
 
 Checks that this repository writes itself are seen to fail on their cases in
 `tests/cases/` (`make selftest`). Flat timing across a hierarchy does not
@@ -176,11 +178,11 @@ apply, because the block is one level.
 | `rtl/` | RTL, one module per file; `rtl/files.f` is the compile order |
 | `model/` | bit-exact reference model and the channel generator |
 | `tb/` | self-checking top-level testbench (twelve runs) |
-| `constraints/` | SDC of the `func` and `shift` modes, and the west and east pin orders |
+| `constraints/` | SDC of the `func` and `shift` modes, whose core period `CORE_PERIOD_PS` gives (625 or 689.655 ps), and the west and east pin orders |
 | `flow/` | seven-layer platform, floorplan, grid and bumps, spare groups (`flow/spares.txt` is the plan), placement, scan, clock tree, routing, ECO stage, extraction, GDS and views scripts |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configuration, its shared part, the locked limits and the pending list |
-| `doc/` | specification, interface, constraints, design review, power plan, integration notes, pictures |
+| `signoff/` | the sign-off configurations of both grades (`santolina_svr_1600`, `santolina_svr`), their shared part, the locked limits and the pending list |
+| `doc/` | specification, interface, constraints, design review, power plan, speed plan, integration notes, pictures |
 | `runs/` | run table and run records |
 | `tests/` | testbenches of the own checks and their failing cases |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -196,17 +198,18 @@ project's sign-off.
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make place` | synthesis, floorplan, grid, scan and placement at full size |
-| `make cts route eco gds views` | clock trees, routing, the ECO stage, the merged GDS and the hand-off views |
+| `make cts route eco gds views` | clock trees, routing, the ECO stage, the merged GDS and the hand-off views of both grades (`views/` at 625 ps, `views_1450/` at 689.655 ps) |
 | `make bench`, `make mutants` | the testbench, and its mutants, on the RTL through `signoff` |
 | `make early` | `signoff --early` on the placed design |
 | `make check-floorplan`, `make check-spares`, `make vt-mix`, `make clock-gating`, `make equiv`, `make scan-shift`, `make four-state`, `make check-views`, `make check-top-read`, `make compare-slack` | the project's own checks; `SPARES_USED=FILE` gives the spare check an ECO's list of used spares, and `CHECK_VIEWS_ARGS=--without-signoff` leaves out the comparison with sign-off where none has run |
 | `make mask-list MASK_ECO=FILE` | the GDS of a metal-only ECO against that of its base (`MASK_BASE`), layer by layer: the masks to order, and a failure where a base layer, a held layer (`MASK_HELD`) or a layer outside the kit's table differs |
 | `make frames-counter`, `make frames-wrap`, `make random-start`, `make status-mutants` | the RTL tests outside sign-off: the FRAMES counter's unit test, the FRAMES wrap run, the testbench from random flop values, and hand-made mutants of the status fields |
-| `make delay-ring`, `make frame-buffer-unit`, `make lane-front`, `make lane-counts`, `make ring-mutants` | unit tests of the delay ring, the frame buffer's SRAM gates, the lane front against 1.3's, the phase lane and window against 1.3's at 6 to 14 lanes, and hand-made mutants against them |
-| `make equiv-release` | the units of 1.3 that keep their registers, proved equal to the tree's RTL |
-| `make signoff` | the flow to GDS and views, the whole sign-off run and every own check |
-| `make power-glitch` | the workload on `final.v` without and with the cell delays of the power corner, and the power of each run (`FLOW_BUILD=` a finished build) |
-| `make doc-pictures` | `doc/layout.png`, `doc/spares.png` and `doc/clock_tree.png` from the flow's pictures of the routed block |
+| `make delay-ring`, `make frame-buffer-unit`, `make frame-buffer-mutants`, `make lane-front`, `make lane-counts`, `make ring-mutants` | unit tests of the delay ring, the frame buffer's SRAM gates, the lane front against 1.3's, the phase lane and window against 1.3's at 6 to 14 lanes, and hand-made mutants against them |
+| `make equiv-release` | the units of release 1.4 that keep their registers (all 20 in 1.5), proved equal to the tree's RTL |
+| `make signoff` | the flow to GDS and views, the whole sign-off runs of both grades one after the other, and every own check |
+| `make power-glitch` | the workload on `final.v` without and with the cell delays of the power corner, and the power of each run, at the layout's period (`CORE_PERIOD_PS=689.655` for 1.45 GHz; `FLOW_BUILD=` a finished build) |
+| `make release-table` | the table of two releases side by side from their builds, sign-off runs and glitch runs (`RELEASE_BEFORE_*`, `RELEASE_AFTER_*`) |
+| `make doc-pictures` | `doc/layout.png`, `doc/spares.png`, `doc/clock_tree.png` and `doc/worst_paths.png` from the flow's pictures of the routed block |
 | `make model-runs` | the reference-model runs of `runs/model_runs.rst` |
 
 `build/` is a link to a folder under `/var/cache` made by hand; without it,
@@ -216,3 +219,4 @@ make creates a plain folder.
 block to GDS and views and passed its 16 steps, the unit tests, the release
 equivalence and the selftest's 42 failing cases among them, in 15 minutes,
 while a whole sign-off run went on beside it.
+
