@@ -11,7 +11,7 @@ Ports
 =================  ===  =============  =======  ======  =============================================
 Port               Dir  Width          Clock    Edge    Use
 =================  ===  =============  =======  ======  =============================================
-``clk``            in   1                       south   core clock, 1.45 GHz
+``clk``            in   1                       south   core clock, 1.45 or 1.6 GHz
 ``rst_n``          in   1              async    south   core reset, active low
 ``stk_valid``      in   1              clk      west    symbols present this cycle
 ``stk_sof``        in   1              clk      west    pilot cycle, first cycle of a frame
@@ -170,6 +170,10 @@ The figures come from these sums:
 * SLIPS, 65,535 / (0.01 x 5.66e6 a second) = 1.16 s
 * OFFSLOT_PILOTS, 65,535 x 256 / (255 x 1.45 GHz) = 45.4 us
 * the others, 65,535 x 256 / 1.45 GHz = 11.6 ms
+
+On the 1.6 GHz grade of release 1.5 a slot comes 6.25 million times a second,
+and every figure is 9.4% shorter: FRAMES lasts 687 s, SLIPS 1.05 s,
+OFFSLOT_PILOTS 41.1 us and the others 10.5 ms.
 
 SLIPS counts at most once a frame, so on a link that slips in every frame it
 would stop after 11.6 ms as well. The ratio SLIPS / FRAMES is exact as long as

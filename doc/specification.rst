@@ -11,8 +11,9 @@ repaired from the next pilot, and hands a 16-bit soft field and two decoded
 bits per symbol to the FEC decoder.
 
 The block is one flat level, ``santolina_svr``, on ASAP7 cut to seven metal
-layers, with a core clock ``clk`` of 1.45 GHz (689.655 ps) and a register-port
-clock ``reg_clk`` of 100 MHz. The ports and registers are specified in
+layers, with a core clock ``clk`` of 1.45 GHz (689.655 ps), or 1.6 GHz (625 ps)
+for the speed grade of release 1.5, and a register-port clock ``reg_clk`` of
+100 MHz. The ports and registers are specified in
 *Santolina-SVR interface*. The algorithms follow *Real-time Implementation of
 Digital Coherent Detection* (R. Noé et al., University of Paderborn): the
 feedforward carrier recovery with a window of neighbouring symbols, processing
