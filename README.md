@@ -7,7 +7,8 @@ fiber with a tracked quaternion, removes the residual phase about the carrier
 axis with a windowed fourth-power estimator, holds each 256-cycle frame in
 SRAM so that quadrant slips can be repaired from the next pilot, and hands a
 16-bit soft field and two differentially decoded bits per symbol to the FEC
-decoder. It is one flat block on ASAP7 cut to seven metal layers, at 1.45 GHz.
+decoder. It is one flat block on ASAP7 cut to seven metal layers, at 1.45 GHz
+and, since release 1.5, at 1.6 GHz.
 
 ![routed block, drawn by flow/picture.tcl](doc/layout.png)
 
@@ -25,8 +26,13 @@ give `SIGNOFF PASS` (28 checks each), and every own check passes on the same
 build. Its layout, clock tree and 20 worst setup paths at 625 ps are drawn in
 `doc/layout.png`, `doc/clock_tree.png` and `doc/worst_paths.png`.
 
-**Release 1.5 is the commit that records these figures for both grades in
-`runs/signoff.csv`**, whose commit message names it the release 1.5 record.
+**Release 1.5 is commit b95cfb7**, which records these figures for both
+grades in `runs/signoff.csv`. A plain `make signoff` of b95cfb7, from a clean
+clone with `build/` an empty folder, built 1.5 with a final DEF identical by
+checksum to that of the recorded build, gave `SIGNOFF PASS` under both
+configurations (28 checks each, the record among them; `lock` is not
+applicable in a clone that lies outside the project's folder), passed every
+own check and caught the selftest's 46 failing cases, in 62 minutes.
 
 Earlier releases are built from their own commits, each with a plain `make
 signoff` in a clean clone with `build/` an empty folder:
@@ -215,8 +221,8 @@ project's sign-off.
 `build/` is a link to a folder under `/var/cache` made by hand; without it,
 make creates a plain folder.
 
-`.ci/run` in a clean clone of commit ce22105 with an empty HOME built the
-block to GDS and views and passed its 16 steps, the unit tests, the release
-equivalence and the selftest's 42 failing cases among them, in 15 minutes,
-while a whole sign-off run went on beside it.
-
+`.ci/run` in a clean clone of commit b95cfb7 with an empty HOME built the
+block to GDS and the views of both grades and passed its 16 steps, the unit
+tests, the frame buffer mutants, the release equivalence and the selftest's
+46 failing cases among them, in 16 minutes, while a plain `make signoff` went
+on beside it.
