@@ -66,7 +66,17 @@ foreach source $sources {
     read_rtl -blackbox fakeram7_256x32
   }
 }
-read_rtl -top santolina_svr {*}$sources
+# A level above hardened blocks reads them as boxes, which their own views replace in the layout.
+set top santolina_svr
+if {[info exists env(SYNTH_TOP)] && $env(SYNTH_TOP) ne ""} {
+  set top $env(SYNTH_TOP)
+}
+if {[info exists env(SYNTH_BLACKBOX)]} {
+  foreach box $env(SYNTH_BLACKBOX) {
+    read_rtl -blackbox $box
+  }
+}
+read_rtl -top $top {*}$sources
 # The constraints may source /opt/signoff/sdc.tcl for their port budgets.
 if {[file isdirectory /opt/signoff]} {
   read_sdc -read_dir /opt/signoff $sdc_file
@@ -114,6 +124,9 @@ foreach cell [get_cells *] {
   set name [string map {/ .} [get_full_name $cell]]
   set ref [get_property $cell ref_name]
   set cell_area [get_property $cell area]
+  if {$cell_area eq ""} {
+    continue
+  }
   if {[regexp {^g_lane\[(\d+)\]\.u_lane\.} $name -> lane]} {
     set group [format "lane_%02d" $lane]
   } else {
