@@ -22,6 +22,7 @@ $(STAMPS)/$(1).md5: $(2) FORCE
 endef
 
 include flow/flow.mk
+include flow/lane_x12.mk
 
 .DEFAULT_GOAL := place
 .PHONY: bench mutants function-ci early check-floorplan check-views check-top-read compare-slack vt-mix equiv scan-shift four-state selftest ci signoff \

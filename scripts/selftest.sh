@@ -44,6 +44,9 @@ expect_failure layers "M8|M9" "$python" scripts/check_layers.py "$kit/lef/asap7_
 make_case gds_layers "$python" tests/cases/gds_shape_on_m8.py "$cases/shape_on_m8.gds" \
     && expect_failure gds_layers "M8 \\(80/0\\)" \
         "$python" scripts/check_gds_layers.py --kit "$kit" "$cases/shape_on_m8.gds"
+make_case gds_lane_layers "$python" tests/cases/gds_lane_shape_on_m6.py "$cases/lane_shape_on_m6.gds" \
+    && expect_failure gds_lane_layers "M6 \\(60/0\\)" \
+        "$python" scripts/check_lane_gds_layers.py --kit "$kit" "$cases/lane_shape_on_m6.gds"
 
 # ECO MASKS
 # A small base GDS and its ECO copies: one more M6 wire fails with M6 held, a wider gate in the

@@ -1,0 +1,178 @@
+# LANE ABSTRACT
+# The abstract writer also blocks the implants and cut layers, which the top neither routes nor reads, so only
+# M1 to M5 keep obstructions. Obstructions are cut back from every pin: by 0.072 um round a signal pin, the
+# spacing that the deck asks of wide metal, since the router takes a merged obstruction as wide and at the
+# end-of-line keep-out of 0.05 um it left shorts on the first and last pins at the top; and exactly round a
+# supply strap, onto which the top's V5 lands. The supply pins are the M5 straps alone, and the rails on M1
+# and M2 become obstructions. Rails and straps stand half a rail width beyond the north and south edges,
+# where the neighbouring lane's rail of the same net overlaps them, so every shape is clipped to the outline.
+proc cut_rect {rect window} {
+  lassign $rect x0 y0 x1 y1
+  lassign $window wx0 wy0 wx1 wy1
+  if {$wx0 >= $x1 || $wx1 <= $x0 || $wy0 >= $y1 || $wy1 <= $y0} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$wy0 > $y0} {
+    lappend pieces [list $x0 $y0 $x1 $wy0]
+  }
+  if {$wy1 < $y1} {
+    lappend pieces [list $x0 $wy1 $x1 $y1]
+  }
+  set low [expr {max($y0, $wy0)}]
+  set high [expr {min($y1, $wy1)}]
+  if {$wx0 > $x0} {
+    lappend pieces [list $x0 $low $wx0 $high]
+  }
+  if {$wx1 < $x1} {
+    lappend pieces [list $wx1 $low $x1 $high]
+  }
+  return $pieces
+}
+
+proc clip_rect {rect} {
+  lassign $rect x0 y0 x1 y1
+  set x0 [expr {max($x0, 0.0)}]
+  set y0 [expr {max($y0, 0.0)}]
+  set x1 [expr {min($x1, $::die_width)}]
+  set y1 [expr {min($y1, $::die_height)}]
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    return {}
+  }
+  return [list [list $x0 $y0 $x1 $y1]]
+}
+
+proc clean_lane_abstract {lef_path} {
+  set pin_keepout 0.072
+  set channel [open $lef_path r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  # Supply pins keep their M5 shapes, and the rest go to the obstructions
+  set pin_lines {}
+  set rails {}
+  set supply 0
+  set layer ""
+  foreach line $lines {
+    set word ""
+    set name ""
+    regexp {^\s*([^\s;]+)\s*([^\s;]*)} $line -> word name
+    if {$word eq "PIN"} {
+      set supply 0
+    } elseif {$word eq "USE"} {
+      set supply [expr {$name in {POWER GROUND}}]
+    } elseif {$word eq "OBS"} {
+      set supply 0
+    } elseif {$supply && $word eq "LAYER"} {
+      set layer $name
+      if {$layer ne $::top_routing_layer} {
+        continue
+      }
+    } elseif {$supply && $word eq "RECT" && $layer ne $::top_routing_layer} {
+      dict lappend rails $layer [lrange [regexp -all -inline {[-\d.]+} $line] 0 3]
+      continue
+    }
+    lappend pin_lines $line
+  }
+  set lines {}
+  foreach line $pin_lines {
+    if {[string trim $line] eq "END" && [info exists in_obs]} {
+      dict for {layer rects} $rails {
+        lappend lines "    LAYER $layer ;"
+        foreach rect $rects {
+          foreach piece [clip_rect $rect] {
+            lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
+          }
+        }
+      }
+      unset in_obs
+    }
+    if {[string trim $line] eq "OBS"} {
+      set in_obs 1
+    }
+    if {[regexp {^(\s*RECT\s+)([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)(.*)$} $line -> lead x0 y0 x1 y1 tail]} {
+      foreach piece [clip_rect [list $x0 $y0 $x1 $y1]] {
+        lappend lines [format "%s%.3f %.3f %.3f %.3f%s" $lead {*}$piece $tail]
+      }
+      continue
+    }
+    lappend lines $line
+  }
+
+  # Pin shapes by layer, each with the window cut out of the obstructions of its layer
+  set windows {}
+  set signal 1
+  set pin_layer ""
+  set signal_shapes 0
+  set supply_shapes 0
+  foreach line $lines {
+    set word ""
+    set name ""
+    regexp {^\s*([^\s;]+)\s*([^\s;]*)} $line -> word name
+    if {$word eq "PIN"} {
+      set signal 1
+    } elseif {$word eq "USE"} {
+      set signal [expr {$name ni {POWER GROUND}}]
+    } elseif {$word eq "OBS"} {
+      break
+    } elseif {$word eq "LAYER"} {
+      set pin_layer $name
+    } elseif {$word eq "RECT"} {
+      lassign [lrange [regexp -all -inline {[-\d.]+} $line] 0 3] x0 y0 x1 y1
+      if {$signal} {
+        set margin $pin_keepout
+        incr signal_shapes
+      } else {
+        set margin 0.0
+        incr supply_shapes
+      }
+      dict lappend windows $pin_layer [list [list $x0 $y0 $x1 $y1] [list [expr {$x0 - $margin}] \
+        [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]]
+    }
+  }
+
+  set kept {}
+  set obstruction 0
+  set keep 1
+  set cut 0
+  set layer ""
+  foreach line $lines {
+    set word ""
+    set name ""
+    regexp {^\s*([^\s;]+)\s*([^\s;]*)} $line -> word name
+    if {$word eq "OBS"} {
+      set obstruction 1
+    } elseif {$obstruction && $word eq "END"} {
+      set obstruction 0
+      set keep 1
+    } elseif {$obstruction && $word eq "LAYER"} {
+      set keep [expr {$name in $::abstract_layers}]
+      set layer $name
+    } elseif {$obstruction && $keep && $word eq "RECT" && [dict exists $windows $layer]} {
+      set rect [lrange [regexp -all -inline {[-\d.]+} $line] 0 3]
+      lassign $rect x0 y0 x1 y1
+      set pieces [list $rect]
+      foreach pair [dict get $windows $layer] {
+        lassign $pair pin window
+        lassign $window wx0 wy0 wx1 wy1
+        if {$wx0 < $x1 && $wx1 > $x0 && $wy0 < $y1 && $wy1 > $y0} {
+          set pieces [concat {*}[lmap piece $pieces {cut_rect $piece $window}]]
+        }
+      }
+      if {[llength $pieces] != 1 || [lindex $pieces 0] ne $rect} {
+        incr cut
+      }
+      foreach piece $pieces {
+        lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
+      }
+      continue
+    }
+    if {$keep} {
+      lappend kept $line
+    }
+  }
+  set channel [open $lef_path w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  return [list $cut $signal_shapes $supply_shapes]
+}
