@@ -18,6 +18,7 @@ SCAN_SHIFT_CHECK = bash tools/scan_shift.sh
 FOUR_STATE_CHECK = bash tools/four_state.sh
 RANDOM_START_CHECK = bash tools/random_start.sh
 EQUIV_RELEASE_CHECK = bash tools/equiv_release.sh
+EQUIV_X12_CHECK = bash tools/equiv_x12.sh
 
 # Workload runs of the routed netlist, zero-delay and timed, for make power-glitch
 WORKLOAD_SIM = bash tools/workload_sim.sh
