@@ -406,3 +406,5 @@ doc-pictures: $(FLOW_BUILD)/routed.png $(FLOW_BUILD)/paths.png
 	convert $(FLOW_BUILD)/spares.png -resize 1000x -colors 128 PNG8:doc/spares.png
 	convert $(FLOW_BUILD)/clock.png -resize 1000x -colors 128 PNG8:doc/clock_tree.png
 	convert $(FLOW_BUILD)/paths.png -resize 1000x -colors 128 PNG8:doc/worst_paths.png
+
+include flow/checks_x12.mk

@@ -290,6 +290,26 @@ make_case equiv_release mkdir -p "$cases/equiv_release" \
         make -s equiv-release RELEASE_RTL="$cases/equiv_release/rtl" RELEASE_UNITS=svr_register_core \
         CHECKS_BUILD="$cases/equiv_release"
 
+# TWELVE-LANE DERIVATIVE
+# A copy of the RTL whose twelve-lane top gives lanes 4 and 5 each other's symbols. A swap of their
+# coefficient slices is no such case: the tracker loads one matrix into every lane's slice.
+make_case equiv_x12 mkdir -p "$cases/equiv_x12" \
+    && make_case equiv_x12 cp -r rtl "$cases/equiv_x12/" \
+    && make_case equiv_x12 patch -s -p1 -d "$cases/equiv_x12" -i "$PWD/tests/cases/x12_lane_data_swapped.patch" \
+    && expect_failure equiv_x12 "^FAIL top_release: not equal" \
+        make -s equiv-x12 X12_RTL="$cases/equiv_x12/rtl" X12_ONLY=top CHECKS_BUILD="$cases/equiv_x12"
+
+# Each level's netlist with the A1 and B inputs of one AOI21 or OAI21 gate swapped, in the lane's
+# phase estimator and in the top's register port.
+make_case equiv_lane_x12 "$python" tests/cases/x12_netlist_pins_swapped.py build/svr_lane_x12/final.v \
+        "$cases/lane_x12_pins_swapped.v" --prefix u_lane.u_phase. \
+    && expect_failure equiv_lane_x12 "^FAIL lane: not equal" \
+        make -s equiv-lane-x12 LANE_X12_NETLIST="$cases/lane_x12_pins_swapped.v" CHECKS_BUILD="$cases"
+make_case equiv_top_x12 "$python" tests/cases/x12_netlist_pins_swapped.py build/santolina_svr_x12/placed.v \
+        "$cases/top_x12_pins_swapped.v" --prefix u_regs. \
+    && expect_failure equiv_top_x12 "^FAIL top: not equal" \
+        make -s equiv-top-x12 TOP_X12_NETLIST="$cases/top_x12_pins_swapped.v" CHECKS_BUILD="$cases"
+
 # ENDPOINTS BEFORE AND AFTER AN ECO
 # Tables without a slack row are refused.
 make_case endpoints mkdir -p "$cases/endpoints/timing/func/SS" "$cases/endpoints/timing/shift/SS" \
