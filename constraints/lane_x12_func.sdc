@@ -35,29 +35,38 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-# Stream data and its valid come from the top's input pins: the top's own 310 ps budget and about 90 ps of top wire
-# to the lane. Inside the lane lane_data goes straight to the input register and data_valid to its clock gate.
-set stream_inputs [get_ports {lane_data* data_valid}]
-set_input_delay {*}$core_clock -max 400 $stream_inputs
-set_input_delay {*}$core_clock -min 0 $stream_inputs
+# Stream data and its valid come from the top's input pins with the top's own 310 ps budget. Lane data crosses the
+# west column, and the spine as well for odd lanes, about 140 um at most, so 150 ps of top wire. The valid fans out
+# from one pin at mid-height to all twelve lanes, up to 217 um away, so 190 ps. Inside the lane lane_data goes
+# straight to the input register and data_valid to its clock gate.
+set_input_delay {*}$core_clock -max 460 [get_ports lane_data*]
+set_input_delay {*}$core_clock -min 0 [get_ports lane_data*]
+set_input_delay {*}$core_clock -max 500 [get_ports data_valid]
+set_input_delay {*}$core_clock -min 0 [get_ports data_valid]
 
-# Controls, coefficients, settings, window sums and unwrapped angles leave a top register, so the top takes its
-# clock-to-output and wire, 150 ps. rst comes from the top's reset synchronizer. The logic is on the lane's side.
-set register_inputs [get_ports {rst in_valid coef* ring_low* ring_high* window_sum* unwrapped*}]
-set_input_delay {*}$core_clock -max 150 $register_inputs
-set_input_delay {*}$core_clock -min 0 $register_inputs
+# Coefficients, window sums and unwrapped angles leave top registers that stand beside the lane's band in the
+# spine, so the top takes its clock-to-output and a short wire, 150 ps. The logic is on the lane's side.
+set near_inputs [get_ports {coef* window_sum* unwrapped*}]
+set_input_delay {*}$core_clock -max 150 $near_inputs
+set_input_delay {*}$core_clock -min 0 $near_inputs
 
-# The correlations and false-lock terms leave lane registers and are summed across lanes in the tracker, so the
-# lane keeps 150 ps for its clock-to-output and wire and the top takes the rest of the period.
-set summed_outputs [get_ports {c2* c3* flip_term*}]
-set_output_delay {*}$core_clock -max [expr {$core_period - 150}] $summed_outputs
-set_output_delay {*}$core_clock -min 0 $summed_outputs
+# The reset and the input valid leave one top register each for all twelve lanes, up to 240 um away (the reset
+# synchronizer at mid-south, the input register at the west edge). The ring settings come from one register of the
+# register port at mid-north, and the ring decision behind them in the lane needs more of the period, so the top
+# buffers them to reach every band in 300 ps.
+set far_inputs [get_ports {rst in_valid}]
+set_input_delay {*}$core_clock -max 400 $far_inputs
+set_input_delay {*}$core_clock -min 0 $far_inputs
+set ring_inputs [get_ports {ring_low* ring_high*}]
+set_input_delay {*}$core_clock -max 300 $ring_inputs
+set_input_delay {*}$core_clock -min 0 $ring_inputs
 
-# Fourth powers, window angles and soft fields leave lane registers for top registers (the window's value, the
-# unwrapper's theta and the frame buffer's write registers), with about 150 ps of top wire and setup.
-set registered_outputs [get_ports {fourth* theta* soft_field*}]
-set_output_delay {*}$core_clock -max 150 $registered_outputs
-set_output_delay {*}$core_clock -min 0 $registered_outputs
+# Every output leaves a lane register. The lane keeps 170 ps for its clock-to-output and the wire to its pin edge,
+# and the top takes the rest: the tracker's pair sums, the window's input registers, the unwrapper, and the frame
+# buffer's write registers up to 170 um away in the SRAM band.
+set lane_outputs [get_ports {c2* c3* flip_term* fourth* theta* soft_field*}]
+set_output_delay {*}$core_clock -max [expr {$core_period - 170}] $lane_outputs
+set_output_delay {*}$core_clock -min 0 $lane_outputs
 
 # Scan, half the period each way
 set core_half [expr {0.5 * $core_period}]

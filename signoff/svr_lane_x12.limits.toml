@@ -34,24 +34,34 @@ name = "clk"
 driver = "BUFx4_ASAP7_75t_L"     # a leaf of the top's clock tree
 
 [[timing.port]]
-name = ["lane_data*", "data_valid"]
+name = "lane_data*"
 modes = ["func"]
-input_ns = [0.0, 0.400]          # the top's 310 ps input budget and 90 ps of top wire, straight to lane registers
+input_ns = [0.0, 0.460]          # the top's 310 ps input budget and up to 140 um of top wire
 
 [[timing.port]]
-name = ["rst", "in_valid", "coef*", "ring_low*", "ring_high*", "window_sum*", "unwrapped*"]
+name = "data_valid"
 modes = ["func"]
-input_ns = [0.0, 0.150]          # clock-to-output of a top register and its wire, logic inside the lane
+input_ns = [0.0, 0.500]          # the top's 310 ps input budget and a fan-out over the full height
 
 [[timing.port]]
-name = ["c2*", "c3*", "flip_term*"]
+name = ["coef*", "window_sum*", "unwrapped*"]
 modes = ["func"]
-output_ns = [0.0, 0.53966]       # straight from lane registers into the tracker's sums: the lane keeps 150 ps
+input_ns = [0.0, 0.150]          # clock-to-output of a top register beside the lane's band and its wire
 
 [[timing.port]]
-name = ["fourth*", "theta*", "soft_field*"]
+name = ["rst", "in_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.150]         # straight from lane registers to top registers, 150 ps of top wire and setup
+input_ns = [0.0, 0.400]          # one top register for all lanes, up to 240 um away
+
+[[timing.port]]
+name = ["ring_low*", "ring_high*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]          # one register port register for all lanes, buffered to every band
+
+[[timing.port]]
+name = ["c2*", "c3*", "flip_term*", "fourth*", "theta*", "soft_field*"]
+modes = ["func"]
+output_ns = [0.0, 0.51966]       # straight from lane registers: the lane keeps 170 ps and the top the rest
 
 [[timing.port]]
 name = "*"                       # scan ports, and data ports in shift
