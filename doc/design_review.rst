@@ -701,3 +701,92 @@ ran no sign-off and no SPICE. The findings, with what was done:
      - The recovery after routing times each batch and undoes one that costs
        more than 0.5 ps (SG2).
      - Run D: 1,012 cells back to LVT, no batch undone, final setup +12.0 ps.
+
+Twelve-lane derivative
+----------------------
+
+The plan of ``santolina_svr_x12`` (*Santolina-SVR specification*, section
+*Twelve-lane derivative*) was worked through against the six-lane flow, bench
+and sign-off before either level had a layout. Each case below is one where
+the six-lane setup would fail at twelve lanes or across two levels. The fixes
+are part of the plan, and none of the tests named in the last column has run on
+the derivative yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - X1
+     - The testbench fixes ``LANES`` at 6 and instantiates ``santolina_svr``,
+       so nothing checks the derivative's function, its latency of 295
+       cycles or its 12 symbols a cycle, and the lane has no bench to be
+       tested in.
+     - high
+     - The bench takes the lane count and the top from the defines
+       ``SVR_LANES`` and ``SVR_TOP``, six lanes and ``santolina_svr`` by
+       default. The lane is tested where it stands in the top's bench.
+     - The bench at 6 lanes gives the results of release 1.5's bench, and at
+       12 lanes it runs on ``santolina_svr_x12``, every run passing.
+   * - X2
+     - Each lane's 1,982 flops form one fixed segment. Chains of lane
+       segments alone would hold 1,982 flops, while three chains of the
+       top's 9,840 would hold about 3,280, 66% more.
+     - medium
+     - A top segment of about 260 flops joins each lane's segment (it
+       follows the lane, so the lane's inputs stay as in the RTL), and chains 12 to 14 take the rest of the top, about 2,242
+       flops in each of the 15 ``clk`` chains.
+     - Chain lengths from the flat netlist of both levels, within 5%. ``make
+       scan-shift-x12`` shifts through all 16 chains across the levels.
+   * - X3
+     - ``svr_lane`` has no scan ports. A lane stitched in its own build gets
+       pins that its RTL and the top's instance lack, so the abstract and
+       the RTL disagree and the chains cannot pass through the lanes.
+     - high
+     - ``svr_lane_x12`` declares ``scan_in`` and ``scan_out`` in its RTL,
+       unread and tied low until stitching, and both levels' sign-off
+       configurations list them as inserted.
+     - The project's equivalence run on each level, sign-off's check of the
+       lane as a macro of the top, and ``make scan-shift-x12``.
+   * - X4
+     - Sized as 56% of the die rather than of the core, from the areas before
+       the scan swap, the core comes to about 48,900 um2 and the swapped
+       design starts on it at 63.3%. From the die with the scan twins it
+       starts at 58.2%.
+     - medium
+     - The core is sized from the scan-twin area, 30,956 um2 at 56%, and
+       checked against the columns, ``2 x 84.672 + 52.704 + 76.032 =
+       298.080`` um. The chosen core starts at 56.2%.
+     - The floorplan check's starting utilization on the top, and on the
+       lane (62.2%).
+   * - X5
+     - Sign-off times the top against the lane's views and judges neither
+       timing across the levels nor whether their budgets agree, so a path
+       between the levels can fail while both levels pass.
+     - high
+     - Flat timing reads both levels' final netlists and parasitics in one
+       session and checks setup and hold at SS and FF in both modes.
+     - ``make flat-timing-x12``, whose judge fails once on a bad input in
+       the selftest.
+   * - X6
+     - Lane views written with a driving cell on the clock count it into
+       every arc. Views written before routing miss the routed clock and
+       wires, and a session with both corners loaded gives the fast view the
+       slow clock-to-output. Each hides hold misses between the levels.
+     - high
+     - The views are written from the routed lane, one corner in a session,
+       from constraints without the driving cell on the clock.
+     - Flat hold at FF between the levels (``make flat-timing-x12``) against
+       the hold that the top reads from the views.
+   * - X7
+     - 306 pins on one 30.78 um edge fill every second M4 track (611 of
+       641), so both levels' routers have one free track between pins.
+     - medium
+     - The plan counts the tracks, centres the pins and leaves 30 tracks,
+       room for 15 more pins. A second pin layer is the fallback.
+     - The lane's floorplan check on pin spacing, and the top's global
+       route at the lane pins.

@@ -279,3 +279,37 @@ SRAMs are outside the chains. In shift mode both clock ports carry the 100 MHz
 shift clock and ``scan_en`` is high. The flops of ASAP7 used for scan have only
 an inverted output, so the data on a chain is inverted at every flop. The chain
 order is written by the flow (see the integration notes).
+
+Twelve-lane derivative
+----------------------
+
+``santolina_svr_x12`` has the ports, edges, clocks, register map and reset
+behaviour given above, at ``LANES = 12``. The buses grow with the lane count,
+and the latency follows the window (*Santolina-SVR specification*, section
+*Twelve-lane derivative*):
+
+=================  ==================  =======================
+Item               ``santolina_svr``   ``santolina_svr_x12``
+=================  ==================  =======================
+``stk_data``       168 bits            336 bits
+``fec_soft``       96 bits             192 bits
+``fec_bits``       12 bits             24 bits
+symbols a cycle    6                   12
+latency L          298 cycles          295 cycles
+ID                 0x53560106          0x5356010C
+=================  ==================  =======================
+
+Lane ``k`` keeps its bit positions, ``28k+27`` to ``28k`` on ``stk_data``,
+``16k+15`` to ``16k`` on ``fec_soft`` and ``2k+1`` to ``2k`` on ``fec_bits``.
+The data pins stay in lane order from the south on their edges, two lanes to
+each band of 30.78 um, and ``stk_valid``, ``stk_sof``, ``fec_valid`` and
+``fec_sof`` sit between lanes 5 and 6.
+
+ID[7:0] is the LANES field and reads 0x0C, so ID reads 0x5356010C with
+REVISION 0x01, and software tells the two blocks apart by that field. The other registers, their addresses, widths, stop values and the
+clear are those of the six-lane block, and each counter lasts as long, because
+a slot still comes every 256 cycles.
+
+Scan keeps 16 chains. Chain ``k`` of chains 0 to 11 passes through lane ``k``,
+chains 12 to 14 hold logic outside the lanes, and chain 15 holds the
+``reg_clk`` domain.

@@ -1220,3 +1220,457 @@ speed grade is a property of the part that the test program and the package
 marking carry, not a register field. The locked testbench reads that value as
 well. How a test program tells the two apart is in *Santolina-SVR integration
 notes*.
+
+Twelve-lane derivative
+----------------------
+
+``santolina_svr_x12`` is the block at the planned count of 12 lanes, with each
+lane laid out once as a hardened block and placed twelve times. It takes 12
+symbols a cycle, 17.4 GBd at 1.45 GHz, and has the one grade of 689.655 ps.
+Its clocks, modes, uncertainty, derates, port budgets, IR limit and metal
+stack are those of ``santolina_svr`` at 1.45 GHz, as its locked limits give.
+The RTL of every unit is the main line's. The two levels, their floorplans and
+the flow that builds them are new.
+
+This section is the plan, written before the first layout of either level.
+Figures from synthesis name their run. The others are plan estimates and are
+marked as such. The measured figures will go into the derivative's run record.
+
+What changes with the lane count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizing rules above hold at ``LANES = 12`` without change:
+
+==========================  ========================  ========================
+Item                        Six lanes                 Twelve lanes
+==========================  ========================  ========================
+``stk_data``                168 bits                  336 bits
+``fec_soft``, ``fec_bits``  96 and 12 bits            192 and 24 bits
+window half-width ``M``     6 cycles                  3 cycles
+window                      73 symbols                73 symbols
+latency ``L = 292 + M``     298 cycles                295 cycles
+rotation loop               20 cycles                 20 cycles
+frame buffer                two banks of 3 SRAMs      two banks of 6 SRAMs
+ID                          0x53560106                0x5356010C
+lane pairs of the tracker   3                         6
+==========================  ========================  ========================
+
+The window reaches ``M = 3`` cycles each way, which is seven cycles of twelve
+lanes, but it runs from lane ``k`` of cycle ``n-M`` to lane ``k`` of cycle
+``n+M``. It therefore holds ``2 x 3 x 12 + 1 = 73`` symbols, as the Sizing
+table gives, and not 84. Each word of SRAM ``j`` in either bank holds lanes
+``2j`` and ``2j+1``, as at six lanes. At ``G = 2`` the loop gain is about
+``2^-(4.4 + G)``, 0.012, against the bound of 0.0766 at a delay of 20 cycles.
+
+Two levels
+~~~~~~~~~~
+
+Flat, the RTL at 12 lanes synthesizes to 171,358 cells, of which each lane
+takes 10,539 (the figures behind the derivative's locked cell limit). With the
+15% that release 1.5 grew from synthesis to routing, that is about 197,000
+cells. One sign-off level fits about 110,000 cells on this machine, and the
+kit's sign-off ran out of memory at 150,000, so the lane is hardened and each
+level is signed off on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instance
+     - Content
+   * - top
+     - ``santolina_svr_x12``
+     -
+     - everything outside the lanes, the 12 SRAMs among it
+   * - lane
+     - ``svr_lane_x12``
+     - ``g_lane[k].u_lane``
+     - ``svr_lane`` at ``WINDOW_HALF`` 3 (instance ``u_lane``), with
+       ``scan_in`` and ``scan_out``
+
+``svr_lane_x12`` has no parameters, and the top instantiates it twelve times
+without an override, so one layout serves every copy. Its scan ports are in its
+RTL, where ``scan_in`` is unread and ``scan_out`` is tied low, so that its RTL
+and its abstract have the same ports. The chain is stitched into the netlist
+after the floorplan, and both levels' sign-off configurations list the scan
+ports as inserted. The compile orders are ``rtl/files_x12.f`` (top, all RTL)
+and ``rtl/files_lane_x12.f`` (lane). A unit inside a lane is reached through
+the wrapper, as in ``g_lane[k].u_lane.u_lane.u_front``.
+
+The trial synthesis of each level at 689.655 ps, with the lane read as a box at
+the top, gave these figures. The scan twin of a flop adds 0.073 um2:
+
+=====  =======  ===================  ======  ========================
+Level  Cells    Area (um2)           Flops   Area with scan twins
+=====  =======  ===================  ======  ========================
+lane   9,907    1,475                1,982   1,620
+top    45,107   10,791, SRAMs 4,131  9,935   7,385 without the SRAMs
+=====  =======  ===================  ======  ========================
+
+By group the top's area is the tracker 2,715 um2, the window 2,078, the frame
+buffer's logic 822, the slip corrector 441, the unwrapper 198, the frame
+tracker 159 and the register port 132.
+
+Lane ports and budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane has the ports of ``svr_lane`` and the two scan ports, 306 signal pins
+in all. Every path between the levels starts or ends at a register on one
+side. Each lane output leaves a register of the lane, and the lane's share of
+that path is the register's clock-to-output and the wire to the pin. Each
+input comes from a top register, or from a top pin and then ends in a lane
+register. The budgets count from the mean clock arrival at the lane's
+registers, as at the six-lane block's ports. They are plan estimates at about
+1 ps per um of wire on M6 and M7 with repeaters at SS and 50 ps of
+clock-to-output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Other end at the top
+     - Budget
+   * - ``lane_data``
+     - in
+     - 28
+     - ``stk_data`` pins on the west edge, 87 um (even lanes) to 140 um (odd
+       lanes) away
+     - 460 ps
+   * - ``data_valid``
+     - in
+     - 1
+     - ``stk_valid`` pin at mid-height, up to 217 um from lanes 1 and 11
+     - 500 ps
+   * - ``in_valid``
+     - in
+     - 1
+     - the valid input register in the spine
+     - 400 ps
+   * - ``rst``
+     - in
+     - 1
+     - the core reset synchronizer at the middle of the south edge
+     - 400 ps
+   * - ``ring_low``, ``ring_high``
+     - in
+     - 14
+     - the settings in the register port, mid-north, up to 240 um away
+     - 300 ps
+   * - ``coef``
+     - in
+     - 108
+     - the tracker's group register in band ``k/2``
+     - 150 ps
+   * - ``window_sum``
+     - in
+     - 36
+     - the window's output register
+     - 150 ps
+   * - ``unwrapped``
+     - in
+     - 11
+     - the unwrapper's estimate register
+     - 150 ps
+   * - ``c2``, ``c3``, ``flip_term``
+     - out
+     - 53
+     - the tracker's pair sum (an add) and its group register
+     - 520 ps
+   * - ``fourth``
+     - out
+     - 24
+     - the window's input register
+     - 520 ps
+   * - ``theta``
+     - out
+     - 9
+     - the unwrapper's angle register
+     - 520 ps
+   * - ``soft_field``
+     - out
+     - 16
+     - the frame buffer's write register, 85 to 170 um away
+     - 520 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - the ``scan_en`` pin
+     - 0 by case analysis in ``func``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - the ``scan_in[k]`` pin, the first flop of chain ``k``'s top segment
+     - half the shift period
+   * - ``clk``
+     - in
+     - 1
+     - the top's clock tree
+     -
+
+An output budget of 520 ps leaves the lane about 150 ps from its clock to the
+pin after the 21 ps of uncertainty, so the lane keeps its output registers at
+the pin edge. The Stokes bus and ``data_valid`` have no register in the top,
+because the input register stands right behind each pin as in the six-lane
+block. They spend the equalizer's 310 ps and then cross the west column, and
+for odd lanes the spine as well. ``data_valid`` enables the lane's input clock
+gate. The plan first gave it 530 ps, which left the lane about 80 ps for the
+wire from its pin to that gate, too little once the lane was placed, so the
+top buffers the valid to reach every band in 190 ps and the port takes 500 ps.
+The ring settings feed the ring decision, which needs more of the period than
+the other far inputs, so the top buffers them to every band in 300 ps. In the shift mode
+every port takes half of the 10 ns shift period.
+
+Lane outline and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The lanes stand in six row bands of the core height, two to a band, so a lane
+is one band high: 684 rows / 6 = 114 rows, 30.780 um. The count is even, so
+lanes that abut keep the rows' orientation. The width comes from the lane's
+1,620 um2 at about 62% starting utilization, 84.9 um, taken down to 84.672 um,
+196 steps of the 0.432 um grid that the sites and the M4 and M5 tracks share.
+The outline is 84.672 x 30.780 um, 2,606.2 um2, and the lane starts at 62.2%,
+63.3% with its spare groups. That is above the 60% that the six-lane floorplan
+check allows a region after global placement, so the lane's own floorplan check
+takes its own bound and the lane's global route is the test of it.
+
+Lane ``k`` stands in band ``k/2``. Even lanes take the west column mirrored
+(MY) and odd lanes the east column (R0), so each lane's pin edge, the west edge
+in R0, faces the spine. Lanes ``2j`` and ``2j+1`` face each other across the
+spine in band ``j``. Their pins on both die edges are level with that band,
+their pair sum and group coefficient register stand between them in the spine,
+and the SRAM word that holds the pair is written from that band.
+
+All 306 pins are on that edge, on M4, two tracks (0.096 um) apart and centred.
+The edge holds 641 M4 tracks (30.78 um at 0.048 um), and the pins span
+``305 x 0.096 = 29.28`` um, 611 tracks. That leaves 30 tracks, 15 at each end,
+which is room for 15 more pins at the same spacing. Every second track is a
+pin, the tight case X7 of the design review. The north and south edges abut the
+next lanes, and the other long edge faces the die's west edge from the west
+column, so a second edge would lengthen the wires of half the lanes by a lane's
+width. The fallback is a second layer. If the lane's floorplan check or the
+top's global route at the pins fails, part of the pins move to M6 between the
+top's straps, and the lane reaches them by V5 at its edge. The top's straps
+must then leave those tracks free over the lane's edge.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top follows the data flow from west to east. The Stokes bus enters on the
+west edge and crosses the west column to the spine, where both lanes of a band
+have their pins. The tracker, the window and the unwrapper stand in the spine,
+the tracker at mid-height, so that the lane sums and the coefficient broadcast
+each span half the height. The soft fields leave the spine eastward across the
+east column to the SRAM band, and the output bus leaves on the east edge.
+
+==============  ====================  =========  ==============================================
+Region          x in the core (um)    Width      Holds
+==============  ====================  =========  ==============================================
+west column     0 to 84.672           84.672     lanes 0, 2 .. 10, mirrored
+spine           84.672 to 137.376     52.704     tracker, window, unwrapper, valid and pilot
+                                                 input registers, the top's scan segments
+east column     137.376 to 222.048    84.672     lanes 1, 3 .. 11
+SRAM band       222.048 to 298.080    76.032     12 SRAMs, frame buffer logic, frame tracker,
+                                                 slip corrector, output registers
+==============  ====================  =========  ==============================================
+
+Every boundary lies on the 0.432 um grid. The twelve SRAMs (8.36 x 42.0 um)
+stand as four columns of three at the south edge of the core, 126.3 um tall, in
+two mirrored pairs whose pins face a shared channel. Bank 0 is the west pair
+and bank 1 the east pair. The 58.4 um above the stacks and the strip east of
+them hold the frame tracker, the slip corrector and the output registers. The
+register port sits at the middle of the north edge, and ``clk``, ``rst_n`` and
+the scan pins at the middle of the south edge. The Stokes pins run in lane
+order from the south on the west edge, with ``stk_valid`` and ``stk_sof``
+between lanes 5 and 6. The east edge holds the output bus in the same order,
+with ``fec_valid`` and ``fec_sof`` between lanes 5 and 6.
+
+Core size
+~~~~~~~~~
+
+The core is sized as the six-lane block's was, from the scan-twin area at 56%
+starting utilization, and then checked against the column geometry:
+
+=============================  ==============
+Item                           Area (um2)
+=============================  ==============
+12 lanes at 1,620              19,440
+top without SRAMs              7,385
+12 SRAMs                       4,131
+total                          30,956
+core at 56%                    55,279
+chosen core                    55,049 (56.2%)
+=============================  ==============
+
+The core's height is six lane bands, 184.680 um. A die of 1.6 to 1 with a
+margin of 2.16 um (eight rows) is then 302.400 x 189.000 um, with a core of
+298.080 x 184.680 um, and the columns fill that width exactly:
+``2 x 84.672 + 52.704 + 76.032 = 298.080`` um. The spine holds 4,991 um2 of
+logic before the scan twins on 9,733 um2 (51%), and the SRAM band holds the
+SRAMs and 1,669 um2 of logic on 14,042 um2 (41%).
+
+Long wires and the rotation loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage has about 535 ps for logic and wire at 689.655 ps. A full stage of the
+pipeline spends about 500 ps of that in logic, which leaves room for about
+35 um of wire, while a hop from register to register without logic can carry
+several hundred um. The long wires of the top are these (plan estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - Span
+     - Registers on the way
+   * - lane sums ``c2``, ``c3``
+     - half the height, 92 um, and up to half a lane width inside the lane
+     - pair sum in the band, half sum of three pairs, total at the tracker,
+       each one add with 30 to 46 um of wire
+   * - coefficient broadcast
+     - the same, from the tracker
+     - middle register, group register in the band, the lane's coefficient
+       register, each a copy without logic
+   * - fourth powers
+     - up to 103 um from a lane pin to mid-height
+     - the window's input register, with nothing added ahead of it
+   * - Stokes bus
+     - 87 um to even lanes, 140 um to odd lanes
+     - none in the top, the lane's input register behind the pin
+   * - soft fields
+     - 85 to 170 um from the spine to the channels of the SRAM band
+     - the frame buffer's write register in the channel
+
+The loop's 20 cycles split between the levels. The lane holds the derotator
+(3), the ring decision and error (2), the correlation (2) and the coefficient
+register (1). The top holds the lane sums (3), the gain (1), the increment (2),
+the accumulator (1), the matrix (3) and the broadcast (2). The registers of the
+loop table cover the loop's long wires at 689.655 ps. The broadcast hops carry
+no logic, and each sum hop carries one add of 22 to 25 bits with at most 46 um
+of wire. No register is added, the loop stays at 20 cycles, and the four spare
+cycles stay spare. Should the top's first timing show a sum hop short, a spare
+cycle takes its register, and the loop table above changes first.
+
+The window's total adds all twelve lanes in one stage, where the six-lane block
+added six, across a spine whose outer bands lie 154 um apart. The hop from the
+lane pins to the window's input register carries no logic and has 520 ps, so
+those registers can gather at mid-height and the adds behind them need not
+carry the height. We still expect this to be the top's tightest stage, and the
+first placement will show it.
+
+Track budget over the lane columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M6 (horizontal, 0.064 um pitch) and M7 (vertical) belong to the top over the
+lanes. A band of 30.78 um has 481 M6 tracks. The top's straps (0.288 um, two
+every 2.304 um) cover a quarter of the layer and, with their spacing, block 12
+of every 36 tracks, about 160 in a band, which leaves about 321. Per band
+``j`` the signals take (plan estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Over
+     - Buses
+     - Tracks
+     - Share of the free tracks
+   * - west column
+     - Stokes bits of lane ``2j`` to its pins at the spine and of lane
+       ``2j+1`` on to the spine's east side, 28 each, and the valid and pilot
+       pins in bands 2 and 3
+     - 56 (58)
+     - 17%
+   * - east column
+     - soft fields of lanes ``2j`` and ``2j+1`` on the way to the SRAM band
+     - 32
+     - 10%
+   * - SRAM band, bands 0 to 3
+     - soft fields in (32) and the output bus out to the east edge (36)
+     - 68
+     - 21%
+
+The vertical buses (broadcast, sums, window and unwrapper) stay in the spine,
+so M7 over the lanes carries the straps and only the clock and scan runs.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The lane's grid is its M1 and M2 rails and its M5 straps, and the M5 straps
+are its power pins. The top's M6 straps cross the lanes and land on them by
+V5, and its M7 straps and bump feed points serve the whole die. The 3% limit of
+static drop is split between the levels, 0.6% of the supply inside a lane and
+2.4% in the top. The project's own sum (``make ir-sum-x12``) adds the top's
+drop at each lane copy's power pins to the lane's own worst drop, for every
+copy and both rails. The twelve SRAMs take the locked 1.2 mW each.
+
+Spares in both levels
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels carry spare groups by the rule of release 1.2 at 689.655 ps: the
+group of `Spare cells`_, a radius of 15 um from every row position, and groups
+placed before timing-driven placement. A metal fix inside a lane changes the
+lane's own masks, and with them every copy, so the lane's row positions count
+only the lane's groups. Two staggered rows of six are the least that reach
+every row position of the outline, and our estimate of the flow's lattice with
+its fill is 14 groups a lane (28.8 um2). The same estimate gives the top about
+39 groups in the spine and about 42 in the SRAM band, round the SRAMs.
+
+Scan across the levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane holds one segment of 1,982 flops between its ``scan_in`` and
+``scan_out``. Chain ``k`` of chains 0 to 11 runs from ``scan_in[k]`` into the
+lane, as the RTL connects it, and from the lane's ``scan_out`` through a top
+segment placed beside lane ``k`` to ``scan_out[k]``. The top segment follows the
+lane rather than leading it, so that every input of a lane stays as the RTL has
+it and sign-off's comparison of the lanes' inputs holds without an exception.
+Chains 12 to 14 hold top flops alone and chain
+15 the ``reg_clk`` domain alone. The trial top has 9,935 flops, of which about
+9,840 are on ``clk`` if the ``reg_clk`` domain keeps the 91 of the six-lane
+block. The fifteen ``clk`` chains then share about 33,630 flops, about 2,242
+each, so each top segment behind a lane is about 260 flops. The lengths
+must lie within 5% of each other, and no chain ends on a synchronizer's first
+stage. The lane's segment ends on a register with a reset, so that
+``scan_out`` is known in the functional mode, as in the main line since
+release 1.5.
+
+Clock tree across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane builds its own tree from its ``clk`` pin. The top's tree takes the
+twelve lane clock pins as sinks, early by the insertion delay that the lane's
+views give, so that the lanes' registers and the top's arrive together. The
+Stokes bus lands on lane registers, so the bound of 5% of the period (34.5 ps)
+on the spread of the port registers about the mean arrival now reaches into
+the lanes. Sign-off counts only each level's own registers, and the project
+measures skew and insertion over both levels on the flat netlist (``make
+flat-clock-x12``).
+
+The lane's timing views are written from the routed lane, one corner in a
+session, from its functional constraints without the driving cell on the
+clock. A driving cell on the clock pin is counted into every arc, and a session
+with both corners loaded gives the fast view the slow clock-to-output, which
+hides hold misses at the top.
+
+Flat timing
+~~~~~~~~~~~
+
+Sign-off times the top against the lane's views, and it judges neither timing
+across the levels nor whether their budgets agree. The project's flat timing
+(``make flat-timing-x12``) reads both levels' final netlists and parasitics in
+one session, the lane's parasitics once for each of the twelve copies, and
+times setup and hold at SS and FF in both modes with the top's constraints. It
+reports the worst paths between the levels against each level's own figures,
+and fails on negative slack or on a missing mode or corner.
+
+Sign-off of each level
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level has its own sign-off configuration and is signed off whole, the
+lane first and then the top, one run at a time. The machine's notes give
+20 minutes and 36 GB at 90,000 cells on ASAP7. With the 15% growth of release
+1.5 from synthesis to routing, the lane comes to about 11,600 routed cells with
+its spares and the top to about 53,000, both well below that (plan estimates).
+The measured time and memory of each level are in the derivative's run record.
