@@ -47,3 +47,25 @@ santolina_svr_1600,synth_cells,100024
 santolina_svr_1600,throughput_gbaud,9.6
 santolina_svr_1600,timed_endpoints,81382
 santolina_svr_1600,wire_length_um,544139
+svr_lane_x12,bench_cycles,3258
+svr_lane_x12,bench_dither_hold_errors,30
+svr_lane_x12,bench_dither_step_errors,3
+svr_lane_x12,bench_large_changes,0
+svr_lane_x12,bench_latency_cycles,295
+svr_lane_x12,bench_quadrant_error_rate,0.0148
+svr_lane_x12,bench_slips,0
+svr_lane_x12,bench_symbols_per_cycle,12
+svr_lane_x12,bench_workload_end_ns,1834
+svr_lane_x12,bench_workload_start_ns,199.4
+svr_lane_x12,cell_area_um2,1851.6
+svr_lane_x12,core_area_um2,2606.2
+svr_lane_x12,die_area_um2,2606.2
+svr_lane_x12,excepted_endpoints,0
+svr_lane_x12,exceptions,2
+svr_lane_x12,hold_slack_ns,0.01038
+svr_lane_x12,period_ns,0.689655
+svr_lane_x12,power_mw,7.63684
+svr_lane_x12,setup_slack_ns,0.023024
+svr_lane_x12,synth_cells,10194
+svr_lane_x12,timed_endpoints,8182
+svr_lane_x12,wire_length_um,41946.2
