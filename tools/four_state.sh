@@ -2,15 +2,19 @@
 set -u
 
 file_list=""
-netlist=""
+netlists=()
 out=""
 libs=()
+top=santolina_svr
+lanes=6
 while [ $# -gt 0 ]; do
     case $1 in
         --rtl) file_list=$2; shift 2 ;;
-        --netlist) netlist=$2; shift 2 ;;
+        --netlist) netlists+=("$2"); shift 2 ;;
         --lib) libs+=(--liberty "$2"); shift 2 ;;
         --out) out=$2; shift 2 ;;
+        --top) top=$2; shift 2 ;;
+        --lanes) lanes=$2; shift 2 ;;
         *) echo "FAIL: four-state reset: unknown option $1"; exit 2 ;;
     esac
 done
@@ -21,8 +25,8 @@ fail() {
     exit 1
 }
 
-[ -n "$out" ] && { [ -n "$file_list" ] || [ -n "$netlist" ]; } \
-    || fail "usage: tools/four_state.sh [--rtl F] [--netlist V --lib L..] --out DIR"
+[ -n "$out" ] && { [ -n "$file_list" ] || [ ${#netlists[@]} -gt 0 ]; } \
+    || fail "usage: tools/four_state.sh [--rtl F] [--netlist V.. --lib L..] [--top NAME --lanes N] --out DIR"
 for file in sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v tests/four_state_tb.sv; do
     [ -f "$file" ] || fail "missing $file"
 done
@@ -34,7 +38,7 @@ run() {
     local name=$1 list=$2 start status
     start=$(date +%s)
     timeout 600 poppy sim -f "$list" --top four_state_tb --seed 1 --timescale 1ns/1ps -nospecify --no-assert \
-        > "$out/$name.log" 2>&1
+        -DSVR_TOP="$top" -DSVR_LANES="$lanes" > "$out/$name.log" 2>&1
     status=$?
     grep -E '^(ERROR|NOTE)' "$out/$name.log" | head -12 | sed "s/^/$name: /"
     if [ $status -ne 0 ] || ! grep -q '^FOUR STATE PASS' "$out/$name.log"; then
@@ -59,13 +63,19 @@ if [ -n "$file_list" ]; then
 fi
 
 # NETLIST
-if [ -n "$netlist" ]; then
-    [ -f "$netlist" ] || fail "missing $netlist"
+# A hardened block's netlist comes after the top's, and its module is no cell to be modelled.
+if [ ${#netlists[@]} -gt 0 ]; then
+    models=()
+    for netlist in "${netlists[@]}"; do
+        [ -f "$netlist" ] || fail "missing $netlist"
+        models+=(--netlist "$netlist")
+        [ "$netlist" = "${netlists[0]}" ] || models+=(--have "$netlist")
+    done
     [ ${#libs[@]} -gt 0 ] || fail "no libraries for the cell models"
-    "$python" scripts/make_cell_models.py --netlist "$netlist" "${libs[@]}" \
+    "$python" scripts/make_cell_models.py "${models[@]}" "${libs[@]}" \
         --have sim/cells/ICGx1_ASAP7_75t_L.sv --have sim/fakeram7_256x32.v --out "$out/cells.v" \
         || fail "no cell models"
-    printf '%s\n' "$out/cells.v" sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v "$netlist" \
+    printf '%s\n' "$out/cells.v" sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v "${netlists[@]}" \
         tests/four_state_tb.sv > "$out/netlist.f"
     run netlist "$out/netlist.f" || failed=1
 fi

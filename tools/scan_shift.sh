@@ -7,6 +7,9 @@ file_list=""
 out=""
 libs=()
 plusargs=""
+blocks=()
+top=santolina_svr
+lanes=6
 while [ $# -gt 0 ]; do
     case $1 in
         --netlist) netlist=$2; shift 2 ;;
@@ -15,6 +18,9 @@ while [ $# -gt 0 ]; do
         --lib) libs+=(--liberty "$2"); shift 2 ;;
         --out) out=$2; shift 2 ;;
         --plusargs) plusargs=$2; shift 2 ;;
+        --block) blocks+=("$2"); shift 2 ;;
+        --top) top=$2; shift 2 ;;
+        --lanes) lanes=$2; shift 2 ;;
         *) echo "FAIL: scan shift: unknown option $1"; exit 2 ;;
     esac
 done
@@ -27,8 +33,8 @@ fail() {
 
 # INPUTS
 [ -n "$netlist" ] && [ -n "$chains" ] && [ -n "$file_list" ] && [ -n "$out" ] && [ ${#libs[@]} -gt 0 ] \
-    || fail "usage: tools/scan_shift.sh --netlist V --chains TXT --files F --lib L.. --out DIR"
-for file in "$netlist" "$chains" "$file_list" sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v; do
+    || fail "usage: tools/scan_shift.sh --netlist V [--block V..] --chains TXT --files F --lib L.. [--top NAME --lanes N] --out DIR"
+for file in "$netlist" "${blocks[@]}" "$chains" "$file_list" sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v; do
     [ -f "$file" ] || fail "missing $file"
 done
 sources=$(sed -e 's|//.*||' -e 's|#.*||' "$file_list")
@@ -39,9 +45,26 @@ mkdir -p "$out"
 start=$(date +%s)
 
 # MODELS AND CHAINS
-"$python" scripts/netlist_copy.py "$netlist" "$out/netlist.v" --rename-top santolina_svr_netlist \
+# A hardened block's module is renamed in its copy and in the top's, as the RTL has a module of that name.
+copies=()
+renames=()
+index=0
+for block in "${blocks[@]}"; do
+    module=$(sed -n -E 's/^[[:space:]]*module[[:space:]]+([A-Za-z_][A-Za-z0-9_$]*).*/\1/p' "$block")
+    [ "$(echo "$module" | wc -w)" -eq 1 ] || fail "$block holds no single module"
+    "$python" scripts/netlist_copy.py "$block" "$out/block_$index.v" --rename-top "${module}_netlist" \
+        || fail "no copy of $block"
+    copies+=("$out/block_$index.v")
+    renames+=(--rename-cell "$module=${module}_netlist")
+    index=$((index + 1))
+done
+"$python" scripts/netlist_copy.py "$netlist" "$out/netlist.v" --rename-top "${top}_netlist" "${renames[@]}" \
     || fail "no copy of the netlist"
-"$python" scripts/make_cell_models.py --netlist "$out/netlist.v" "${libs[@]}" \
+models=()
+for copy in "${copies[@]}"; do
+    models+=(--netlist "$copy" --have "$copy")
+done
+"$python" scripts/make_cell_models.py --netlist "$out/netlist.v" "${models[@]}" "${libs[@]}" \
     --have sim/cells/ICGx1_ASAP7_75t_L.sv --have sim/fakeram7_256x32.v --out "$out/cells.v" \
     || fail "no cell models"
 "$python" scripts/scan_chain_include.py "$chains" "$out/scan_chains.svh" || fail "cannot read $chains"
@@ -50,7 +73,8 @@ start=$(date +%s)
 rm -rf "$out/obj"
 timeout 900 poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique -j 4 --top-module scan_shift_tb -Mdir "$out/obj" -I"$out" \
-    "$out/cells.v" sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v "$out/netlist.v" $sources \
+    -DSVR_TOP="$top" -DSVR_NETLIST="${top}_netlist" -DSVR_LANES="$lanes" \
+    "$out/cells.v" sim/cells/ICGx1_ASAP7_75t_L.sv sim/fakeram7_256x32.v "$out/netlist.v" "${copies[@]}" $sources \
     tests/scan_shift_tb.sv > "$out/build.log" 2>&1 \
     || { tail -10 "$out/build.log"; fail "the testbench did not build (log: $out/build.log)"; }
 built=$(date +%s)
