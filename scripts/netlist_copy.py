@@ -51,6 +51,18 @@ def rename_instances(text, names):
     return text
 
 
+def rename_cell(text, rename):
+    """Gives every instance of one cell or module another cell name, by 'OLD=NEW'."""
+    old, _, new = rename.partition("=")
+    if not old or not new:
+        raise ValueError(f"expected OLD=NEW: {rename!r}")
+    pattern = re.compile(r"^(\s*)" + re.escape(old) + r"(\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\()", re.M)
+    text, count = pattern.subn(lambda match: match.group(1) + new + match.group(2), text)
+    if count == 0:
+        raise ValueError(f"no instance of {old}")
+    return text
+
+
 def verilog_name(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
 
@@ -58,13 +70,14 @@ def verilog_name(name):
 def main():
     parser = argparse.ArgumentParser(
         description="Copies a flat netlist with some output ports turned into inner wires, "
-        "with instances renamed, or with its top module renamed."
+        "with instances or their cells renamed, or with its top module renamed."
     )
     parser.add_argument("netlist")
     parser.add_argument("copy")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--rename-top")
     parser.add_argument("--rename-instances", help="file of 'OLD NEW' instance names")
+    parser.add_argument("--rename-cell", action="append", default=[], help="OLD=NEW, the cell of instances")
     args = parser.parse_args()
 
     try:
@@ -74,6 +87,8 @@ def main():
             text = remove_port(text, port)
         if args.rename_instances:
             text = rename_instances(text, args.rename_instances)
+        for rename in args.rename_cell:
+            text = rename_cell(text, rename)
         if args.rename_top:
             text = rename_top(text, args.rename_top)
     except (OSError, ValueError) as error:

@@ -35,7 +35,7 @@ def read_chains(path):
 def main():
     parser = argparse.ArgumentParser(
         description="Turns the flow's scan chain list into an include for tests/scan_shift_tb.sv, "
-        "with a probe on the QN of every flop."
+        "with a probe on the QN of every flop. A flop inside a hardened block is named BLOCK/FLOP."
     )
     parser.add_argument("chains")
     parser.add_argument("include")
@@ -60,7 +60,8 @@ def main():
     ]
     for index, chain in enumerate(chains):
         for position, flop in enumerate(chain["flops"]):
-            lines.append(f"assign chain_state[{index}][{position}] = {args.instance}.\\{flop} .QN;")
+            path = "".join(f"\\{part} ." for part in flop.split("/"))
+            lines.append(f"assign chain_state[{index}][{position}] = {args.instance}.{path}QN;")
         for position in range(chain["length"], longest):
             lines.append(f"assign chain_state[{index}][{position}] = 1'b0;")
     with open(args.include, "w") as handle:

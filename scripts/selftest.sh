@@ -5,7 +5,12 @@ cd "$(dirname "$0")/.."
 python=${PYTHON:-python3}
 kit=${FLOW_KIT:-/opt/orfs/flow/platforms/asap7}
 build=${FLOW_BUILD:-build/santolina_svr}
-cases=build/checks/selftest
+levels=${1:-}
+case $levels in
+    ""|x12) ;;
+    *) echo "FAIL: selftest: unknown set of cases $levels (none, or x12)"; exit 2 ;;
+esac
+cases=build/checks/selftest${levels:+_$levels}
 rm -rf "$cases"
 mkdir -p "$cases"
 caught=0
@@ -37,6 +42,79 @@ make_case() {
         return 1
     fi
 }
+
+finish() {
+    echo
+    if [ "$missed" -ne 0 ]; then
+        echo "FAIL: $missed of $((caught + missed)) failing cases were not caught"
+        exit 1
+    fi
+    echo "PASS: all $caught failing cases were caught"
+    exit 0
+}
+
+# TWELVE LANES
+# The cases of the twelve-lane derivative read its lane and top builds, so they run on their own,
+# as selftest.sh x12.
+if [ "$levels" = x12 ]; then
+    lane_build=${X12_LANE_BUILD:-build/svr_lane_x12}
+    top_build=${X12_TOP_BUILD:-build/santolina_svr_x12}
+    lane_chains=${X12_LANE_CHAINS:-$lane_build/final_scan_chains.txt}
+    top_chains=${X12_TOP_CHAINS:-$top_build/final_scan_chains.txt}
+    x12_builds=(X12_LANE_BUILD="$lane_build" X12_TOP_BUILD="$top_build" X12_LANE_CHAINS="$lane_chains"
+        X12_TOP_CHAINS="$top_chains")
+
+    # Two flops of the lane's chain swapped alike in the lane's list and in every lane segment of the
+    # top's, so that the lists agree and only the shift through the lanes can find it.
+    make_case scan_shift_x12 "$python" tests/cases/scan_chains_lane_swapped.py "$top_chains" "$lane_chains" \
+        "$cases/top_lane_swapped.txt" "$cases/lane_swapped.txt" \
+        && expect_failure scan_shift_x12 "^ERROR .*: chain 0 position [0-9]+ holds" \
+            make -s scan-shift-x12 "${x12_builds[@]}" X12_TOP_CHAINS="$cases/top_lane_swapped.txt" \
+            X12_LANE_CHAINS="$cases/lane_swapped.txt" CHECKS_BUILD="$cases"
+
+    # The lane's list alone with two flops swapped, as after a lane build that the top has not read,
+    # a lane list cut short of its inversions, and a missing lane netlist.
+    make_case scan_chains_x12 "$python" tests/cases/scan_chains_swapped.py "$lane_chains" "$cases/lane_stale.txt" \
+        && expect_failure scan_chains_x12 "^FAIL scan chain levels: chain 0: block segment position 10 is" \
+            make -s scan-chains-x12 "${x12_builds[@]}" X12_LANE_CHAINS="$cases/lane_stale.txt" CHECKS_BUILD="$cases"
+    expect_failure scan_chains_x12_unparsed "^FAIL scan chain levels: tests/cases/scan_chain_lane_unparsed.txt: line 2: cannot read" \
+        make -s scan-chains-x12 "${x12_builds[@]}" X12_LANE_CHAINS=tests/cases/scan_chain_lane_unparsed.txt \
+        CHECKS_BUILD="$cases"
+    expect_failure scan_shift_x12_missing "^FAIL: scan shift of .*: missing $cases/no_lane.v" \
+        make -s scan-shift-x12 "${x12_builds[@]}" X12_LANE_NETLIST="$cases/no_lane.v" CHECKS_BUILD="$cases"
+
+    make_case four_state_x12 "$python" tests/cases/rtl_unreset_valid_flags.py rtl/files_x12.f "$cases/unreset" \
+        && expect_failure four_state_x12 "rtl: ERROR.*fec_(valid|sof) is x" \
+            make -s four-state-x12 X12_FOUR_STATE_DESIGNS=rtl X12_RTL_FILES="$cases/unreset/files.f" CHECKS_BUILD="$cases"
+
+    # A top run that made no power check.
+    make_case power_levels mkdir -p "$cases/power_levels" \
+        && make_case power_levels cp tests/cases/release_table_timing_report.json "$cases/power_levels/report.json" \
+        && expect_failure power_levels "^FAIL power levels: .*/report.json: no power check in the run" \
+            "$python" scripts/power_levels.py --top "$cases/power_levels" --config signoff/santolina_svr_x12.limits.toml \
+            --block "$cases/power_levels" --block-cell svr_lane_x12 --copies 12 --plan-pj 10.4 \
+            --out "$cases/power_levels/levels.tsv"
+
+    # A copy of the RTL whose twelve-lane top gives lanes 4 and 5 each other's symbols. A swap of their
+    # coefficient slices is no such case: the tracker loads one matrix into every lane's slice.
+    make_case equiv_x12 mkdir -p "$cases/equiv_x12" \
+        && make_case equiv_x12 cp -r rtl "$cases/equiv_x12/" \
+        && make_case equiv_x12 patch -s -p1 -d "$cases/equiv_x12" -i "$PWD/tests/cases/x12_lane_data_swapped.patch" \
+        && expect_failure equiv_x12 "^FAIL top_release: not equal" \
+            make -s equiv-x12 X12_RTL="$cases/equiv_x12/rtl" X12_ONLY=top CHECKS_BUILD="$cases/equiv_x12"
+
+    # Each level's netlist with the A1 and B inputs of one AOI21 or OAI21 gate swapped, in the lane's
+    # phase estimator and in the top's register port.
+    make_case equiv_lane_x12 "$python" tests/cases/x12_netlist_pins_swapped.py build/svr_lane_x12/final.v \
+            "$cases/lane_x12_pins_swapped.v" --prefix u_lane.u_phase. \
+        && expect_failure equiv_lane_x12 "^FAIL lane: not equal" \
+            make -s equiv-lane-x12 LANE_X12_NETLIST="$cases/lane_x12_pins_swapped.v" CHECKS_BUILD="$cases"
+    make_case equiv_top_x12 "$python" tests/cases/x12_netlist_pins_swapped.py build/santolina_svr_x12/placed.v \
+            "$cases/top_x12_pins_swapped.v" --prefix u_regs. \
+        && expect_failure equiv_top_x12 "^FAIL top: not equal" \
+            make -s equiv-top-x12 TOP_X12_NETLIST="$cases/top_x12_pins_swapped.v" CHECKS_BUILD="$cases"
+    finish
+fi
 
 # LIBRARY AND GDS CHECKS
 expect_failure vt_mix "SLVT share over" "$python" scripts/check_vt_mix.py tests/cases/vt_mix_over_limit.v
@@ -290,26 +368,6 @@ make_case equiv_release mkdir -p "$cases/equiv_release" \
         make -s equiv-release RELEASE_RTL="$cases/equiv_release/rtl" RELEASE_UNITS=svr_register_core \
         CHECKS_BUILD="$cases/equiv_release"
 
-# TWELVE-LANE DERIVATIVE
-# A copy of the RTL whose twelve-lane top gives lanes 4 and 5 each other's symbols. A swap of their
-# coefficient slices is no such case: the tracker loads one matrix into every lane's slice.
-make_case equiv_x12 mkdir -p "$cases/equiv_x12" \
-    && make_case equiv_x12 cp -r rtl "$cases/equiv_x12/" \
-    && make_case equiv_x12 patch -s -p1 -d "$cases/equiv_x12" -i "$PWD/tests/cases/x12_lane_data_swapped.patch" \
-    && expect_failure equiv_x12 "^FAIL top_release: not equal" \
-        make -s equiv-x12 X12_RTL="$cases/equiv_x12/rtl" X12_ONLY=top CHECKS_BUILD="$cases/equiv_x12"
-
-# Each level's netlist with the A1 and B inputs of one AOI21 or OAI21 gate swapped, in the lane's
-# phase estimator and in the top's register port.
-make_case equiv_lane_x12 "$python" tests/cases/x12_netlist_pins_swapped.py build/svr_lane_x12/final.v \
-        "$cases/lane_x12_pins_swapped.v" --prefix u_lane.u_phase. \
-    && expect_failure equiv_lane_x12 "^FAIL lane: not equal" \
-        make -s equiv-lane-x12 LANE_X12_NETLIST="$cases/lane_x12_pins_swapped.v" CHECKS_BUILD="$cases"
-make_case equiv_top_x12 "$python" tests/cases/x12_netlist_pins_swapped.py build/santolina_svr_x12/placed.v \
-        "$cases/top_x12_pins_swapped.v" --prefix u_regs. \
-    && expect_failure equiv_top_x12 "^FAIL top: not equal" \
-        make -s equiv-top-x12 TOP_X12_NETLIST="$cases/top_x12_pins_swapped.v" CHECKS_BUILD="$cases"
-
 # ENDPOINTS BEFORE AND AFTER AN ECO
 # Tables without a slack row are refused.
 make_case endpoints mkdir -p "$cases/endpoints/timing/func/SS" "$cases/endpoints/timing/shift/SS" \
@@ -319,9 +377,4 @@ make_case endpoints mkdir -p "$cases/endpoints/timing/func/SS" "$cases/endpoints
     && expect_failure endpoints "^FAIL setup at SS: .*no slack rows" \
         "$python" scripts/compare_endpoints.py --before "$cases/endpoints" --after "$cases/endpoints"
 
-echo
-if [ "$missed" -ne 0 ]; then
-    echo "FAIL: $missed of $((caught + missed)) failing cases were not caught"
-    exit 1
-fi
-echo "PASS: all $caught failing cases were caught"
+finish

@@ -1,8 +1,16 @@
 `timescale 1ns/1ps
 
+// LANE COUNT AND TOP
+`ifndef SVR_LANES
+`define SVR_LANES 6
+`endif
+`ifndef SVR_TOP
+`define SVR_TOP santolina_svr
+`endif
+
 module four_state_tb;
 
-  localparam int LANES = 6;
+  localparam int LANES = `SVR_LANES;
   localparam int FRAME = 256;
   localparam int CHECK_CYCLES = 900;
 
@@ -29,7 +37,7 @@ module four_state_tb;
   logic [31:0]         reg_rdata;
   logic [15:0]         scan_out;
 
-  santolina_svr dut (
+  `SVR_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .stk_valid (stk_valid),

@@ -1,9 +1,20 @@
 `timescale 1ns/1ps
 
+// LANE COUNT AND DESIGNS
+`ifndef SVR_LANES
+`define SVR_LANES 6
+`endif
+`ifndef SVR_TOP
+`define SVR_TOP santolina_svr
+`endif
+`ifndef SVR_NETLIST
+`define SVR_NETLIST santolina_svr_netlist
+`endif
+
 module scan_shift_tb;
 
-  localparam int LANES = 6;
-  localparam int LATENCY = 298;
+  localparam int LANES = `SVR_LANES;
+  localparam int LATENCY = 292 + (36 + LANES - 1) / LANES;
   localparam int FRAME = 256;
   localparam real SHIFT_HALF = 5.0;              // 100 MHz shift clock
   localparam real CORE_HALF = 0.34483;
@@ -45,7 +56,7 @@ module scan_shift_tb;
 
   // DESIGNS
 
-  santolina_svr_netlist dut (
+  `SVR_NETLIST dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .stk_valid (stk_valid),
@@ -70,7 +81,7 @@ module scan_shift_tb;
   );
 
   // The RTL runs beside the netlist from the reset on and gives every output cycle by cycle.
-  santolina_svr reference (
+  `SVR_TOP reference (
     .clk       (clk),
     .rst_n     (rst_n),
     .stk_valid (stk_valid),
