@@ -38,7 +38,8 @@ lane-cts: $(LANE_BUILD)/cts.odb
 lane-route: $(LANE_BUILD)/route.odb
 lane-eco: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final_setup_slow.txt $(LANE_BUILD)/final_hold_fast.txt
 lane-gds: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final_setup_slow.txt $(LANE_BUILD)/final_hold_fast.txt
-lane-views: $(LANE_BUILD)/final.gds $(LANE_VIEWS)/svr_lane_x12_slow.lib $(LANE_VIEWS)/svr_lane_x12_fast.lib
+lane-views: $(LANE_BUILD)/final.gds $(LANE_VIEWS)/svr_lane_x12_slow.lib $(LANE_VIEWS)/svr_lane_x12_fast.lib \
+  $(LANE_VIEWS)/svr_lane_x12_typical.lib $(LANE_VIEWS)/svr_lane_x12.gds
 
 # PLATFORM AND SYNTHESIS
 $(call lane_stamp,platform,flow/make_platform.py scripts/check_layers.py)
@@ -136,14 +137,18 @@ $(LANE_BUILD)/final.gds: $(LANE_STAMPS)/gds.md5
 LANE_VIEW_INPUTS = $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef $(LANE_SCRIPTS) flow/lane/views.tcl \
   flow/lane/abstract.tcl
 $(call lane_stamp,views,$(LANE_VIEW_INPUTS))
-$(LANE_VIEWS)/svr_lane_x12_slow.lib $(LANE_VIEWS)/svr_lane_x12_fast.lib: $(LANE_VIEWS)/svr_lane_x12_%.lib: \
-  $(LANE_STAMPS)/views.md5
+$(LANE_VIEWS)/svr_lane_x12_slow.lib $(LANE_VIEWS)/svr_lane_x12_fast.lib $(LANE_VIEWS)/svr_lane_x12_typical.lib: \
+  $(LANE_VIEWS)/svr_lane_x12_%.lib: $(LANE_STAMPS)/views.md5
 	$(LANE_ENV) VIEW_CORNER=$* $(PNR) flow/lane/views.tcl > $(LANE_BUILD)/views_$*.log 2>&1 \
 	  || { tail -20 $(LANE_BUILD)/views_$*.log; rm -f $@; exit 1; }
 	@cat $(LANE_BUILD)/views_$*.rpt
 
-$(LANE_VIEWS)/svr_lane_x12_slow.spef $(LANE_VIEWS)/svr_lane_x12_fast.spef: $(LANE_VIEWS)/svr_lane_x12_%.spef: \
-  $(LANE_VIEWS)/svr_lane_x12_%.lib ;
+$(LANE_VIEWS)/svr_lane_x12_slow.spef $(LANE_VIEWS)/svr_lane_x12_fast.spef $(LANE_VIEWS)/svr_lane_x12_typical.spef: \
+  $(LANE_VIEWS)/svr_lane_x12_%.spef: $(LANE_VIEWS)/svr_lane_x12_%.lib ;
+
+# The GDS of the routed lane beside its views, for the top's merge and sign-off
+$(LANE_VIEWS)/svr_lane_x12.gds: $(LANE_BUILD)/final.gds
+	cp $< $@
 $(LANE_VIEWS)/svr_lane_x12.lef $(LANE_VIEWS)/svr_lane_x12.v $(LANE_VIEWS)/scan_chains.txt: \
   $(LANE_VIEWS)/svr_lane_x12_slow.lib ;
 

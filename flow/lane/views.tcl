@@ -11,7 +11,9 @@ file mkdir $views_dir
 foreach lef $lef_files {
   read_lef $lef
 }
-foreach lib [corner_lib_files [dict get $corners $corner]] {
+# The typical view serves the top's power and its typical corner, whose cells the kit gives as TT.
+set view_processes [dict merge $corners {typical TT}]
+foreach lib [corner_lib_files [dict get $view_processes $corner]] {
   read_liberty $lib
 }
 read_db $build_dir/final.odb
