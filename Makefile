@@ -23,6 +23,7 @@ endef
 
 include flow/flow.mk
 include flow/lane_x12.mk
+include flow/top_x12.mk
 
 .DEFAULT_GOAL := place
 .PHONY: bench mutants function-ci early check-floorplan check-views check-top-read compare-slack vt-mix equiv scan-shift four-state selftest ci signoff \
@@ -408,3 +409,4 @@ doc-pictures: $(FLOW_BUILD)/routed.png $(FLOW_BUILD)/paths.png
 	convert $(FLOW_BUILD)/paths.png -resize 1000x -colors 128 PNG8:doc/worst_paths.png
 
 include flow/checks_x12.mk
+include flow/checks_flat_x12.mk
