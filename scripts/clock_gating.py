@@ -8,11 +8,11 @@ from power_groups import (BUFFER_CELL, GATE_CELL, REGISTER_CELL, InputError, Net
                           ordered_groups)
 
 
-def clock_source(netlist, instance):
+def clock_source(netlist, instance, clock_pin="CLK"):
     """The clock gate or clock port behind a register's clock pin, through buffers and inverters."""
-    net = netlist.pins[instance].get("CLK")
+    net = netlist.pins[instance].get(clock_pin)
     if net is None or net.startswith("const:"):
-        raise InputError(f"{instance} has no clock net on CLK")
+        raise InputError(f"{instance} has no clock net on {clock_pin}")
     for _ in range(64):
         driver = netlist.driver.get(net)
         if driver is None:
@@ -33,6 +33,8 @@ def clock_source(netlist, instance):
 def main():
     parser = argparse.ArgumentParser(description="Share of registers behind a clock gate, by group.")
     parser.add_argument("netlist", help="flat netlist, synthesized or routed")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST",
+                        help="a hardened block's own netlist, counted once for each of its instances")
     args = parser.parse_args()
 
     try:
@@ -95,7 +97,50 @@ def main():
         row = units[unit]
         if row["port"]:
             print(f"{unit:<48}{row['gate'] + row['port']:>10}{row['port']:>9}")
+
+    if args.block:
+        try:
+            both = block_levels(netlist, args.block, len(registers), gated)
+        except InputError as error:
+            print(f"FAIL clock_gating: {error}")
+            return 1
+        print()
+        for line in both:
+            print(line)
     return 0
+
+
+def block_levels(netlist, blocks, top_registers, top_gated):
+    """Registers and gated registers over the top and every instance of each hardened block. A block's
+    register on one of its clock ports takes the kind of that port's source in the top."""
+    lines = [f"top level: {top_registers} registers, {top_gated} gated"]
+    registers = top_registers
+    gated = top_gated
+    for block in blocks:
+        module, _, path = block.partition("=")
+        if not path:
+            raise InputError(f"--block {block}: expected MODULE=NETLIST")
+        instances = sorted(instance for instance, cell in netlist.cells.items() if cell == module)
+        if not instances:
+            raise InputError(f"no instance of {module} in {netlist.path}")
+        inner = Netlist(path)
+        kinds = collections.Counter()
+        for register in (instance for instance, cell in inner.cells.items() if REGISTER_CELL.match(cell)):
+            kinds[clock_source(inner, register)] += 1
+        if not kinds:
+            raise InputError(f"no register in {path}")
+        block_registers = sum(kinds.values())
+        block_gated = sum(count for (kind, _), count in kinds.items() if kind == "gate")
+        lines.append(f"{module}: {block_registers} registers, {block_gated} gated "
+                     f"({100.0 * block_gated / block_registers:.1f}%), {len(instances)} instances")
+        for instance in instances:
+            for (kind, source), count in kinds.items():
+                registers += count
+                if kind == "gate" or clock_source(netlist, instance, source)[0] == "gate":
+                    gated += count
+    lines.append(f"both levels: {registers} registers, {gated} gated, {registers - gated} ungated, "
+                 f"{100.0 * gated / registers:.1f}%")
+    return lines
 
 
 if __name__ == "__main__":

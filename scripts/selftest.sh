@@ -377,4 +377,33 @@ make_case endpoints mkdir -p "$cases/endpoints/timing/func/SS" "$cases/endpoints
     && expect_failure endpoints "^FAIL setup at SS: .*no slack rows" \
         "$python" scripts/compare_endpoints.py --before "$cases/endpoints" --after "$cases/endpoints"
 
+# TWELVE-LANE TOP ACROSS LEVELS
+# Flat timing reports with negative setup, with a missing hold section and with a line cut short,
+# and flat clock reports whose stream port registers stand too far off the mean.
+make_case flat_reports "$python" tests/cases/flat_reports_x12.py "$cases/flat_x12" \
+    && expect_failure flat_timing_negative "^FAIL flat timing: setup at SS in func: WNS -3.2 ps" \
+        "$python" scripts/check_flat_x12.py timing --reports "$cases/flat_x12/negative" \
+    && expect_failure flat_timing_missing "^FAIL flat timing: .*flat_shift_fast.rpt: no hold slack with the joint term off" \
+        "$python" scripts/check_flat_x12.py timing --reports "$cases/flat_x12/missing" \
+    && expect_failure flat_timing_unparsed "^FAIL flat timing: .*flat_func_fast.rpt:14: unparsed line" \
+        "$python" scripts/check_flat_x12.py timing --reports "$cases/flat_x12/unparsed" \
+    && expect_failure flat_clock "^FAIL flat clock: stk registers of clk at SS stand \\+41.0 ps off the mean" \
+        "$python" scripts/check_flat_x12.py clock --reports "$cases/flat_x12/clock"
+
+# Lane copy 7 over 3% of VDD with the lane's own drop, and a lane folder without its VSS voltages.
+make_case ir_sum "$python" tests/cases/ir_sum_drops.py "$cases/ir_sum" \
+    && expect_failure ir_sum "^FAIL ir_sum: lane copy 7 VDD in all 3.071% over 3.0%" \
+        "$python" scripts/ir_sum_x12.py --top-ir "$cases/ir_sum/top/ir" --lane-ir "$cases/ir_sum/lane/ir" \
+    && expect_failure ir_sum_missing "^FAIL ir_sum: cannot read .*missing/ir/VSS.voltage.csv" \
+        "$python" scripts/ir_sum_x12.py --top-ir "$cases/ir_sum/top/ir" --lane-ir "$cases/ir_sum/missing/ir"
+
+# A top of LVT cells alone whose eight block copies, each half SLVT, take the design over the limit,
+# and a block copy whose clock pin is on an undriven net. The second netlist serves as its own
+# block, since only the copy's clock is at fault.
+expect_failure vt_mix_block "SLVT share over" \
+    "$python" scripts/check_vt_mix.py tests/cases/vt_mix_block_copies.v --block t=tests/cases/vt_mix_over_limit.v
+expect_failure clock_gating_block "^FAIL clock_gating: the clock of g_lane\\[0\\].u_lane leads nowhere" \
+    "$python" scripts/clock_gating.py tests/cases/clock_gating_block_clock_undriven.v \
+    --block svr_lane_x12=tests/cases/clock_gating_block_clock_undriven.v
+
 finish

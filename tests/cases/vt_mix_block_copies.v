@@ -1,0 +1,20 @@
+module top;
+INVx1_ASAP7_75t_L u1 (.A(a), .Y(b));
+INVx1_ASAP7_75t_L u2 (.A(b), .Y(c));
+INVx1_ASAP7_75t_L u3 (.A(c), .Y(d));
+INVx1_ASAP7_75t_L u4 (.A(d), .Y(e));
+INVx1_ASAP7_75t_L u5 (.A(e), .Y(f));
+INVx1_ASAP7_75t_L u6 (.A(f), .Y(g));
+INVx1_ASAP7_75t_L u7 (.A(g), .Y(h));
+INVx1_ASAP7_75t_L u8 (.A(h), .Y(i));
+INVx1_ASAP7_75t_L u9 (.A(i), .Y(j));
+INVx1_ASAP7_75t_L u10 (.A(j), .Y(k));
+t \g_lane[0].u_lane  (.a(a));
+t \g_lane[1].u_lane  (.a(a));
+t \g_lane[2].u_lane  (.a(a));
+t \g_lane[3].u_lane  (.a(a));
+t \g_lane[4].u_lane  (.a(a));
+t \g_lane[5].u_lane  (.a(a));
+t \g_lane[6].u_lane  (.a(a));
+t \g_lane[7].u_lane  (.a(a));
+endmodule
