@@ -390,6 +390,23 @@ signoff: signoff-runs
 	$(MAKE) delay-ring frame-buffer-unit frame-buffer-mutants lane-front lane-counts ring-mutants equiv-release
 	bash scripts/selftest.sh
 
+# SIGN-OFF OF THE TWELVE-LANE DERIVATIVE
+# Both levels from the committed files to GDS and views, the lane's whole sign-off and then the top's,
+# whose levels check reads the lane's run, and the derivative's own checks across the levels.
+.PHONY: signoff-x12 signoff-lane-x12 signoff-top-x12
+signoff-x12: lane-gds lane-views x12-gds x12-views
+	$(MAKE) -k signoff-lane-x12 signoff-top-x12
+	$(MAKE) equiv-x12 equiv-lane-x12 equiv-top-x12
+	$(MAKE) flat-timing-x12 flat-clock-x12 ir-sum-x12 vt-mix-x12 clock-gating-x12
+	$(MAKE) scan-shift-x12 four-state-x12 power-x12
+	bash scripts/selftest.sh x12
+
+signoff-lane-x12:
+	signoff run signoff/svr_lane_x12.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-top-x12:
+	signoff run signoff/santolina_svr_x12.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 # STATUS MUTANTS
 # Hand-made mutants of the REVISION, STOPPED and PILOT_LOST logic, against the status checks of the
 # refused run and the counter unit test.

@@ -37,6 +37,20 @@ background_step() {
     background="$background $name:$!"
 }
 
+# collect_one NAME records one background step now, and collect leaves it out.
+collect_one() {
+    local entry kept=""
+    for entry in $background; do
+        if [ "${entry%%:*}" = "$1" ]; then
+            wait "${entry#*:}"
+            record "$1" "$(cat "$ci_dir/$1.status" 2>/dev/null || echo 1)"
+        else
+            kept="$kept $entry"
+        fi
+    done
+    background=$kept
+}
+
 collect() {
     local entry
     for entry in $background; do
@@ -54,6 +68,11 @@ background_step rtl_tests make -s CHECKS_BUILD=$ci_dir/rtl_tests frames-counter 
 background_step unit_tests make -s CHECKS_BUILD=$ci_dir/unit_tests delay-ring frame-buffer-unit lane-front lane-counts
 background_step release_equivalence make -s CHECKS_BUILD=$ci_dir/release_equivalence equiv-release
 background_step status_mutants make -s CHECKS_BUILD=$ci_dir/rtl_tests status-mutants ring-mutants frame-buffer-mutants
+
+# TWELVE-LANE DERIVATIVE, IN THE BACKGROUND
+# Its function, equivalence, and both levels through detailed routing with their early sign-off,
+# one after the other (scripts/ci_x12.sh).
+background_step x12 bash scripts/ci_x12.sh "$ci_dir"
 
 # LAYOUT AT FULL SIZE
 # Through detailed routing and the GDS. The early sign-off judges the placed design beside the
@@ -76,7 +95,8 @@ if [ -f build/santolina_svr/final.v ]; then
 fi
 
 # OWN CHECKS ON THEIR FAILING CASES
-# The layout cases start from the placed build, so they come after it.
+# The layout cases start from the placed builds of both lines, so they wait for the derivative's.
+collect_one x12
 step selftest make -s selftest
 
 # COLLECT
