@@ -709,8 +709,8 @@ The plan of ``santolina_svr_x12`` (*Santolina-SVR specification*, section
 *Twelve-lane derivative*) was worked through against the six-lane flow, bench
 and sign-off before either level had a layout. Each case below is one where
 the six-lane setup would fail at twelve lanes or across two levels. The fixes
-are part of the plan, and none of the tests named in the last column has run on
-the derivative yet.
+are part of the plan. The tests in the last column have run on the first full
+pass since, and the derivative's run record gives their results.
 
 .. list-table::
    :header-rows: 1
@@ -790,3 +790,69 @@ the derivative yet.
        room for 15 more pins. A second pin layer is the fallback.
      - The lane's floorplan check on pin spacing, and the top's global
        route at the lane pins.
+
+The plan was then read against the requirements, the derivative's locked
+limits and sign-off's rules for hierarchy by a review that had no part in it,
+which worked each case from the kit's Liberty and LEF figures and ran no flow.
+Its findings Y1 to Y5 follow, with what the first full pass did about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Y1
+     - The lane is 30.780 um tall, 641 M4 pitches and 0.012 um, so lanes in
+       bands 1, 2, 3 and 5 stand 0.012 to 0.036 um off the top's M4 tracks,
+       and 2,448 of the 3,672 lane pins lie between tracks with no room to
+       jog at 0.096 um.
+     - high
+     - The top adds an M4 track pattern of its own through each band's pins
+       (306 tracks 0.096 um apart). The outline stays: a lane on the 2.16 um
+       step (112 rows) gives a die of 1.65:1 or, kept at 1.6:1, a lane at
+       65% start.
+     - The top's detailed route, 0 markers at the lane pins (``make
+       x12-gds``), and DRC in the top's sign-off.
+   * - Y2
+     - ``data_valid`` at 530 ps leaves the lane 0 to 10 ps once the clock
+       gate's enable setup, its early clock to the input flops and the port
+       buffer that sign-off asks for are counted.
+     - high
+     - The port takes 500 ps, and the top buffers ``stk_valid`` to every
+       band in 190 ps.
+     - The lane's final timing at the gate's enable (+27.6 ps at SS) and flat
+       timing at the twelve enables (+72.0 ps at SS).
+   * - Y3
+     - The plan names no way to clock the lane pins early by the lane's
+       insertion delay. A macro tree of its own clocked hardened blocks'
+       flops 85 ps after the top's on this machine, 2.5 times the 34.5 ps
+       bound at the port registers, whose Stokes registers stand inside the
+       lanes.
+     - medium
+     - The lanes' clock pins are sinks of the register tree, with the
+       insertion delay that the lane's Liberty gives, which the tree builder
+       balances against the top's registers.
+     - ``make flat-clock-x12``: the lanes' mean arrival within 2 ps of the
+       top's and every port register within 19.0 ps of the mean at SS.
+   * - Y4
+     - The spine was sized without its scan twins and spare groups, and
+       starts at 57.3% of its free area, 2.7 points under the 60% bound, with
+       hard lanes on both sides to spill into.
+     - low
+     - The spine is 61.776 um wide and the SRAM band 62.384 um, with the
+       first SRAM column backing onto the east lanes.
+     - The floorplan's region densities after global placement, worst
+       58.2%.
+   * - Y5
+     - The die's mid-width lies 11.7 um inside the east lane column, so pins
+       and port logic at the middle of the north and south edges fall over
+       lanes 1 and 11.
+     - low
+     - The register port pins stand at the middle of the spine's north
+       edge, and the clock, reset and scan pins at the middle of its south
+       edge.
+     - The pin orders and the placed picture of the top.
