@@ -291,6 +291,57 @@ proc cut_rows_under {box} {
   }
 }
 
+# LANE ROUTING OBSTRUCTIONS
+# The lane's abstract draws its shapes exactly only within a micron of its edges, and clips them to
+# the outline, past which the kit cells of its edge rows reach by up to 0.063 um. The top's router
+# then ran M4 along a lane's north edge beside those shapes, which the deck refused (M4.S.1, M4.S.2,
+# V4.S) while the router saw nothing. So M2 to M5 are obstructed over each lane and 0.1 um round it,
+# except a strip one micron deep along the pin edge over the span of the pins, where the abstract's
+# exact shapes guide the router onto the pins.
+set pin_strip_depth 1.0
+set lane_bloat 0.1
+set pin_span_margin 0.3
+foreach inst $lane_insts {
+  set box [$inst getBBox]
+  set lx [microns [$box xMin]]
+  set ly [microns [$box yMin]]
+  set ux [microns [$box xMax]]
+  set uy [microns [$box yMax]]
+  set pin_ys {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend pin_ys [microns $y]
+  }
+  set pins_ly [expr {[tcl::mathfunc::min {*}$pin_ys] - $pin_span_margin}]
+  set pins_uy [expr {[tcl::mathfunc::max {*}$pin_ys] + $pin_span_margin}]
+  if {[$inst getOrient] eq "MY"} {
+    set body [list [expr {$lx - $lane_bloat}] [expr {$ly - $lane_bloat}] [expr {$ux - $pin_strip_depth}] \
+      [expr {$uy + $lane_bloat}]]
+    set strip_lx [expr {$ux - $pin_strip_depth}]
+    set strip_ux [expr {$ux + $lane_bloat}]
+  } else {
+    set body [list [expr {$lx + $pin_strip_depth}] [expr {$ly - $lane_bloat}] [expr {$ux + $lane_bloat}] \
+      [expr {$uy + $lane_bloat}]]
+    set strip_lx [expr {$lx - $lane_bloat}]
+    set strip_ux [expr {$lx + $pin_strip_depth}]
+  }
+  set boxes [list $body \
+    [list $strip_lx [expr {$ly - $lane_bloat}] $strip_ux $pins_ly] \
+    [list $strip_lx $pins_uy $strip_ux [expr {$uy + $lane_bloat}]]]
+  foreach layer_name {M2 M3 M4 M5} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach obstruction $boxes {
+      lassign [lmap value $obstruction {dbu $value}] x0 y0 x1 y1
+      odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    }
+  }
+}
+puts $report [format "lane_obstructions %d lanes, M2 to M5, pin strips %.1f um deep" [llength $lane_insts] \
+  $pin_strip_depth]
+
 # The lane columns keep their rows, so that the core stays whole, under hard blockages that reach
 # over the halo on the spine side where the lanes' pins stand.
 set lane_blockages [list [list $west_lx $core_ly [expr {$west_ux + $lane_halo}] $core_uy] \
