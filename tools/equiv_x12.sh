@@ -274,35 +274,16 @@ EOF
     fi
 }
 
-# The lanes of a layout's top take their scan_in from the top's chain segments, where the RTL has
-# the port, so the lanes' scan pins leave the box and both designs. The lane's own proof holds that
-# nothing else of the lane reads scan_in while scan_en is 0, and the box's scan_en is compared.
-lane_box_without_scan() {
+# The lanes of a layout's top keep their scan_in on the port, as the RTL has it, and their scan_out
+# feeds the top's chain segment behind them, so the boxes keep both pins. Only the stages lose the
+# top's scan_out port, as both designs do.
+stages_without_scan_out() {
     "$python" - "$@" <<'EOF'
 import re
 import sys
 
 definition = re.compile(r"^(module svr_lane_x12\()(.*?)(\);)(.*?)(^endmodule)", re.S | re.M)
 instance = re.compile(r"^(\s*svr_lane_x12\s+(\\\S+ |\S+)\s*\()(.*?)(\);)", re.S | re.M)
-pin = re.compile(r"\.scan_(in|out|out_cut)\s*\([^()]*\)\s*,?\s*")
-
-
-def without_ports(match):
-    ports = [name.strip() for name in match.group(2).split(",")]
-    if "scan_in" not in ports or "scan_out" not in ports:
-        sys.exit(f"{name}: the box svr_lane_x12 has no scan_in or scan_out")
-    ports = [port for port in ports if port not in ("scan_in", "scan_out")]
-    body, count = re.subn(r"^\s*(input|output)\s+scan_(in|out)\s*;\n", "", match.group(4), flags=re.M)
-    if count != 2:
-        sys.exit(f"{name}: no single declaration of scan_in and scan_out in svr_lane_x12")
-    return match.group(1) + ", ".join(ports) + match.group(3) + body + match.group(5)
-
-
-def without_pins(match):
-    pins, count = pin.subn("", match.group(3))
-    if count != 2:
-        sys.exit(f"{name}: {match.group(2).strip()} has {count} scan pins, not 2")
-    return match.group(1) + re.sub(r",\s*$", "", pins) + match.group(4)
 
 
 def without_scan_out(text):
@@ -321,15 +302,14 @@ def without_scan_out(text):
 
 
 # Each word is KIND:FILE, with KIND box (the box), design (twelve lanes) or stage (either or none).
-# A stage keeps the top's scan_out, which loses its source with the lanes' pins, so it leaves the
-# stage as it left both designs.
+# A stage keeps the top's scan_out port, which leaves it as it left both designs.
 for word in sys.argv[1:]:
     kind, name = word.split(":", 1)
     text = open(name).read()
     if kind == "stage":
         text = without_scan_out(text)
-    text, boxes = definition.subn(without_ports, text)
-    text, lanes = instance.subn(without_pins, text)
+    boxes = len(definition.findall(text))
+    lanes = len(instance.findall(text))
     if kind == "box" and boxes != 1:
         sys.exit(f"{name}: {boxes} boxes svr_lane_x12, not 1")
     if kind == "design" and lanes != 12:
@@ -400,17 +380,16 @@ if [ "$level" = lane ]; then
 fi
 if [ "$level" = top ]; then
     reference top "$work/sources/top.f" --top santolina_svr_x12 --blackbox svr_lane_x12 --remove-port scan_out
-    # The copy renames the lanes' scan_out pins with the port, and these go with scan_in.
-    netlist_copy "$netlist" "$work/proofs/top/in/net.v" --remove-port scan_out
+        netlist_copy "$netlist" "$work/proofs/top/in/net.v" --remove-port scan_out
     cp -r "$stages" "$work/proofs/top/in/stages"
     ls "$work/proofs/top/in/stages" | grep -q '\.gz$' && fail "the stages in $stages are packed, and their lanes keep their scan pins"
     stage_words=()
     for stage in "$work/proofs/top/in/stages"/*.v; do
         stage_words+=("stage:$stage")
     done
-    lane_box_without_scan "box:$work/proofs/top/in/ref.v.boxes" "design:$work/proofs/top/in/ref.v" \
+    stages_without_scan_out "box:$work/proofs/top/in/ref.v.boxes" "design:$work/proofs/top/in/ref.v" \
         "design:$work/proofs/top/in/net.v" "${stage_words[@]}" \
-        || fail "the lanes' scan pins could not be taken off"
+        || fail "the stages could not lose the top's scan_out"
     prove top santolina_svr_x12 santolina_svr_x12 "clk reg_clk" "scan_en: 0"
 fi
 
