@@ -20,11 +20,11 @@ def remove_port(text, port):
     if len(declaration.findall(text)) != 1:
         raise ValueError(f"no single output declaration of {port}")
     inner = f"{port}_cut"
-    if re.search(r"(?<![\\\w$])" + re.escape(inner) + r"(?![\w$])", text):
+    if re.search(r"(?<![\\\w$.])" + re.escape(inner) + r"(?![\w$])", text):
         raise ValueError(f"the netlist already has a net {inner}")
     text = declaration.sub(lambda match: f"{match.group(1)}wire {match.group(2) or ''}{inner};", text)
     body_start = text.index(");", header_match.start()) + 2
-    body = re.sub(r"(?<![\\\w$])" + re.escape(port) + r"(?![\w$])", inner, text[body_start:])
+    body = re.sub(r"(?<![\\\w$.])" + re.escape(port) + r"(?![\w$])", inner, text[body_start:])
     return text[:body_start] + body
 
 
