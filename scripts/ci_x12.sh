@@ -29,7 +29,7 @@ step lane_function signoff run signoff/svr_lane_x12.toml --only lock,design --ou
 step equivalence make -s CHECKS_BUILD="$ci_dir/checks" equiv-x12
 
 # LANE, THEN TOP, THROUGH DETAILED ROUTING
-step lane_layout make -s lane-gds lane-views
+step lane_layout make -s lane-eco lane-gds lane-views
 if [ -f build/svr_lane_x12/placed.def ]; then
     step lane_early signoff run signoff/svr_lane_x12.toml --early build/svr_lane_x12/placed.def --out "$ci_dir/lane_early"
 fi
@@ -37,7 +37,7 @@ if [ -f build/svr_lane_x12/final.v ]; then
     step lane_flow_result python3 scripts/check_flow_result.py build/svr_lane_x12 signoff/pending
     step lane_netlist make -s CHECKS_BUILD="$ci_dir/checks" equiv-lane-x12
 fi
-step top_layout make -s x12-gds x12-views
+step top_layout make -s x12-eco x12-gds x12-views
 if [ -f build/santolina_svr_x12/placed.def ]; then
     step top_early signoff run signoff/santolina_svr_x12.toml --early build/santolina_svr_x12/placed.def --out "$ci_dir/top_early"
 fi
