@@ -295,9 +295,11 @@ proc cut_rows_under {box} {
 # The lane's abstract draws its shapes exactly only within a micron of its edges, and clips them to
 # the outline, past which the kit cells of its edge rows reach by up to 0.063 um. The top's router
 # then ran M4 along a lane's north edge beside those shapes, which the deck refused (M4.S.1, M4.S.2,
-# V4.S) while the router saw nothing. So M2 to M5 are obstructed over each lane and 0.1 um round it,
-# except a strip one micron deep along the pin edge over the span of the pins, where the abstract's
-# exact shapes guide the router onto the pins.
+# V4.S) while the router saw nothing. So M2 to M5 are obstructed over each lane and 0.1 um round it.
+# M4 and M5 stay open in a strip one micron deep along the pin edge over the span of the pins, where
+# the abstract's exact shapes guide the router onto the pins. M2 and M3 stay closed there too: a top
+# net that ran M2 and M3 into the strip met a lane cell's shape past the clipped outline and shorted
+# with a lane output's net in sign-off's LVS.
 set pin_strip_depth 1.0
 set lane_bloat 0.1
 set pin_span_margin 0.3
@@ -331,15 +333,18 @@ foreach inst $lane_insts {
   set boxes [list $body \
     [list $strip_lx [expr {$ly - $lane_bloat}] $strip_ux $pins_ly] \
     [list $strip_lx $pins_uy $strip_ux [expr {$uy + $lane_bloat}]]]
+  set whole [list [expr {$lx - $lane_bloat}] [expr {$ly - $lane_bloat}] [expr {$ux + $lane_bloat}] \
+    [expr {$uy + $lane_bloat}]]
   foreach layer_name {M2 M3 M4 M5} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    foreach obstruction $boxes {
+    set layer_boxes [expr {$layer_name in {M4 M5} ? $boxes : [list $whole]}]
+    foreach obstruction $layer_boxes {
       lassign [lmap value $obstruction {dbu $value}] x0 y0 x1 y1
       odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
     }
   }
 }
-puts $report [format "lane_obstructions %d lanes, M2 to M5, pin strips %.1f um deep" [llength $lane_insts] \
+puts $report [format "lane_obstructions %d lanes, M2 to M5, M4 and M5 pin strips %.1f um deep" [llength $lane_insts] \
   $pin_strip_depth]
 
 # The lane columns keep their rows, so that the core stays whole, under hard blockages that reach
