@@ -54,6 +54,33 @@ clock port is driven by a BUFx4, the other inputs by a BUFx2, and each output
 loads 4 fF. The limits file ``signoff/svr_lane_x12.limits.toml`` holds the
 same figures.
 
+The top's first layouts showed these budgets the wrong way round for the
+outputs and for the far inputs: every output leaves a lane register, so it is
+the top, not the lane, that needs most of the period (the soft fields travel
+up to 170 um to the frame buffer), while the ring settings, the reset and the
+input valid come from single top registers up to 240 um away. The budgets
+were set again from the top's distances, and the lane was rebuilt with them
+(commit "Lane port budgets from the top's distances"):
+
+=====================================================  ==========
+Ports                                                  Func mode
+=====================================================  ==========
+``lane_data`` (in)                                     460 ps
+``data_valid`` (in)                                    500 ps
+``coef``, ``window_sum``, ``unwrapped`` (in)           150 ps
+``rst``, ``in_valid`` (in)                             400 ps
+``ring_low``, ``ring_high`` (in)                       300 ps
+every output                                           519.655 ps
+=====================================================  ==========
+
+A first try gave the ring settings 400 ps and the lane 150 ps for its
+outputs. It closed at -19.6 ps, on the ring decision behind ``ring_low`` and
+``ring_high`` (``predicted_q``) and on ``theta``. With the ring settings at
+300 ps and 170 ps for the lane's outputs the lane closes at +22.1 ps setup
+and +10.4 ps hold in the flow, and its whole sign-off passed on that layout
+(+23.0 ps, +10.4 ps). The tightest port is ``data_valid`` at its clock gate's
+enable, +27.6 ps at SS.
+
 Flow
 ----
 

@@ -28,12 +28,9 @@ The lane's GDS reaches up to 0.063 um past its outline on every edge. These
 are the kit cells' own shapes in the lane's edge rows (rails, gate cuts and
 the P_SUB labels), so the GDS merge allows 0.07 um there.
 
-Sign-off wants a typical view of each block for the TT corner and for power,
-and the lane's hand-off has none yet. Until it comes, a typical view is written
-in the build folder from the lane's final netlist and parasitics with the
-kit's TT cells and the lane's functional constraints without their driving
-cells (``build/svr_lane_x12/typical``). It is a stand-in and is not part of the
-tree.
+Sign-off wants a typical view of each block for the TT corner and for power.
+The lane's flow now writes one beside the slow and fast views, in a session of
+its own with the kit's TT cells.
 
 Floorplan
 ---------
