@@ -3,7 +3,10 @@
 # M1 to M5 keep obstructions. Obstructions are cut back from every pin: by 0.072 um round a signal pin, the
 # spacing that the deck asks of wide metal, since the router takes a merged obstruction as wide and at the
 # end-of-line keep-out of 0.05 um it left shorts on the first and last pins at the top; and exactly round a
-# supply strap, onto which the top's V5 lands. The supply pins are the M5 straps alone, and the rails on M1
+# supply strap, onto which the top's V5 lands. The lane's own wires and vias inside a window stay visible,
+# since the top's router would else take the space as free and run a net against them (a short at lane 3's
+# lane_data[27] in sign-off's LVS): those of the pin's net join its port, and those of any other net return
+# as obstructions of their exact size, outside their own pin's window. The supply pins are the M5 straps alone, and the rails on M1
 # and M2 become obstructions. Rails and straps stand half a rail width beyond the north and south edges,
 # where the neighbouring lane's rail of the same net overlaps them, so every shape is clipped to the outline.
 proc cut_rect {rect window} {
@@ -30,6 +33,84 @@ proc cut_rect {rect window} {
   return $pieces
 }
 
+set pin_keepout 0.072
+
+# Wires and vias on a pin's layer within its window, in um: {pin layer rect} of the pin's own net and
+# {layer rect} of other nets
+proc pin_window_shapes {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($::pin_keepout * $dbu)}]
+  set windows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend windows [list [$bterm getName] [[$box getTechLayer] getName] [$bterm getNet] \
+          [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+
+  set extensions {}
+  set blockers {}
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {![$shape isVia]} {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] vx vy
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend boxes [list [$layer getName] [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] \
+            [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]]
+        }
+      }
+    }
+    foreach window $windows {
+      lassign $window pin pin_layer pin_net wx0 wy0 wx1 wy1
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        if {$layer ne $pin_layer || $x0 >= $wx1 || $x1 <= $wx0 || $y0 >= $wy1 || $y1 <= $wy0} {
+          continue
+        }
+        set rect [list [expr {max($x0, $wx0)}] [expr {max($y0, $wy0)}] [expr {min($x1, $wx1)}] [expr {min($y1, $wy1)}]]
+        if {$net eq $pin_net} {
+          lappend extensions [list $pin $layer [lmap value $rect {expr {double($value) / $dbu}}]]
+          continue
+        }
+        set pieces [list $rect]
+        foreach own $windows {
+          lassign $own - own_layer own_net ox0 oy0 ox1 oy1
+          if {$own_net eq $net && $own_layer eq $layer} {
+            set pieces [concat {*}[lmap piece $pieces {cut_rect $piece [list $ox0 $oy0 $ox1 $oy1]}]]
+          }
+        }
+        foreach piece $pieces {
+          lappend blockers [list $layer [lmap value $piece {expr {double($value) / $dbu}}]]
+        }
+      }
+    }
+  }
+  return [list $extensions $blockers]
+}
+
 proc clip_rect {rect} {
   lassign $rect x0 y0 x1 y1
   set x0 [expr {max($x0, 0.0)}]
@@ -42,8 +123,8 @@ proc clip_rect {rect} {
   return [list [list $x0 $y0 $x1 $y1]]
 }
 
-proc clean_lane_abstract {lef_path} {
-  set pin_keepout 0.072
+proc clean_lane_abstract {lef_path {extensions {}} {blockers {}}} {
+  set pin_keepout $::pin_keepout
   set channel [open $lef_path r]
   set lines [split [read $channel] "\n"]
   close $channel
@@ -135,6 +216,8 @@ proc clean_lane_abstract {lef_path} {
   set obstruction 0
   set keep 1
   set cut 0
+  set joined 0
+  set blocked 0
   set layer ""
   foreach line $lines {
     set word ""
@@ -170,9 +253,45 @@ proc clean_lane_abstract {lef_path} {
     if {$keep} {
       lappend kept $line
     }
+    if {$obstruction && $keep && $word eq "LAYER"} {
+      foreach blocker $blockers {
+        lassign $blocker blocker_layer rect
+        if {$blocker_layer eq $layer} {
+          foreach piece [clip_rect $rect] {
+            lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
+            incr blocked
+          }
+        }
+      }
+    }
+
+    # The pin's own net inside its window, after the pin's shape on that layer
+    if {$word eq "PIN"} {
+      set pin_name $name
+    } elseif {!$obstruction && $word eq "LAYER"} {
+      set pin_layer $name
+    } elseif {!$obstruction && $word eq "RECT" && [info exists pin_name]} {
+      set pin_rect [lrange [regexp -all -inline {[-\d.]+} $line] 0 3]
+      lassign $pin_rect px0 py0 px1 py1
+      foreach extension $extensions {
+        lassign $extension pin layer rect
+        lassign $rect x0 y0 x1 y1
+        if {$pin ne $pin_name || $layer ne $pin_layer} {
+          continue
+        }
+        if {$x0 >= $px0 - 1e-6 && $y0 >= $py0 - 1e-6 && $x1 <= $px1 + 1e-6 && $y1 <= $py1 + 1e-6} {
+          continue
+        }
+        foreach piece [clip_rect $rect] {
+          lappend kept [format "        RECT  %.3f %.3f %.3f %.3f ;" {*}$piece]
+          incr joined
+        }
+      }
+      unset pin_name
+    }
   }
   set channel [open $lef_path w]
   puts -nonewline $channel [join $kept "\n"]
   close $channel
-  return [list $cut $signal_shapes $supply_shapes]
+  return [list $cut $signal_shapes $supply_shapes $joined $blocked]
 }
