@@ -177,6 +177,42 @@ Checks that this repository writes itself are seen to fail on their cases in
 `tests/cases/` (`make selftest`). Flat timing across a hierarchy does not
 apply, because the block is one level.
 
+## Twelve-lane derivative
+
+`santolina_svr_x12` is the design at twelve lanes, 12 symbols a cycle at
+689.655 ps (17.4 GBd), built in two levels: the hardened lane `svr_lane_x12`,
+placed twelve times in two columns around the spine, and the top with the
+tracker, window, frame buffer and its twelve SRAMs. `make signoff-x12`
+rebuilds both levels, signs off the lane and then the top, and runs the
+derivative's own checks; `make signoff` stays the six-lane release's. The
+figures below are from commit 2b04a68 on this machine.
+
+| Figure | Lane `svr_lane_x12` | Top `santolina_svr_x12` |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 26 checks | not signed off yet: the whole run at this commit had passed 24 checks (lvs, equiv, slack, clocks, power, ir and gatesim among them) when the session stopped, with drc, mutants and routing unfinished |
+| Cells (synthesis) | 10,194 | 45,095 |
+| Outline | 84.672 x 30.780 um | die 302.400 x 189.000 um (57,153.6 um2), core 298.080 x 184.680 um, 56.2% at the start |
+| Setup at SS, hold at FF (sign-off) | +23.0 ps, +10.4 ps | slack passed; flow +0.4 ps, +9.0 ps |
+| Power on the workload | 7.64 mW a lane | power check passed, 7.637 mW counted for each lane copy |
+
+Flat timing of both levels' final netlists (`make flat-timing-x12`) passed
+on the build of commit cdd6ece (setup +6.5 ps at SS, hold +9.7 ps at FF in
+the functional mode, +293.1 ps and +9.7 ps in shift) and fails on this
+commit's build: setup -6.4 ps at SS on one endpoint, `scan_out[8]` from
+`u_tracker.accumulator_q[1][7]` in the functional mode, where the flow read
++0.5 ps; hold +8.7 ps at FF, shift +311.6 ps and +8.7 ps. It is a listed miss
+for the ECO stage. Scan shifts through all 16
+chains on the flat netlist (chains 0 to 11: 1,982 lane flops and 260 top
+flops; 12 to 14: 2,241 to 2,242; chain 15: 91 `reg_clk` flops). SLVT is
+22.1% and clock gating 70.5% over both levels. The run records are in
+`runs/lane_x12_first_pass.rst` and `runs/x12_top_layout.rst`.
+
+Open for the derivative: its whole-run results above at this commit other
+than those named, the re-run of the flat checks and the static drop added per
+lane copy (`make ir-sum-x12`) on this build, the scan restitch along the
+clock tree at the top, the pictures of the top and the worst flat paths in
+`doc/`, and the derivative's release with its locked outline.
+
 ## Layout of the repository
 
 | Folder | Contents |
