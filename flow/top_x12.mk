@@ -141,6 +141,15 @@ $(X12_BUILD)/routed.png: $(X12_STAMPS)/routed_picture.md5
 	$(X12_ENV) PICTURE_STAGE=routed $(VIEWER) flow/x12/picture.tcl > $(X12_BUILD)/routed_picture.log 2>&1 \
 	  || { tail -20 $(X12_BUILD)/routed_picture.log; exit 1; }
 
+# The 20 worst setup paths at SS over the routed top, listed in paths.txt
+$(eval $(call x12_stamp,paths_picture,$(X12_BUILD)/final.def $(X12_BUILD)/final.spef $(X12_LANE_LIB_SLOW) \
+  $(X12_SDC) flow/x12/picture.tcl))
+$(X12_BUILD)/paths.png: $(X12_STAMPS)/paths_picture.md5
+	$(X12_ENV) PICTURE_STAGE=paths $(VIEWER) flow/x12/picture.tcl > $(X12_BUILD)/paths_picture.log 2>&1 \
+	  || { tail -20 $(X12_BUILD)/paths_picture.log; exit 1; }
+
+$(X12_BUILD)/paths.txt: $(X12_BUILD)/paths.png ;
+
 # HAND-OFF VIEWS
 # Abstract, timing model of each corner, netlist, parasitics and constraints at 689.655 ps, one
 # corner a session.
