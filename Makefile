@@ -425,5 +425,12 @@ doc-pictures: $(FLOW_BUILD)/routed.png $(FLOW_BUILD)/paths.png
 	convert $(FLOW_BUILD)/clock.png -resize 1000x -colors 128 PNG8:doc/clock_tree.png
 	convert $(FLOW_BUILD)/paths.png -resize 1000x -colors 128 PNG8:doc/worst_paths.png
 
+# The derivative's pictures: the routed top with its lanes, its worst setup paths and the routed lane
+.PHONY: doc-pictures-x12
+doc-pictures-x12: $(X12_BUILD)/routed.png $(X12_BUILD)/paths.png $(LANE_BUILD)/routed.png
+	convert $(X12_BUILD)/routed.png -resize 1000x -colors 128 PNG8:doc/x12_layout.png
+	convert $(X12_BUILD)/paths.png -resize 1000x -colors 128 PNG8:doc/x12_worst_paths.png
+	convert $(LANE_BUILD)/routed.png -resize 1000x -colors 128 PNG8:doc/lane_x12_layout.png
+
 include flow/checks_x12.mk
 include flow/checks_flat_x12.mk

@@ -37,7 +37,8 @@ lane-place: $(LANE_BUILD)/placed.odb
 lane-cts: $(LANE_BUILD)/cts.odb
 lane-route: $(LANE_BUILD)/route.odb
 lane-eco: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final_setup_slow.txt $(LANE_BUILD)/final_hold_fast.txt
-lane-gds: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final_setup_slow.txt $(LANE_BUILD)/final_hold_fast.txt
+lane-gds: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final_setup_slow.txt $(LANE_BUILD)/final_hold_fast.txt \
+  $(LANE_BUILD)/routed.png
 lane-views: $(LANE_BUILD)/final.gds $(LANE_VIEWS)/svr_lane_x12_slow.lib $(LANE_VIEWS)/svr_lane_x12_fast.lib \
   $(LANE_VIEWS)/svr_lane_x12_typical.lib $(LANE_VIEWS)/svr_lane_x12.gds
 
@@ -130,6 +131,12 @@ $(LANE_BUILD)/final.gds: $(LANE_STAMPS)/gds.md5
 	$(PYTHON) flow/lane/gds.py --def $(LANE_BUILD)/final.def --platform $(LANE_PLATFORM) --kit $(LANE_KIT) \
 	  --out $@ > $(LANE_BUILD)/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/gds.log; rm -f $@; exit 1; }
 	$(PYTHON) scripts/check_lane_gds_layers.py --kit $(LANE_KIT) $@ || { rm -f $@; exit 1; }
+
+# Picture of the routed lane
+$(call lane_stamp,routed_picture,$(LANE_BUILD)/final.def flow/lane/picture.tcl)
+$(LANE_BUILD)/routed.png: $(LANE_STAMPS)/routed_picture.md5
+	$(LANE_ENV) $(VIEWER) flow/lane/picture.tcl > $(LANE_BUILD)/routed_picture.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/routed_picture.log; exit 1; }
 
 # HAND-OFF VIEWS
 # Timing model, parasitics of each corner, abstract, netlist and chain order, all from the final database.
