@@ -179,8 +179,7 @@ if {$segment < 1} {
 
 # TOP SEGMENTS
 # Each lane chain takes the free clk flops nearest the lane's scan_out pin, lanes taken in turn one
-# flop at a time so that no lane gets only the leftovers of its neighbours. A segment runs from
-# its nearest flop, which the lane's pin drives, to its farthest.
+# flop at a time so that no lane gets only the leftovers of its neighbours.
 set free {}
 foreach inst $domain_flops(clk) {
   dict set free $inst 1
@@ -213,6 +212,23 @@ for {set round 0} {$round < $segment} {incr round} {
     dict unset free $inst
     lappend picked($lane) $inst
   }
+}
+# A segment then runs from the lane's pin towards the chain's scan_out port: its flops go in order of
+# their distance to the pin less their distance to the port, so that it ends on the flop nearest the
+# port. In the functional mode scan_out shows the segment's last flop within half a period of the
+# clock; a segment that ended on its flop farthest from the lane, as the first pass stitched it, left
+# 170 um from a tracker flop to scan_out[8] and 0.5 ps of setup slack on it.
+for {set lane 0} {$lane < $lane_chains} {incr lane} {
+  set box [[$block findBTerm "scan_out\[$lane\]"] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$lane_scan_out($lane) getAvgXY] found pin_x pin_y
+  set keyed {}
+  foreach inst $picked($lane) {
+    lassign [location $inst] x y
+    lappend keyed [list $inst [expr {abs($x - $pin_x) + abs($y - $pin_y) - abs($x - $port_x) - abs($y - $port_y)}]]
+  }
+  set picked($lane) [lmap item [lsort -integer -index 1 $keyed] {lindex $item 0}]
 }
 for {set lane 0} {$lane < $lane_chains} {incr lane} {
   set chain_flops($lane) [keep_end_clear $picked($lane)]
