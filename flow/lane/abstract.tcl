@@ -35,8 +35,25 @@ proc cut_rect {rect window} {
 
 set pin_keepout 0.072
 
-# Wires and vias on a pin's layer within its window, in um: {pin layer rect} of the pin's own net and
-# {layer rect} of other nets
+# A wire of the pin's own net that goes on past its window ends, in the abstract, at the window's
+# edge, and the obstruction beyond would stand in that end's keep-out (M4's LEF58 end-of-line
+# keep-out: 0.048 um ahead and 0.02425 um to each side), where the real wire runs on. Sign-off's
+# routing check read 1,144 such markers at the lanes' pin edges. A pocket of that size in front of
+# each such end is cut out of the obstructions too; it holds only the pin's own wire, and no track
+# of another net runs through it.
+set eol_keepout_ahead 0.050
+set eol_keepout_side 0.025
+
+# The abstract has no cut layers, and the top's router dropped a V4 onto a lane pin 0.030 um from the
+# lane's own V4 on it, which the deck refused (V4 spacing 0.033 um, at lane 9's pin in sign-off's
+# DRC). Every cut inside a pin's window therefore returns: of the pin's own net as part of its port,
+# on which the top may land its own via, and of other nets as an obstruction on its cut layer. An
+# own cut that crosses the window's edge is left out, since the port's metal stops at that edge; the
+# top could still drop a cut closer than 0.033 um to one of those, and only the deck would see it.
+
+# Wires and vias on a pin's layer within its window, in um: {pin layer rect} of the pin's own net,
+# {layer rect} of other nets, {layer rect} of the pockets ahead of the own net's cut ends and
+# {layer rect} of the cuts
 proc pin_window_shapes {block} {
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round($::pin_keepout * $dbu)}]
@@ -56,6 +73,11 @@ proc pin_window_shapes {block} {
 
   set extensions {}
   set blockers {}
+  set pockets {}
+  set cuts {}
+  set ::own_cuts_left_out 0
+  set ahead [expr {round($::eol_keepout_ahead * $dbu)}]
+  set side [expr {round($::eol_keepout_side * $dbu)}]
   set shape [odb::dbShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -63,6 +85,7 @@ proc pin_window_shapes {block} {
       continue
     }
     set boxes {}
+    set cut_boxes {}
     set iterator [odb::dbWireShapeItr]
     $iterator begin $wire
     while {[$iterator next $shape]} {
@@ -80,6 +103,9 @@ proc pin_window_shapes {block} {
         if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
           lappend boxes [list [$layer getName] [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] \
             [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]]
+        } elseif {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+          lappend cut_boxes [list [$layer getName] [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] \
+            [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]]
         }
       }
     }
@@ -93,6 +119,16 @@ proc pin_window_shapes {block} {
         set rect [list [expr {max($x0, $wx0)}] [expr {max($y0, $wy0)}] [expr {min($x1, $wx1)}] [expr {min($y1, $wy1)}]]
         if {$net eq $pin_net} {
           lappend extensions [list $pin $layer [lmap value $rect {expr {double($value) / $dbu}}]]
+          lassign $rect cx0 cy0 cx1 cy1
+          foreach {cut pocket} [list \
+              [expr {$x1 > $wx1}] [list $wx1 [expr {$cy0 - $side}] [expr {$wx1 + $ahead}] [expr {$cy1 + $side}]] \
+              [expr {$x0 < $wx0}] [list [expr {$wx0 - $ahead}] [expr {$cy0 - $side}] $wx0 [expr {$cy1 + $side}]] \
+              [expr {$y1 > $wy1}] [list [expr {$cx0 - $side}] $wy1 [expr {$cx1 + $side}] [expr {$wy1 + $ahead}]] \
+              [expr {$y0 < $wy0}] [list [expr {$cx0 - $side}] [expr {$wy0 - $ahead}] [expr {$cx1 + $side}] $wy0]] {
+            if {$cut} {
+              lappend pockets [list $layer [lmap value $pocket {expr {double($value) / $dbu}}]]
+            }
+          }
           continue
         }
         set pieces [list $rect]
@@ -106,9 +142,27 @@ proc pin_window_shapes {block} {
           lappend blockers [list $layer [lmap value $piece {expr {double($value) / $dbu}}]]
         }
       }
+      # Cuts inside the window: of the pin's own net as part of its port, of other nets as obstructions
+      foreach box $cut_boxes {
+        lassign $box layer x0 y0 x1 y1
+        if {$x0 >= $wx1 || $x1 <= $wx0 || $y0 >= $wy1 || $y1 <= $wy0} {
+          continue
+        }
+        set rect [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]
+        if {$net eq $pin_net} {
+          # A cut across the window's edge would stand outside the port's clipped metal
+          if {$x0 >= $wx0 && $x1 <= $wx1 && $y0 >= $wy0 && $y1 <= $wy1} {
+            lappend extensions [list $pin $layer $rect]
+          } else {
+            incr ::own_cuts_left_out
+          }
+        } else {
+          lappend cuts [list $layer $rect]
+        }
+      }
     }
   }
-  return [list $extensions $blockers]
+  return [list $extensions $blockers $pockets [lsort -unique $cuts]]
 }
 
 proc clip_rect {rect} {
@@ -123,7 +177,7 @@ proc clip_rect {rect} {
   return [list [list $x0 $y0 $x1 $y1]]
 }
 
-proc clean_lane_abstract {lef_path {extensions {}} {blockers {}}} {
+proc clean_lane_abstract {lef_path {extensions {}} {blockers {}} {pockets {}} {cuts {}}} {
   set pin_keepout $::pin_keepout
   set channel [open $lef_path r]
   set lines [split [read $channel] "\n"]
@@ -212,22 +266,43 @@ proc clean_lane_abstract {lef_path {extensions {}} {blockers {}}} {
     }
   }
 
+  foreach pocket $pockets {
+    lassign $pocket layer rect
+    dict lappend windows $layer [list {} $rect]
+  }
+
   set kept {}
   set obstruction 0
   set keep 1
   set cut 0
   set joined 0
   set blocked 0
+  set cut_blocked 0
+  set pending_cuts {}
   set layer ""
   foreach line $lines {
     set word ""
     set name ""
     regexp {^\s*([^\s;]+)\s*([^\s;]*)} $line -> word name
+    # A port's own cuts go last in it, ahead of its END
+    if {!$obstruction && $word eq "END" && $name eq "" && [llength $pending_cuts]} {
+      lappend kept {*}$pending_cuts
+      set pending_cuts {}
+    }
     if {$word eq "OBS"} {
       set obstruction 1
     } elseif {$obstruction && $word eq "END"} {
       set obstruction 0
       set keep 1
+      foreach layer [lsort -unique [lmap item $cuts {lindex $item 0}]] {
+        lappend kept "    LAYER $layer ;"
+        foreach item $cuts {
+          if {[lindex $item 0] eq $layer} {
+            lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lindex $item 1]]
+            incr cut_blocked
+          }
+        }
+      }
     } elseif {$obstruction && $word eq "LAYER"} {
       set keep [expr {$name in $::abstract_layers}]
       set layer $name
@@ -273,9 +348,15 @@ proc clean_lane_abstract {lef_path {extensions {}} {blockers {}}} {
     } elseif {!$obstruction && $word eq "RECT" && [info exists pin_name]} {
       set pin_rect [lrange [regexp -all -inline {[-\d.]+} $line] 0 3]
       lassign $pin_rect px0 py0 px1 py1
+      set cut_lines {}
       foreach extension $extensions {
         lassign $extension pin layer rect
         lassign $rect x0 y0 x1 y1
+        if {$pin eq $pin_name && [string match V* $layer]} {
+          lappend cut_lines "      LAYER $layer ;" [format "        RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
+          incr joined
+          continue
+        }
         if {$pin ne $pin_name || $layer ne $pin_layer} {
           continue
         }
@@ -287,11 +368,12 @@ proc clean_lane_abstract {lef_path {extensions {}} {blockers {}}} {
           incr joined
         }
       }
+      lappend pending_cuts {*}$cut_lines
       unset pin_name
     }
   }
   set channel [open $lef_path w]
   puts -nonewline $channel [join $kept "\n"]
   close $channel
-  return [list $cut $signal_shapes $supply_shapes $joined $blocked]
+  return [list $cut $signal_shapes $supply_shapes $joined $blocked [llength $pockets] $cut_blocked]
 }

@@ -77,10 +77,13 @@ if {$corner eq "slow"} {
   if {![run_hook write_abstract]} {
     write_abstract_lef -bloat_occupied_layers $lef_path
   }
-  lassign [pin_window_shapes [ord::get_db_block]] extensions blockers
-  lassign [clean_lane_abstract $lef_path $extensions $blockers] cut signal_shapes supply_shapes joined blocked
+  lassign [pin_window_shapes [ord::get_db_block]] extensions blockers pockets cuts
+  lassign [clean_lane_abstract $lef_path $extensions $blockers $pockets $cuts] cut signal_shapes supply_shapes \
+    joined blocked pocket_count cut_blocked
   puts "abstract: $cut obstructions cut round $signal_shapes signal pin shapes and $supply_shapes supply pin shapes,\
-    $joined shapes of the pins' own nets joined to their ports, $blocked of other nets kept as obstructions"
+    $joined shapes of the pins' own nets joined to their ports, $blocked of other nets kept as obstructions,\
+    $pocket_count pockets ahead of own wires cut at a window's edge, $cut_blocked cuts kept as obstructions,\
+    $::own_cuts_left_out own cuts across a window's edge left out"
   write_verilog -remove_cells [concat $fill_cells $tap_cell] $views_dir/svr_lane_x12.v
   file copy -force $build_dir/final_scan_chains.txt $views_dir/scan_chains.txt
 }

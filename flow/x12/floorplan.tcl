@@ -200,6 +200,27 @@ foreach inst $lane_insts {
 # 30.780 um is 641.25 M4 pitches, so the pins of the lanes in bands 1, 2, 3 and 5 lie 0.012 to
 # 0.036 um off the top's M4 tracks, and the router finds no access point on them. Each such band
 # gets M4 tracks of its own through its pins, at the pins' pitch and over their span alone.
+# A pin's height is the centre of its shape on the edge, since its port also holds the lane's own
+# wires and cuts inside its window, which can stand off its track.
+proc lane_pin_y {inst iterm} {
+  set centres {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $::pin_layer_west_east \
+          && [$box xMin] == 0} {
+        lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  if {[llength [lsort -unique $centres]] != 1} {
+    error "lane pin [[$iterm getMTerm] getName] has [llength [lsort -unique $centres]] shapes on the edge"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "lane [$inst getName] stands in [$inst getOrient], where a pin's height is not its master's"
+  }
+  lassign [$inst getOrigin] origin_x origin_y
+  return [expr {$origin_y + [lindex $centres 0]}]
+}
 set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_west_east]]
 set m4_origin [dbu 0.012]
 set m4_pitch [dbu 0.048]
@@ -209,7 +230,7 @@ foreach inst $lane_insts {
     if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
+    set y [lane_pin_y $inst $iterm]
     set band [expr {int(([microns $y] - $core_ly) / $lane_height)}]
     if {($y - $m4_origin) % $m4_pitch != 0} {
       lappend band_pins($band) $y
