@@ -290,6 +290,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $scan_out disconnect
     if {$chain >= $lane_chains} {
       lappend tie_nets $old
+    } elseif {[$old getName] eq [$scan_out getName]} {
+      # The net from the lane's scan_out into the top segment kept the port's name, and a buffer that
+      # repair put on it left a net of that name beside the port's own, which sign-off's structure
+      # check read as a second driver of scan_out[0].
+      $old rename "lane${chain}_scan_out"
     }
   }
   $scan_out connect $net
