@@ -37,10 +37,13 @@ set pin_keepout 0.072
 
 # A wire of the pin's own net that goes on past its window ends, in the abstract, at the window's
 # edge, and the obstruction beyond would stand in that end's keep-out (M4's LEF58 end-of-line
-# keep-out: 0.048 um ahead and 0.02425 um to each side), where the real wire runs on. Sign-off's
-# routing check read 1,144 such markers at the lanes' pin edges. A pocket of that size in front of
-# each such end is cut out of the obstructions too; it holds only the pin's own wire, and no track
-# of another net runs through it.
+# keep-out: 0.048 um ahead and behind, 0.02425 um to each side), where the real wire runs on.
+# Sign-off's routing check read 2,371 such markers at the lanes' pin edges. A pocket of that size
+# round each such end is cut out of the obstructions and of other nets' shapes in the window too;
+# ahead of the end it holds only the pin's own wire, and no track of another net runs through it.
+# Behind the end it lies inside the window, where a neighbour's shape 0.024 um away loses the
+# 0.001 um that the side extension reaches into it (12 markers at c3[10] in the run after the
+# first pockets).
 set eol_keepout_ahead 0.050
 set eol_keepout_side 0.025
 
@@ -121,10 +124,10 @@ proc pin_window_shapes {block} {
           lappend extensions [list $pin $layer [lmap value $rect {expr {double($value) / $dbu}}]]
           lassign $rect cx0 cy0 cx1 cy1
           foreach {cut pocket} [list \
-              [expr {$x1 > $wx1}] [list $wx1 [expr {$cy0 - $side}] [expr {$wx1 + $ahead}] [expr {$cy1 + $side}]] \
-              [expr {$x0 < $wx0}] [list [expr {$wx0 - $ahead}] [expr {$cy0 - $side}] $wx0 [expr {$cy1 + $side}]] \
-              [expr {$y1 > $wy1}] [list [expr {$cx0 - $side}] $wy1 [expr {$cx1 + $side}] [expr {$wy1 + $ahead}]] \
-              [expr {$y0 < $wy0}] [list [expr {$cx0 - $side}] [expr {$wy0 - $ahead}] [expr {$cx1 + $side}] $wy0]] {
+              [expr {$x1 > $wx1}] [list [expr {$wx1 - $ahead}] [expr {$cy0 - $side}] [expr {$wx1 + $ahead}] [expr {$cy1 + $side}]] \
+              [expr {$x0 < $wx0}] [list [expr {$wx0 - $ahead}] [expr {$cy0 - $side}] [expr {$wx0 + $ahead}] [expr {$cy1 + $side}]] \
+              [expr {$y1 > $wy1}] [list [expr {$cx0 - $side}] [expr {$wy1 - $ahead}] [expr {$cx1 + $side}] [expr {$wy1 + $ahead}]] \
+              [expr {$y0 < $wy0}] [list [expr {$cx0 - $side}] [expr {$wy0 - $ahead}] [expr {$cx1 + $side}] [expr {$wy0 + $ahead}]]] {
             if {$cut} {
               lappend pockets [list $layer [lmap value $pocket {expr {double($value) / $dbu}}]]
             }
@@ -162,7 +165,23 @@ proc pin_window_shapes {block} {
       }
     }
   }
-  return [list $extensions $blockers $pockets [lsort -unique $cuts]]
+  # Other nets' shapes inside a window are cut back from the pockets too. Their overlap is the
+  # keep-out's side extension less the spacing, 0.00025 um, so no wire gains room by it.
+  set trimmed {}
+  foreach blocker $blockers {
+    lassign $blocker layer rect
+    set pieces [list $rect]
+    foreach pocket $pockets {
+      lassign $pocket pocket_layer pocket_rect
+      if {$pocket_layer eq $layer} {
+        set pieces [concat {*}[lmap piece $pieces {cut_rect $piece $pocket_rect}]]
+      }
+    }
+    foreach piece $pieces {
+      lappend trimmed [list $layer $piece]
+    }
+  }
+  return [list $extensions $trimmed $pockets [lsort -unique $cuts]]
 }
 
 proc clip_rect {rect} {
