@@ -229,7 +229,7 @@ LANE_FRONT_TB ?= tests/lane_front_tb.sv
 LANE_FRONT_SOURCES = svr_clock_gate.sv svr_lane_front.sv
 LANE_FRONT_BASE ?= $(BASE_1_3)
 
-.PHONY: delay-ring frame-buffer-unit frame-buffer-mutants lane-front ring-mutants
+.PHONY: delay-ring frame-buffer-unit frame-buffer-mutants frame-buffer-mutants-x12 lane-front ring-mutants
 
 delay-ring:
 	@mkdir -p $(CHECKS_BUILD)/delay_ring
@@ -243,10 +243,14 @@ delay-ring:
 	  echo "FAIL: delay ring test, exit $$status (log: $(CHECKS_BUILD)/delay_ring/run.log)"; exit 1; fi; \
 	echo "PASS: delay ring test in $$(( $$(date +%s) - start )) s"
 
+# FRAME_BUFFER_LANES sets the buffer's lane count in the testbench (6 by default, 12 for the
+# twelve-lane derivative), through a define file ahead of the sources.
+FRAME_BUFFER_LANES ?= 6
 frame-buffer-unit:
 	@mkdir -p $(CHECKS_BUILD)/frame_buffer
-	@printf '%s\n' $(addprefix $(FRAME_BUFFER_RTL)/,$(FRAME_BUFFER_SOURCES)) $(CELL_MODELS) \
-	  $(FRAME_BUFFER_TB) > $(CHECKS_BUILD)/frame_buffer/files.f
+	@echo '`define FRAME_BUFFER_LANES $(FRAME_BUFFER_LANES)' > $(CHECKS_BUILD)/frame_buffer/lanes.svh
+	@printf '%s\n' $(CHECKS_BUILD)/frame_buffer/lanes.svh $(addprefix $(FRAME_BUFFER_RTL)/,$(FRAME_BUFFER_SOURCES)) \
+	  $(CELL_MODELS) $(FRAME_BUFFER_TB) > $(CHECKS_BUILD)/frame_buffer/files.f
 	@start=$$(date +%s); \
 	timeout 600 $(call SIM_RUN,$(CHECKS_BUILD)/frame_buffer/files.f,frame_buffer_tb,) \
 	  > $(CHECKS_BUILD)/frame_buffer/run.log 2>&1; status=$$?; \
@@ -259,6 +263,13 @@ frame-buffer-unit:
 # unit test must fail on, with the unchanged design passing first.
 frame-buffer-mutants:
 	bash scripts/frame_buffer_mutants.sh --out $(CHECKS_BUILD)/frame_buffer_mutants tests/frame_buffer_mutants/*.patch
+
+# The same mutants against the unit test at the twelve-lane derivative's lane count. Two of them are
+# the derivative's surviving sign-off mutants: a RAM gate's test enable stuck at 1 and flag group 28's
+# write condition inverted.
+frame-buffer-mutants-x12:
+	FRAME_BUFFER_LANES=12 bash scripts/frame_buffer_mutants.sh --out $(CHECKS_BUILD)/frame_buffer_mutants_x12 \
+	  tests/frame_buffer_mutants/*.patch
 
 # The lane front of release 1.3 is taken from its commit at run time, with the module renamed, so
 # that no second copy of it stands in rtl/. A clone without that commit cannot run the test.
@@ -394,11 +405,13 @@ signoff: signoff-runs
 # Both levels from the committed files to GDS and views, the lane's whole sign-off and then the top's,
 # whose levels check reads the lane's run, and the derivative's own checks across the levels.
 .PHONY: signoff-x12 signoff-lane-x12 signoff-top-x12
+# The top's run reads the lane's report, and a run empties its folder first, so the lane's run ends
+# before the top's starts, even under make -j.
 signoff-x12: lane-gds lane-views x12-gds x12-views
-	$(MAKE) -k signoff-lane-x12 signoff-top-x12
+	$(MAKE) signoff-lane-x12; status=$$?; $(MAKE) signoff-top-x12 && exit $$status
 	$(MAKE) equiv-x12 equiv-lane-x12 equiv-top-x12
 	$(MAKE) flat-timing-x12 flat-clock-x12 ir-sum-x12 vt-mix-x12 clock-gating-x12
-	$(MAKE) scan-shift-x12 four-state-x12 power-x12
+	$(MAKE) scan-shift-x12 four-state-x12 power-x12 frame-buffer-mutants-x12
 	bash scripts/selftest.sh x12
 
 signoff-lane-x12:

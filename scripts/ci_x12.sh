@@ -27,6 +27,7 @@ step() {
 step function signoff run signoff/santolina_svr_x12.toml --only lock,design,bench --out "$ci_dir/function"
 step lane_function signoff run signoff/svr_lane_x12.toml --only lock,design --out "$ci_dir/lane_function"
 step equivalence make -s CHECKS_BUILD="$ci_dir/checks" equiv-x12
+step frame_buffer_mutants make -s CHECKS_BUILD="$ci_dir/checks" frame-buffer-mutants-x12
 
 # LANE, THEN TOP, THROUGH DETAILED ROUTING
 step lane_layout make -s lane-eco lane-gds lane-views

@@ -2,7 +2,10 @@
 
 module frame_buffer_tb;
 
-  localparam int LANES = 6;
+`ifndef FRAME_BUFFER_LANES
+`define FRAME_BUFFER_LANES 6
+`endif
+  localparam int LANES = `FRAME_BUFFER_LANES;
   localparam int RAMS = LANES / 2;
   localparam int WIDTH = 16 * LANES;
   localparam int LATENCY = 259;              // input cycle n+M+29 to output cycle n+M+288
