@@ -397,3 +397,36 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - 20,228
      - speed_grade.rst
+
+   * - twelve-lane derivative, lane
+     - 244b9c6
+     - final timing
+     - +22.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 1,863
+     - x12_first_pass.rst
+
+   * - twelve-lane derivative, top, scan segments ending at their farthest flop
+     - 2b04a68
+     - final timing
+     - +0.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - \-
+     - x12_first_pass.rst
+
+   * - twelve-lane derivative, top, segments towards their port, abstract with pockets and cuts
+     - 244b9c6
+     - final timing
+     - +3.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 46,836
+     - x12_first_pass.rst

@@ -47,6 +47,30 @@ santolina_svr_1600,synth_cells,100024
 santolina_svr_1600,throughput_gbaud,9.6
 santolina_svr_1600,timed_endpoints,81382
 santolina_svr_1600,wire_length_um,544139
+santolina_svr_x12,bench_cycles,3258
+santolina_svr_x12,bench_dither_hold_errors,30
+santolina_svr_x12,bench_dither_step_errors,3
+santolina_svr_x12,bench_large_changes,0
+santolina_svr_x12,bench_latency_cycles,295
+santolina_svr_x12,bench_quadrant_error_rate,0.0148
+santolina_svr_x12,bench_slips,0
+santolina_svr_x12,bench_symbols_per_cycle,12
+santolina_svr_x12,bench_workload_end_ns,1834
+santolina_svr_x12,bench_workload_start_ns,199.4
+santolina_svr_x12,cell_area_um2,11186.5
+santolina_svr_x12,core_area_um2,55049.4
+santolina_svr_x12,die_area_um2,57153.6
+santolina_svr_x12,excepted_endpoints,784
+santolina_svr_x12,exceptions,16
+santolina_svr_x12,hold_slack_ns,0.009848
+santolina_svr_x12,max_delays_ns,10.689
+santolina_svr_x12,period_ns,0.689655
+santolina_svr_x12,power_mw,181.955
+santolina_svr_x12,setup_slack_ns,0.003769
+santolina_svr_x12,synth_cells,45095
+santolina_svr_x12,throughput_gbaud,17.4
+santolina_svr_x12,timed_endpoints,46014
+santolina_svr_x12,wire_length_um,683982
 svr_lane_x12,bench_cycles,3258
 svr_lane_x12,bench_dither_hold_errors,30
 svr_lane_x12,bench_dither_step_errors,3
