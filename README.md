@@ -183,35 +183,66 @@ apply, because the block is one level.
 689.655 ps (17.4 GBd), built in two levels: the hardened lane `svr_lane_x12`,
 placed twelve times in two columns around the spine, and the top with the
 tracker, window, frame buffer and its twelve SRAMs. `make signoff-x12`
-rebuilds both levels, signs off the lane and then the top, and runs the
+rebuilds both levels, signs off the lane and then the top (the top's run
+reads the lane's report, so the two never run side by side), and runs the
 derivative's own checks; `make signoff` stays the six-lane release's. The
-figures below are from commit 2b04a68 on this machine.
+figures below are from the build of commit 244b9c6 on this machine and the
+whole sign-off runs with `--record` of that build (`runs/signoff.csv`).
 
 | Figure | Lane `svr_lane_x12` | Top `santolina_svr_x12` |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 26 checks | not signed off yet: the whole run at this commit had passed 24 checks (lvs, equiv, slack, clocks, power, ir and gatesim among them) when the session stopped, with drc, mutants and routing unfinished |
+| Sign-off | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 29 checks (its DRC ran on 118 of the die's 589 windows, as sign-off draws them) |
 | Cells (synthesis) | 10,194 | 45,095 |
+| Cells after routing | 12,098 | 86,660 (1,710 spares), fill and taps aside |
 | Outline | 84.672 x 30.780 um | die 302.400 x 189.000 um (57,153.6 um2), core 298.080 x 184.680 um, 56.2% at the start |
-| Setup at SS, hold at FF (sign-off) | +23.0 ps, +10.4 ps | slack passed; flow +0.4 ps, +9.0 ps |
-| Power on the workload | 7.64 mW a lane | power check passed, 7.637 mW counted for each lane copy |
+| Setup at SS, hold at FF (sign-off) | +23.0 ps, +10.4 ps | +3.8 ps, +9.8 ps |
+| Global-route overflow, router markers | 0, 0 | 0, 0 |
+| Power on the workload | 7.64 mW a lane | 181.95 mW with each lane copy at its run's 7.637 mW: 10.46 pJ a symbol at 17.4 GBd |
+| SLVT | 21.2% | 27.0% (limit 28%) |
 
-Flat timing of both levels' final netlists (`make flat-timing-x12`) passed
-on the build of commit cdd6ece (setup +6.5 ps at SS, hold +9.7 ps at FF in
-the functional mode, +293.1 ps and +9.7 ps in shift) and fails on this
-commit's build: setup -6.4 ps at SS on one endpoint, `scan_out[8]` from
-`u_tracker.accumulator_q[1][7]` in the functional mode, where the flow read
-+0.5 ps; hold +8.7 ps at FF, shift +311.6 ps and +8.7 ps. It is a listed miss
-for the ECO stage. Scan shifts through all 16
-chains on the flat netlist (chains 0 to 11: 1,982 lane flops and 260 top
-flops; 12 to 14: 2,241 to 2,242; chain 15: 91 `reg_clk` flops). SLVT is
-22.1% and clock gating 70.5% over both levels. The run records are in
-`runs/lane_x12_first_pass.rst` and `runs/x12_top_layout.rst`.
+Checks across both levels on the same build (every one with a bar passes):
 
-Open for the derivative: its whole-run results above at this commit other
-than those named, the re-run of the flat checks and the static drop added per
-lane copy (`make ir-sum-x12`) on this build, the scan restitch along the
-clock tree at the top, the pictures of the top and the worst flat paths in
-`doc/`, and the derivative's release with its locked outline.
+* flat timing of both final netlists and parasitics (`make flat-timing-x12`):
+  setup +3.9 ps at SS and hold +9.9 ps at FF in the functional mode, +322.8 ps
+  and +9.9 ps in shift, no failing endpoint;
+* the clock over both levels (`make flat-clock-x12`): the lanes' registers
+  3.7 ps later on average than the top's at SS, 2.4 ps at FF;
+* SLVT 23.4% of 231,836 cells over both levels (`make vt-mix-x12`); clock
+  gating 70.5% of 34,293 registers (`make clock-gating-x12`);
+* scan shift through all 16 chains of the flat netlist (`make
+  scan-shift-x12`): chains 0 to 14 of 2,241 to 2,242 flops (in 0 to 11 a
+  lane's 1,982 and a top segment of 260), chain 15 of 91 `reg_clk` flops;
+  four-state reset of the RTL and the netlist (`make four-state-x12`);
+* the static drop of each lane copy, the top's drop at the copy's supply pins
+  plus the lane's own worst (`make ir-sum-x12`): at most 7.08 mV (1.01%),
+  VSS of copy 1, against 3% in all (2.4% for the top, 0.6% for the lane);
+* power by level (`make power-x12`): 90.3 mW of the top's own and 91.6 mW for
+  the twelve lane copies, 10.46 pJ a symbol against the plan's 10.4 (+0.5%).
+
+Sign-off's mutants caught 27 of 30 at the top (2 more proved equivalent) and
+met the lane's bars. Of the five survivors of both levels, four now have
+hand-made mutants of the same change that the unit tests kill (`make
+frame-buffer-mutants-x12` and `make ring-mutants` on commit ec207a6); the
+fifth, bit 0 of a sum in the last CORDIC rotation step, cannot change any
+output by the reasoning in the run record, which no tool has proved. The
+sign-off runs still count all five survivors.
+
+`runs/x12_first_pass.rst` records the pass: both levels by stage, each
+sign-off failure of the top and its fix (the lane abstract's pin windows,
+their keep-out pockets and cuts, the scan segments' order and net names), and
+the flat timing by commit. The pictures are `doc/x12_layout.png` (the routed
+top), `doc/x12_worst_paths.png` (its 20 worst setup paths at SS) and
+`doc/lane_x12_layout.png` (the routed lane), from `make doc-pictures-x12`.
+
+Open for the derivative:
+
+* the top's chains are not restitched along its clock tree, whose stitch
+  traces a chain from its port and cannot pass through a lane;
+* the abstract leaves out 18 of the lane's own cuts that cross a pin window's
+  edge; the top's router could drop a cut closer than 0.033 um to one, and only
+  the deck would see it;
+* the outline joins the locked limits at the derivative's release, with the
+  closure and hand-off views of the next step.
 
 ## Layout of the repository
 
@@ -252,13 +283,20 @@ project's sign-off.
 | `make power-glitch` | the workload on `final.v` without and with the cell delays of the power corner, and the power of each run, at the layout's period (`CORE_PERIOD_PS=689.655` for 1.45 GHz; `FLOW_BUILD=` a finished build) |
 | `make release-table` | the table of two releases side by side from their builds, sign-off runs and glitch runs (`RELEASE_BEFORE_*`, `RELEASE_AFTER_*`) |
 | `make doc-pictures` | `doc/layout.png`, `doc/spares.png`, `doc/clock_tree.png` and `doc/worst_paths.png` from the flow's pictures of the routed block |
+| `make lane-gds lane-views x12-gds x12-views` | the twelve-lane derivative: the hardened lane to GDS and its views, then the top with twelve copies to GDS and its views |
+| `make signoff-x12` | both levels of the derivative rebuilt, the lane's whole sign-off and then the top's, and the checks across both levels |
+| `make flat-timing-x12`, `make flat-clock-x12`, `make ir-sum-x12`, `make vt-mix-x12`, `make clock-gating-x12`, `make scan-shift-x12`, `make four-state-x12`, `make power-x12` | the derivative's checks across both levels, on the finished builds and sign-off folders |
+| `make frame-buffer-mutants-x12` | the frame buffer mutants against its unit test at twelve lanes (`FRAME_BUFFER_LANES=12`) |
+| `make doc-pictures-x12` | `doc/x12_layout.png`, `doc/x12_worst_paths.png` and `doc/lane_x12_layout.png` |
 | `make model-runs` | the reference-model runs of `runs/model_runs.rst` |
 
 `build/` is a link to a folder under `/var/cache` made by hand; without it,
 make creates a plain folder.
 
-`.ci/run` in a clean clone of commit b95cfb7 with an empty HOME built the
-block to GDS and the views of both grades and passed its 16 steps, the unit
-tests, the frame buffer mutants, the release equivalence and the selftest's
-46 failing cases among them, in 16 minutes, while a plain `make signoff` went
-on beside it.
+`.ci/run` in a clean clone of commit 244b9c6 with an empty HOME built the
+six-lane block to GDS and the views of both grades, and both levels of the
+twelve-lane derivative through detailed routing with their flow results,
+netlist proofs and checks across the levels, and passed its 17 steps (the
+unit tests, the frame buffer mutants, the release equivalence and both
+selftests' failing cases among them) in 22 min 36 s, while the derivative's
+whole sign-off runs went on beside it.
