@@ -410,7 +410,7 @@ signoff: signoff-runs
 signoff-x12: lane-gds lane-views x12-gds x12-views
 	$(MAKE) signoff-lane-x12; status=$$?; $(MAKE) signoff-top-x12 && exit $$status
 	$(MAKE) equiv-x12 equiv-lane-x12 equiv-top-x12
-	$(MAKE) flat-timing-x12 flat-clock-x12 ir-sum-x12 vt-mix-x12 clock-gating-x12
+	$(MAKE) check-floorplan-x12 flat-timing-x12 flat-clock-x12 ir-sum-x12 vt-mix-x12 clock-gating-x12
 	$(MAKE) scan-shift-x12 four-state-x12 power-x12 frame-buffer-mutants-x12
 	bash scripts/selftest.sh x12
 

@@ -44,6 +44,7 @@ if [ -f build/santolina_svr_x12/placed.def ]; then
 fi
 if [ -f build/santolina_svr_x12/final.v ]; then
     step top_flow_result python3 scripts/check_flow_result.py build/santolina_svr_x12 signoff/pending
+    step top_floorplan make -s check-floorplan-x12
     step top_netlist make -s CHECKS_BUILD="$ci_dir/checks" equiv-top-x12
 fi
 

@@ -87,6 +87,11 @@ if [ "$levels" = x12 ]; then
         && expect_failure four_state_x12 "rtl: ERROR.*fec_(valid|sof) is x" \
             make -s four-state-x12 X12_FOUR_STATE_DESIGNS=rtl X12_RTL_FILES="$cases/unreset/files.f" CHECKS_BUILD="$cases"
 
+    # A placed top with lane 3 a row north of its band.
+    make_case floorplan_x12 "$python" tests/cases/floorplan_x12_lane_moved.py "$top_build" "$cases/floorplan_x12" \
+        && expect_failure floorplan_x12 "^FAIL lanes: lane 3 at y" \
+            "$python" scripts/check_floorplan_x12.py "$cases/floorplan_x12" --lane-lef "$lane_build/views/svr_lane_x12.lef"
+
     # A top run that made no power check.
     make_case power_levels mkdir -p "$cases/power_levels" \
         && make_case power_levels cp tests/cases/release_table_timing_report.json "$cases/power_levels/report.json" \
