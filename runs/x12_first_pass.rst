@@ -137,6 +137,11 @@ Checks across the levels at 244b9c6
 =========================  ======  ==============================================================
 Check                      Result  Figures
 =========================  ======  ==============================================================
+floorplan                  PASS    the specification's outline, 12 lanes in their bands and columns
+                                   with their pins towards the spine and under hard blockages, 12
+                                   SRAMs apart, worst region density 59.5% (limit 60%), pin sides,
+                                   lane order, layers (``make check-floorplan-x12`` of commit
+                                   9a074e6)
 flat clock                 PASS    clk mean arrival 356.0 ps at SS (top 353.4, lanes 357.1),
                                    lane clock pins 201.0 to 221.8 ps, lanes' own insertion
                                    141.0 to 143.9 ps

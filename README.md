@@ -202,6 +202,11 @@ whole sign-off runs with `--record` of that build (`runs/signoff.csv`).
 
 Checks across both levels on the same build (every one with a bar passes):
 
+* the placed top against its floorplan (`make check-floorplan-x12`): the
+  specification's outline, the twelve lanes in their bands and columns with
+  their pins towards the spine and under hard blockages, the twelve SRAMs,
+  region densities (worst 59.5%, limit 60%), pin sides, lane order and
+  layers;
 * flat timing of both final netlists and parasitics (`make flat-timing-x12`):
   setup +3.9 ps at SS and hold +9.9 ps at FF in the functional mode, +322.8 ps
   and +9.9 ps in shift, no failing endpoint;
@@ -285,7 +290,7 @@ project's sign-off.
 | `make doc-pictures` | `doc/layout.png`, `doc/spares.png`, `doc/clock_tree.png` and `doc/worst_paths.png` from the flow's pictures of the routed block |
 | `make lane-gds lane-views x12-gds x12-views` | the twelve-lane derivative: the hardened lane to GDS and its views, then the top with twelve copies to GDS and its views |
 | `make signoff-x12` | both levels of the derivative rebuilt, the lane's whole sign-off and then the top's, and the checks across both levels |
-| `make flat-timing-x12`, `make flat-clock-x12`, `make ir-sum-x12`, `make vt-mix-x12`, `make clock-gating-x12`, `make scan-shift-x12`, `make four-state-x12`, `make power-x12` | the derivative's checks across both levels, on the finished builds and sign-off folders |
+| `make check-floorplan-x12`, `make flat-timing-x12`, `make flat-clock-x12`, `make ir-sum-x12`, `make vt-mix-x12`, `make clock-gating-x12`, `make scan-shift-x12`, `make four-state-x12`, `make power-x12` | the derivative's checks across both levels, on the finished builds and sign-off folders |
 | `make frame-buffer-mutants-x12` | the frame buffer mutants against its unit test at twelve lanes (`FRAME_BUFFER_LANES=12`) |
 | `make doc-pictures-x12` | `doc/x12_layout.png`, `doc/x12_worst_paths.png` and `doc/lane_x12_layout.png` |
 | `make model-runs` | the reference-model runs of `runs/model_runs.rst` |
