@@ -8,6 +8,7 @@ out=""
 libs=()
 only=""
 budget=900
+mends=()
 while [ $# -gt 0 ]; do
     case $1 in
         --base) base=$2; shift 2 ;;
@@ -16,6 +17,7 @@ while [ $# -gt 0 ]; do
         --out) out=$2; shift 2 ;;
         --only) only=$2; shift 2 ;;
         --changed) changed_units=$2; shift 2 ;;
+        --mend) mends+=("$2"); shift 2 ;;
         --budget) budget=$2; shift 2 ;;
         *) echo "FAIL: equiv-release: unknown option $1"; exit 2 ;;
     esac
@@ -42,7 +44,7 @@ declare -A unit_parameters=(
 
 # INPUTS
 [ -n "$base" ] && [ -n "$rtl_dir" ] && [ -n "$out" ] && [ ${#libs[@]} -gt 0 ] \
-    || fail "usage: tools/equiv_release.sh --base REV --rtl DIR --lib L.. --out DIR [--changed 'UNIT ..'] [--only UNIT,..] [--budget S]"
+    || fail "usage: tools/equiv_release.sh --base REV --rtl DIR --lib L.. --out DIR [--changed 'UNIT ..'] [--mend UNIT=FILTER] [--only UNIT,..] [--budget S]"
 for file in "$rtl_dir/files.f" constraints/func.sdc tools/synth.tcl "${libs[@]}"; do
     [ -f "$file" ] || fail "missing $file"
 done
@@ -63,6 +65,18 @@ for source in $(git show "$base:rtl/files.f" | sed -e 's|//.*||' -e 's|#.*||'); 
     copy="$work/sources/old/rtl/$(basename "$source")"
     git show "$base:$source" > "$copy" || fail "no $source in $base"
     echo "$copy" >> "$work/sources/old.f"
+done
+# A mend gives a unit of the base release a change that the tree made on purpose: FILTER takes
+# the unit's text on standard input and writes the mended text, or fails.
+for mend in "${mends[@]}"; do
+    unit=${mend%%=*}
+    filter=${mend#*=}
+    [ -n "$unit" ] && [ "$filter" != "$mend" ] && [ -f "$filter" ] || fail "--mend takes UNIT=FILTER with a filter file, not $mend"
+    copy="$work/sources/old/rtl/$unit.sv"
+    [ -f "$copy" ] || fail "no $unit.sv in $base to mend"
+    "$python" "$filter" < "$copy" > "$copy.mended" || fail "$filter could not mend $unit of $base"
+    mv "$copy.mended" "$copy"
+    echo "MENDED $unit of $base by $filter"
 done
 : > "$work/sources/new.f"
 for source in $(sed -e 's|//.*||' -e 's|#.*||' "$rtl_dir/files.f"); do
