@@ -297,8 +297,10 @@ ring-mutants:
 
 # LANE COUNTS
 # The phase lane and the window against those of release 1.3 at every lane count, taken from the
-# commit with their modules renamed, as for the lane front. The other units they instantiate are
-# unchanged since that commit and come from the tree.
+# commit with their modules renamed, as for the lane front. 1.3's window also gets the rule of the
+# specification for windows centred before cycle 0 (scripts/mend_window.py), which the tree's
+# window follows and 1.3's did not. The other units they instantiate are unchanged since that
+# commit and come from the tree.
 LANE_COUNTS_RTL ?= rtl
 LANE_COUNTS_TB ?= tests/lane_counts_tb.sv
 LANE_COUNTS_SOURCES = svr_clock_gate.sv svr_delay_ring.sv svr_fourth_power.sv svr_cordic_vector.sv \
@@ -318,6 +320,10 @@ lane-counts:
 	  grep -q "^module $${unit}_1_3 #(" $(CHECKS_BUILD)/lane_counts/$${unit}_1_3.sv || { \
 	    echo "FAIL: lane counts test: no module $$unit in commit $(LANE_COUNTS_BASE)"; exit 1; }; \
 	done
+	@$(PYTHON) scripts/mend_window.py < $(CHECKS_BUILD)/lane_counts/svr_window_1_3.sv \
+	  > $(CHECKS_BUILD)/lane_counts/svr_window_1_3.mended || { \
+	  echo "FAIL: lane counts test: the window of commit $(LANE_COUNTS_BASE) takes no mend"; exit 1; }
+	@mv $(CHECKS_BUILD)/lane_counts/svr_window_1_3.mended $(CHECKS_BUILD)/lane_counts/svr_window_1_3.sv
 	@printf '%s\n' $(addprefix $(LANE_COUNTS_RTL)/,$(LANE_COUNTS_SOURCES)) $(CELL_MODELS) \
 	  $(addprefix $(CHECKS_BUILD)/lane_counts/,$(addsuffix _1_3.sv,$(LANE_COUNTS_UNITS))) $(LANE_COUNTS_TB) \
 	  > $(CHECKS_BUILD)/lane_counts/files.f
@@ -331,18 +337,21 @@ lane-counts:
 
 # RELEASE EQUIVALENCE
 # The RTL of the last release is synthesized unit by unit and proved equal to the RTL of the tree
-# wherever a unit keeps its registers. Release 1.5 keeps every register of release 1.4 (ce22105),
-# so no unit is listed as changed. The units of release 1.3 that the unit tests above compare with
-# come from the commit that folded its function in.
+# wherever a unit keeps its registers. The tree keeps every register of release 1.4 (ce22105), so
+# no unit is listed as changed. 1.4's window is first given the specification's rule for windows
+# centred before cycle 0 (scripts/mend_window.py), which the tree's follows and 1.4's did not, so
+# the proof shows that this is the window's only change. The units of release 1.3 that the unit
+# tests above compare with come from the commit that folded its function in.
 BASE_1_3 ?= 1865eef
 RELEASE_BASE ?= ce22105
 RELEASE_CHANGED ?=
+RELEASE_MENDS ?= svr_window=scripts/mend_window.py
 RELEASE_RTL ?= rtl
 RELEASE_UNITS ?=
 .PHONY: equiv-release
 equiv-release:
 	$(EQUIV_RELEASE_CHECK) --base $(RELEASE_BASE) --rtl $(RELEASE_RTL) $(if $(RELEASE_UNITS),--only $(RELEASE_UNITS)) \
-	  --changed "$(RELEASE_CHANGED)" \
+	  --changed "$(RELEASE_CHANGED)" $(addprefix --mend ,$(RELEASE_MENDS)) \
 	  $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --out $(CHECKS_BUILD)/equiv_release
 
 # GLITCH POWER

@@ -966,7 +966,8 @@ lane 0 in the low bits):
      - \-
      - FRAMES[31:16], 16 bits
 
-The window unit delays ``in_valid`` to form ``window_active``. The unwrap unit
+The window unit forms ``window_active`` from ``in_valid`` by the window rule,
+low for every window centred before cycle 0. The unwrap unit
 delays ``U(n,0)`` and ``U(n,LANES-1)`` to ``n+M+29``, and the top delays
 ``v_I`` and ``s`` to the same cycle for the frame tracker. The frame tracker
 hands the slip corrector, per output cycle, the offset of each cycle together

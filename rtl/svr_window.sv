@@ -38,10 +38,12 @@ module svr_window #(
   endfunction
 
   // WINDOW ACTIVITY
-  // active_at[i] is the active flag of window n in cycle n+M+i.
+  // active_at[i] is the active flag of window n in cycle n+M+i. A window centred before cycle 0
+  // is never active, so the flag of cycle n+M stays low until started_q[M] is set.
   logic [PAST:1] recent_q;
   logic [12:1] active_q;
   logic [12:0] active_at;
+  logic [PAST:1] started_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -53,12 +55,11 @@ module svr_window #(
     end
   end
 
-  assign active_at = {active_q, in_valid | (|recent_q)};
+  assign active_at = {active_q, started_q[WINDOW_HALF] & (in_valid | (|recent_q))};
   assign window_active = active_q[12];
 
   // CYCLES SINCE RESET
   // started_q[i] is set from cycle i after reset on.
-  logic [PAST:1] started_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -45,6 +45,13 @@ for unit in svr_phase_lane svr_window; do
         exit 1
     fi
 done
+# 1.3's window with the specification's rule for windows centred before cycle 0, as the lane
+# counts test takes it.
+if ! python3 "$tree/scripts/mend_window.py" < "$out/svr_window_1_3.sv" > "$out/svr_window_1_3.mended"; then
+    echo "FAIL: ring mutants: the window of commit $base takes no mend"
+    exit 1
+fi
+mv "$out/svr_window_1_3.mended" "$out/svr_window_1_3.sv"
 
 # The simulator command is SIM_RUN of tools/tools.mk, run through make.
 sim_run() {
