@@ -1,10 +1,11 @@
 # FEED POINTS
 # The slice's bump map: bump_columns by bump_rows sites over the die, each at the centre of its
-# cell, VDD and VSS alternating in both directions like a chessboard. Turned half a turn about
-# the die's centre, each rail's map is its own, and mirrored east to west it is the other
-# rail's, so both rails reach all four edges equally: the outer sites stand half a cell from
-# the die's edge. A bump's pad is bump_pad across and lands on every M7 strap of its rail under
-# it, so each bump gives a feed point on each such strap at three heights across the pad.
+# cell, VDD and VSS alternating in both directions like a chessboard, VDD where column and row
+# add up to an even number. Both designs take an even number of columns, so each row holds as
+# many bumps of either rail, and mirrored east to west each rail's map is the other rail's. The
+# outer sites stand half a cell from the die's edge. A bump's pad is bump_pad across and lands
+# on every M7 strap of its rail under it, so each bump gives a feed point on each such strap at
+# three heights across the pad.
 # Writes the sign-off feed points (power_sources.toml) and the map (bump_map.txt).
 proc strap_centres {net_name} {
   set centres {}

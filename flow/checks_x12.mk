@@ -45,9 +45,11 @@ X12_FOUR_STATE_DESIGNS ?= rtl netlist
 .PHONY: scan-chains-x12 scan-shift-x12 four-state-x12 power-x12 selftest-x12 check-floorplan-x12
 
 # The placed top against its floorplan: outline, lanes, blockages, SRAMs, densities, pins, layers
+# and bump map; and sign-off's feed points against those of the build
 X12_LANE_LEF_CHECKED ?= $(X12_LANE_BUILD)/views/svr_lane_x12.lef
 check-floorplan-x12:
 	$(PYTHON) scripts/check_floorplan_x12.py $(X12_TOP_BUILD) --lane-lef $(X12_LANE_LEF_CHECKED)
+	$(PYTHON) scripts/power_sources.py --build $(X12_TOP_BUILD)/power_sources.toml --config signoff/santolina_svr_x12.toml
 
 # The top's chain list must hold each lane's chain whole, as the lane's own list gives it, and
 # chains 0 to 14 the same count within 5%.

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Holds the placed twelve-lane top to its floorplan: the outline of the specification, the twelve
 hardened lanes in their bands and columns with their pins towards the spine and hard blockages over
-them, the twelve SRAMs, the region densities, the pin sides and the routing layers. The readers and
-the pin, layer and legality rules are those of the six-lane check (scripts/check_floorplan.py)."""
+them, the twelve SRAMs, the region densities, the pin sides, the routing layers and the bump map
+against the plan's grid. The readers and the pin, layer and legality rules are those of the
+six-lane check (scripts/check_floorplan.py)."""
 import argparse
 import re
 import sys
@@ -18,6 +19,11 @@ LANES = 12
 LANE_MASTER = "svr_lane_x12"
 SRAMS = 12
 TOLERANCE = 0.0005                       # um
+# The plan's bumps: each rail on a 50 um grid, the other rail's half a pitch off it in both
+# directions, so at most one bump a rail per 2,500 um2 of die, no two of a rail closer than 50 um
+# and none of the other rail closer than 35.4 um.
+BUMP_AREA_UM2 = 2500.0
+BUMP_PITCH_UM = 50.0
 
 
 def size(box):
@@ -121,17 +127,67 @@ def check_density(checks, place_report):
                   f"limit {base.REGION_DENSITY_PCT}%" if not over else f"over {base.REGION_DENSITY_PCT}%: {over}")
 
 
+def read_bump_map(path):
+    bumps = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 3 or not re.fullmatch(r"VDD|VSS", words[0]):
+            raise ValueError(f"{path}:{number}: cannot read '{line}'")
+        bumps.setdefault(words[0], []).append((float(words[1]), float(words[2])))
+    return bumps
+
+
+def check_bumps(checks, design, path):
+    try:
+        bumps = read_bump_map(path)
+    except ValueError as error:
+        checks.result("bumps", False, str(error))
+        return
+    if sorted(bumps) != ["VDD", "VSS"]:
+        checks.result("bumps", False, f"{path} has bumps on {sorted(bumps)}, not on VDD and VSS")
+        return
+    die = design["die"]
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    allowed = int(area / BUMP_AREA_UM2 + 1e-9)
+    faults = []
+    nearest_own = nearest_other = float("inf")
+    for rail, points in sorted(bumps.items()):
+        other = bumps["VSS" if rail == "VDD" else "VDD"]
+        if len(points) > allowed:
+            faults.append(f"{rail} has {len(points)} bumps, over the {allowed} of one per {BUMP_AREA_UM2:,.0f} um2")
+        for index, (x, y) in enumerate(points):
+            if not (die[0] < x < die[2] and die[1] < y < die[3]):
+                faults.append(f"{rail} bump at {x:.3f} {y:.3f} outside the die")
+            for other_index, (u, v) in enumerate(points):
+                if other_index != index:
+                    nearest_own = min(nearest_own, ((x - u) ** 2 + (y - v) ** 2) ** 0.5)
+            for u, v in other:
+                nearest_other = min(nearest_other, ((x - u) ** 2 + (y - v) ** 2) ** 0.5)
+    if nearest_own < BUMP_PITCH_UM - TOLERANCE:
+        faults.append(f"two bumps of a rail {nearest_own:.1f} um apart, under {BUMP_PITCH_UM:.0f} um")
+    least_other = BUMP_PITCH_UM / 2 ** 0.5
+    if nearest_other < least_other - TOLERANCE:
+        faults.append(f"bumps of the two rails {nearest_other:.1f} um apart, under {least_other:.1f} um")
+    detail = (f"{len(bumps['VDD'])} VDD and {len(bumps['VSS'])} VSS bumps against {allowed} a rail, "
+              f"a rail's nearest {nearest_own:.1f} um, the other rail's {nearest_other:.1f} um")
+    checks.result("bumps", not faults, detail if not faults else "; ".join(faults[:4]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the placed twelve-lane top to its floorplan.")
     parser.add_argument("build", help="build folder with placed.def, place.rpt and platform/")
     parser.add_argument("--lane-lef", required=True, help="the lane's abstract")
     parser.add_argument("--def", dest="def_file", help="placed DEF to check; default BUILD/placed.def")
+    parser.add_argument("--bump-map", help="bump map to check; default BUILD/bump_map.txt")
     args = parser.parse_args()
 
     build = Path(args.build)
     platform = build / "platform"
     placed = Path(args.def_file) if args.def_file else build / "placed.def"
-    inputs = [placed, build / "place.rpt", platform / "tech.lef", Path(args.lane_lef)]
+    bump_map = Path(args.bump_map) if args.bump_map else build / "bump_map.txt"
+    inputs = [placed, build / "place.rpt", platform / "tech.lef", Path(args.lane_lef), bump_map]
     missing = [str(path) for path in inputs if not path.is_file()]
     lefs = sorted(path for path in platform.glob("*.lef") if path.name != "tech.lef")
     if not lefs:
@@ -158,6 +214,7 @@ def main():
     check_density(checks, (build / "place.rpt").read_text())
     base.check_pins(checks, design, LANES)
     base.check_layers(checks, design, platform / "tech.lef")
+    check_bumps(checks, design, bump_map)
     if checks.failed:
         print(f"floorplan check failed: {', '.join(checks.failed)}")
         return 1

@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
-"""Keeps sign-off's feed points equal to those that the floorplan writes."""
+"""Keeps sign-off's feed points equal to those that the floorplan writes. --write replaces them
+with the build's and keeps the comment that opens the configuration's [power] section."""
 import argparse
 import re
 import sys
 from pathlib import Path
 
-HEADER = """[power]
-# Bump feed points of the slice, written by flow/bumps.tcl into power_sources.toml of the
-# build and copied here by scripts/power_sources.py --write: a chessboard of 6 by 4 bumps over
-# the die, each over a 16 um pad that lands on every M7 strap of its rail under it, at three
-# heights.
-"""
+def section_comment(section):
+    """The comment lines that open the configuration's [power] section, kept by --write."""
+    lines = section.split("\n")[1:]
+    kept = []
+    for line in lines:
+        if not line.startswith("#"):
+            break
+        kept.append(line)
+    return "".join(line + "\n" for line in kept)
 
 
 def points(text, origin):
@@ -46,7 +50,8 @@ def main():
         section = power_section(config_text, args.config)
         if args.write:
             body = built_text.split("\n", 1)[1].rstrip() + "\n\n"
-            Path(args.config).write_text(config_text[:section.start()] + HEADER + body
+            header = "[power]\n" + section_comment(section.group(0))
+            Path(args.config).write_text(config_text[:section.start()] + header + body
                                          + config_text[section.end():])
             print(f"wrote the feed points of {args.build} into {args.config}")
             return 0

@@ -92,6 +92,12 @@ if [ "$levels" = x12 ]; then
         && expect_failure floorplan_x12 "^FAIL lanes: lane 3 at y" \
             "$python" scripts/check_floorplan_x12.py "$cases/floorplan_x12" --lane-lef "$lane_build/views/svr_lane_x12.lef"
 
+    # A bump map of 8 by 6 sites, over the plan's allowance.
+    make_case bumps_x12 "$python" tests/cases/bump_map_x12_dense.py "$cases/bump_map_dense.txt" \
+        && expect_failure bumps_x12 "^FAIL bumps: VDD has 24 bumps, over the 22" \
+            "$python" scripts/check_floorplan_x12.py "$top_build" --lane-lef "$lane_build/views/svr_lane_x12.lef" \
+            --bump-map "$cases/bump_map_dense.txt"
+
     # A top run that made no power check.
     make_case power_levels mkdir -p "$cases/power_levels" \
         && make_case power_levels cp tests/cases/release_table_timing_report.json "$cases/power_levels/report.json" \

@@ -55,9 +55,11 @@ set strip_families {}
 set frame_region 1                      ;# frame tracker fenced at the foot of the spine
 
 # POWER
-# One bump a rail per 2,500 um2: 57,154 um2 of die takes 23 a rail, and 8 by 6 sites give 24.
+# The slice's bump map, a chessboard of VDD and VSS over the die (flow/bumps.tcl): 8 by 5 sites
+# 37.8 um apart both ways, 20 a rail, under the plan's one a rail per 2,500 um2 (22 on this die).
+# Each rail's nearest bump of the other rail is 37.8 um away, and its own 53.5 um.
 set bump_columns 8
-set bump_rows 6
+set bump_rows 5
 
 # SCAN
 # Chains 0 to 11 run through one lane each, then through a short top segment beside it.
