@@ -4,6 +4,7 @@ SYNTH = gatesyn tools/synth.tcl
 SYNTH_SCRIPTS = tools/synth.tcl
 PNR = laypnr -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
+X12_HOOKS = tools/pnr_hooks_x12.tcl
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 SIM = poppy sim
 EQUIV = eqcheck --config
