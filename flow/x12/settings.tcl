@@ -54,6 +54,12 @@ set core_fence {0.6 1.0}
 set strip_families {}
 set frame_region 1                      ;# frame tracker fenced at the foot of the spine
 
+# REPAIR
+# Percent of cell area that 1% of the period is worth to the repairs. The specification fixes
+# the top's outline with its cells at 56% of the core, so cell area counts for little here,
+# and at the layout tool's default of 1.2 its repairs stop short with room left in the core.
+set repair_area_price 10
+
 # POWER
 # The slice's bump map, a chessboard of VDD and VSS over the die (flow/bumps.tcl): 8 by 5 sites
 # 37.8 um apart both ways, 20 a rail, under the plan's one a rail per 2,500 um2 (22 on this die).
