@@ -10,9 +10,9 @@ sources no shared file. Both files have the same sections in the same order.
 Times are in ps and capacitances in fF, the units of the ASAP7 Liberty files.
 
 The block has two speed grades in the same files. The core period of ``func``
-comes from the environment variable ``CORE_PERIOD_PS``: 689.655 ps (1.45 GHz)
-when it is not set, and 625 ps (1.6 GHz) for the grade ``santolina_svr_1600``,
-whose sign-off configuration sets it as a mode variable. Every bound of one
+comes from the environment variable ``CORE_PERIOD_PS``. Both files stop with
+an error when it is not set. Each grade's sign-off configuration sets it,
+689.655 ps for 1.45 GHz and 625 ps for 1.6 GHz. Every bound of one
 core period below takes that period's whole picoseconds, 689 or 625 ps.
 Nothing else differs between the grades. The layout flow closes at 625 ps, and
 the hand-off carries a resolved copy of each file for each grade (``views/``

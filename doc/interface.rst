@@ -55,10 +55,10 @@ Register port
 An access is a request that the requester holds, with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable, until the port answers with ``reg_ack``
 for one cycle. ``reg_err`` and ``reg_rdata`` are valid in that cycle and zero
-in every other. The requester lowers ``reg_req`` in the cycle after
-``reg_ack``. The port takes no new request until it has seen ``reg_req`` low
-for one cycle after an acknowledge, so a request held too long is not served
-twice.
+in every other. A write returns zero on ``reg_rdata``. The requester lowers
+``reg_req`` in the cycle after ``reg_ack``. The port takes no new request
+until it has seen ``reg_req`` low for one cycle after an acknowledge, so a
+request held too long is not served twice.
 
 A refused access (``reg_err`` high) has no effect and returns zero. An access
 is refused when:
@@ -70,8 +70,10 @@ is refused when:
   core is not ready, that is, while the core's internal reset is asserted or
   the core has not yet taken the settings after its last reset.
 
-Accesses to the ``reg_clk`` registers are answered in the cycle after the
-request is seen. An access to a core register takes a round trip through the
+An access to a ``reg_clk`` register, and every access refused when it is
+seen, is answered with ``reg_ack`` high in the ``reg_clk`` cycle that begins
+at the edge at which the port takes the request, the first that samples
+``reg_req`` high. An access to a core register takes a round trip through the
 clock crossing and is answered within 12 ``reg_clk`` cycles.
 
 Register map
@@ -83,9 +85,9 @@ Address  Name             Access  Domain    Reset        Fields
 0x00     ID               R       reg_clk   0x53560106   [31:16] 0x5356, [15:8] REVISION, [7:0] LANES
 0x01     CONTROL          RW      reg_clk   0x00000603   [0] TRACK_EN, [1] FLIP_EN, [11:8] GAIN_SHIFT
 0x02     RING             RW      reg_clk   0x00002619   [6:0] RING_LOW, [14:8] RING_HIGH
-0x03     PORT_STATUS      R       reg_clk   0x00000000   [0] CORE_READY, [1] SETTINGS_BUSY
+0x03     PORT_STATUS      R       reg_clk   live         [0] CORE_READY, [1] SETTINGS_BUSY
 0x10     FRAMES           R       core      0            [31:0] slots seen since the counters were cleared
-0x11     SLIPS            R       core      0            [15:0] frames corrected for a one-quadrant slip
+0x11     SLIPS            R       core      0            [15:0] frames whose pilots differ by one quadrant
 0x12     LARGE_CHANGES    R       core      0            [15:0] frames whose pilots differ by two quadrants
 0x13     OFFSLOT_PILOTS   R       core      0            [15:0] ``stk_sof`` away from a slot
 0x14     MISSING_PILOTS   R       core      0            [15:0] slots without ``stk_sof``
@@ -134,9 +136,12 @@ write of CLEAR_COUNTS clears it:
 While the block is aligned and idle every slot lacks a pilot, so PILOT_LOST is
 set at the second slot after the traffic stops.
 
-PORT_STATUS is read in the ``reg_clk`` domain: CORE_READY is 1 when the core
-is out of reset and holds the current settings, and SETTINGS_BUSY is 1 while a
-settings transfer is in flight or waiting.
+PORT_STATUS is read in the ``reg_clk`` domain and reads the live state, 3 in
+the first cycle after a register-port reset. CORE_READY is 1 when the core is
+out of reset and has taken the settings since its last reset, and
+SETTINGS_BUSY is 1 while a settings transfer is in flight or waiting. The core
+uses the values of CONTROL and RING when CORE_READY is 1 and SETTINGS_BUSY is
+0.
 
 The counters stop at all ones and hold there until they are cleared. FRAMES is
 32 bits wide and stops at 0xFFFFFFFF. The other six are 16 bits wide and stop
@@ -213,7 +218,8 @@ snapshot, which stays stable until the next request, and lowers
 ``status_req``. It never raises ``status_req`` again before it has seen
 ``status_ack`` low, so a snapshot left over from before a reset can never
 answer a later read. If the core becomes not ready while a status access
-waits, the access is refused.
+waits, the access is refused, or answered from the snapshot if the core took
+it before its reset.
 
 Requests that meet
 ------------------
@@ -227,10 +233,17 @@ Two events for one counter in one cycle        never happens, since each counter
 A write to CONTROL or RING during a transfer   a further transfer follows with the latest values
 ``reg_rst_n`` during a transfer                the transfer is abandoned, then all settings are sent
 ``rst_n`` during a transfer                    the core takes the transfer after its reset, or asks again
-``rst_n`` while a status access waits          the access is refused with ``reg_err``
+``rst_n`` while a status access waits          refused with ``reg_err``, or answered from the snapshot
+                                               if the core took it before the reset
 ``reg_rst_n`` while a status access waits      no acknowledge is given, and the next read waits for
-                                               ``status_ack`` low before it starts
+                                               ``status_ack`` low before it starts; a CLEAR_COUNTS
+                                               write that was waiting may or may not have cleared
+                                               the counters
 =============================================  ======================================================
+
+Each counter, and each field of FRAME_STATUS, takes its event a fixed number
+of core cycles after the input cycle that causes it. The number is free and
+may differ between counters.
 
 Resets
 ------

@@ -118,6 +118,9 @@ and 38):
 * outer ring if ``S0 > RING_HIGH``, with ``P = 29``;
 * middle ring otherwise, with ``P = 16``.
 
+The rules are tried in this order, so with RING_LOW above RING_HIGH a symbol
+with S0 <= RING_LOW is inner.
+
 The predicted S1 of a symbol is ``S1p = S0 - 2P`` in input LSB.
 
 Rotation tracker
@@ -241,7 +244,7 @@ counting starts. For the input cycle ``n_end`` with ``block(n_end) = 255``, if
 
 which turns the rotation by half a turn about the S2 axis after the present
 one. The increment and renormalization of that cycle are dropped. ``F`` is
-cleared for the next block and the flip is counted in FLIPS.
+cleared at the end of every block, and a flip is counted in FLIPS.
 
 Phase estimator
 ---------------
@@ -390,7 +393,7 @@ the next slot has a pilot with quadrant ``B``, ``net = (B - A) mod 4``:
 * ``net = 3``: the estimate slipped by a quarter turn upward. If the frame has
   an ``up`` record at cycle ``p``, the cycles before ``p`` take ``A`` and the
   cycles from ``p`` on take ``B``. Without a record every cycle takes ``A``.
-  The frame counts in SLIPS;
+  The frame counts in SLIPS with or without a record;
 * ``net = 1``: the same with the ``down`` record;
 * ``net = 2``: every symbol takes ``A``, and the frame counts in
   LARGE_CHANGES.
