@@ -1,8 +1,10 @@
 # TWELVE-LANE DERIVATIVE
-# The derivative's RTL is proved equal to release 1.5 at twelve lanes through its synthesized
-# netlists, and each level's layout netlist to its own RTL. The netlists and their synthesis stages
-# come from the lane and top builds, final.v once routed.
-X12_BASE ?= b95cfb7
+# The derivative's RTL is proved equal to the main line's at twelve lanes through its synthesized
+# netlists, and each level's layout netlist to its own RTL. The main line's RTL is that of commit
+# 257f1c9, whose window holds the active flag low for windows centred before cycle 0, and which
+# release 1.6 carries. The netlists and their synthesis stages come from the lane and top builds,
+# final.v once routed.
+X12_BASE ?= 257f1c9
 X12_RTL ?= rtl
 X12_ONLY ?= lane top
 X12_CHECKS ?= $(CHECKS_BUILD)/equiv_x12
