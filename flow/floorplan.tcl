@@ -296,6 +296,41 @@ lset stripe_bounds end $core_uy
 set middle [lindex $stripe_bounds [expr {$lanes / 2}]]
 set tracker_ly [expr {$middle - $tracker_height / 2}]
 set tracker_ly [expr {$core_ly + round(($tracker_ly - $core_ly) / $row_height) * $row_height}]
+
+# Whole rows round every other stripe up or down alike, so the two stripes beside the tracker
+# take what the rounding leaves. Their boundary and the tracker's foot move by whole rows, up to
+# three each, to the pair that splits the two stripes' free area most evenly, the tracker clear
+# of the upper stripe's channel.
+proc middle_free {lower middle upper tracker_ly} {
+  set tracker_uy [expr {$tracker_ly + $::tracker_height}]
+  set free {}
+  foreach {ly uy} [list $lower [expr {$middle - $::channel_height}] $middle [expr {$upper - $::channel_height}]] {
+    set overlap [expr {max(0.0, min($uy, $tracker_uy) - max($ly, $tracker_ly))}]
+    lappend free [expr {($uy - $ly) * $::west_width - $overlap * $::tracker_width}]
+  }
+  return $free
+}
+set lower [lindex $stripe_bounds [expr {$lanes / 2 - 1}]]
+set upper [lindex $stripe_bounds [expr {$lanes / 2 + 1}]]
+set best {}
+for {set shift_middle -3} {$shift_middle <= 3} {incr shift_middle} {
+  for {set shift_tracker -3} {$shift_tracker <= 3} {incr shift_tracker} {
+    set try_middle [expr {$middle + $shift_middle * $row_height}]
+    set try_ly [expr {$tracker_ly + $shift_tracker * $row_height}]
+    if {$try_ly < $lower || $try_ly + $tracker_height > $upper - $channel_height} {
+      continue
+    }
+    lassign [middle_free $lower $try_middle $upper $try_ly] free_lower free_upper
+    set key [list [format %.4f [expr {abs($free_lower - $free_upper)}]] [expr {abs($shift_middle) + abs($shift_tracker)}]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best 0] - 1e-6 \
+        || (abs([lindex $key 0] - [lindex $best 0]) <= 1e-6 && [lindex $key 1] < [lindex $best 1])} {
+      set best [list {*}$key $try_middle $try_ly $free_lower $free_upper]
+    }
+  }
+}
+lassign $best - - middle tracker_ly free_lower free_upper
+lset stripe_bounds [expr {$lanes / 2}] $middle
+puts $report [format "middle_stripes_free_um2 %.1f %.1f" $free_lower $free_upper]
 set tracker_uy [expr {$tracker_ly + $tracker_height}]
 set tracker_box [list $tracker_lx $tracker_ly $tracker_ux $tracker_uy]
 

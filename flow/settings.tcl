@@ -58,7 +58,7 @@ set east_fill 0.28
 set mouth_depth 6.0
 set tracker_offset 0.3                  ;# share of the west region west of the tracker
 set tracker_rows 2                      ;# lane stripes that the tracker region spans
-set fence_margin 0.03
+set fence_margin 0.02                   ;# tracker fence fill under the logic fill, for timing-driven buffers
 set tap_cell TAPCELL_ASAP7_75t_R         ;# from the RVT cell LEF, read for it alone
 set tap_distance 25
 set flop_scan_twins {
