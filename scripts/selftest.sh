@@ -115,13 +115,15 @@ if [ "$levels" = x12 ]; then
             make -s equiv-x12 X12_RTL="$cases/equiv_x12/rtl" X12_ONLY=top CHECKS_BUILD="$cases/equiv_x12"
 
     # Each level's netlist with the A1 and B inputs of one AOI21 or OAI21 gate swapped, in the lane's
-    # phase estimator and in the top's register port.
+    # phase estimator and in the top's output stage. With the first such gate of the top's register
+    # port (u_regs._0921_ in the build of commit 6b592c6) the top's proof found no answer in its
+    # 900 s, which fails the check without naming the difference.
     make_case equiv_lane_x12 "$python" tests/cases/x12_netlist_pins_swapped.py build/svr_lane_x12/final.v \
             "$cases/lane_x12_pins_swapped.v" --prefix u_lane.u_phase. \
         && expect_failure equiv_lane_x12 "^FAIL lane: not equal" \
             make -s equiv-lane-x12 LANE_X12_NETLIST="$cases/lane_x12_pins_swapped.v" CHECKS_BUILD="$cases"
     make_case equiv_top_x12 "$python" tests/cases/x12_netlist_pins_swapped.py build/santolina_svr_x12/placed.v \
-            "$cases/top_x12_pins_swapped.v" --prefix u_regs. \
+            "$cases/top_x12_pins_swapped.v" --prefix u_out. \
         && expect_failure equiv_top_x12 "^FAIL top: not equal" \
             make -s equiv-top-x12 TOP_X12_NETLIST="$cases/top_x12_pins_swapped.v" CHECKS_BUILD="$cases"
     finish

@@ -3,7 +3,7 @@ import argparse
 import re
 from pathlib import Path
 
-LINKED = ("place.rpt", "platform")
+LINKED = ("place.rpt", "platform", "bump_map.txt")
 
 
 def main():
