@@ -11,17 +11,19 @@ register map is that of 1.1. It differs from that of 1.0 in FRAMES alone,
 which is 32 bits wide and read whole at 0x10, so software written for 1.0 must
 read all 32 bits.
 
-These notes are for release 1.2, a new base laid out in full from RTL that
-carries the 32-bit FRAMES of 1.1 (see *Santolina-SVR specification*, section
-*Changes in release 1.2*). Outline, pins, pin orders, bumps, grid and resets
-are those of 1.0 and 1.1. The clock trees, the scan order and the views are
-new, and the layout holds spare cells for later metal-only ECOs (see `ECOs`_).
-What an integrator of 1.1 must redo is listed under `Changes from 1.1`_.
+These notes are for release 1.6, a new base laid out in full from RTL that
+runs at 1.6 GHz and serves a 1.45 GHz slot as well. Outline, pins, pin
+orders, bumps, grid and resets are those of 1.0 to 1.5. The clock trees, the
+scan order and the views are those of the 1.6 layout, which holds spare cells
+for later metal-only ECOs (see `ECOs`_). What an integrator of 1.5 must redo
+is listed under `Changes from 1.5 to 1.6`_.
 
-The figures come from two runs, and each says which. The 1.2 layout build is
-made by ``make gds views`` in ``build/santolina_svr`` from the flow inputs of
-commit 33df56e. Its sign-off run is the whole sign-off run on that layout
-that recorded the figures of ``runs/signoff.csv`` (``SIGNOFF PASS``).
+Unless a section names an earlier release, the figures come from the 1.6
+layout build and its two sign-off runs. The build is made by ``make gds
+views`` in ``build/santolina_svr`` from the flow inputs of commit 47f4795.
+Its sign-off runs are the whole runs of that layout at 625 ps
+(``santolina_svr_1600``) and at 689.655 ps (``santolina_svr``) that recorded
+the figures of ``runs/signoff.csv`` (``SIGNOFF PASS`` each).
 
 Outline
 -------
@@ -29,7 +31,7 @@ Outline
 The die is 232.416 by 145.260 um (33,760.7 um2), with the core 2.16 um inside
 it on every side. Signals use M2 to M7 only, and nothing is drawn on M8, M9 or
 their vias. The SRAMs stand in two columns of three at the east end of the
-core, from x = 185.3 to 221.1 um in the 1.2 layout build.
+core, from x = 185.3 to 221.1 um.
 
 Pin orders
 ----------
@@ -90,23 +92,26 @@ slice's grid ends on M7, with straps of 0.288 um every 2.304 um for each rail
 on M6 and M7. Abutting slices in the same orientation continue the
 chessboard.
 
-==============  ====================================================
-Figure          Value
-==============  ====================================================
-workload power  114.4 mW, 163 mA on each rail at 0.7 V
-VDD drop        2.06% (14.4 mV) at (12.1, 140.7) um, near the north-west
-                corner
-VSS drop        1.97% (13.8 mV) at (4.4, 18.4) um, the west edge
-==============  ====================================================
+==============  ============================  ============================
+Figure          1.6 GHz                       1.45 GHz
+==============  ============================  ============================
+workload power  98.4 mW, 141 mA on each rail  91.8 mW, 131 mA on each rail
+                at 0.7 V                      at 0.7 V
+VDD drop        1.73% (12.1 mV) at (53.5,     1.61% (11.3 mV) at (226.2,
+                72.1) um, beside the tracker  13.8) um, near the south-east
+                                              corner
+VSS drop        1.90% (13.3 mV) at (53.7,     1.74% (12.1 mV) at (53.7,
+                70.7) um, beside the tracker  70.7) um, beside the tracker
+==============  ============================  ============================
 
-All three are from the 1.2 sign-off run. The current is the power divided by
-the 0.7 V supply of its IR drop analysis.
+All are from the two sign-off runs of 1.6. The current is the power divided
+by the 0.7 V supply of the IR drop analysis.
 
 The slice's drop is measured from ideal bumps, with 1.2 mW assumed for each
 SRAM as the specification requires, and its limit is 3% of the supply. The
-slice takes 2.06% at this level. The chip's own drop, from its supply through
-the package and bumps to the slice's pads, adds to it, so the chip's IR
-budget must hold the slice's 2.06% and its own share together. The power rests
+slice takes up to 1.90% at this level. The chip's own drop, from its supply
+through the package and bumps to the slice's pads, adds to it, so the chip's
+IR budget must hold the slice's 1.90% and its own share together. The power rests
 on the workload run of the testbench without cell delays, at TT, with the
 SRAMs' power from their Liberty view, so it is an estimate.
 
@@ -121,10 +126,10 @@ clock pin to the registers' clock pins on the routed layout.
 ===========  ======  ============  ===================  =======  =========
 Clock        Corner  From the pin  With a BUFx4 driver  Skew     Registers
 ===========  ======  ============  ===================  =======  =========
-``clk``      SS      248.2 ps      263.3 ps             35.8 ps  19,983
-``clk``      FF      155.9 ps      162.5 ps             32.5 ps  19,983
-``reg_clk``  SS      59.5 ps       73.2 ps              3.7 ps   91
-``reg_clk``  FF      38.0 ps       44.2 ps              2.4 ps   91
+``clk``      SS      272.4 ps      290.9 ps             34.5 ps  20,155
+``clk``      FF      170.5 ps      178.7 ps             29.0 ps  20,155
+``reg_clk``  SS      58.4 ps       71.5 ps              3.2 ps   91
+``reg_clk``  FF      38.0 ps       44.2 ps              3.6 ps   91
 ===========  ======  ============  ===================  =======  =========
 
 The insertion from the pin is the mean arrival that the timing models give
@@ -132,19 +137,19 @@ The insertion from the pin is the mean arrival that the timing models give
 comes from the project's clock report on the final SPEF
 (``final_clock.rpt``), with the BUFx4 that the constraints put on the pin,
 midway between early and late arrival. Skew is the spread of the registers'
-arrivals in that report. All are from the 1.2 layout build, and the 1.2
-sign-off run reads the same means with the driver (263.3 and 162.5 ps for
-``clk``, 73.2 and 44.2 ps for ``reg_clk``). The registers of ``clk`` include
-the 224 spare flops, which are sinks of its tree, so 19,759 of them hold
-logic, as in 1.1. The SRAMs' clock pins arrive with the registers around
-them.
+arrivals in that report. All are from the 1.6 layout build, the same at both
+grades, and the 1.45 GHz sign-off run reads the same mean with the driver at
+SS (291.0 ps for ``clk``). The registers of ``clk`` include the 224 spare
+flops, which are sinks of its tree, so 19,931 of them hold logic. The SRAMs'
+clock pins arrive with the registers around them.
 
 The Stokes bus must arrive within 310 ps of the clock edge (equalizer flops
 plus wire), and the FEC decoder gets the output bus 275 ps before the next
 edge. Both budgets count from the mean clock arrival at the block's
-registers. The port registers must lie within 5% of the period (34.5 ps) of
-that mean. In the 1.2 layout build the farthest lies 14.5 ps from it, a west
-port register at FF.
+registers. The port registers must lie within 5% of the period of that mean,
+31.3 ps at 1.6 GHz and 34.5 ps at 1.45 GHz. In the 1.6 layout build the
+farthest lies 14.1 ps from it at SS, the east port register
+``u_out.fec_soft[70]``, and 11.8 ps at FF.
 
 Latency is exactly 298 cycles from the Stokes input to the output, at every
 input pattern, so the FEC frame alignment can count on it. ``fec_sof`` marks
@@ -170,30 +175,25 @@ for capture, and must settle within half a shift period of either clock's
 edge. In shift mode both clock pins carry the 100 MHz shift clock. The SRAMs
 are outside the chains.
 
-=======  ===========  ===========  =================================
-Chain    Clock        Flops (1.2)  Ports
-=======  ===========  ===========  =================================
-0 to 3   ``clk``      1,318        ``scan_in[k]``, ``scan_out[k]``
-4 to 14  ``clk``      1,317        ``scan_in[k]``, ``scan_out[k]``
-15       ``reg_clk``  91           ``scan_in[15]``, ``scan_out[15]``
-=======  ===========  ===========  =================================
-
-In 1.3 chain 2 holds 1,322 flops, four of them the spare flops of the ECO, so
-the ``clk`` chains differ by up to five flops.
+========  ===========  ===========  =================================
+Chain     Clock        Flops (1.6)  Ports
+========  ===========  ===========  =================================
+0 to 10   ``clk``      1,329        ``scan_in[k]``, ``scan_out[k]``
+11 to 14  ``clk``      1,328        ``scan_in[k]``, ``scan_out[k]``
+15        ``reg_clk``  91           ``scan_in[15]``, ``scan_out[15]``
+========  ===========  ===========  =================================
 
 The chains are stitched along the clock tree during layout, so their order
 follows the layout and is written by the flow into ``scan_chains.txt`` of
-the build, one flop a line from ``scan_in``. Since 1.5 the ECO stage moves the
-end of a chain off a register that has an enable and no reset, and writes the
-final order into ``final_scan_chains.txt``, which is the file for test
-programs. The lengths above are those of the 1.2 layout build (1,328 to 1,329
-on each ``clk`` chain of 1.4 and 1.5). The spare flops are on no chain.
+the build, one flop a line from ``scan_in``. The ECO stage moves the end of
+a chain off a register that has an enable and no reset, which it found none
+of in 1.6, and writes the final order into ``final_scan_chains.txt``, which is
+the file for test programs. The spare flops are on no chain.
 
 The flow's final timing reads the hold from each scan input at each corner.
-In the 1.2 layout build the least is 10.1 ps at FF and 19.2 ps at SS, both from
-``scan_in[2]`` into the chain head
-``g_lane[4].u_lane.u_phase.u_fourth.product_high_q[4]``, and the 1.2 sign-off
-run reads its worst hold at SS on the same path (20.2 ps).
+In the 1.6 layout build the least is 20.0 ps at FF, from ``scan_in[6]`` into
+the chain head ``u_tracker.accumulator_q[0][10]``, and 40.7 ps at SS, from
+``scan_in[4]`` into ``u_fbuf.g_flag_group[12].group_valid[14]``.
 
 Views
 -----
@@ -246,17 +246,20 @@ The SPEF files come from the flow's final extraction, which is made by the
 same extractor with the same rules and settings as sign-off's (see the run
 record *Final extraction against sign-off*). In 1.1 the flow's own extraction
 read about 18% more wire capacitance than sign-off's, and the models were
-slightly pessimistic. The check of 1.2 against its sign-off run reads:
+slightly pessimistic. The check of 1.6 against its sign-off runs reads:
 
 =============================================  ===========  ===========  ==========
 Figure                                         Views        Sign-off     Limit
 =============================================  ===========  ===========  ==========
-wire capacitance of the slow SPEF              68.370 pF    68.370 pF    3%
-worst ``clk`` setup at SS, slow model session  +16.1 ps     +16.4 ps     5 ps
+wire capacitance of the slow SPEF              74.913 pF    74.913 pF    3%
+worst ``clk`` setup at SS, 1.6 GHz views       +5.8 ps      +5.8 ps      5 ps
+worst ``clk`` setup at SS, 1.45 GHz views      +70.4 ps     +70.4 ps     5 ps
 =============================================  ===========  ===========  ==========
 
-The slow SPEF and sign-off's SS parasitics each cover 121,021 nets, and their
-totals differ by +0.0%.
+The slow SPEF and sign-off's SS parasitics each cover 123,971 nets, and their
+totals differ by +0.0%. The tables below that name 1.2 give the figures of
+the 1.2 views, whose checks the 1.6 views pass on the same bars (``make
+check-views`` and ``make check-top-read`` on both folders of the 1.6 build).
 
 The SDC views stand alone. They hold plain SDC commands on ports, clocks,
 library cells and leaf pins, and no ``source``, environment variable, Tcl
@@ -380,28 +383,36 @@ the model notes at zero slew, so the integrator should expect setup to read
 up to 18 ps lower on ``fec_*`` at SS than the model's figure at its table point.
 ``make check-views`` holds back 30 ps on each budget for this.
 
-Changes from 1.1
-----------------
+Changes from 1.5 to 1.6
+-----------------------
 
-An integrator of 1.1 must take these differences into account:
+Release 1.6 is a new base with all layers new. Its RTL is that of 1.5 with
+the window's rule for windows centred before cycle 0 (see *Santolina-SVR
+specification*, section *Phase estimator*, *Window*): after a core reset the
+first phase estimate is that of cycle 0, where 1.5 could first unwrap
+partial windows of the symbols of cycles 1 to M. An integrator of 1.5 must
+take these differences into account:
 
-* The register map and the software view are those of 1.1.
-* The scan chains have the lengths of 1.1, but 1.2 is stitched along its own
-  clock tree, so the order of the flops differs. Against the chain file of a
-  rebuild of 1.1 from its release commit, none of the 16 chain heads and only
-  1,957 of the 19,834 links of 1.2 are the same. A test program of 1.1 must be
-  generated again from the chain file of the 1.2 layout build
-  (``build/santolina_svr/scan_chains.txt``).
-* The clock insertion and skew above replace those of 1.1 (``clk`` at SS with
-  the driver was 280.2 ps with 37.3 ps of skew), and the ``clk`` tree has 224
-  more sinks, the spare flops.
-* 1.2 holds 112 groups of spare cells (see `Spare cells`_), on which later
-  fixes can be made as metal-only ECOs.
-* The hand-off SPEF and the models rest on sign-off's extraction, so they no
-  longer carry the pessimism of 1.1's (-2.7 ps for ``clk`` setup in the slow
-  model's session of 1.1, where sign-off read +14.6 ps).
-* 1.2 needs a full mask set and takes all of its views, the GDS included,
-  from its own build.
+* Pins. Nothing changes at the pins. The abstract has the same 395 pins as
+  1.2 to 1.5, with the same names, directions, layers and shapes, and the
+  same size, and the pin orders of both data edges are unchanged. The port
+  budgets in ps are those of 1.5 at both clocks.
+* Clocks. The chip's tree must balance to the insertion of 1.6 in `Clocks`_,
+  290.9 ps at SS with the driver where 1.5 had 253 ps, at both grades.
+* Power. Sign-off gives 98.4 mW on the workload at 1.6 GHz and 91.8 mW at
+  1.45 GHz, at TT, 0.7 V (97.5 and 91.0 mW on 1.5), and the drop figures of
+  `Power`_.
+* ID. ID reads 0x53560106 as on 1.5, because the register fields and their
+  behaviour are the same, so software cannot tell 1.6 from 1.5 by its
+  registers. A test program can: the chains hold the same flops as on 1.5
+  (1,328 to 1,329 on each ``clk`` chain and 91 on chain 15) in another order,
+  so patterns must come from the chain file of the 1.6 build's final database
+  (``final_scan_chains.txt``). An at-speed test at 1.6 GHz passes with 5.8 ps
+  of setup margin at SS (12.6 ps on 1.5). The package marking carries the
+  release.
+* Masks. All masks are new. The spare groups stand as on 1.5, and a
+  metal-only ECO on 1.6 follows the same rules.
+* Views. Every view comes from the 1.6 build.
 
 Changes from 1.4 to 1.5
 -----------------------
@@ -499,6 +510,29 @@ take these differences into account:
   ports meet the same budgets (``make check-views`` and ``make
   check-top-read`` on the 1.3 views).
 
+Changes from 1.1 to 1.2
+-----------------------
+
+An integrator of 1.1 must take these differences into account:
+
+* The register map and the software view are those of 1.1.
+* The scan chains have the lengths of 1.1, but 1.2 is stitched along its own
+  clock tree, so the order of the flops differs. Against the chain file of a
+  rebuild of 1.1 from its release commit, none of the 16 chain heads and only
+  1,957 of the 19,834 links of 1.2 are the same. A test program of 1.1 must be
+  generated again from the chain file of the 1.2 layout build
+  (``build/santolina_svr/scan_chains.txt``).
+* The clock insertion and skew of 1.2 (``clk`` at SS with the driver 263.3 ps
+  with 35.8 ps of skew) replaced those of 1.1 (280.2 ps with 37.3 ps), and the
+  ``clk`` tree has 224 more sinks, the spare flops.
+* 1.2 holds 112 groups of spare cells (see `Spare cells`_), on which later
+  fixes can be made as metal-only ECOs.
+* The hand-off SPEF and the models rest on sign-off's extraction, so they no
+  longer carry the pessimism of 1.1's (-2.7 ps for ``clk`` setup in the slow
+  model's session of 1.1, where sign-off read +14.6 ps).
+* 1.2 needs a full mask set and takes all of its views, the GDS included,
+  from its own build.
+
 ECOs
 ----
 
@@ -523,7 +557,7 @@ section *Releases 1.0 and 1.1*).
 Spare cells
 ~~~~~~~~~~~
 
-The spares of 1.2 stand in identical groups of 18 LVT cells on two abutting
+The spares stand in identical groups of 18 LVT cells on two abutting
 rows: two scan flops, two NAND2, two NOR2, an AOI22, an XOR2, four
 inverters, two ``BUFx2``, a ``BUFx6f``, two tie-low cells and a tie-high
 cell (see *Santolina-SVR specification*, section *Spare cells*). Every input
@@ -534,7 +568,7 @@ sinks of that tree, but they are on no scan chain.
 
 The groups are placed so that every row position of the core, outside the
 SRAMs and their halos, lies within a Manhattan distance of 15 um of a group
-centre. The figures are from the floorplan report of the 1.2 layout build,
+centre. The figures are from the floorplan report of the 1.6 layout build,
 and the worst distance from the spare check on its final DEF:
 
 ===========================  ==============================================
@@ -544,8 +578,8 @@ groups                       112 (85 on the placement lattice, 27 added
                              where a row position was still out of reach)
 cells                        2,016, of them 224 flops, 230.2 um2
 radius                       15 um, the worst row position at 14.661 um
-utilization                  56.7% of the core, spares included
-groups per region            16, 8, 15, 13, 8 and 8 in lanes 0 to 5, 10 in
+utilization                  57.4% of the core, spares included
+groups per region            16, 8, 15, 13, 8 and 14 in lanes 0 to 5, 10 in
                              the tracker fence, 13 in the SRAM region, 8 in
                              the east region
 ===========================  ==============================================

@@ -736,7 +736,7 @@ farthest cell of a group give legs of 17.0 um, 31.3 ps, so 15 um no longer
 holds at 625 ps: it is 0.1 ps over even without the 9% for the router's
 detours that it kept at 689.655 ps, and with them a leg costs 34.4 ps, 5.5% of
 625 ps. The radius that keeps the detours would be 13.6 um, about 26 more
-groups. Release 1.5 keeps the 112 groups and the 15 um of release 1.2, so that
+groups. Releases 1.5 and 1.6 keep the 112 groups and the 15 um of release 1.2, so that
 its spare plan, check and floorplan stay those of 1.4, and its rule for a fix
 at 1.6 GHz is legs of 34.4 ps, 5.5% of the period. A logic fix there needs
 about 70 ps of setup slack at SS, as at 1.45 GHz.
@@ -1225,6 +1225,20 @@ marking carry, not a register field. The locked testbench reads that value as
 well. How a test program tells the two apart is in *Santolina-SVR integration
 notes*.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 is a new all-layer base with one change to the RTL of 1.5: the
+window unit holds the active flag of every window centred before cycle 0 low,
+as the window rule of `Phase estimator`_ gives, so that after a core reset the
+first unwrapping step is that of cycle 0. Both grades, the ports, the register
+map, the latency, the rotation loop, the outline, the pins and the pin orders
+stay as in 1.5, and ID still reads 0x53560106. The floorplan splits the rows of
+the two lane stripes beside the tracker evenly and fills the tracker fence 2
+points under the logic fill, so that every region stays under 60% after global
+placement. ``make equiv-release`` proves all 20 units equal to those of
+release 1.4, the window once 1.4's is given the same rule.
+
 Twelve-lane derivative
 ----------------------
 
@@ -1603,7 +1617,9 @@ Power and IR drop
 
 The lane's grid is its M1 and M2 rails and its M5 straps, and the M5 straps
 are its power pins. The top's M6 straps cross the lanes and land on them by
-V5, and its M7 straps and bump feed points serve the whole die. The 3% limit of
+V5, and its M7 straps and bump feed points serve the whole die. The top's bump
+map is a chessboard of 8 by 5 sites 37.8 um apart, 20 bumps a rail, under the
+22 that one bump a rail per 2,500 um2 allows on its die. The 3% limit of
 static drop is split between the levels, 0.6% of the supply inside a lane and
 2.4% in the top. The project's own sum (``make ir-sum-x12``) adds the top's
 drop at each lane copy's power pins to the lane's own worst drop, for every

@@ -430,3 +430,47 @@ records of the runs that changed the design are linked in the last column.
      - 0
      - 46,836
      - x12_first_pass.rst
+
+   * - main line, window mended, first layout (lane 2 region 60.1%)
+     - ae9fdf2
+     - final timing
+     - +11.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - \-
+     - release_1_6.rst
+
+   * - main line, release 1.6, middle stripes split evenly, tracker fence 2 points under
+     - 47f4795
+     - final timing
+     - +5.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 17,883
+     - release_1_6.rst
+
+   * - twelve-lane derivative, top, window mended, default repair price
+     - ae9fdf2
+     - final timing
+     - -13.9
+     - -1,030.5
+     - +5.9
+     - 0
+     - 0
+     - \-
+     - release_1_6.rst
+
+   * - twelve-lane derivative, top, repairs at 10% of area for 1% of period
+     - 6b592c6
+     - final timing
+     - +19.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 11,041
+     - release_1_6.rst

@@ -9,20 +9,20 @@ santolina_svr,bench_slips,0
 santolina_svr,bench_symbols_per_cycle,6
 santolina_svr,bench_workload_end_ns,1836.1
 santolina_svr,bench_workload_start_ns,199.4
-santolina_svr,cell_area_um2,17980.4
+santolina_svr,cell_area_um2,17883.3
 santolina_svr,core_area_um2,32147.9
 santolina_svr,die_area_um2,33760.7
 santolina_svr,excepted_endpoints,784
 santolina_svr,exceptions,16
-santolina_svr,hold_slack_ns,0.009224
+santolina_svr,hold_slack_ns,0.009298
 santolina_svr,max_delays_ns,10.689
 santolina_svr,period_ns,0.689655
-santolina_svr,power_mw,91.0043
-santolina_svr,setup_slack_ns,0.077255
-santolina_svr,synth_cells,100024
+santolina_svr,power_mw,91.815
+santolina_svr,setup_slack_ns,0.070429
+santolina_svr,synth_cells,100410
 santolina_svr,throughput_gbaud,8.7
 santolina_svr,timed_endpoints,81382
-santolina_svr,wire_length_um,544139
+santolina_svr,wire_length_um,549157
 santolina_svr_1600,bench_cycles,3258
 santolina_svr_1600,bench_dither_hold_errors,30
 santolina_svr_1600,bench_dither_step_errors,7
@@ -33,20 +33,20 @@ santolina_svr_1600,bench_slips,0
 santolina_svr_1600,bench_symbols_per_cycle,6
 santolina_svr_1600,bench_workload_end_ns,1836.1
 santolina_svr_1600,bench_workload_start_ns,199.4
-santolina_svr_1600,cell_area_um2,17980.4
+santolina_svr_1600,cell_area_um2,17883.3
 santolina_svr_1600,core_area_um2,32147.9
 santolina_svr_1600,die_area_um2,33760.7
 santolina_svr_1600,excepted_endpoints,784
 santolina_svr_1600,exceptions,16
-santolina_svr_1600,hold_slack_ns,0.009224
+santolina_svr_1600,hold_slack_ns,0.009298
 santolina_svr_1600,max_delays_ns,10.625
 santolina_svr_1600,period_ns,0.625
-santolina_svr_1600,power_mw,97.501
-santolina_svr_1600,setup_slack_ns,0.0126
-santolina_svr_1600,synth_cells,100024
+santolina_svr_1600,power_mw,98.383
+santolina_svr_1600,setup_slack_ns,0.005774
+santolina_svr_1600,synth_cells,100410
 santolina_svr_1600,throughput_gbaud,9.6
 santolina_svr_1600,timed_endpoints,81382
-santolina_svr_1600,wire_length_um,544139
+santolina_svr_1600,wire_length_um,549157
 santolina_svr_x12,bench_cycles,3258
 santolina_svr_x12,bench_dither_hold_errors,30
 santolina_svr_x12,bench_dither_step_errors,3
@@ -57,20 +57,20 @@ santolina_svr_x12,bench_slips,0
 santolina_svr_x12,bench_symbols_per_cycle,12
 santolina_svr_x12,bench_workload_end_ns,1834
 santolina_svr_x12,bench_workload_start_ns,199.4
-santolina_svr_x12,cell_area_um2,11186.5
+santolina_svr_x12,cell_area_um2,11040.9
 santolina_svr_x12,core_area_um2,55049.4
 santolina_svr_x12,die_area_um2,57153.6
 santolina_svr_x12,excepted_endpoints,784
 santolina_svr_x12,exceptions,16
-santolina_svr_x12,hold_slack_ns,0.009848
+santolina_svr_x12,hold_slack_ns,0.009041
 santolina_svr_x12,max_delays_ns,10.689
 santolina_svr_x12,period_ns,0.689655
-santolina_svr_x12,power_mw,181.955
-santolina_svr_x12,setup_slack_ns,0.003769
-santolina_svr_x12,synth_cells,45095
+santolina_svr_x12,power_mw,181.22
+santolina_svr_x12,setup_slack_ns,0.019298
+santolina_svr_x12,synth_cells,44586
 santolina_svr_x12,throughput_gbaud,17.4
 santolina_svr_x12,timed_endpoints,46014
-santolina_svr_x12,wire_length_um,683982
+santolina_svr_x12,wire_length_um,660524
 svr_lane_x12,bench_cycles,3258
 svr_lane_x12,bench_dither_hold_errors,30
 svr_lane_x12,bench_dither_step_errors,3

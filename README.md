@@ -12,31 +12,38 @@ and, since release 1.5, at 1.6 GHz.
 
 ![routed block, drawn by flow/picture.tcl](doc/layout.png)
 
-Release 1.5 is a 1.6 GHz speed grade: the RTL of release 1.4 unchanged, a new
-all-layer base in the same outline with the same pins, latency and targets,
-closed at 625 ps and signed off at 625 ps and at 689.655 ps. Six symbols a
-cycle give 9.6 GBd at 1.6 GHz. The flow repairs at 625 ps on the netlist that
-synthesis gives for 689.655 ps, keeps the DC clock gates out of the tree,
-returns SLVT cells with slack to LVT after routing, and moves a scan chain's
-end off a register without reset on the routed database (`doc/speed_plan.rst`,
-`runs/speed_survey.rst`, `runs/speed_grade.rst`). The whole sign-off runs
-`signoff run signoff/santolina_svr_1600.toml --record` and `signoff run
-signoff/santolina_svr.toml --record` on the layout build of commit e85bac9
-give `SIGNOFF PASS` (28 checks each), and every own check passes on the same
-build. Its layout, clock tree and 20 worst setup paths at 625 ps are drawn in
-`doc/layout.png`, `doc/clock_tree.png` and `doc/worst_paths.png`.
-
-**Release 1.5 is commit b95cfb7**, which records these figures for both
-grades in `runs/signoff.csv`. A plain `make signoff` of b95cfb7, from a clean
-clone with `build/` an empty folder, built 1.5 with a final DEF identical by
-checksum to that of the recorded build, gave `SIGNOFF PASS` under both
-configurations (28 checks each, the record among them; `lock` is not
-applicable in a clone that lies outside the project's folder), passed every
-own check and caught the selftest's 46 failing cases, in 62 minutes.
+Release 1.6 holds the active flag of every window centred before cycle 0
+low, as the specification's window rule gives (*Phase estimator*, *Window*),
+so that after a core reset the first unwrapping step is that of cycle 0. It is
+otherwise the RTL of release 1.5, laid out anew in the same outline with the
+same pins, latency and targets, closed at 625 ps and signed off at 625 ps and
+at 689.655 ps. Six symbols a cycle give 9.6 GBd at 1.6 GHz. The flow is that
+of 1.5 (`doc/speed_plan.rst`, `runs/speed_grade.rst`), with the floorplan's
+two stripes beside the tracker split evenly in whole rows and the tracker
+fence filled 2 points under the logic fill, so that every region stays under
+60% after global placement. The whole sign-off runs `signoff run
+signoff/santolina_svr_1600.toml --record` and `signoff run
+signoff/santolina_svr.toml --record`, one after the other, on the layout
+build of commit 47f4795 pass 27 of their 28 checks each. Both fail the `rtl`
+check alone, which pairs no partner for 3,602 registers of the lane fronts,
+tracker and window on this layout, while the same synthesized netlist on the
+first layout of the 1.6 RTL passed it twice; the final netlist is proved equal
+to the RTL by `make equiv`, and sign-off's own `equiv` and `gatesim` pass on
+it. The item stands in `signoff/pending` as a `tool:` row, so 1.6 is not
+signed off by `SIGNOFF PASS`; every own check passes on the same build
+(`runs/release_1_6.rst`). Its layout, clock
+tree and 20 worst setup paths at 625 ps are drawn in `doc/layout.png`,
+`doc/clock_tree.png` and `doc/worst_paths.png`. The figures of both grades
+are recorded in `runs/signoff.csv` by those runs.
 
 Earlier releases are built from their own commits, each with a plain `make
 signoff` in a clean clone with `build/` an empty folder:
 
+* **1.5 is commit b95cfb7**, a 1.6 GHz speed grade of the RTL of 1.4, whose
+  plain `make signoff` built a final DEF identical by checksum to that of its
+  recorded build and gave `SIGNOFF PASS` under both configurations, in 62
+  minutes. Its ECO stage moved the end of chain 6 off a register without
+  reset on the routed database; on 1.6 the same stage found no such chain end.
 * **1.4 is commit ce22105**, which gave `SIGNOFF PASS` (28 checks) at
   1.45 GHz and a final DEF identical by checksum to that of its release build,
   in 33 minutes. It cannot run at 1.6 GHz: its layout misses 625 ps by 39.9 ps.
@@ -66,86 +73,98 @@ with the own checks on the same build (`runs/power_recovery.rst`). The two 1.5
 columns are the whole sign-off runs with `--record` of one layout build, made
 from the flow inputs of commit e85bac9, under `signoff/santolina_svr_1600.toml`
 and `signoff/santolina_svr.toml`, with the own checks on the same build
-(`runs/speed_grade.rst`).
+(`runs/speed_grade.rst`). The two 1.6 columns are the whole sign-off runs with
+`--record` of one layout build, made from the flow inputs of commit 47f4795,
+one after the other, with the own checks on the same build
+(`runs/release_1_6.rst`); both runs failed the `rtl` check alone (see above).
 
-| Target | Limit | 1.0 (520bac2) | 1.1 (11703b8) | 1.2 | 1.3 | 1.4 | 1.5 at 1.6 GHz | 1.5 at 1.45 GHz | Run |
-|---|---|---|---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.655 ps); 1.6 GHz (625 ps) for the 1.6 GHz grade | setup +14.6 ps (`func`), +229.5 ps (`shift`); hold +9.4 ps at FF | setup +14.6 ps (`func`), +106.5 ps (`shift`); hold +9.1 ps at FF | setup +16.4 ps (`func`), +308.3 ps (`shift`); hold +5.8 ps at FF | setup +16.3 ps (`func`), +285.7 ps (`shift`); hold +6.8 ps at FF | setup +24.8 ps (`func`), +268.1 ps (`shift`); hold +9.7 ps at FF | setup +12.6 ps (`func`), +169.2 ps (`shift`); hold +9.2 ps at FF | setup +77.3 ps (`func`), +233.2 ps (`shift`); hold +9.2 ps at FF | sign-off |
-| Register-port clock | 100 MHz, asynchronous | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off |
-| Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | port registers within 17.0 ps of the mean arrival (limit 34.5) | within 16.9 ps | within 14.6 ps | within 14.5 ps | within 10.8 ps | within 15.6 ps (limit 31.3) | within 15.6 ps | sign-off |
-| Clock tree |  | skew 36.7 ps, insertion 280 ps at SS, slew 36 ps | skew 36.9 ps, insertion 280 ps, slew 37 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 34.0 ps, insertion 273 ps, slew 32 ps | skew 38.8 ps, insertion 253 ps at SS, slew 31 ps | the same | sign-off |
-| Flow against sign-off | within 10 ps | WNS 2.2 ps apart; 100 worst endpoints at most 6.4 ps apart | WNS 2.2 ps apart; at most 6.5 ps (setup), 9.2 ps (hold) | WNS 0.2 ps apart (setup), 1.1 ps (hold); at most 4.9 ps (setup), 1.1 ps (hold) | WNS 0.3 ps apart (setup), 0.2 ps (hold); at most 4.9 ps (setup), 0.2 ps (hold) | WNS 0.2 ps apart (setup), 0.0 ps (hold); at most 4.7 ps (setup), 0.0 ps (hold) | WNS 0.6 ps apart (setup), 0.0 ps (hold); at most 4.2 ps (setup), 0.1 ps (hold) | not compared: the flow times the 1.6 GHz grade | `make compare-slack` |
-| Read at the level above | every pin reached and routed to, every `stk_` and `fec_` port constrained | not read | not read | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF | 393 of 393 nets routed, 0 violations; same pins as 1.2 | 393 of 393 nets routed, 0 violations; same pins as 1.2 | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF with the 625 ps views | the same with the 689.655 ps views | `make check-top-read` |
-| Hand-off parasitics | SPEF within 3% of sign-off's; view session's worst `clk` setup at SS within 5 ps |  | +17.6%; -2.7 ps against +14.6 ps | +0.0%; +16.1 ps against +16.4 ps | +0.0%; +16.0 ps against +16.3 ps | +0.0%; +24.6 ps against +24.8 ps | +0.0%; +12.5 ps against +12.6 ps | +0.0%; +77.1 ps against +77.3 ps | `make check-views` |
-| SLVT share | at most 28% of instances | 20.7% | 20.7% | 19.2% | 19.2% | 20.0% | 27.5% | 27.5% | `make vt-mix` on `final.v` |
-| Outline | 33,760 to 33,761 um2, frozen at RTL freeze | 232.416 x 145.260 um, 60.8% utilization | the same, 60.9% | the same, 61.4% with the spares | the same, 61.4% | the same, 62.0% | the same, 62.9% | the same, 62.9% | sign-off |
-| Latency | constant, at most 300 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | bench |
-| Rotation loop | at most 24 cycles | 20 cycles, by assertion | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | bench |
-| Throughput | at least 6 symbols per cycle | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (9.6 GBd) | 6 (8.7 GBd) | bench |
-| Static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.31% VDD, 1.92% VSS | 2.31% VDD, 1.92% VSS | 2.06% VDD, 1.97% VSS | 2.06% VDD, 1.97% VSS | 1.64% VDD, 1.55% VSS | 1.73% VDD, 1.68% VSS | 1.63% VDD, 1.53% VSS | sign-off |
-| Power on the workload |  | 114.3 mW, of which 16.4 mW clock tree, 24.2 mW SRAMs | 114.4 mW, 16.5 mW clock tree | 114.4 mW, 16.6 mW clock tree; a timed run adds 8.8 mW of glitches (`runs/power_glitch.rst`) | 114.4 mW, 16.6 mW clock tree | 90.9 mW (goal at most 103.0 mW), 15.4 mW clock tree; a timed run adds 7.9 mW of glitches | 97.5 mW (goal at most 110.0 mW), 15.1 mW clock tree; a timed run adds 8.6 mW of glitches | 91.0 mW (goal at most 103.0 mW), 13.9 mW clock tree | sign-off, `runs/power.rst`, `runs/power_recovery.rst` |
-| Clock gating | throughout | 10,623 of 19,818 registers (53.6%), 312 gates | 10,639 of 19,850 (53.6%), 312 gates | 10,774 of 19,850 (54.3%), 313 gates; the 224 spare flops ungated | 10,778 of 19,854 (54.3%); the 220 unused spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | the same | `make clock-gating` |
-| GDS layers | nothing on M8, M9 or their vias | none | none | none | none | none | none | none | `make gds` |
-| DRC, LVS | clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | sign-off |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 97.9%, 96.7%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.9%; 29 of 30, 19 of 20; 18 of 18 status mutants | 98.0%, 96.9%; 27 of 30, 19 of 20; 37 of 37 ring, buffer and lane mutants | 98.0%, 96.9%; 27 of 30, 19 of 20; 4 of 4 frame buffer mutants | the same | sign-off |
-| Size | at most 164,000 cells; about 82,000 and 12 SRAMs planned | 97,501 synthesized, 109,396 routed, 6 SRAMs | 98,198 synthesized (patched RTL), 109,575 routed | 98,251 synthesized, 112,380 routed, of which 2,016 spare | 98,267 synthesized (1.3 RTL), 112,380 routed, 38 spares used | 100,024 synthesized, 112,895 routed, of which 2,016 spare | 100,024 synthesized (the netlist of 1.4), 117,160 routed, of which 2,016 spare | the same | sign-off |
-| ECO | no 1.0 cell moved; cells added and removed within the change's bounds |  | 179 added (176 to 208), 0 removed, 0 moved, 0 resized, 333 nets routed again | a new base, no ECO | 0 added, 0 removed, 0 moved, 0 resized, 80 nets routed again (bounds 76 to 80) | a new base, no ECO | a new base; chain 6's end moved by the ECO stage | a new base | sign-off, `frozen` and `goals` |
-| Spare cells | a group of each type within the radius of every row position, groups in every region, fixed before placement | none | none | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um), 8 to 16 groups a region | 38 used in 8 groups; every row position within twice the radius of an unused cell of each used type | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um) | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um); the radius is 13.6 um at 625 ps | the same | `make check-spares` |
-| FRAMES | 32 bits, stops at 0xFFFFFFFF, read whole | 16 bits | past 0xFFFF in 16.8 million cycles; stop at the top, clear and a carry in the snapshot cycle | the same, in the RTL | the same | the same | the same | the same | `make frames-wrap`, `make frames-counter` |
-| Random start | the RTL runs from random flop values |  | stops at time 0 on a tracker assertion | 8 of 8 seeds pass | 8 of 8 seeds pass on the 1.3 RTL | 8 of 8 seeds pass | 8 of 8 seeds pass | 8 of 8 seeds pass | `make random-start` |
-| Slips at the threshold SNR (16.0 dB) | at most 1 frame in 100 | 0.07 (nominal), 0.15 (fast phase) | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged | `runs/model_runs.rst` |
-| Scan | 16 chains, 100 MHz shift | 1,315 to 1,316 flops and 91 in chain 15 | 1,317 to 1,318 and 91 | 1,317 to 1,318 and 91; spare flops on no chain | 1,317 to 1,322 and 91; the four used spare flops in chain 2 | 1,328 to 1,329 and 91 | 1,328 to 1,329 and 91, in another order than 1.4 | the same | `make scan-shift` |
+| Target | Limit | 1.0 (520bac2) | 1.1 (11703b8) | 1.2 | 1.3 | 1.4 | 1.5 at 1.6 GHz | 1.5 at 1.45 GHz | 1.6 at 1.6 GHz | 1.6 at 1.45 GHz | Run |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.655 ps); 1.6 GHz (625 ps) for the 1.6 GHz grade | setup +14.6 ps (`func`), +229.5 ps (`shift`); hold +9.4 ps at FF | setup +14.6 ps (`func`), +106.5 ps (`shift`); hold +9.1 ps at FF | setup +16.4 ps (`func`), +308.3 ps (`shift`); hold +5.8 ps at FF | setup +16.3 ps (`func`), +285.7 ps (`shift`); hold +6.8 ps at FF | setup +24.8 ps (`func`), +268.1 ps (`shift`); hold +9.7 ps at FF | setup +12.6 ps (`func`), +169.2 ps (`shift`); hold +9.2 ps at FF | setup +77.3 ps (`func`), +233.2 ps (`shift`); hold +9.2 ps at FF | setup +5.8 ps (`func`), +243.9 ps (`shift`); hold +9.3 ps at FF | setup +70.4 ps (`func`), +307.9 ps (`shift`); hold +9.3 ps at FF | sign-off |
+| Register-port clock | 100 MHz, asynchronous | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off |
+| Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | port registers within 17.0 ps of the mean arrival (limit 34.5) | within 16.9 ps | within 14.6 ps | within 14.5 ps | within 10.8 ps | within 15.6 ps (limit 31.3) | within 15.6 ps | within 14.1 ps (limit 31.3) | within 14.1 ps | sign-off |
+| Clock tree |  | skew 36.7 ps, insertion 280 ps at SS, slew 36 ps | skew 36.9 ps, insertion 280 ps, slew 37 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 34.0 ps, insertion 273 ps, slew 32 ps | skew 38.8 ps, insertion 253 ps at SS, slew 31 ps | the same | skew 34.6 ps, insertion 291 ps at SS, slew 32 ps | the same | sign-off |
+| Flow against sign-off | within 10 ps | WNS 2.2 ps apart; 100 worst endpoints at most 6.4 ps apart | WNS 2.2 ps apart; at most 6.5 ps (setup), 9.2 ps (hold) | WNS 0.2 ps apart (setup), 1.1 ps (hold); at most 4.9 ps (setup), 1.1 ps (hold) | WNS 0.3 ps apart (setup), 0.2 ps (hold); at most 4.9 ps (setup), 0.2 ps (hold) | WNS 0.2 ps apart (setup), 0.0 ps (hold); at most 4.7 ps (setup), 0.0 ps (hold) | WNS 0.6 ps apart (setup), 0.0 ps (hold); at most 4.2 ps (setup), 0.1 ps (hold) | not compared: the flow times the 1.6 GHz grade | WNS 0.0 ps apart (setup), 0.0 ps (hold); at most 4.7 ps (setup), 0.1 ps (hold) | not compared: the flow times the 1.6 GHz grade | `make compare-slack` |
+| Read at the level above | every pin reached and routed to, every `stk_` and `fec_` port constrained | not read | not read | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF | 393 of 393 nets routed, 0 violations; same pins as 1.2 | 393 of 393 nets routed, 0 violations; same pins as 1.2 | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF with the 625 ps views | the same with the 689.655 ps views | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF with the 625 ps views | the same with the 689.655 ps views | `make check-top-read` |
+| Hand-off parasitics | SPEF within 3% of sign-off's; view session's worst `clk` setup at SS within 5 ps |  | +17.6%; -2.7 ps against +14.6 ps | +0.0%; +16.1 ps against +16.4 ps | +0.0%; +16.0 ps against +16.3 ps | +0.0%; +24.6 ps against +24.8 ps | +0.0%; +12.5 ps against +12.6 ps | +0.0%; +77.1 ps against +77.3 ps | +0.0%; +5.8 ps against +5.8 ps | +0.0%; +70.4 ps against +70.4 ps | `make check-views` |
+| SLVT share | at most 28% of instances | 20.7% | 20.7% | 19.2% | 19.2% | 20.0% | 27.5% | 27.5% | 27.5% | 27.5% | `make vt-mix` on `final.v` |
+| Outline | 33,760 to 33,761 um2, frozen at RTL freeze | 232.416 x 145.260 um, 60.8% utilization | the same, 60.9% | the same, 61.4% with the spares | the same, 61.4% | the same, 62.0% | the same, 62.9% | the same, 62.9% | the same, 62.6% | the same, 62.6% | sign-off |
+| Latency | constant, at most 300 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | bench |
+| Rotation loop | at most 24 cycles | 20 cycles, by assertion | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | bench |
+| Throughput | at least 6 symbols per cycle | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (9.6 GBd) | 6 (8.7 GBd) | 6 (9.6 GBd) | 6 (8.7 GBd) | bench |
+| Static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.31% VDD, 1.92% VSS | 2.31% VDD, 1.92% VSS | 2.06% VDD, 1.97% VSS | 2.06% VDD, 1.97% VSS | 1.64% VDD, 1.55% VSS | 1.73% VDD, 1.68% VSS | 1.63% VDD, 1.53% VSS | 1.73% VDD, 1.90% VSS | 1.61% VDD, 1.74% VSS | sign-off |
+| Power on the workload |  | 114.3 mW, of which 16.4 mW clock tree, 24.2 mW SRAMs | 114.4 mW, 16.5 mW clock tree | 114.4 mW, 16.6 mW clock tree; a timed run adds 8.8 mW of glitches (`runs/power_glitch.rst`) | 114.4 mW, 16.6 mW clock tree | 90.9 mW (goal at most 103.0 mW), 15.4 mW clock tree; a timed run adds 7.9 mW of glitches | 97.5 mW (goal at most 110.0 mW), 15.1 mW clock tree; a timed run adds 8.6 mW of glitches | 91.0 mW (goal at most 103.0 mW), 13.9 mW clock tree | 98.4 mW (goal at most 110.0 mW), 15.9 mW clock tree; a timed run adds 8.7 mW of glitches | 91.8 mW (goal at most 103.0 mW), 14.6 mW clock tree | sign-off, `runs/power.rst`, `runs/power_recovery.rst` |
+| Clock gating | throughout | 10,623 of 19,818 registers (53.6%), 312 gates | 10,639 of 19,850 (53.6%), 312 gates | 10,774 of 19,850 (54.3%), 313 gates; the 224 spare flops ungated | 10,778 of 19,854 (54.3%); the 220 unused spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | the same | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | the same | `make clock-gating` |
+| GDS layers | nothing on M8, M9 or their vias | none | none | none | none | none | none | none | none | none | `make gds` |
+| DRC, LVS | clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | sign-off |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 97.9%, 96.7%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.9%; 29 of 30, 19 of 20; 18 of 18 status mutants | 98.0%, 96.9%; 27 of 30, 19 of 20; 37 of 37 ring, buffer and lane mutants | 98.0%, 96.9%; 27 of 30, 19 of 20; 4 of 4 frame buffer mutants | the same | 98.0%, 96.9%; 27 of 30, 19 of 20; 39 of 39 ring and lane mutants, 5 of 5 frame buffer mutants | the same | sign-off |
+| Size | at most 164,000 cells; about 82,000 and 12 SRAMs planned | 97,501 synthesized, 109,396 routed, 6 SRAMs | 98,198 synthesized (patched RTL), 109,575 routed | 98,251 synthesized, 112,380 routed, of which 2,016 spare | 98,267 synthesized (1.3 RTL), 112,380 routed, 38 spares used | 100,024 synthesized, 112,895 routed, of which 2,016 spare | 100,024 synthesized (the netlist of 1.4), 117,160 routed, of which 2,016 spare | the same | 100,410 synthesized, 115,858 routed, of which 2,016 spare | the same | sign-off |
+| ECO | no 1.0 cell moved; cells added and removed within the change's bounds |  | 179 added (176 to 208), 0 removed, 0 moved, 0 resized, 333 nets routed again | a new base, no ECO | 0 added, 0 removed, 0 moved, 0 resized, 80 nets routed again (bounds 76 to 80) | a new base, no ECO | a new base; chain 6's end moved by the ECO stage | a new base | a new base; the ECO stage moved no chain end | a new base | sign-off, `frozen` and `goals` |
+| Spare cells | a group of each type within the radius of every row position, groups in every region, fixed before placement | none | none | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um), 8 to 16 groups a region | 38 used in 8 groups; every row position within twice the radius of an unused cell of each used type | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um) | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um); the radius is 13.6 um at 625 ps | the same | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um) | the same | `make check-spares` |
+| FRAMES | 32 bits, stops at 0xFFFFFFFF, read whole | 16 bits | past 0xFFFF in 16.8 million cycles; stop at the top, clear and a carry in the snapshot cycle | the same, in the RTL | the same | the same | the same | the same | the same | the same | `make frames-wrap`, `make frames-counter` |
+| Random start | the RTL runs from random flop values |  | stops at time 0 on a tracker assertion | 8 of 8 seeds pass | 8 of 8 seeds pass on the 1.3 RTL | 8 of 8 seeds pass | 8 of 8 seeds pass | 8 of 8 seeds pass | 8 of 8 seeds pass | 8 of 8 seeds pass | `make random-start` |
+| Slips at the threshold SNR (16.0 dB) | at most 1 frame in 100 | 0.07 (nominal), 0.15 (fast phase) | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged | `runs/model_runs.rst` |
+| Scan | 16 chains, 100 MHz shift | 1,315 to 1,316 flops and 91 in chain 15 | 1,317 to 1,318 and 91 | 1,317 to 1,318 and 91; spare flops on no chain | 1,317 to 1,322 and 91; the four used spare flops in chain 2 | 1,328 to 1,329 and 91 | 1,328 to 1,329 and 91, in another order than 1.4 | the same | 1,328 to 1,329 and 91, in another order than 1.5 | the same | `make scan-shift` |
 
 ## Status
 
-Closed in 1.5:
+Closed in 1.6:
 
-* the locked limits of the 1.6 GHz grade and its sign-off configuration, with
-  the 110 mW power goal at 1.6 GHz; both configurations set the core period
-  of the SDCs, which stop without one;
-* the survey of 1.4 at 625 ps and the speed plan from it, with its review
-  (design review, SG1 to SG14);
-* the layout closed at 625 ps and signed off at both grades, with every own
-  check on the same build, both grades' views, and `make check-views` and
-  `make check-top-read` on each;
-* SLVT held under 28% on the final netlist by a timed recovery after routing,
-  and `make vt-mix` on `final.v`;
-* the view session's clk setup of a tree without DC clock gates, which was
-  19.5 ps under sign-off's in 1.4: the layout tool's term for inputs that
-  switch together, now off in that session only;
-* chain ends moved off registers without reset by the ECO stage, so that
-  `scan_out` is known in the functional mode;
-* `make equiv-release` proves all 20 units equal to release 1.4's;
-* the surviving sign-off mutant of an SRAM gate's test enable, killed by the
-  frame buffer unit test with three more mutants of the SRAM gating (`make
-  frame-buffer-mutants`);
-* `make release-table`, the generator of the release comparison, and `make
-  power-glitch` at either grade's period;
-* the spare radius derived again at 625 ps (the specification, *Radius*);
-* the picture of the 20 worst setup paths at 625 ps.
+* the window's rule for windows centred before cycle 0, in both tops that
+  use the window, with the bench's core reset run ending on three core
+  resets followed by symbols at the unwrapping's branch cut from cycle 1 on,
+  every output compared with the model, at six and twelve lanes (each of the
+  three fails on the RTL of 1.5);
+* the unit tests and proofs against earlier releases take their window with
+  the same rule (`scripts/mend_window.py`): `make lane-counts`, `make
+  ring-mutants` (39 of 39) and `make equiv-release` (all 20 units proved
+  equal to release 1.4's, the window only with the rule given to 1.4's);
+* the layout of 1.6 through both grades' whole sign-off runs, every check
+  passing but `rtl` (open, below), with every own check on the same build,
+  both grades' views, and `make check-views` and `make check-top-read` on
+  each;
+* the floorplan's regions under 60% after global placement again (worst
+  59.6%), with the two stripes beside the tracker split evenly in whole rows;
+* interface, specification and constraints stating what the RTL does at the
+  register port's answer edge, PORT_STATUS and CORE_READY, SLIPS, requests
+  that meet resets, counter event delays, the ring rules' order, the
+  false-lock counter and the SDCs' core period, and integration notes for
+  1.6 with its own build's clock, window, power and drop figures.
 
-Closed before: releases 1.0 to 1.4 with their ECOs, power recovery, spare
-cells and views (see their release commits), the specification, interface and
-design review (R1 to R10, S1 to S5, P1 to P7, SP1 to SP13, E1 to E9, PW1 to
-PW5), the reference model and its runs, the RTL of every unit at six lanes
-with the twelve runs of the testbench on the RTL and both netlists,
-constraints of both modes, floorplan, grid and bump map, scan in 16 chains,
-clock trees, routing on M2 to M7, the ECO stage on the routed database, the
-merged GDS, the hand-off views and their check, and the read of the views at
-the level above.
+Closed in 1.5: the 1.6 GHz grade with its locked limits and sign-off
+configuration, the speed plan and its review (SG1 to SG14), SLVT held under
+28% by a timed recovery after routing, the view session's timing without the
+layout tool's term for inputs that switch together, chain ends moved off
+registers without reset by the ECO stage, the frame buffer mutants, `make
+release-table`, `make power-glitch` at either grade's period, the spare
+radius derived at 625 ps and the picture of the worst setup paths.
 
 Open:
 
+* sign-off's `rtl` check fails on the 1.6 layout at both grades: it pairs no
+  partner for 3,602 registers whose synthesized names flatten
+  multi-dimensional arrays otherwise than its RTL reader (`product_high_q`,
+  `product_low_q`, `group_coef_q` against the net `coef`) and then reads 1,772
+  next states as different. The same synthesized netlist on the first layout
+  of the 1.6 RTL passed it twice, on 61,290 compare points. `make equiv`
+  proves the final netlist equal to the RTL (scan_en at 0) and sign-off's
+  `equiv` and `gatesim` pass on it; the item is a `tool:` row of
+  `signoff/pending`, and no run was made with that row in place;
 * the layout tool's term for inputs that switch together reads one vectoring
   CORDIC path at -7.0 ps at 625 ps with `scan_en` held at 0 (review SG3).
   Sign-off's timer has no such term and the kit's tables are characterized one
   input at a time; a SPICE run of the full adder's carry arcs would settle it,
   but the kit on this machine has no transistor models;
-* the margin at 625 ps is 12.6 ps, the thinnest of any release, and the
-  layout's slack moves by about 10 ps with small changes ahead of routing
-  (runs E and D of `runs/speed_grade.rst`). The reserve items of the speed plan
-  were not taken;
-* 15 um of spare radius no longer holds at 625 ps; release 1.5 keeps the 112
+* the margin at 625 ps is 5.8 ps, thinner than 1.5's 12.6 ps: the first
+  layout of the 1.6 RTL read +11.6 ps and failed the floorplan check, and the
+  floorplan that passes it reads +5.8 ps. The layout's slack moves by about
+  10 ps with small changes ahead of routing (`runs/speed_grade.rst`,
+  `runs/release_1_6.rst`), and the reserve items of the speed plan were not
+  taken;
+* the probe of `runs/release_1_6.rst` (random traffic from cycle 1 through
+  130 core resets) found no other unit that processes cycles before cycle 0;
+  it is a simulation, not a proof;
+* 15 um of spare radius no longer holds at 625 ps; releases 1.5 and 1.6 keep the 112
   groups and counts a fix's legs at 5.5% of the period (specification,
   *Radius*);
 * the SRAM has only a typical timing view, so every figure that rests on it
@@ -154,9 +173,9 @@ Open:
   from a run without cell delays; `make power-glitch` gives the timed figure,
   which rests on inertial delays and full-swing pricing, and its bench clock at
   1.6 GHz is 626 ps at the bench's 1 ps precision;
-* of the sign-off mutants, 3 of 30 and 1 of 20 survive on 1.5, the same as on 1.4
-  (`runs/mutants.rst`), and the SRAM gate's test enable is killed by `make
-  frame-buffer-mutants` outside sign-off;
+* of the sign-off mutants, 3 of 30 and 1 of 20 survive on 1.6, the same as on
+  1.4 and 1.5 (`runs/mutants.rst`), and the SRAM gate's test enable is killed
+  by `make frame-buffer-mutants` outside sign-off;
 * the layout tool's delay calculation differs from OpenSTA's on some cells;
   the hand-off models stay with the layout tool;
 * repair on extracted wires still uses the layout tool's extractor;
@@ -169,9 +188,12 @@ Open:
   twelve sign-off runs; such logic is covered by `make frames-wrap` and `make
   frames-counter`, and the stop at 0xFFFFFFFF rests on the unit testbench, not
   on a proof;
-* `make lane-front`, `make lane-counts`, `make ring-mutants` and `make
-  equiv-release` take units of releases 1.3 and 1.4 from commits 1865eef and
-  ce22105, so they need a clone with that history.
+* `make lane-front`, `make lane-counts`, `make ring-mutants`, `make
+  equiv-release` and `make equiv-x12` take units of releases 1.3 and 1.4 and
+  the main line's RTL from commits 1865eef, ce22105 and 257f1c9, so they need
+  a clone with that history;
+* the glitch power of 1.6 was measured at 1.6 GHz alone (`make
+  power-glitch`); at 1.45 GHz it was not run.
 
 Checks that this repository writes itself are seen to fail on their cases in
 `tests/cases/` (`make selftest`). Flat timing across a hierarchy does not
@@ -182,61 +204,72 @@ apply, because the block is one level.
 `santolina_svr_x12` is the design at twelve lanes, 12 symbols a cycle at
 689.655 ps (17.4 GBd), built in two levels: the hardened lane `svr_lane_x12`,
 placed twelve times in two columns around the spine, and the top with the
-tracker, window, frame buffer and its twelve SRAMs. `make signoff-x12`
-rebuilds both levels, signs off the lane and then the top (the top's run
-reads the lane's report, so the two never run side by side), and runs the
-derivative's own checks; `make signoff` stays the six-lane release's. The
-figures below are from the build of commit 244b9c6 on this machine and the
-whole sign-off runs with `--record` of that build (`runs/signoff.csv`).
+tracker, window, frame buffer and its twelve SRAMs. It carries the window of
+release 1.6. `make signoff-x12` rebuilds both levels, signs off the lane and
+then the top (the top's run reads the lane's report, so the two never run
+side by side), and runs the derivative's own checks; `make signoff` stays the
+six-lane release's. The figures below are from the builds of commit 47f4795
+on this machine, whose lane and top `final.def` are the same by checksum as
+those of commit 6b592c6 on which the whole sign-off runs with `--record` ran
+(`runs/signoff.csv`, `runs/release_1_6.rst`).
 
 | Figure | Lane `svr_lane_x12` | Top `santolina_svr_x12` |
 |---|---|---|
 | Sign-off | SIGNOFF PASS, 26 checks | SIGNOFF PASS, 29 checks (its DRC ran on 118 of the die's 589 windows, as sign-off draws them) |
-| Cells (synthesis) | 10,194 | 45,095 |
-| Cells after routing | 12,098 | 86,660 (1,710 spares), fill and taps aside |
-| Outline | 84.672 x 30.780 um | die 302.400 x 189.000 um (57,153.6 um2), core 298.080 x 184.680 um, 56.2% at the start |
-| Setup at SS, hold at FF (sign-off) | +23.0 ps, +10.4 ps | +3.8 ps, +9.8 ps |
+| Cells (synthesis) | 10,194 | 44,586 |
+| Cells after routing | 12,098 | 84,828 (1,710 spares), fill and taps aside |
+| Outline | 84.672 x 30.780 um | die 302.400 x 189.000 um (57,153.6 um2), core 298.080 x 184.680 um |
+| Setup at SS, hold at FF (sign-off) | +23.0 ps, +10.4 ps | +19.3 ps, +9.0 ps |
 | Global-route overflow, router markers | 0, 0 | 0, 0 |
-| Power on the workload | 7.64 mW a lane | 181.95 mW with each lane copy at its run's 7.637 mW: 10.46 pJ a symbol at 17.4 GBd |
-| SLVT | 21.2% | 27.0% (limit 28%) |
+| Power on the workload | 7.64 mW a lane | 181.22 mW with each lane copy at its run's 7.637 mW: 10.41 pJ a symbol at 17.4 GBd |
+| SLVT | 21.2% | 27.5% (limit 28%) |
+| Bumps | fed by the top's M6 straps | 8 by 5 sites 37.8 um apart, 20 a rail against the plan's 22 |
+
+The top's repairs price 1% of the period at 10% of cell area
+(`repair_area_price` in `flow/x12/settings.tcl`), since the specification
+fixes its outline with the cells at 56% of the core; at the layout tool's
+default price the same netlist ended at -13.9 ps.
 
 Checks across both levels on the same build (every one with a bar passes):
 
 * the placed top against its floorplan (`make check-floorplan-x12`): the
   specification's outline, the twelve lanes in their bands and columns with
   their pins towards the spine and under hard blockages, the twelve SRAMs,
-  region densities (worst 59.5%, limit 60%), pin sides, lane order and
-  layers;
+  region densities (worst 58.9%, limit 60%), pin sides, lane order, layers,
+  and the bump map against the plan's grid (20 bumps a rail against 22, a
+  rail's nearest 53.5 um against 50, the other rail's 37.8 um against 35.4),
+  with sign-off's feed points equal to the build's;
 * flat timing of both final netlists and parasitics (`make flat-timing-x12`):
-  setup +3.9 ps at SS and hold +9.9 ps at FF in the functional mode, +322.8 ps
-  and +9.9 ps in shift, no failing endpoint;
+  setup +19.2 ps at SS and hold +9.1 ps at FF in the functional mode, +221.1 ps
+  and +9.1 ps in shift, no failing endpoint;
 * the clock over both levels (`make flat-clock-x12`): the lanes' registers
-  3.7 ps later on average than the top's at SS, 2.4 ps at FF;
-* SLVT 23.4% of 231,836 cells over both levels (`make vt-mix-x12`); clock
-  gating 70.5% of 34,293 registers (`make clock-gating-x12`);
-* scan shift through all 16 chains of the flat netlist (`make
-  scan-shift-x12`): chains 0 to 14 of 2,241 to 2,242 flops (in 0 to 11 a
-  lane's 1,982 and a top segment of 260), chain 15 of 91 `reg_clk` flops;
-  four-state reset of the RTL and the netlist (`make four-state-x12`);
+  10.2 ps later on average than the top's at SS and 7.2 ps at FF, every port
+  register within 23.3 ps of its clock's mean against 34.5;
+* SLVT, clock gating (70.5% of 34,293 registers), scan shift through all 16
+  chains of the flat netlist (33,719 flops) and four-state reset of the RTL
+  and the netlist (`make vt-mix-x12 clock-gating-x12 scan-shift-x12
+  four-state-x12`);
 * the static drop of each lane copy, the top's drop at the copy's supply pins
-  plus the lane's own worst (`make ir-sum-x12`): at most 7.08 mV (1.01%),
-  VSS of copy 1, against 3% in all (2.4% for the top, 0.6% for the lane);
-* power by level (`make power-x12`): 90.3 mW of the top's own and 91.6 mW for
-  the twelve lane copies, 10.46 pJ a symbol against the plan's 10.4 (+0.5%).
+  plus the lane's own worst (`make ir-sum-x12`): at most 8.89 mV (1.27%), VSS
+  of copy 7, against 3% in all (2.4% for the top, 0.6% for the lane); the
+  top's sign-off reads 2.34% on VDD and 1.95% on VSS over its own die;
+* power by level (`make power-x12`): 89.6 mW of the top's own and 91.6 mW for
+  the twelve lane copies, 10.41 pJ a symbol against the plan's 10.4 (+0.1%);
+* the derivative's RTL proved equal to the main line's at twelve lanes, and
+  each level's final netlist to its RTL (`make equiv-x12 equiv-lane-x12
+  equiv-top-x12`).
 
 Sign-off's mutants caught 27 of 30 at the top (2 more proved equivalent) and
-met the lane's bars. Of the five survivors of both levels, four now have
+met the lane's bars. Of the five survivors of both levels, four have
 hand-made mutants of the same change that the unit tests kill (`make
-frame-buffer-mutants-x12` and `make ring-mutants` on commit ec207a6); the
+frame-buffer-mutants-x12`, 5 of 5, and `make ring-mutants`, 39 of 39); the
 fifth, bit 0 of a sum in the last CORDIC rotation step, cannot change any
-output by the reasoning in the run record, which no tool has proved. The
-sign-off runs still count all five survivors.
+output by the reasoning in `runs/x12_first_pass.rst`, which no tool has
+proved. The sign-off runs still count all five survivors.
 
-`runs/x12_first_pass.rst` records the pass: both levels by stage, each
-sign-off failure of the top and its fix (the lane abstract's pin windows,
-their keep-out pockets and cuts, the scan segments' order and net names), and
-the flat timing by commit. The pictures are `doc/x12_layout.png` (the routed
-top), `doc/x12_worst_paths.png` (its 20 worst setup paths at SS) and
+`runs/x12_first_pass.rst` records the first pass and `runs/release_1_6.rst`
+this one. The pictures are `doc/x12_layout.png` (the routed top),
+`doc/x12_worst_paths.png` (its 20 worst setup paths at SS) and
 `doc/lane_x12_layout.png` (the routed lane), from `make doc-pictures-x12`.
 
 Open for the derivative:
@@ -246,6 +279,9 @@ Open for the derivative:
 * the abstract leaves out 18 of the lane's own cuts that cross a pin window's
   edge; the top's router could drop a cut closer than 0.033 um to one, and only
   the deck would see it;
+* the top's netlist proof found no answer in 900 s for a swapped gate of the
+  register port, which fails the check but names no difference (the x12
+  selftest now swaps a gate of the output stage);
 * the outline joins the locked limits at the derivative's release, with the
   closure and hand-off views of the next step.
 
@@ -283,7 +319,7 @@ project's sign-off.
 | `make mask-list MASK_ECO=FILE` | the GDS of a metal-only ECO against that of its base (`MASK_BASE`), layer by layer: the masks to order, and a failure where a base layer, a held layer (`MASK_HELD`) or a layer outside the kit's table differs |
 | `make frames-counter`, `make frames-wrap`, `make random-start`, `make status-mutants` | the RTL tests outside sign-off: the FRAMES counter's unit test, the FRAMES wrap run, the testbench from random flop values, and hand-made mutants of the status fields |
 | `make delay-ring`, `make frame-buffer-unit`, `make frame-buffer-mutants`, `make lane-front`, `make lane-counts`, `make ring-mutants` | unit tests of the delay ring, the frame buffer's SRAM gates, the lane front against 1.3's, the phase lane and window against 1.3's at 6 to 14 lanes, and hand-made mutants against them |
-| `make equiv-release` | the units of release 1.4 that keep their registers (all 20 in 1.5), proved equal to the tree's RTL |
+| `make equiv-release` | the units of release 1.4 that keep their registers (all 20), proved equal to the tree's RTL, 1.4's window first given the rule for windows centred before cycle 0 (`scripts/mend_window.py`) |
 | `make signoff` | the flow to GDS and views, the whole sign-off runs of both grades one after the other, and every own check |
 | `make power-glitch` | the workload on `final.v` without and with the cell delays of the power corner, and the power of each run, at the layout's period (`CORE_PERIOD_PS=689.655` for 1.45 GHz; `FLOW_BUILD=` a finished build) |
 | `make release-table` | the table of two releases side by side from their builds, sign-off runs and glitch runs (`RELEASE_BEFORE_*`, `RELEASE_AFTER_*`) |
