@@ -334,10 +334,10 @@ project's sign-off.
 `build/` is a link to a folder under `/var/cache` made by hand; without it,
 make creates a plain folder.
 
-`.ci/run` in a clean clone of commit 9d6b505 with an empty HOME built the
+`.ci/run` in a clean clone of commit c3c49cb with an empty HOME built the
 six-lane block to GDS and the views of both grades, and both levels of the
 twelve-lane derivative through detailed routing with their flow results,
-netlist proofs, floorplan check and checks across the levels (16 derivative
-steps), and passed its 17 steps (the unit tests, the frame buffer mutants at
-6 and 12 lanes, the release equivalence and both selftests' failing cases
-among them) in 22 min 49 s with nothing else running.
+netlist proofs, floorplan check and checks across the levels, and passed its
+17 steps (the unit tests, the frame buffer mutants at 6 and 12 lanes, the
+release equivalence and both selftests' failing cases among them) in 18 min
+11 s with nothing else running.
