@@ -170,8 +170,8 @@ Top. The first build of the top with the new window (the inputs of commit
 ae9fdf2) synthesized to 44,598 cells where 244b9c6 gave 45,119 (the frame
 buffer 513 fewer, the window the same within 28 cells), placed with -325.8 ps
 at ``u_window.g_part[0].total_q[13]`` before repair (-187.3 for 244b9c6),
-and every repair stopped with room left in the core: the layout tool's note
-RSZ-9933 put 1% of the period at 1.5 to 2.7% of area at its default price of
+and every repair stopped with room left in the core: the layout tool's log
+put 1% of the period at 1.5 to 2.7% of area at its default price of
 1.2 area points a period point. It ended at -23.3 ps in the flow and -13.9 ps
 on the final extraction, the worst paths the tracker's accumulator into its
 cross products (-12.7 ps, 27 cells) and the window's values into its total
