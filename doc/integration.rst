@@ -23,7 +23,9 @@ layout build and its two sign-off runs. The build is made by ``make gds
 views`` in ``build/santolina_svr`` from the flow inputs of commit 47f4795.
 Its sign-off runs are the whole runs of that layout at 625 ps
 (``santolina_svr_1600``) and at 689.655 ps (``santolina_svr``) that recorded
-the figures of ``runs/signoff.csv`` (``SIGNOFF PASS`` each).
+the figures of ``runs/signoff.csv`` (every check passes in each but ``rtl``,
+which ``signoff/pending`` lists as a fault of the sign-off command, so the
+release is not signed off).
 
 Outline
 -------

@@ -136,8 +136,9 @@ write of CLEAR_COUNTS clears it:
 While the block is aligned and idle every slot lacks a pilot, so PILOT_LOST is
 set at the second slot after the traffic stops.
 
-PORT_STATUS is read in the ``reg_clk`` domain and reads the live state, 3 in
-the first cycle after a register-port reset. CORE_READY is 1 when the core is
+PORT_STATUS is read in the ``reg_clk`` domain and reads the live state. In the
+first cycle after a register-port reset it reads 3 if the core is ready and 2
+if it is not. CORE_READY is 1 when the core is
 out of reset and has taken the settings since its last reset, and
 SETTINGS_BUSY is 1 while a settings transfer is in flight or waiting. The core
 uses the values of CONTROL and RING when CORE_READY is 1 and SETTINGS_BUSY is

@@ -6,7 +6,7 @@ active flag of every window centred before cycle 0 low, as the
 specification's window rule gives (*Santolina-SVR specification*, Phase
 estimator, Window: "Cycles before cycle 0 count as invalid"). The change
 reaches both tops that use ``svr_window``: the main line, laid out anew and
-signed off at 625 ps and at 689.655 ps, and the top of the twelve-lane
+run through sign-off at 625 ps and at 689.655 ps, and the top of the twelve-lane
 derivative, laid out anew with its lane unchanged. The derivative's bump map
 was brought within the plan's allowance in the same pass.
 

@@ -16,11 +16,10 @@ Release 1.6 holds the active flag of every window centred before cycle 0
 low, as the specification's window rule gives (*Phase estimator*, *Window*),
 so that after a core reset the first unwrapping step is that of cycle 0. It is
 otherwise the RTL of release 1.5, laid out anew in the same outline with the
-same pins, latency and targets, closed at 625 ps and signed off at 625 ps and
-at 689.655 ps. Six symbols a cycle give 9.6 GBd at 1.6 GHz. The flow is that
-of 1.5 (`doc/speed_plan.rst`, `runs/speed_grade.rst`), with the floorplan's
-two stripes beside the tracker split evenly in whole rows and the tracker
-fence filled 2 points under the logic fill, so that every region stays under
+same pins, latency and targets, closed at 625 ps. Six symbols a cycle give
+9.6 GBd at 1.6 GHz. The flow is that of 1.5 (`doc/speed_plan.rst`,
+`runs/speed_grade.rst`), with the floorplan's two stripes beside the tracker
+split evenly in whole rows and the tracker fence filled 2 points under the logic fill, so that every region stays under
 60% after global placement. The whole sign-off runs `signoff run
 signoff/santolina_svr_1600.toml --record` and `signoff run
 signoff/santolina_svr.toml --record`, one after the other, on the layout
