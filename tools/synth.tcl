@@ -76,7 +76,15 @@ if {[info exists env(SYNTH_BLACKBOX)]} {
     read_rtl -blackbox $box
   }
 }
-read_rtl -top $top {*}$sources
+# ARRAY NAMES
+# SYNTH_ARRAY_NAMES=bits names the bits of unpacked arrays as sign-off's RTL reader does (by first
+# index and bit, the other indexes counted into the bit), so that its rtl check pairs every register
+# by name; the default, words, names them by element, as in m[1][2][3].
+set array_names words
+if {[info exists env(SYNTH_ARRAY_NAMES)] && $env(SYNTH_ARRAY_NAMES) ne ""} {
+  set array_names $env(SYNTH_ARRAY_NAMES)
+}
+read_rtl -arrays $array_names -top $top {*}$sources
 # The constraints may source /opt/signoff/sdc.tcl for their port budgets.
 if {[file isdirectory /opt/signoff]} {
   read_sdc -read_dir /opt/signoff $sdc_file

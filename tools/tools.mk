@@ -1,6 +1,8 @@
 # TOOLS
 # Every command line that names a tool lives here, and the flow's makefile uses these variables.
 SYNTH = gatesyn tools/synth.tcl
+# The six-lane top's synthesis names array bits as sign-off's RTL reader does (tools/synth.tcl).
+SYNTH_MAIN = SYNTH_ARRAY_NAMES=bits $(SYNTH)
 SYNTH_SCRIPTS = tools/synth.tcl
 PNR = laypnr -exit
 PNR_HOOKS = tools/pnr_hooks.tcl
