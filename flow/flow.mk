@@ -36,10 +36,10 @@ $(FLOW_PLATFORM)/tech.lef: $(STAMPS)/platform.md5
 	$(PYTHON) flow/make_platform.py --kit $(FLOW_KIT) --out $(FLOW_PLATFORM)
 	$(PYTHON) scripts/check_layers.py $(FLOW_PLATFORM)
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(RTL_SOURCES) $(FLOW_SDC) $(SYNTH_SCRIPTS)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(RTL_SOURCES) $(FLOW_SDC) $(SYNTH_SCRIPTS) tools/tools.mk))
 $(FLOW_BUILD)/synth.v: $(STAMPS)/synth.md5
 	mkdir -p $(FLOW_BUILD)
-	CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH) $(FLOW_BUILD) $(RTL_FILES) $(FLOW_SDC) > $(FLOW_BUILD)/synth.log 2>&1 \
+	CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH_MAIN) $(FLOW_BUILD) $(RTL_FILES) $(FLOW_SDC) > $(FLOW_BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
 	@cat $(FLOW_BUILD)/synth_area.rpt
 
