@@ -20,12 +20,10 @@ is listed under `Changes from 1.5 to 1.6`_.
 
 Unless a section names an earlier release, the figures come from the 1.6
 layout build and its two sign-off runs. The build is made by ``make gds
-views`` in ``build/santolina_svr`` from the flow inputs of commit 47f4795.
+views`` in ``build/santolina_svr`` from the flow inputs of commit 0a9bc8e.
 Its sign-off runs are the whole runs of that layout at 625 ps
 (``santolina_svr_1600``) and at 689.655 ps (``santolina_svr``) that recorded
-the figures of ``runs/signoff.csv`` (every check passes in each but ``rtl``,
-which ``signoff/pending`` lists as a fault of the sign-off command, so the
-release is not signed off).
+the figures of ``runs/signoff.csv`` (``SIGNOFF PASS`` each).
 
 Outline
 -------
@@ -97,12 +95,11 @@ chessboard.
 ==============  ============================  ============================
 Figure          1.6 GHz                       1.45 GHz
 ==============  ============================  ============================
-workload power  98.4 mW, 141 mA on each rail  91.8 mW, 131 mA on each rail
+workload power  98.9 mW, 141 mA on each rail  92.3 mW, 132 mA on each rail
                 at 0.7 V                      at 0.7 V
-VDD drop        1.73% (12.1 mV) at (53.5,     1.61% (11.3 mV) at (226.2,
-                72.1) um, beside the tracker  13.8) um, near the south-east
-                                              corner
-VSS drop        1.90% (13.3 mV) at (53.7,     1.74% (12.1 mV) at (53.7,
+VDD drop        1.81% (12.7 mV) at (53.9,     1.65% (11.6 mV) at (53.9,
+                72.1) um, beside the tracker  72.1) um, beside the tracker
+VSS drop        1.67% (11.7 mV) at (53.7,     1.53% (10.7 mV) at (53.7,
                 70.7) um, beside the tracker  70.7) um, beside the tracker
 ==============  ============================  ============================
 
@@ -111,9 +108,9 @@ by the 0.7 V supply of the IR drop analysis.
 
 The slice's drop is measured from ideal bumps, with 1.2 mW assumed for each
 SRAM as the specification requires, and its limit is 3% of the supply. The
-slice takes up to 1.90% at this level. The chip's own drop, from its supply
+slice takes up to 1.81% at this level. The chip's own drop, from its supply
 through the package and bumps to the slice's pads, adds to it, so the chip's
-IR budget must hold the slice's 1.90% and its own share together. The power rests
+IR budget must hold the slice's 1.81% and its own share together. The power rests
 on the workload run of the testbench without cell delays, at TT, with the
 SRAMs' power from their Liberty view, so it is an estimate.
 
@@ -128,10 +125,10 @@ clock pin to the registers' clock pins on the routed layout.
 ===========  ======  ============  ===================  =======  =========
 Clock        Corner  From the pin  With a BUFx4 driver  Skew     Registers
 ===========  ======  ============  ===================  =======  =========
-``clk``      SS      272.4 ps      290.9 ps             34.5 ps  20,155
-``clk``      FF      170.5 ps      178.7 ps             29.0 ps  20,155
-``reg_clk``  SS      58.4 ps       71.5 ps              3.2 ps   91
-``reg_clk``  FF      38.0 ps       44.2 ps              3.6 ps   91
+``clk``      SS      263.3 ps      279.8 ps             38.5 ps  20,161
+``clk``      FF      164.6 ps      171.9 ps             30.3 ps  20,161
+``reg_clk``  SS      55.5 ps       69.6 ps              2.7 ps   91
+``reg_clk``  FF      35.6 ps       42.1 ps              2.8 ps   91
 ===========  ======  ============  ===================  =======  =========
 
 The insertion from the pin is the mean arrival that the timing models give
@@ -141,7 +138,7 @@ comes from the project's clock report on the final SPEF
 midway between early and late arrival. Skew is the spread of the registers'
 arrivals in that report. All are from the 1.6 layout build, the same at both
 grades, and the 1.45 GHz sign-off run reads the same mean with the driver at
-SS (291.0 ps for ``clk``). The registers of ``clk`` include the 224 spare
+SS (279.8 ps for ``clk``). The registers of ``clk`` include the 230 spare
 flops, which are sinks of its tree, so 19,931 of them hold logic. The SRAMs'
 clock pins arrive with the registers around them.
 
@@ -150,8 +147,8 @@ plus wire), and the FEC decoder gets the output bus 275 ps before the next
 edge. Both budgets count from the mean clock arrival at the block's
 registers. The port registers must lie within 5% of the period of that mean,
 31.3 ps at 1.6 GHz and 34.5 ps at 1.45 GHz. In the 1.6 layout build the
-farthest lies 14.1 ps from it at SS, the east port register
-``u_out.fec_soft[70]``, and 11.8 ps at FF.
+farthest lies 12.4 ps from it at SS, the east port register
+``u_out.fec_soft[22]``, and 8.8 ps at FF.
 
 Latency is exactly 298 cycles from the Stokes input to the output, at every
 input pattern, so the FEC frame alignment can count on it. ``fec_sof`` marks
@@ -193,9 +190,10 @@ of in 1.6, and writes the final order into ``final_scan_chains.txt``, which is
 the file for test programs. The spare flops are on no chain.
 
 The flow's final timing reads the hold from each scan input at each corner.
-In the 1.6 layout build the least is 20.0 ps at FF, from ``scan_in[6]`` into
-the chain head ``u_tracker.accumulator_q[0][10]``, and 40.7 ps at SS, from
-``scan_in[4]`` into ``u_fbuf.g_flag_group[12].group_valid[14]``.
+In the 1.6 layout build the least is 16.1 ps at FF, from ``scan_in[3]`` into
+the chain head ``g_lane[2].u_lane.u_phase.u_vector.g_stage[4].x_q[0]``, and
+42.7 ps at SS, from ``scan_in[10]`` into
+``g_lane[4].u_lane.u_front.c2_low_q[2]``.
 
 Views
 -----
@@ -253,12 +251,12 @@ slightly pessimistic. The check of 1.6 against its sign-off runs reads:
 =============================================  ===========  ===========  ==========
 Figure                                         Views        Sign-off     Limit
 =============================================  ===========  ===========  ==========
-wire capacitance of the slow SPEF              74.913 pF    74.913 pF    3%
-worst ``clk`` setup at SS, 1.6 GHz views       +5.8 ps      +5.8 ps      5 ps
-worst ``clk`` setup at SS, 1.45 GHz views      +70.4 ps     +70.4 ps     5 ps
+wire capacitance of the slow SPEF              76.327 pF    76.327 pF    3%
+worst ``clk`` setup at SS, 1.6 GHz views       +15.9 ps     +15.9 ps     5 ps
+worst ``clk`` setup at SS, 1.45 GHz views      +80.5 ps     +77.8 ps     5 ps
 =============================================  ===========  ===========  ==========
 
-The slow SPEF and sign-off's SS parasitics each cover 123,971 nets, and their
+The slow SPEF and sign-off's SS parasitics each cover 125,597 nets, and their
 totals differ by +0.0%. The tables below that name 1.2 give the figures of
 the 1.2 views, whose checks the 1.6 views pass on the same bars (``make
 check-views`` and ``make check-top-read`` on both folders of the 1.6 build).
@@ -400,8 +398,8 @@ take these differences into account:
   same size, and the pin orders of both data edges are unchanged. The port
   budgets in ps are those of 1.5 at both clocks.
 * Clocks. The chip's tree must balance to the insertion of 1.6 in `Clocks`_,
-  290.9 ps at SS with the driver where 1.5 had 253 ps, at both grades.
-* Power. Sign-off gives 98.4 mW on the workload at 1.6 GHz and 91.8 mW at
+  279.8 ps at SS with the driver where 1.5 had 253 ps, at both grades.
+* Power. Sign-off gives 98.9 mW on the workload at 1.6 GHz and 92.3 mW at
   1.45 GHz, at TT, 0.7 V (97.5 and 91.0 mW on 1.5), and the drop figures of
   `Power`_.
 * ID. ID reads 0x53560106 as on 1.5, because the register fields and their
@@ -409,11 +407,12 @@ take these differences into account:
   registers. A test program can: the chains hold the same flops as on 1.5
   (1,328 to 1,329 on each ``clk`` chain and 91 on chain 15) in another order,
   so patterns must come from the chain file of the 1.6 build's final database
-  (``final_scan_chains.txt``). An at-speed test at 1.6 GHz passes with 5.8 ps
+  (``final_scan_chains.txt``). An at-speed test at 1.6 GHz passes with 15.9 ps
   of setup margin at SS (12.6 ps on 1.5). The package marking carries the
   release.
-* Masks. All masks are new. The spare groups stand as on 1.5, and a
-  metal-only ECO on 1.6 follows the same rules.
+* Masks. All masks are new. The spare plan is that of 1.5; it gives 115
+  groups on the 1.6 layout (112 on 1.5), and a metal-only ECO on 1.6 follows
+  the same rules.
 * Views. Every view comes from the 1.6 build.
 
 Changes from 1.4 to 1.5
@@ -576,13 +575,13 @@ and the worst distance from the spare check on its final DEF:
 ===========================  ==============================================
 Figure                       Value
 ===========================  ==============================================
-groups                       112 (85 on the placement lattice, 27 added
+groups                       115 (85 on the placement lattice, 30 added
                              where a row position was still out of reach)
-cells                        2,016, of them 224 flops, 230.2 um2
+cells                        2,070, of them 230 flops, 236.4 um2
 radius                       15 um, the worst row position at 14.661 um
-utilization                  57.4% of the core, spares included
+utilization                  57.3% of the core, spares included
 groups per region            16, 8, 15, 13, 8 and 14 in lanes 0 to 5, 10 in
-                             the tracker fence, 13 in the SRAM region, 8 in
+                             the tracker fence, 16 in the SRAM region, 8 in
                              the east region
 ===========================  ==============================================
 

@@ -736,8 +736,9 @@ farthest cell of a group give legs of 17.0 um, 31.3 ps, so 15 um no longer
 holds at 625 ps: it is 0.1 ps over even without the 9% for the router's
 detours that it kept at 689.655 ps, and with them a leg costs 34.4 ps, 5.5% of
 625 ps. The radius that keeps the detours would be 13.6 um, about 26 more
-groups. Releases 1.5 and 1.6 keep the 112 groups and the 15 um of release 1.2, so that
-its spare plan, check and floorplan stay those of 1.4, and its rule for a fix
+groups. Releases 1.5 and 1.6 keep the spare plan and the 15 um of release 1.2 (112
+groups on 1.5, 115 on the floorplan of 1.6's netlist), so that the plan, check and
+floorplan stay those of 1.4, and its rule for a fix
 at 1.6 GHz is legs of 34.4 ps, 5.5% of the period. A logic fix there needs
 about 70 ps of setup slack at SS, as at 1.45 GHz.
 

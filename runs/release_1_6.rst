@@ -6,7 +6,7 @@ active flag of every window centred before cycle 0 low, as the
 specification's window rule gives (*Santolina-SVR specification*, Phase
 estimator, Window: "Cycles before cycle 0 count as invalid"). The change
 reaches both tops that use ``svr_window``: the main line, laid out anew and
-run through sign-off at 625 ps and at 689.655 ps, and the top of the twelve-lane
+signed off at 625 ps and at 689.655 ps, and the top of the twelve-lane
 derivative, laid out anew with its lane unchanged. The derivative's bump map
 was brought within the plan's allowance in the same pass.
 
@@ -156,12 +156,102 @@ synthesized netlist) and ``gatesim`` (12 runs from four starts) pass. The item
 is a ``tool:`` row of ``signoff/pending``; no run was made with the row in
 place.
 
-``make compare-slack`` reads the flow's final timing 0.0 ps from sign-off's at
+On that layout ``make compare-slack`` read the flow's final timing 0.0 ps from sign-off's at
 625 ps (100 worst endpoints at most 4.7 ps apart), and ``make check-views``
 passes both folders (SPEF +0.0%, clk setup 5.8 against 5.8 ps and 70.4 against
 70.4 ps). ``make check-top-read`` passes both folders, every own check passes
 on the build, and ``make power-glitch`` at 625 ps adds 8.73 mW (9.6%) over
 91.31 mW on the whole workload.
+
+Second layout: array names as sign-off reads them
+-------------------------------------------------
+
+Sign-off's ``rtl`` check reads the RTL with its own reader, which names the
+bits of an unpacked array by the first index and a bit that counts the other
+indexes in (``product_high_q[2][46]`` for ``product_high_q[2][2][14]`` of a
+``[3][3]`` array of 16-bit words), and a one-dimensional array as one vector.
+Synthesis named them by element. The retried check on the build of 47f4795
+(``signoff run signoff/santolina_svr_1600.toml --only rtl``, 516 s) ended as
+before, OPEN on the pending row with the same 3,602 unpaired registers.
+Commits 9827970 and 0a9bc8e have the six-lane top's synthesis name the bits of
+unpacked arrays as that reader does; the derivative's lane and top synthesize
+to the same netlists by checksum as before. In the trial build's netlist
+378 of the 3,602 names still differ from the reader's: the tracker's 324
+coefficient registers, which synthesis names after the tracker's port
+``coef`` and the reader after the top's net of that name, 48 of the tracker's
+``delayed_q`` and 6 ``direction_word`` bits. The check, which also pairs
+renamed registers, passed on that build (7 of 7 items, 511 s).
+
+The new netlist has 99,804 cells against 100,410 and the same 20,022 flops.
+Layout of the flow inputs of commit 0a9bc8e, by stage (the router's extraction
+up to the ECO stage, the final row on the open extractor's SPEF):
+
+=====================================  ========  ========  ======  ========  =======
+Stage                                  setup     TNS       hold    overflow  markers
+=====================================  ========  ========  ======  ========  =======
+placed, before repair                  -101.7    \-        \-      \-        \-
+placed, after repair                   +13.0     0         \-      \-        \-
+clock tree, after repair               -25.6     -5,241.2  +6.7    \-        \-
+global route, before repair            -30.2     -7,145.3  -3.6    0         \-
+global route, after repair             +11.0     0         +10.0   0         \-
+routed, extracted, before the ECO      +12.2     0         +8.6    0         0
+after the ECO stage                    +12.0     0         +10.0   0         0
+final timing (final extraction)        +15.9     0         +9.5    0         0
+=====================================  ========  ========  ======  ========  =======
+
+117,663 cells after routing with 2,070 spares (115 groups: 85 on the
+lattice, 30 added for reach, 3 more than on the layout of 47f4795), SLVT
+27.5%; every region at most 59.6% after global placement. A build in another
+folder from the same inputs gave the same ``final.def`` by checksum. The
+worst path at 625 ps runs in lane 1's vectoring CORDIC, from
+``g_stage[1].y_q[2]`` to ``g_stage[2].x_q[13]``.
+
+Whole sign-off runs with ``--record``, one after the other (``make
+signoff-1600`` and ``make signoff-1450``), on that build::
+
+  SIGNOFF PASS santolina_svr_1600: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... synth_cells=99804 ... power_mw=98.867 period_ns=0.625 setup_slack_ns=0.015928 hold_slack_ns=0.009558 ...
+  SIGNOFF PASS santolina_svr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... synth_cells=99804 ... power_mw=92.293 period_ns=0.68966 setup_slack_ns=0.077808 hold_slack_ns=0.009558 ...
+
+=================================  ======================  ======================
+Figure                             625 ps                  689.655 ps
+=================================  ======================  ======================
+verdict                            SIGNOFF PASS, 28        SIGNOFF PASS, 28
+setup at SS (func, shift)          +15.9, +271.2           +77.8, +335.2
+hold at FF                         +9.6                    +9.6
+port registers off the mean        12.4 (limit 31.3)       12.4 (limit 34.5)
+clock tree at SS                   skew 38.4, insertion    the same
+                                   280, slew 32
+power on the workload              98.87 mW, 15.4 clock    92.29 mW, 14.1 clock
+static drop                        1.81% VDD, 1.67% VSS    1.65% VDD, 1.53% VSS
+rtl                                7 of 7 items            7 of 7 items
+mutants                            27 of 30, 19 of 20      27 of 30, 19 of 20
+=================================  ======================  ======================
+
+The ``rtl`` check proves 17,511 of 20,048 registers' next states and all
+outputs, clocks, resets and macro inputs; 2,537 of its 60,534 compare points
+(products of the lane fronts and the tracker among them) rest on its 64
+random runs of 20,000 cycles, which found no difference.
+
+Own checks on the same build: the floorplan check (57.30%, worst region
+59.6%), ``make vt-mix`` (27.5%), ``make clock-gating`` (14,060 of 20,252
+registers behind 369 gates), ``make equiv`` (83 s), ``make scan-shift``,
+``make four-state``, ``make check-spares`` (115 groups, worst 14.661 um),
+``make compare-slack`` (WNS 0.1 ps apart in setup, 0.0 in hold; the 100
+worst endpoints at most 0.6 and 0.1 ps apart), ``make check-views`` (SPEF
++0.0%, clk setup 15.9 against 15.9 ps and 80.5 against 77.8 ps) and ``make
+check-top-read`` on both views folders pass. The RTL's own tests, unit tests
+and mutants and ``make equiv-release`` rest on the RTL, which did not change
+since their runs on 47f4795.
+
+``make power-glitch`` fails at both grades. The timed run of the routed
+netlist (cell and wire delays at TT from the final SPEF, flops from random
+values) reads ``fec_valid`` as x at output cycle 4, where the model gives 0,
+and every later output cycle matches; the zero-delay run passes. On the
+layout of 47f4795 the same check passed. The cause was not found. The
+figures that the failing runs wrote add 8.58 mW (9.3%) at 625 ps and
+7.95 mW (9.4%) at 689.655 ps on the whole workload.
 
 Derivative
 ----------

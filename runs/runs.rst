@@ -453,6 +453,17 @@ records of the runs that changed the design are linked in the last column.
      - 17,883
      - release_1_6.rst
 
+   * - main line, release 1.6, array bits named as sign-off's RTL reader names them
+     - 0a9bc8e
+     - final timing
+     - +15.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 18,168
+     - release_1_6.rst
+
    * - twelve-lane derivative, top, window mended, default repair price
      - ae9fdf2
      - final timing

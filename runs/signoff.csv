@@ -9,20 +9,20 @@ santolina_svr,bench_slips,0
 santolina_svr,bench_symbols_per_cycle,6
 santolina_svr,bench_workload_end_ns,1836.1
 santolina_svr,bench_workload_start_ns,199.4
-santolina_svr,cell_area_um2,17883.3
+santolina_svr,cell_area_um2,18168
 santolina_svr,core_area_um2,32147.9
 santolina_svr,die_area_um2,33760.7
 santolina_svr,excepted_endpoints,784
 santolina_svr,exceptions,16
-santolina_svr,hold_slack_ns,0.009298
+santolina_svr,hold_slack_ns,0.009558
 santolina_svr,max_delays_ns,10.689
 santolina_svr,period_ns,0.689655
-santolina_svr,power_mw,91.815
-santolina_svr,setup_slack_ns,0.070429
-santolina_svr,synth_cells,100410
+santolina_svr,power_mw,92.2926
+santolina_svr,setup_slack_ns,0.077808
+santolina_svr,synth_cells,99804
 santolina_svr,throughput_gbaud,8.7
 santolina_svr,timed_endpoints,81382
-santolina_svr,wire_length_um,549157
+santolina_svr,wire_length_um,559216
 santolina_svr_1600,bench_cycles,3258
 santolina_svr_1600,bench_dither_hold_errors,30
 santolina_svr_1600,bench_dither_step_errors,7
@@ -33,20 +33,20 @@ santolina_svr_1600,bench_slips,0
 santolina_svr_1600,bench_symbols_per_cycle,6
 santolina_svr_1600,bench_workload_end_ns,1836.1
 santolina_svr_1600,bench_workload_start_ns,199.4
-santolina_svr_1600,cell_area_um2,17883.3
+santolina_svr_1600,cell_area_um2,18168
 santolina_svr_1600,core_area_um2,32147.9
 santolina_svr_1600,die_area_um2,33760.7
 santolina_svr_1600,excepted_endpoints,784
 santolina_svr_1600,exceptions,16
-santolina_svr_1600,hold_slack_ns,0.009298
+santolina_svr_1600,hold_slack_ns,0.009558
 santolina_svr_1600,max_delays_ns,10.625
 santolina_svr_1600,period_ns,0.625
-santolina_svr_1600,power_mw,98.383
-santolina_svr_1600,setup_slack_ns,0.005774
-santolina_svr_1600,synth_cells,100410
+santolina_svr_1600,power_mw,98.8671
+santolina_svr_1600,setup_slack_ns,0.015928
+santolina_svr_1600,synth_cells,99804
 santolina_svr_1600,throughput_gbaud,9.6
 santolina_svr_1600,timed_endpoints,81382
-santolina_svr_1600,wire_length_um,549157
+santolina_svr_1600,wire_length_um,559216
 santolina_svr_x12,bench_cycles,3258
 santolina_svr_x12,bench_dither_hold_errors,30
 santolina_svr_x12,bench_dither_step_errors,3

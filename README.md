@@ -16,24 +16,20 @@ Release 1.6 holds the active flag of every window centred before cycle 0
 low, as the specification's window rule gives (*Phase estimator*, *Window*),
 so that after a core reset the first unwrapping step is that of cycle 0. It is
 otherwise the RTL of release 1.5, laid out anew in the same outline with the
-same pins, latency and targets, closed at 625 ps. Six symbols a cycle give
-9.6 GBd at 1.6 GHz. The flow is that of 1.5 (`doc/speed_plan.rst`,
-`runs/speed_grade.rst`), with the floorplan's two stripes beside the tracker
-split evenly in whole rows and the tracker fence filled 2 points under the logic fill, so that every region stays under
-60% after global placement. The whole sign-off runs `signoff run
+same pins, latency and targets, closed at 625 ps and signed off at 625 ps and
+at 689.655 ps. Six symbols a cycle give 9.6 GBd at 1.6 GHz. The flow is that
+of 1.5 (`doc/speed_plan.rst`, `runs/speed_grade.rst`), with the floorplan's
+two stripes beside the tracker split evenly in whole rows, the tracker fence
+filled 2 points under the logic fill, and synthesis naming the bits of
+unpacked arrays as sign-off's RTL reader does, so that its `rtl` check pairs
+every register by name. The whole sign-off runs `signoff run
 signoff/santolina_svr_1600.toml --record` and `signoff run
 signoff/santolina_svr.toml --record`, one after the other, on the layout
-build of commit 47f4795 pass 27 of their 28 checks each. Both fail the `rtl`
-check alone, which pairs no partner for 3,602 registers of the lane fronts,
-tracker and window on this layout, while the same synthesized netlist on the
-first layout of the 1.6 RTL passed it twice; the final netlist is proved equal
-to the RTL by `make equiv`, and sign-off's own `equiv` and `gatesim` pass on
-it. The item stands in `signoff/pending` as a `tool:` row, so 1.6 is not
-signed off by `SIGNOFF PASS`; every own check passes on the same build
-(`runs/release_1_6.rst`). Its layout, clock
-tree and 20 worst setup paths at 625 ps are drawn in `doc/layout.png`,
-`doc/clock_tree.png` and `doc/worst_paths.png`. The figures of both grades
-are recorded in `runs/signoff.csv` by those runs.
+build of the flow inputs of commit 0a9bc8e give `SIGNOFF PASS` with 28 checks
+each, and every own check passes on the same build (`runs/release_1_6.rst`).
+Its layout, clock tree and 20 worst setup paths at 625 ps are drawn in
+`doc/layout.png`, `doc/clock_tree.png` and `doc/worst_paths.png`. The figures
+of both grades are recorded in `runs/signoff.csv` by those runs.
 
 Earlier releases are built from their own commits, each with a plain `make
 signoff` in a clean clone with `build/` an empty folder:
@@ -73,33 +69,33 @@ columns are the whole sign-off runs with `--record` of one layout build, made
 from the flow inputs of commit e85bac9, under `signoff/santolina_svr_1600.toml`
 and `signoff/santolina_svr.toml`, with the own checks on the same build
 (`runs/speed_grade.rst`). The two 1.6 columns are the whole sign-off runs with
-`--record` of one layout build, made from the flow inputs of commit 47f4795,
+`--record` of one layout build, made from the flow inputs of commit 0a9bc8e,
 one after the other, with the own checks on the same build
-(`runs/release_1_6.rst`); both runs failed the `rtl` check alone (see above).
+(`runs/release_1_6.rst`).
 
 | Target | Limit | 1.0 (520bac2) | 1.1 (11703b8) | 1.2 | 1.3 | 1.4 | 1.5 at 1.6 GHz | 1.5 at 1.45 GHz | 1.6 at 1.6 GHz | 1.6 at 1.45 GHz | Run |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.655 ps); 1.6 GHz (625 ps) for the 1.6 GHz grade | setup +14.6 ps (`func`), +229.5 ps (`shift`); hold +9.4 ps at FF | setup +14.6 ps (`func`), +106.5 ps (`shift`); hold +9.1 ps at FF | setup +16.4 ps (`func`), +308.3 ps (`shift`); hold +5.8 ps at FF | setup +16.3 ps (`func`), +285.7 ps (`shift`); hold +6.8 ps at FF | setup +24.8 ps (`func`), +268.1 ps (`shift`); hold +9.7 ps at FF | setup +12.6 ps (`func`), +169.2 ps (`shift`); hold +9.2 ps at FF | setup +77.3 ps (`func`), +233.2 ps (`shift`); hold +9.2 ps at FF | setup +5.8 ps (`func`), +243.9 ps (`shift`); hold +9.3 ps at FF | setup +70.4 ps (`func`), +307.9 ps (`shift`); hold +9.3 ps at FF | sign-off |
+| Core clock at SS, 0.63 V, 100 C | 1.45 GHz (689.655 ps); 1.6 GHz (625 ps) for the 1.6 GHz grade | setup +14.6 ps (`func`), +229.5 ps (`shift`); hold +9.4 ps at FF | setup +14.6 ps (`func`), +106.5 ps (`shift`); hold +9.1 ps at FF | setup +16.4 ps (`func`), +308.3 ps (`shift`); hold +5.8 ps at FF | setup +16.3 ps (`func`), +285.7 ps (`shift`); hold +6.8 ps at FF | setup +24.8 ps (`func`), +268.1 ps (`shift`); hold +9.7 ps at FF | setup +12.6 ps (`func`), +169.2 ps (`shift`); hold +9.2 ps at FF | setup +77.3 ps (`func`), +233.2 ps (`shift`); hold +9.2 ps at FF | setup +15.9 ps (`func`), +271.2 ps (`shift`); hold +9.6 ps at FF | setup +77.8 ps (`func`), +335.2 ps (`shift`); hold +9.6 ps at FF | sign-off |
 | Register-port clock | 100 MHz, asynchronous | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | met in both modes | sign-off |
-| Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | port registers within 17.0 ps of the mean arrival (limit 34.5) | within 16.9 ps | within 14.6 ps | within 14.5 ps | within 10.8 ps | within 15.6 ps (limit 31.3) | within 15.6 ps | within 14.1 ps (limit 31.3) | within 14.1 ps | sign-off |
-| Clock tree |  | skew 36.7 ps, insertion 280 ps at SS, slew 36 ps | skew 36.9 ps, insertion 280 ps, slew 37 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 34.0 ps, insertion 273 ps, slew 32 ps | skew 38.8 ps, insertion 253 ps at SS, slew 31 ps | the same | skew 34.6 ps, insertion 291 ps at SS, slew 32 ps | the same | sign-off |
-| Flow against sign-off | within 10 ps | WNS 2.2 ps apart; 100 worst endpoints at most 6.4 ps apart | WNS 2.2 ps apart; at most 6.5 ps (setup), 9.2 ps (hold) | WNS 0.2 ps apart (setup), 1.1 ps (hold); at most 4.9 ps (setup), 1.1 ps (hold) | WNS 0.3 ps apart (setup), 0.2 ps (hold); at most 4.9 ps (setup), 0.2 ps (hold) | WNS 0.2 ps apart (setup), 0.0 ps (hold); at most 4.7 ps (setup), 0.0 ps (hold) | WNS 0.6 ps apart (setup), 0.0 ps (hold); at most 4.2 ps (setup), 0.1 ps (hold) | not compared: the flow times the 1.6 GHz grade | WNS 0.0 ps apart (setup), 0.0 ps (hold); at most 4.7 ps (setup), 0.1 ps (hold) | not compared: the flow times the 1.6 GHz grade | `make compare-slack` |
+| Uncertainty, port budgets | 21 / 8 ps, 310 ps in, 275 ps out, half the register-port period | port registers within 17.0 ps of the mean arrival (limit 34.5) | within 16.9 ps | within 14.6 ps | within 14.5 ps | within 10.8 ps | within 15.6 ps (limit 31.3) | within 15.6 ps | within 12.4 ps (limit 31.3) | within 12.4 ps | sign-off |
+| Clock tree |  | skew 36.7 ps, insertion 280 ps at SS, slew 36 ps | skew 36.9 ps, insertion 280 ps, slew 37 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 35.8 ps, insertion 263 ps, slew 41 ps | skew 34.0 ps, insertion 273 ps, slew 32 ps | skew 38.8 ps, insertion 253 ps at SS, slew 31 ps | the same | skew 38.4 ps, insertion 280 ps at SS, slew 32 ps | the same | sign-off |
+| Flow against sign-off | within 10 ps | WNS 2.2 ps apart; 100 worst endpoints at most 6.4 ps apart | WNS 2.2 ps apart; at most 6.5 ps (setup), 9.2 ps (hold) | WNS 0.2 ps apart (setup), 1.1 ps (hold); at most 4.9 ps (setup), 1.1 ps (hold) | WNS 0.3 ps apart (setup), 0.2 ps (hold); at most 4.9 ps (setup), 0.2 ps (hold) | WNS 0.2 ps apart (setup), 0.0 ps (hold); at most 4.7 ps (setup), 0.0 ps (hold) | WNS 0.6 ps apart (setup), 0.0 ps (hold); at most 4.2 ps (setup), 0.1 ps (hold) | not compared: the flow times the 1.6 GHz grade | WNS 0.1 ps apart (setup), 0.0 ps (hold); at most 0.6 ps (setup), 0.1 ps (hold) | not compared: the flow times the 1.6 GHz grade | `make compare-slack` |
 | Read at the level above | every pin reached and routed to, every `stk_` and `fec_` port constrained | not read | not read | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF | 393 of 393 nets routed, 0 violations; same pins as 1.2 | 393 of 393 nets routed, 0 violations; same pins as 1.2 | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF with the 625 ps views | the same with the 689.655 ps views | 393 of 393 nets routed, 0 violations; ports constrained at SS and FF with the 625 ps views | the same with the 689.655 ps views | `make check-top-read` |
-| Hand-off parasitics | SPEF within 3% of sign-off's; view session's worst `clk` setup at SS within 5 ps |  | +17.6%; -2.7 ps against +14.6 ps | +0.0%; +16.1 ps against +16.4 ps | +0.0%; +16.0 ps against +16.3 ps | +0.0%; +24.6 ps against +24.8 ps | +0.0%; +12.5 ps against +12.6 ps | +0.0%; +77.1 ps against +77.3 ps | +0.0%; +5.8 ps against +5.8 ps | +0.0%; +70.4 ps against +70.4 ps | `make check-views` |
+| Hand-off parasitics | SPEF within 3% of sign-off's; view session's worst `clk` setup at SS within 5 ps |  | +17.6%; -2.7 ps against +14.6 ps | +0.0%; +16.1 ps against +16.4 ps | +0.0%; +16.0 ps against +16.3 ps | +0.0%; +24.6 ps against +24.8 ps | +0.0%; +12.5 ps against +12.6 ps | +0.0%; +77.1 ps against +77.3 ps | +0.0%; +15.9 ps against +15.9 ps | +0.0%; +80.5 ps against +77.8 ps | `make check-views` |
 | SLVT share | at most 28% of instances | 20.7% | 20.7% | 19.2% | 19.2% | 20.0% | 27.5% | 27.5% | 27.5% | 27.5% | `make vt-mix` on `final.v` |
-| Outline | 33,760 to 33,761 um2, frozen at RTL freeze | 232.416 x 145.260 um, 60.8% utilization | the same, 60.9% | the same, 61.4% with the spares | the same, 61.4% | the same, 62.0% | the same, 62.9% | the same, 62.9% | the same, 62.6% | the same, 62.6% | sign-off |
+| Outline | 33,760 to 33,761 um2, frozen at RTL freeze | 232.416 x 145.260 um, 60.8% utilization | the same, 60.9% | the same, 61.4% with the spares | the same, 61.4% | the same, 62.0% | the same, 62.9% | the same, 62.9% | the same, 63.5% | the same, 63.5% | sign-off |
 | Latency | constant, at most 300 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | 298 cycles | bench |
 | Rotation loop | at most 24 cycles | 20 cycles, by assertion | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | 20 cycles | bench |
 | Throughput | at least 6 symbols per cycle | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (8.7 GBd) | 6 (9.6 GBd) | 6 (8.7 GBd) | 6 (9.6 GBd) | 6 (8.7 GBd) | bench |
-| Static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.31% VDD, 1.92% VSS | 2.31% VDD, 1.92% VSS | 2.06% VDD, 1.97% VSS | 2.06% VDD, 1.97% VSS | 1.64% VDD, 1.55% VSS | 1.73% VDD, 1.68% VSS | 1.63% VDD, 1.53% VSS | 1.73% VDD, 1.90% VSS | 1.61% VDD, 1.74% VSS | sign-off |
-| Power on the workload |  | 114.3 mW, of which 16.4 mW clock tree, 24.2 mW SRAMs | 114.4 mW, 16.5 mW clock tree | 114.4 mW, 16.6 mW clock tree; a timed run adds 8.8 mW of glitches (`runs/power_glitch.rst`) | 114.4 mW, 16.6 mW clock tree | 90.9 mW (goal at most 103.0 mW), 15.4 mW clock tree; a timed run adds 7.9 mW of glitches | 97.5 mW (goal at most 110.0 mW), 15.1 mW clock tree; a timed run adds 8.6 mW of glitches | 91.0 mW (goal at most 103.0 mW), 13.9 mW clock tree | 98.4 mW (goal at most 110.0 mW), 15.9 mW clock tree; a timed run adds 8.7 mW of glitches | 91.8 mW (goal at most 103.0 mW), 14.6 mW clock tree | sign-off, `runs/power.rst`, `runs/power_recovery.rst` |
-| Clock gating | throughout | 10,623 of 19,818 registers (53.6%), 312 gates | 10,639 of 19,850 (53.6%), 312 gates | 10,774 of 19,850 (54.3%), 313 gates; the 224 spare flops ungated | 10,778 of 19,854 (54.3%); the 220 unused spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | the same | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | the same | `make clock-gating` |
+| Static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.31% VDD, 1.92% VSS | 2.31% VDD, 1.92% VSS | 2.06% VDD, 1.97% VSS | 2.06% VDD, 1.97% VSS | 1.64% VDD, 1.55% VSS | 1.73% VDD, 1.68% VSS | 1.63% VDD, 1.53% VSS | 1.81% VDD, 1.67% VSS | 1.65% VDD, 1.53% VSS | sign-off |
+| Power on the workload |  | 114.3 mW, of which 16.4 mW clock tree, 24.2 mW SRAMs | 114.4 mW, 16.5 mW clock tree | 114.4 mW, 16.6 mW clock tree; a timed run adds 8.8 mW of glitches (`runs/power_glitch.rst`) | 114.4 mW, 16.6 mW clock tree | 90.9 mW (goal at most 103.0 mW), 15.4 mW clock tree; a timed run adds 7.9 mW of glitches | 97.5 mW (goal at most 110.0 mW), 15.1 mW clock tree; a timed run adds 8.6 mW of glitches | 91.0 mW (goal at most 103.0 mW), 13.9 mW clock tree | 98.9 mW (goal at most 110.0 mW), 15.4 mW clock tree; `make power-glitch` fails on this build (its timed run reads `fec_valid` x at output cycle 4) | 92.3 mW (goal at most 103.0 mW), 14.1 mW clock tree; `make power-glitch` fails as at 1.6 GHz | sign-off, `runs/power.rst`, `runs/power_recovery.rst` |
+| Clock gating | throughout | 10,623 of 19,818 registers (53.6%), 312 gates | 10,639 of 19,850 (53.6%), 312 gates | 10,774 of 19,850 (54.3%), 313 gates; the 224 spare flops ungated | 10,778 of 19,854 (54.3%); the 220 unused spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | 14,060 of 20,022 (70.2%), 369 gates; the 224 spare flops ungated | the same | 14,060 of 20,022 (70.2%), 369 gates; the 230 spare flops ungated | the same | `make clock-gating` |
 | GDS layers | nothing on M8, M9 or their vias | none | none | none | none | none | none | none | none | none | `make gds` |
 | DRC, LVS | clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | DRC 0, router 0, LVS clean | sign-off |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 97.9%, 96.7%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.8%; 29 of 30, 19 of 20 | 98.0%, 96.9%; 29 of 30, 19 of 20; 18 of 18 status mutants | 98.0%, 96.9%; 27 of 30, 19 of 20; 37 of 37 ring, buffer and lane mutants | 98.0%, 96.9%; 27 of 30, 19 of 20; 4 of 4 frame buffer mutants | the same | 98.0%, 96.9%; 27 of 30, 19 of 20; 39 of 39 ring and lane mutants, 5 of 5 frame buffer mutants | the same | sign-off |
-| Size | at most 164,000 cells; about 82,000 and 12 SRAMs planned | 97,501 synthesized, 109,396 routed, 6 SRAMs | 98,198 synthesized (patched RTL), 109,575 routed | 98,251 synthesized, 112,380 routed, of which 2,016 spare | 98,267 synthesized (1.3 RTL), 112,380 routed, 38 spares used | 100,024 synthesized, 112,895 routed, of which 2,016 spare | 100,024 synthesized (the netlist of 1.4), 117,160 routed, of which 2,016 spare | the same | 100,410 synthesized, 115,858 routed, of which 2,016 spare | the same | sign-off |
+| Size | at most 164,000 cells; about 82,000 and 12 SRAMs planned | 97,501 synthesized, 109,396 routed, 6 SRAMs | 98,198 synthesized (patched RTL), 109,575 routed | 98,251 synthesized, 112,380 routed, of which 2,016 spare | 98,267 synthesized (1.3 RTL), 112,380 routed, 38 spares used | 100,024 synthesized, 112,895 routed, of which 2,016 spare | 100,024 synthesized (the netlist of 1.4), 117,160 routed, of which 2,016 spare | the same | 99,804 synthesized, 117,663 routed, of which 2,070 spare | the same | sign-off |
 | ECO | no 1.0 cell moved; cells added and removed within the change's bounds |  | 179 added (176 to 208), 0 removed, 0 moved, 0 resized, 333 nets routed again | a new base, no ECO | 0 added, 0 removed, 0 moved, 0 resized, 80 nets routed again (bounds 76 to 80) | a new base, no ECO | a new base; chain 6's end moved by the ECO stage | a new base | a new base; the ECO stage moved no chain end | a new base | sign-off, `frozen` and `goals` |
-| Spare cells | a group of each type within the radius of every row position, groups in every region, fixed before placement | none | none | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um), 8 to 16 groups a region | 38 used in 8 groups; every row position within twice the radius of an unused cell of each used type | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um) | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um); the radius is 13.6 um at 625 ps | the same | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um) | the same | `make check-spares` |
+| Spare cells | a group of each type within the radius of every row position, groups in every region, fixed before placement | none | none | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um), 8 to 16 groups a region | 38 used in 8 groups; every row position within twice the radius of an unused cell of each used type | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um) | 112 groups of 18 cells, every row position within 15 um (worst 14.66 um); the radius is 13.6 um at 625 ps | the same | 115 groups of 18 cells, every row position within 15 um (worst 14.66 um) | the same | `make check-spares` |
 | FRAMES | 32 bits, stops at 0xFFFFFFFF, read whole | 16 bits | past 0xFFFF in 16.8 million cycles; stop at the top, clear and a carry in the snapshot cycle | the same, in the RTL | the same | the same | the same | the same | the same | the same | `make frames-wrap`, `make frames-counter` |
 | Random start | the RTL runs from random flop values |  | stops at time 0 on a tracker assertion | 8 of 8 seeds pass | 8 of 8 seeds pass on the 1.3 RTL | 8 of 8 seeds pass | 8 of 8 seeds pass | 8 of 8 seeds pass | 8 of 8 seeds pass | 8 of 8 seeds pass | `make random-start` |
 | Slips at the threshold SNR (16.0 dB) | at most 1 frame in 100 | 0.07 (nominal), 0.15 (fast phase) | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged | unchanged | `runs/model_runs.rst` |
@@ -118,10 +114,14 @@ Closed in 1.6:
   the same rule (`scripts/mend_window.py`): `make lane-counts`, `make
   ring-mutants` (39 of 39) and `make equiv-release` (all 20 units proved
   equal to release 1.4's, the window only with the rule given to 1.4's);
-* the layout of 1.6 through both grades' whole sign-off runs, every check
-  passing but `rtl` (open, below), with every own check on the same build,
-  both grades' views, and `make check-views` and `make check-top-read` on
-  each;
+* the layout of 1.6 signed off at both grades (`SIGNOFF PASS`, 28 checks
+  each), with every own check on the same build but `make power-glitch`
+  (open, below), both grades' views, and `make check-views` and `make
+  check-top-read` on each;
+* sign-off's `rtl` check on 1.6: synthesis names the bits of unpacked arrays
+  as the check's RTL reader does, so that it pairs every register by name
+  (3,602 registers were unpaired under element names), and the pending list
+  has no `rtl` row;
 * the floorplan's regions under 60% after global placement again (worst
   59.6%), with the two stripes beside the tracker split evenly in whole rows;
 * interface, specification and constraints stating what the RTL does at the
@@ -140,32 +140,25 @@ radius derived at 625 ps and the picture of the worst setup paths.
 
 Open:
 
-* sign-off's `rtl` check fails on the 1.6 layout at both grades: it pairs no
-  partner for 3,602 registers whose synthesized names flatten
-  multi-dimensional arrays otherwise than its RTL reader (`product_high_q`,
-  `product_low_q`, `group_coef_q` against the net `coef`) and then reads 1,772
-  next states as different. The same synthesized netlist on the first layout
-  of the 1.6 RTL passed it twice, on 61,290 compare points. `make equiv`
-  proves the final netlist equal to the RTL (scan_en at 0) and sign-off's
-  `equiv` and `gatesim` pass on it; the item is a `tool:` row of
-  `signoff/pending`, and no run was made with that row in place;
+* sign-off's `rtl` check proves 17,511 of the 20,048 registers' next states
+  on 1.6; 2,537 of its 60,534 compare points (the lane fronts' and the
+  tracker's products among them) rest on its 64 random runs of 20,000 cycles.
+  `make equiv` proves the whole final netlist equal to the RTL (scan_en at 0);
 * the layout tool's term for inputs that switch together reads one vectoring
   CORDIC path at -7.0 ps at 625 ps with `scan_en` held at 0 (review SG3).
   Sign-off's timer has no such term and the kit's tables are characterized one
   input at a time; a SPICE run of the full adder's carry arcs would settle it,
   but the kit on this machine has no transistor models;
-* the margin at 625 ps is 5.8 ps, thinner than 1.5's 12.6 ps: the first
-  layout of the 1.6 RTL read +11.6 ps and failed the floorplan check, and the
-  floorplan that passes it reads +5.8 ps. The layout's slack moves by about
-  10 ps with small changes ahead of routing (`runs/speed_grade.rst`,
-  `runs/release_1_6.rst`), and the reserve items of the speed plan were not
-  taken;
+* the margin at 625 ps is 15.9 ps on sign-off's timer. The layout's slack
+  moves by about 10 ps with small changes ahead of routing (+11.6, +5.8 and
+  +15.9 ps on the three layouts of the 1.6 RTL, `runs/release_1_6.rst`), and
+  the reserve items of the speed plan were not taken;
 * the probe of `runs/release_1_6.rst` (random traffic from cycle 1 through
   130 core resets) found no other unit that processes cycles before cycle 0;
   it is a simulation, not a proof;
-* 15 um of spare radius no longer holds at 625 ps; releases 1.5 and 1.6 keep the 112
-  groups and counts a fix's legs at 5.5% of the period (specification,
-  *Radius*);
+* 15 um of spare radius no longer holds at 625 ps; releases 1.5 and 1.6 keep
+  the spare plan of 15 um (112 groups on 1.5, 115 on 1.6) and count a fix's
+  legs at 5.5% of the period (specification, *Radius*);
 * the SRAM has only a typical timing view, so every figure that rests on it
   (paths through it, its power and its share of the drop) is an estimate;
 * sign-off's power leaves out glitches, because the workload's activity comes
@@ -191,8 +184,12 @@ Open:
   equiv-release` and `make equiv-x12` take units of releases 1.3 and 1.4 and
   the main line's RTL from commits 1865eef, ce22105 and 257f1c9, so they need
   a clone with that history;
-* the glitch power of 1.6 was measured at 1.6 GHz alone (`make
-  power-glitch`); at 1.45 GHz it was not run.
+* `make power-glitch` fails on the 1.6 build at both grades: its timed run
+  (cell delays from the final SPEF at TT) reads `fec_valid` as x at output
+  cycle 4, where the model gives 0, and every later output matches; the
+  zero-delay run passes. The cause was not found. Its figures, written by the
+  same failing runs, add 8.58 mW (9.3%) at 625 ps and 7.95 mW (9.4%) at
+  689.655 ps over the zero-delay totals on the whole workload.
 
 Checks that this repository writes itself are seen to fail on their cases in
 `tests/cases/` (`make selftest`). Flat timing across a hierarchy does not
@@ -210,7 +207,9 @@ side by side), and runs the derivative's own checks; `make signoff` stays the
 six-lane release's. The figures below are from the builds of commit 47f4795
 on this machine, whose lane and top `final.def` are the same by checksum as
 those of commit 6b592c6 on which the whole sign-off runs with `--record` ran
-(`runs/signoff.csv`, `runs/release_1_6.rst`).
+(`runs/signoff.csv`, `runs/release_1_6.rst`). Synthesis at commit 0a9bc8e
+gives the same lane and top netlists by checksum; the derivative keeps the
+element names of array bits, under which its `rtl` checks pass.
 
 | Figure | Lane `svr_lane_x12` | Top `santolina_svr_x12` |
 |---|---|---|
