@@ -249,7 +249,15 @@ since their runs on 47f4795.
 netlist (cell and wire delays at TT from the final SPEF, flops from random
 values) reads ``fec_valid`` as x at output cycle 4, where the model gives 0,
 and every later output cycle matches; the zero-delay run passes. On the
-layout of 47f4795 the same check passed. The cause was not found. The
+layout of 47f4795 the same check passed. A 6 ns probe of the timed run
+(the same command with a waveform dump) shows ``fec_valid`` at 1 from its
+random start, x from 2.240 ns, when the output register clocks an unknown
+input before the core's two-flop reset synchronizer has reset it, and 0 from
+the next edge at 2.866 ns on. The bench compares outputs from its cycle 4
+(2.504 ns), while in the timed run the DUT's clock is delayed 0.383 ns so
+that the outputs are sampled at their required time; the register's state
+before the internal reset reaches it is not defined by the interface (both
+clocks must run while a reset is asserted). The check stays failing. The
 figures that the failing runs wrote add 8.58 mW (9.3%) at 625 ps and
 7.95 mW (9.4%) at 689.655 ps on the whole workload.
 

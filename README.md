@@ -187,7 +187,11 @@ Open:
 * `make power-glitch` fails on the 1.6 build at both grades: its timed run
   (cell delays from the final SPEF at TT) reads `fec_valid` as x at output
   cycle 4, where the model gives 0, and every later output matches; the
-  zero-delay run passes. The cause was not found. Its figures, written by the
+  zero-delay run passes. A 6 ns probe of the timed run shows the output
+  register taking an x at the DUT's clock edge of 2.24 ns, before the core's
+  two-flop reset synchronizer has reset it, and 0 from the next edge (2.87 ns)
+  on; the bench compares from its cycle 4 while the DUT's clock runs 0.38 ns
+  behind the bench's in that run. Its figures, written by the
   same failing runs, add 8.58 mW (9.3%) at 625 ps and 7.95 mW (9.4%) at
   689.655 ps over the zero-delay totals on the whole workload.
 
