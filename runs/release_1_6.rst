@@ -261,6 +261,21 @@ clocks must run while a reset is asserted). The check stays failing. The
 figures that the failing runs wrote add 8.58 mW (9.3%) at 625 ps and
 7.95 mW (9.4%) at 689.655 ps on the whole workload.
 
+A plain ``make signoff`` in a clean clone of commit 9a7a14b (the same flow
+inputs as 0a9bc8e), with ``build/`` an empty folder and the thread counts of
+the flow, built a final DEF identical by checksum to the build above
+(``1818237f9e45734be41e2329a721852e``), and both whole sign-off runs gave
+``SIGNOFF PASS santolina_svr_1600: 28 passed`` and ``SIGNOFF PASS
+santolina_svr: 28 passed``. The own checks that it runs (``make
+compare-slack``, ``make check-views``, ``make check-top-read``, the floorplan
+and Vt checks, clock gating, ``make equiv``, ``make scan-shift``, ``make
+four-state``, ``make check-spares``, the frame and status tests, the unit
+tests and mutants, ``make equiv-release``) passed, and the selftest caught
+all 55 failing cases, the swapped-pin netlist of the equivalence check among
+them (an AO21 gate of the register port, refused as not equal). It took
+146 min 17 s, the first 53 minutes beside a CI run of the same commit in
+another clone. ``make power-glitch`` is not part of it and was not rerun.
+
 Derivative
 ----------
 

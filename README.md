@@ -29,7 +29,12 @@ build of the flow inputs of commit 0a9bc8e give `SIGNOFF PASS` with 28 checks
 each, and every own check passes on the same build (`runs/release_1_6.rst`).
 Its layout, clock tree and 20 worst setup paths at 625 ps are drawn in
 `doc/layout.png`, `doc/clock_tree.png` and `doc/worst_paths.png`. The figures
-of both grades are recorded in `runs/signoff.csv` by those runs.
+of both grades are recorded in `runs/signoff.csv` by those runs. A plain
+`make signoff` in a clean clone of commit 9a7a14b, with `build/` an empty
+folder, built a final DEF identical by checksum to that build's, gave
+`SIGNOFF PASS` (28 checks) under both configurations, and passed the own
+checks that it runs and the 55 failing cases of the selftest, in 146 minutes,
+the first 53 of them beside a CI run.
 
 Earlier releases are built from their own commits, each with a plain `make
 signoff` in a clean clone with `build/` an empty folder:
@@ -336,10 +341,11 @@ project's sign-off.
 `build/` is a link to a folder under `/var/cache` made by hand; without it,
 make creates a plain folder.
 
-`.ci/run` in a clean clone of commit c3c49cb with an empty HOME built the
+`.ci/run` in a clean clone of commit 9a7a14b with an empty HOME built the
 six-lane block to GDS and the views of both grades, and both levels of the
 twelve-lane derivative through detailed routing with their flow results,
 netlist proofs, floorplan check and checks across the levels, and passed its
 17 steps (the unit tests, the frame buffer mutants at 6 and 12 lanes, the
-release equivalence and both selftests' failing cases among them) in 18 min
-11 s with nothing else running.
+release equivalence and both selftests' failing cases among them) in 52 min
+41 s, beside a plain `make signoff` of the same commit in another clone; on
+commit c3c49cb, with nothing else running, the same steps took 18 min 11 s.
